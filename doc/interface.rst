@@ -1,0 +1,385 @@
+IMD3 calibration engine: interface
+==================================
+
+This is what the neighbouring blocks and software see of the engine: its
+ports, its registers, and the outcome wherever two requests can meet on one
+register or resource. The arithmetic that produces the coefficients is given
+in the specification.
+
+Ports
+-----
+
+Every port is registered right behind its pin. Clocked ports are sampled or
+driven on the rising edge of their clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - west
+     - core clock, 1474.56 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - core reset, active low
+   * - ``tx_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - transmit tap word valid
+   * - ``tx_data``
+     - in
+     - 64
+     - ``clk``
+     - west
+     - transmit tap word
+   * - ``coef_valid``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - coefficient write
+   * - ``coef_last``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - 17th write of a set
+   * - ``coef_addr``
+     - out
+     - 5
+     - ``clk``
+     - west
+     - coefficient index, 0 to 16
+   * - ``coef_data``
+     - out
+     - 32
+     - ``clk``
+     - west
+     - coefficient, I in 15:0, Q in 31:16
+   * - ``obs_valid``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - observation word valid
+   * - ``obs_data``
+     - in
+     - 64
+     - ``clk``
+     - east
+     - observation word
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - north
+     - APB clock, 200 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - north
+     - APB reset, active low
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - north
+     - byte address; bits 1:0 are ignored
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - ``pclk``
+     - north
+     - APB4 controls
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - north
+     - write data
+   * - ``apb_pstrb``
+     - in
+     - 4
+     - ``pclk``
+     - north
+     - write byte strobes
+   * - ``apb_pprot``
+     - in
+     - 3
+     - ``pclk``
+     - north
+     - accepted and ignored
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - north
+     - read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - ``pclk``
+     - north
+     - transfer end and error
+   * - ``irq``
+     - out
+     - 1
+     - ``pclk``
+     - north
+     - interrupt, active high, level
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     -
+     - south
+     - scan shift enable and test mode, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9 each
+     - ``clk``, ``pclk``
+     - south
+     - chains 0 to 7 on ``clk``, chain 8 on ``pclk``
+
+A stream word carries sample 2n in bits 31:0 and sample 2n+1 in bits 63:32,
+each with I in the low 16 bits, as signed 16-bit values.
+
+Transmit tap and observation
+----------------------------
+
+The two streams are sampled every ``clk`` cycle into input registers. A word
+counts only while the engine waits for or runs a capture. A capture starts in
+the first cycle in which both input registers hold a valid word while the
+engine is enabled and waiting, and that word pair is word 0. The capture
+takes the next 3,071 cycles' words. If either valid is low in any of them,
+the capture is abandoned: ``ABANDONS`` counts it, ``IRQ_STATUS.ABANDON`` is
+set, and a new capture starts at word 0 in the next cycle in which both valids
+are high. Words outside a capture are ignored. The streams have no
+back-pressure.
+
+Coefficient port
+----------------
+
+A set is 17 writes on consecutive cycles in index order, 0 to 16, with
+``coef_last`` high on the write of index 16 only. The DAC datapath applies a
+set only on ``coef_last``, so a burst cut short by a core reset is never
+applied. While ``coef_valid`` is low, ``coef_last``, ``coef_addr`` and
+``coef_data`` are 0. Coefficient 0 is G, the observation path's gain, with
+1.0 = 16,384; coefficients 1 to 8 are the cubic terms of memory tap 0 in
+segments 0 to 7, and 9 to 16 those of memory tap 1.
+
+A set is sent after each commit when ``CTRL.AUTO_APPLY`` is set, and on an
+``CTRL.APPLY`` command. The first write of a set leaves the port at most
+8 cycles after the commit or after the command reaches the ``clk`` domain.
+
+Iteration
+---------
+
+While ``CTRL.ENABLE`` is set the engine runs iterations back to back. An
+iteration is a capture of 3,072 cycles, a lag decision, a correlation of
+1,024/``LANES`` read cycles, the readout and update, the commit of the new
+set, and, with automatic apply, its 17 writes. The next iteration waits for
+the last write. From the first word of one capture to the first word of the
+next, with both valids held high, takes at most 3,172 + 1,024/``LANES``
+cycles.
+
+The lag, the thresholds, the step sizes and the set in use are sampled at
+the start of each correlation, so a write to them in mid-iteration takes
+effect at the next correlation.
+
+When ``CTRL.AUTO_APPLY`` is clear, the engine starts no further iteration
+after a commit until the committed set has been sent by ``CTRL.APPLY``.
+``STATUS.APPLY_PENDING`` shows that it is waiting. Without this hold the
+cubic coefficients would integrate the same error at every iteration, since
+the transmitter never sees the new set.
+
+Clearing ``CTRL.ENABLE`` aborts the iteration at once if its set is not yet
+committed: no coefficient changes and nothing is written. Once the set is
+committed, its 17 writes complete before the clear takes effect. A commit and
+an enable clear in the same ``clk`` cycle count as a committed set.
+
+APB
+---
+
+The registers are 32 bits wide in the ``clk`` domain and are reached through
+an APB4 bridge in the ``pclk`` domain. The bridge registers its inputs, so an
+access takes at least three ``pclk`` cycles including SETUP, and a transfer
+starts on registered ``apb_psel`` alone, whatever ``apb_penable`` shows. The
+bridge ignores registered ``apb_psel`` in the cycle in which ``apb_pready``
+is high and in the next cycle, so a finished access is never started twice.
+
+Each access crosses to the ``clk`` domain by a request and acknowledge
+handshake with held data. ``apb_pready`` is high for one cycle at the end of
+every transfer. ``apb_pslverr`` and ``apb_prdata`` are valid only then and
+are 0 in every other cycle. A write applies only the bytes that
+``apb_pstrb`` enables. The bridge answers at once with ``apb_pslverr`` and no
+effect, without a crossing, while the core is in reset (below).
+
+An access completes with ``apb_pslverr`` and no effect when:
+
+- its address is not in the register map (a read returns 0);
+- it writes a coefficient while ``CTRL.ENABLE`` is set or a set is being
+  sent;
+- it writes ``CTRL`` with ``APPLY`` set while an iteration is under way
+  (``STATUS.BUSY``); the other fields of that write are not applied either.
+
+Writes to read-only registers and fields are ignored without an error.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x1D3C_0n06
+     - 31:16 0x1D3C; 11:8 ``LANES`` (n); 3:0 banks, 6
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - 0 ``ENABLE``; 1 ``AUTO_APPLY``; 2 ``AUTO_LAG``; 8 ``APPLY``
+       (write 1 to send the set in use; reads 0)
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - 0 ``BUSY`` (an iteration is under way, from the wait for valids
+       to the last write); 1 ``APPLY_PENDING``; 2 ``SENDING`` (a set is being
+       written); 3 ``CAPTURE``
+   * - 0x00C
+     - ``IRQ_STATUS``
+     - W1C
+     - 0
+     - 0 ``DONE`` (a set was committed); 1 ``ABANDON`` (a capture was
+       abandoned)
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - bits as ``IRQ_STATUS``
+   * - 0x014
+     - ``LAG``
+     - RW
+     - 0
+     - 5:0 programmed lag
+   * - 0x018
+     - ``LAG_FLOOR``
+     - RW
+     - 0x0800
+     - 14:0 least magnitude at which the automatic lag is used
+   * - 0x01C
+     - ``LAG_RESULT``
+     - RO
+     - 0
+     - 5:0 best lag of the last capture; 22:8 its magnitude; 31 the lag used
+       came from the search
+   * - 0x020
+     - ``STEP``
+     - RW
+     - 0x1E12
+     - 5:0 μ0 (gain step, 18); 13:8 μ (cubic step, 30)
+   * - 0x024
+     - ``ITERATIONS``
+     - RO
+     - 0
+     - committed sets, wrapping at 2^32
+   * - 0x028
+     - ``ABANDONS``
+     - RO
+     - 0
+     - 15:0 abandoned captures, wrapping at 2^16
+   * - 0x02C
+     - ``LAG_USED``
+     - RO
+     - 0
+     - 5:0 lag of the last correlation
+   * - 0x040 + 4(k−1)
+     - ``THRESH1`` to ``THRESH7``
+     - RW
+     - k·2^20
+     - 23:0 segment threshold T_k
+   * - 0x080 + 4k
+     - ``COEF0`` to ``COEF16``
+     - RW
+     - 0x0000_4000 for k = 0, else 0
+     - 15:0 I, 31:16 Q, signed
+
+Interrupt
+---------
+
+``irq`` is high while any bit is set in both ``IRQ_STATUS`` and
+``IRQ_ENABLE``. The status is held in the ``clk`` domain, and ``irq`` follows
+it through a synchronizer and an output register in the ``pclk`` domain,
+within four ``pclk`` cycles.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are independent, and either may be asserted at any
+time.
+
+While ``rst_n`` is asserted, and for a stretch of at most 64 ``clk`` cycles
+after it is released, the core is in reset. The ``clk`` domain is reset:
+every register takes its reset value, the banks are reset, an iteration under
+way is lost, and a coefficient burst is cut short (its ``coef_last`` never
+comes). The streams are ignored, the coefficient port is idle, and ``irq``
+falls. The bridge answers every access at once with ``apb_pslverr`` and no
+effect. An access that was already crossing when the reset came completes
+with ``apb_pslverr``; a write that it carried may have taken effect before the
+reset cleared it. The bridge learns that the core has left reset within four
+``pclk`` cycles after the stretch ends, and accesses are then carried out
+normally.
+
+While ``presetn`` is asserted, the engine keeps calibrating, ``irq`` is low
+and ``apb_pready`` is low. An access that was crossing when ``presetn`` came
+may or may not take effect. After ``presetn`` is released, a transfer whose
+SETUP is in the first cycle is carried out normally, because the bridge starts
+on ``apb_psel`` alone.
+
+Order of requests that meet
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - APB coefficient write while the update commits
+     - The write is refused with ``apb_pslverr``, since ``CTRL.ENABLE`` is set
+       whenever an update runs.
+   * - ``CTRL.ENABLE`` cleared in the cycle of a commit
+     - The set counts as committed and is sent in full if automatic apply is
+       on.
+   * - ``CTRL.APPLY`` while a set is being sent
+     - Refused with ``apb_pslverr`` if an iteration is under way; otherwise a
+       second burst of the set in use follows the first.
+   * - ``LAG``, ``THRESHn`` or ``STEP`` written in mid-iteration
+     - Used from the next correlation on.
+   * - ``IRQ_STATUS`` bit cleared in the cycle that sets it
+     - The bit stays set.
+   * - APB access while ``rst_n`` is asserted
+     - ``apb_pslverr`` at once, no effect.
+   * - Stream words while ``rst_n`` is asserted
+     - Ignored; the first capture after the reset starts no earlier than the
+       end of the stretch.

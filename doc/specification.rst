@@ -1,0 +1,553 @@
+IMD3 calibration engine: specification
+======================================
+
+The engine calibrates third-order intermodulation in one transmit channel of a
+direct-RF transceiver. It captures 3,072 words of the transmit reference and
+of the observation receiver's output, two complex samples a word, into six
+SRAM banks. The correlator lanes then read the banks in parallel, form the
+linear error against the observation at the programmed lag, and accumulate
+its correlation with a regenerated cubic reference in eight amplitude
+segments and two memory taps. An LMS update sums the lanes into 17 complex
+coefficients and writes them to the DAC datapath. Between bursts the engine
+idles with its partitions' clocks stopped at the root.
+
+What software and the neighbouring blocks see at the ports and registers is
+given in the interface description. This document gives the arithmetic, the
+partition and its ports, the pipeline, clocking, floorplan and budgets.
+
+Levels and sizing
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Sign-off configuration
+   * - Assembled top
+     - ``imd3cal``
+     - one, placed four times on the chip
+     - ``signoff/imd3cal.toml``
+   * - Bank partition
+     - ``cal_bank``
+     - ``u_bank0`` to ``u_bank5``
+     - ``signoff/cal_bank.toml``
+
+The sizing parameter is ``LANES``, the correlator lanes in each bank,
+planned 2 and accepted 1 or 2. It is a localparam of the package
+``imd3cal_pkg``, because the hardened bank is instantiated with no parameter
+override. Defining ``IMD3CAL_ONE_LANE`` at compile time selects one lane; the
+regression of that count is ``make sim-one-lane``. A bank learns its index
+from the tied input ``bank_id``.
+
+Arithmetic
+----------
+
+Every figure below is exact. The reference model in ``model/`` implements it
+and is the arbiter of any disagreement between the RTL and the testbench.
+
+Notation: ``sat_n(v)`` limits v to the n-bit two's complement range, and
+``>>>`` is an arithmetic shift right (a floor division by a power of two).
+A complex product with a conjugate is
+``(a + jb)·conj(c + jd) = (ac + bd) + j(bc − ad)``.
+
+Samples
+~~~~~~~
+
+Capture word n (0 to 3,071) carries samples 2n in bits 31:0 and 2n+1 in bits
+63:32, each with I in the low half. Word n is stored in bank ``n mod 6`` at
+bank word ``n div 6``. Bank word w is kept in SRAM ``ref0`` or ``obs0`` at
+address ``w div 2`` when w is even, and in ``ref1`` or ``obs1`` when it is
+odd. Sample s (0 to 6,143) therefore lies in bank ``(s div 2) mod 6``, bank
+word ``s div 12``, half ``s mod 2``.
+
+Lane front end
+~~~~~~~~~~~~~~
+
+For reference sample x[s] and observation sample y[s + L], where L is the lag
+in use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+     - Range
+   * - rounded sample
+     - ``r(v) = sat_12((v + 8) >>> 4)`` for each of I and Q
+     - −2048 to 2047
+   * - x, y
+     - ``r(x[s])``, ``r(y[s + L])``
+     - 12 bits signed
+   * - power
+     - ``m = xI² + xQ²``
+     - 0 to 2^23, 24 bits unsigned
+   * - segment
+     - ``g = number of k in 1..7 with m ≥ T_k``
+     - 0 to 7
+   * - rounded power
+     - ``mr = (m + 1024) >> 11``
+     - 0 to 4096
+   * - cubic reference
+     - ``φI = sat_12((xI·mr + 2048) >>> 12)``, ``φQ`` alike
+     - 12 bits signed
+   * - linear estimate
+     - ``hI = (GI·xI − GQ·xQ + 8192) >>> 14``,
+       ``hQ = (GI·xQ + GQ·xI + 8192) >>> 14``
+     - 15 bits signed
+   * - error
+     - ``eI = sat_12(yI − hI)``, ``eQ = sat_12(yQ − hQ)``
+     - 12 bits signed
+
+T_1 to T_7 are the programmed segment thresholds (24 bits unsigned). G is
+coefficient 0, the observation path's complex gain, with 1.0 = 16,384
+(signed 16 bits, 14 fraction bits). The thresholds and G are those sampled
+at the start of the correlation.
+
+Correlation
+~~~~~~~~~~~
+
+Every reference sample s from 0 to 6,143 is processed once, by one lane.
+Its observation partner is valid when ``s + L ≤ 6143``, and its predecessor
+exists when ``s ≥ 1``. For each sample with a valid partner:
+
+- accumulator 0 gains ``e·conj(x)``;
+- accumulator ``1 + g`` gains ``e·conj(φ)``;
+- if the predecessor exists, accumulator ``9 + g[s−1]`` gains
+  ``e·conj(φ[s−1])``, where ``φ[s−1]`` and ``g[s−1]`` are those of sample
+  s−1.
+
+Each product term is at most 2^23 in magnitude (25 bits signed). A lane's
+accumulators are 36 bits for each of I and Q and wrap, which never happens
+because a lane takes at most 1,024 samples. The sums over all lanes, R_0 to
+R_16, are 38 bits signed and are the same for either lane count.
+
+Update
+~~~~~~
+
+With ``rnd(v, μ) = v`` for μ = 0 and ``(v + 2^(μ−1)) >>> μ`` otherwise, the
+new set is:
+
+- ``G' = sat_16(GI + rnd(R0I, μ0)) + j·sat_16(GQ + rnd(R0Q, μ0))``;
+- for k = 1 to 16, with ``P_k = conj(G)·R_k`` (exact, 55 bits),
+  ``c_k' = sat_16(c_kI − rnd(P_kI, μ)) + j·sat_16(c_kQ − rnd(P_kQ, μ))``.
+
+G and the c_k on the right are the values sampled at the start of the
+correlation, and μ0 and μ are the step sizes sampled then. The gain moves
+with its correlation and each cubic coefficient against its correlation
+rotated back by the gain, so the loop converges whatever the observation
+path's phase.
+
+Lag search
+~~~~~~~~~~
+
+The sign of a 16-bit value is +1 when bit 15 is 0 and −1 otherwise. For
+every even observation sample t = 2n of the capture (n = 0 to 3,071) and
+every lag L from 0 to 63 with ``t − L ≥ 0``, the lag accumulator pair of L
+gains ``sgn(y[t])·conj(sgn(x[t − L]))``, whose parts are each −2, 0 or +2.
+The accumulators are 14 bits signed and are cleared at word 0 of each
+capture. At the end of the capture the magnitude
+``M_L = |C_L,re| + |C_L,im|`` (15 bits) is formed and the lag with the
+largest M_L is found, ties going to the smaller lag. In automatic mode that
+lag is used for the correlation of the same capture when its magnitude is
+greater than the programmed floor, and the programmed lag otherwise.
+
+Units and data flow
+-------------------
+
+Capture writer
+~~~~~~~~~~~~~~
+
+A capture starts at the first cycle in which the stream input registers hold
+both valids while the engine waits for one, and stores 3,072 consecutive words
+of each stream. If either valid falls before word 3,071, the capture is
+abandoned, counted, and restarted at word 0 on the next cycle with both valids
+high. A bank takes one write a cycle, so the writer sends ``wr_ref``,
+``wr_obs`` and ``wr_addr`` to every bank along the spine, with a one-hot
+``wr_en``.
+
+Read scheduling and the crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With r = L mod 12 and k = L div 12, the read cycles a run from 0 to
+1,024/``LANES`` − 1. With two lanes, lane i = 2b + h of bank b takes
+reference sample 12a + i, so every bank reads reference bank word a each
+cycle. With one lane, bank b's lane takes sample 12(a div 2) + 2b + (a mod 2),
+so the bank reads bank word a div 2 and uses half a mod 2.
+
+The observation sample that lane slot i needs lies in slot (i + r) mod 12 of
+the twelve 32-bit slots that the banks return, at bank word a' + k, plus one
+where that slot index is below r (a' is the reference bank word). Bank b
+therefore reads word ``a' + k + [2b < r]`` for its low half and
+``a' + k + [2b + 1 < r]`` for its high half. With an odd r, bank ``(r − 1)/2``
+reads two consecutive words, one from each observation SRAM, and returns the
+low half of one and the high half of the other. A half whose word is beyond
+bank word 511 is returned with its valid flag low. The crossbar is a rotation
+of the twelve slots and their valid flags by r, in one register stage, and
+bank b receives rotated slots 2b and 2b + 1 on ``xb_data``.
+
+Observation read latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The path from the observation read-address register to the lane input
+register takes six cycles, identical for every bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Level
+   * - 0
+     - observation read-address register
+     - bank
+   * - 1
+     - SRAM read data
+     - bank
+   * - 2
+     - ``obs_data`` output register
+     - bank
+   * - 3
+     - crossbar input register
+     - top
+   * - 4
+     - crossbar output register
+     - top
+   * - 5
+     - ``xb_data`` input register
+     - bank
+   * - 6
+     - lane input register
+     - bank
+
+The specification's bound is seven cycles. The seventh cycle is kept as a
+spare register stage at the top, to be inserted for every bank alike only if
+the farthest bank's wire needs it. The reference read is issued four cycles
+after the observation read, so that its data meets the observation sample at
+the lane input register.
+
+Lane
+~~~~
+
+A lane takes one sample pair a cycle and is pipelined for the core clock.
+The segment accumulate is a one-cycle read-modify-write with no register
+inside it, so a sample in the same segment as the one before it sees its sum.
+The three accumulator groups (0, 1 to 8 and 9 to 16) are updated in the same
+pipeline stage.
+
+Memory-tap ring
+~~~~~~~~~~~~~~~
+
+Sample s−1 of a bank's first lane is the last lane's sample in the previous
+bank, and bank 0 takes bank 5's from the previous read cycle. Each bank sends
+its last lane's φ, segment and a valid flag on ``tap_out`` and takes its
+neighbour's on ``tap_in``, both registered at the pins. The link from bank 5
+to bank 0 has 2/``LANES`` more registers at the top. Each bank delays its own
+tap-0 terms by a fixed count to meet the incoming tap-1 terms: two cycles with
+two lanes and three with one. Within a bank, lane 1 takes lane 0's sample as
+its predecessor. With one lane, the upper sample of a word takes the lane's
+own previous sample as its predecessor.
+
+Lag search
+~~~~~~~~~~
+
+The lag search runs during every capture and keeps a history of the last 64
+reference signs. At the end of the capture a pipelined comparator tree gives
+the best lag and its magnitude, which are registered in ``LAG_RESULT``.
+
+LMS update
+~~~~~~~~~~
+
+After the correlation has drained, the update steps ``acc_sel`` from 0 to 16.
+Each bank returns the sum of its lanes for that index on ``acc_out``, and
+the top adds the six banks in a pipelined tree. One complex multiplier forms
+``conj(G)·R_k`` a coefficient a cycle. The new set is committed in one cycle,
+so an APB read never sees a partial set.
+
+Iteration
+~~~~~~~~~
+
+One iteration takes 3,072 capture cycles, 1,024/``LANES`` correlation read
+cycles and at most 100 further cycles, which cover the lag decision, the
+configuration broadcast, the drain of the read path and the lanes, the
+readout, the update, the commit and the 17 coefficient writes.
+
+Bank partition
+--------------
+
+Each bank holds four ``fakeram_256x64`` macros behind the wrapper
+``sram_256x64``: ``ref0`` and ``ref1`` hold the even and odd bank words of the
+reference, and ``obs0`` and ``obs1`` the same of the observation. Every bank
+port is registered at the pin. Inputs are registered on the bank's own
+clock before use, and outputs leave from registers.
+
+.. list-table:: Bank ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - the bank clock, from its root gate at the top
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the top's reset pipeline
+   * - ``bank_id``
+     - in
+     - 3
+     - the bank's index, tied at the top
+   * - ``wr_en``
+     - in
+     - 1
+     - this bank's bit of the one-hot capture write enable
+   * - ``wr_addr``
+     - in
+     - 9
+     - bank word of the write
+   * - ``wr_ref``, ``wr_obs``
+     - in
+     - 64 each
+     - reference and observation words
+   * - ``rd_valid``
+     - in
+     - 1
+     - a correlation read cycle
+   * - ``rd_clear``
+     - in
+     - 1
+     - one cycle before the first read cycle; clears every accumulator
+   * - ``rd_ref_addr``
+     - in
+     - 9
+     - reference bank word a'
+   * - ``rd_obs_addr``
+     - in
+     - 10
+     - observation base word a' + k
+   * - ``rd_rot``
+     - in
+     - 4
+     - r = L mod 12, constant over a correlation
+   * - ``rd_half``
+     - in
+     - 1
+     - sample half with one lane, 0 with two
+   * - ``obs_data``
+     - out
+     - 64
+     - observation slots 2b and 2b+1, edge 2 of the read path
+   * - ``obs_valid``
+     - out
+     - 2
+     - valid flags of those slots
+   * - ``xb_data``
+     - in
+     - 64
+     - rotated slots 2b and 2b+1 from the crossbar, edge 4
+   * - ``xb_valid``
+     - in
+     - 2
+     - their valid flags
+   * - ``tap_in``
+     - in
+     - 28
+     - predecessor's φ (I in 11:0, Q in 23:12), segment (26:24), valid (27)
+   * - ``tap_out``
+     - out
+     - 28
+     - the same of this bank's last lane
+   * - ``acc_sel``
+     - in
+     - 5
+     - accumulator index for readout
+   * - ``acc_out``
+     - out
+     - 72
+     - sum of the lanes' accumulators, I in 35:0 and Q in 71:36
+   * - ``cfg_valid``
+     - in
+     - 1
+     - configuration write
+   * - ``cfg_addr``
+     - in
+     - 3
+     - 0 to 6: thresholds T_1 to T_7; 7: G
+   * - ``cfg_data``
+     - in
+     - 32
+     - threshold in 23:0, or G with I in 15:0 and Q in 31:16
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - scan controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - scan chains, tied low in the RTL and stitched after placement
+
+Bank timing, counted in edges of the bank clock from the edge that registers
+a port at the pin:
+
+- a write reaches its SRAM one edge after ``wr_en`` is registered;
+- ``obs_data`` follows ``rd_obs_addr`` by three edges (pin register, read
+  address register, SRAM, output register);
+- ``acc_out`` follows ``acc_sel`` by two edges;
+- a configuration word takes effect one edge after it is registered, and the
+  top sends all eight at least four cycles before the first ``rd_valid``.
+
+Inside a bank the lanes sit behind one clock gate, opened while the read
+pipeline carries a valid flag or a clear, and the write path behind another,
+opened while writes arrive. Both are forced open while the bank's reset is
+asserted and in scan mode.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Frequency
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 1474.56 MHz, 678 ps, from the sample clock
+     - every unit but the APB bridge
+   * - ``pclk``
+     - ``pclk``
+     - 200 MHz, asynchronous to ``clk``
+     - APB bridge and interrupt output
+
+Scan shift runs both clocks at 200 MHz. The modes are ``func``
+(``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (``scan_en`` = 1,
+``test_mode`` = 1), each with its own SDC. Uncertainty is 20 ps for setup and
+8 ps for hold in every mode.
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
+are active low and asynchronous at the port. Each passes a two-stage
+synchronizer and then resets its domain synchronously, because the kit has no
+scan flop with an asynchronous reset. In ``test_mode`` the synchronizers are
+bypassed so that the scan controls reset.
+
+The synchronized core reset loads a stretch counter. While the counter runs,
+every root gate is held open, the banks' reset is held asserted, and the
+controller and capture writer stay idle. The banks' reset is released only
+after every root and inner gate has been open for at least two cycles with the
+reset at the bank's registers, and the controller starts only after the reset
+has left the deepest bank pipeline. A pulse that the synchronizer sees
+therefore resets every bank however short it is, and no stream word reaches
+a bank that is still in reset. The top sends the reset to every bank through
+equal pipeline stages, so all banks leave reset in the same cycle.
+
+Clock gating and idle power
+---------------------------
+
+Each bank's ``clk`` is driven by its own gate at the top. The clock root, the
+six gates, their enable flops and the controller sit together at the centre
+of the spine. Each enable is registered in a flop beside its gate, clocked
+from the ungated root branch, so the early gate never sees a late enable. The
+path into that flop starts at a leaf-clocked register and loses the whole
+insertion delay, so the wake-up request is registered beside the gates and
+reaches the enable flops over a short wire. This hop is an ordinary
+one-cycle path and carries no timing exception: a two-cycle path would let an
+enable flop sample the request while it changes, and could give a bank a
+short clock pulse. If placed timing fails it, the request register moves to a
+clock branch of intermediate latency.
+
+The controller raises the request when the input registers first see both
+valids, and the capture pipeline to the banks has the stages that this
+costs, so a bank's clock runs for two cycles before its first write. A gate
+closes only after the bank's pipelines have drained to their idle values,
+and every root gate is open while the core reset or its stretch is under way.
+
+At the top, the stream input registers and the first writer stage sit on the
+ungated branch with valid enables, so word 0 is never lost. The lag search
+is gated off outside a capture but stays clocked until its decision is
+registered. Idle means no iteration under way, with only the root of the tree,
+the controller and the APB bridge clocked. Standard-cell power while idle is
+at most 15% of that during sustained iterations, measured on the final netlist
+from the testbench's two windows at SS 0.63 V 100 C and recorded at TT too.
+Leakage sets this ratio: an SLVT cell leaks about 40 times as much as an RVT
+cell at SS 100 C. Cells are therefore RVT by default, LVT where timing needs
+it and SLVT only on the few paths that need it, with Vt recovered by slack
+after routing.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, wider than tall. The banks stand in two rows of
+three around a horizontal spine of top logic: banks 0, 1 and 2 from west to
+east in the north row and banks 3, 4 and 5 from east to west in the south
+row. North-row banks are placed R0 and south-row banks R180, so every bank's
+pin edge faces the spine and each ring link is a hop of about 50 um. The
+crossbar, lag search, controller and clock root sit in the middle of the
+spine, the capture input registers and the coefficient port at its west end,
+the observation input registers at its east end, and the APB bridge below the
+channel mouth nearest the north pins. Channels between banks are plain, at
+most 12 um wide, and carry buffers only.
+
+The spine's height is set by the signals that cross its narrowest cut,
+between the west and middle columns, where only M2, M4 and M6 run east to
+west. With configuration on the narrow addressed bus, that cut carries about
+650 signals: the observation read data and lane samples of two banks, the
+capture write bus, the accumulator readout, the ring and the coefficient
+port. On M2, M4 and M6 at the kit's pitches, with 40% of M4 and M6 kept for
+the spine's own cells, that needs about 45 um. With a spine of height S and
+channels of 12 um, a 3:2 die needs each bank to be S/2 − 8 um wider than
+tall.
+
+A bank has all its signal pins on its south edge in R0. The ``obs_``,
+``xb_`` and ``wr_`` pins sit in the middle third of that edge, ``tap_in``
+just inboard of the west observation SRAM and ``tap_out`` just inboard of the
+east one. Its SRAMs stand upright in the four corners, with the observation
+pair next to the pin edge, the reference pair behind it and every pin side
+facing the lanes in the middle. The farthest bank's ``obs_`` bits lie about
+190 um from the crossbar, which sets the one-cycle hops at edges 3 and 5.
+
+Banks route on M1 to M6 and the top on M1 to M7, and M8 and M9 carry only
+chip power. Each bank starts at 62% utilization, taken as standard-cell and
+macro area over core area on the scan-inserted netlist at the floorplan. Its
+grid has M1 and M2 rails, M5 straps that also reach the SRAMs' M4 supply pins,
+and M6 straps that are its supply pins. The top joins them with M7 straps and
+feeds M7 from M8 and M9, with bump sources on M9. The outline is derived from
+the first placed banks and is fixed at RTL freeze.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Partition
+     - Top
+   * - Cells, estimate
+     - 50,000
+     - 22,000
+   * - Static IR drop per rail
+     - 1.0%
+     - 2.0%
+   * - Signal layers
+     - M1 to M6
+     - M1 to M7
+   * - SLVT share of cells
+     - at most 25%
+     - at most 25%
+
+Every bank port is registered at the pin. The bank's port budget gives the
+top 60% of the period for its clock-to-output and wire on each crossing
+(407 ps), and leaves the bank 40% (271 ps) for a register, a buffer and the
+pin wire. The bank's SDC therefore sets an input delay of 407 ps and an
+output delay of 407 ps on every signal port, against the bank's own clock.
+The top's tree balances each bank's clock pin against the bank's own
+insertion delay from its timing view. Flat setup and hold across both levels,
+with extracted parasitics, is the project's own run, and each block keeps
+6 ps of hold margin for it. Figures from the SRAMs are estimates, because
+``fakeram_256x64`` has an abstract and a typical-only Liberty, which sign-off
+derates by 10%.
