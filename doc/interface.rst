@@ -196,6 +196,14 @@ the last write. From the first word of one capture to the first word of the
 next, with both valids held high, takes at most 3,172 + 1,024/``LANES``
 cycles.
 
+With both valids held high and automatic apply on, iterations follow each
+other with no gap: word 0 of the next capture is the first pair with both
+valids high that is presented at the pins in the cycle after the one in which
+``coef_last`` is presented, or later. The same rule holds after a set sent
+by ``CTRL.APPLY``. After ``CTRL.ENABLE`` is set, word 0 is the first pair
+with both valids high at the pins from the fourth ``clk`` cycle after the
+write completes on the APB side.
+
 The lag, the thresholds, the step sizes and the set in use are sampled at
 the start of each correlation, so a write to them in mid-iteration takes
 effect at the next correlation.
@@ -205,6 +213,9 @@ after a commit until the committed set has been sent by ``CTRL.APPLY``.
 ``STATUS.APPLY_PENDING`` shows that it is waiting. Without this hold the
 cubic coefficients would integrate the same error at every iteration, since
 the transmitter never sees the new set.
+
+An ``CTRL.APPLY`` accepted while the engine waits for valids sends the set
+in use first, and the capture waits for the end of that burst.
 
 Clearing ``CTRL.ENABLE`` aborts the iteration at once if its set is not yet
 committed: no coefficient changes and nothing is written. Once the set is
@@ -264,9 +275,10 @@ Registers
      - ``STATUS``
      - RO
      - 0
-     - 0 ``BUSY`` (an iteration is under way, from the wait for valids
-       to the last write); 1 ``APPLY_PENDING``; 2 ``SENDING`` (a set is being
-       written); 3 ``CAPTURE``
+     - 0 ``BUSY`` (an iteration is under way, from its word 0 to its
+       last write, or to its commit without automatic apply);
+       1 ``APPLY_PENDING``; 2 ``SENDING`` (a set is being written);
+       3 ``CAPTURE`` (a capture is under way)
    * - 0x00C
      - ``IRQ_STATUS``
      - W1C
