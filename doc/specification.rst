@@ -390,15 +390,17 @@ clock before use, and outputs leave from registers.
      - 8 each
      - scan chains, tied low in the RTL and stitched after placement
 
-Bank timing, counted in edges of the bank clock from the edge that registers
-a port at the pin:
+Bank timing is counted in edges of the clock from edge E, the edge at which
+the bank's pin register takes a value that the top launched at edge E − 1:
 
-- a write reaches its SRAM one edge after ``wr_en`` is registered;
-- ``obs_data`` follows ``rd_obs_addr`` by three edges (pin register, read
-  address register, SRAM, output register);
-- ``acc_out`` follows ``acc_sel`` by two edges;
-- a configuration word takes effect one edge after it is registered, and the
-  top sends all eight at least four cycles before the first ``rd_valid``.
+- a write reaches its SRAM at edge E + 1;
+- the ``obs_data`` register holds the words read for ``rd_obs_addr`` from
+  edge E + 3 (read-address register at E + 1, SRAM at E + 2);
+- the ``xb_data`` pin register takes the crossbar's output at E + 6, and the
+  lane input register holds the sample pair at E + 7;
+- the ``acc_out`` register holds the sum for ``acc_sel`` from edge E + 2;
+- a configuration word takes effect at edge E + 1, and the top sends all eight
+  at least four cycles before the first ``rd_valid``.
 
 Inside a bank the lanes sit behind one clock gate, opened while the read
 pipeline carries a valid flag or a clear, and the write path behind another,
