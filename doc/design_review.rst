@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each finding below was
+worked as a concrete case through the plan, and the plan was changed as its
+fix says. A second reading of the plan added findings R2-1 to R2-5. Every
+finding has a test or a run that covers it; the last column names it, and
+the runs table in ``runs/`` gives its latest result.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With e = y − G·x and every coefficient moved by −R·2^−μ, a true gain
+       of 1.0 with G = 0.5 gives R0 > 0, so G moves away and saturates. With
+       that sign right, the cubic set still diverges where Re(G) ≤ 0 (paths
+       at 90 and 180 degrees).
+     - fatal
+     - G + rnd(R0·2^−μ0) for the gain and c − rnd(conj(G)·R·2^−μ) for the
+       cubic set, with one complex multiplier in the update.
+     - Bench run ``test=phases`` (closed loop at 0, 90 and 180 degrees,
+       every write checked against the model); model test
+       ``convergence_phases`` and ``wrong_sign_diverges``.
+   * - DR-2
+     - With one lane, bank 3's sample 12w+6 needs bank 2's sample 12w+5,
+       which arrives a cycle later than bank 0's predecessor through one top
+       register, so 11 of every 12 tap-1 terms pair with the wrong sample.
+     - serious
+     - 2/``LANES`` registers on the bank 5 to bank 0 link, a tap-0 delay of
+       2 with two lanes and 3 with one, and the lane's own previous sample for
+       the upper half.
+     - Model test ``partition_equals_sample_order`` at both lane counts;
+       ``make sim-one-lane`` (bench at one lane, accumulators 9 to 16
+       compared through the coefficient writes).
+   * - DR-3
+     - A one-cycle ``rst_n`` pulse gates a bank off before its pipelined
+       reset arrives, freezing it mid-correlation with live valid flags.
+     - serious
+     - A stretch counter from the synchronized reset holds every gate open,
+       the banks' reset asserted, and the controller and writer idle until
+       the reset has passed the deepest bank pipeline.
+     - Bench run ``test=core_reset`` (one-cycle pulses in mid-correlation,
+       mid-capture and while idle, each followed by a checked iteration);
+       the four-state run after reset.
+   * - DR-4
+     - Clearing the enable or asserting ``rst_n`` after write 5 of a burst
+       leaves the DAC datapath with a mix of old and new coefficients.
+     - serious
+     - After the commit the 17 writes complete before the enable clear takes
+       effect, and ``coef_last`` marks the 17th so the DAC datapath applies
+       only whole sets.
+     - Bench run ``test=abort`` (enable cleared before and after the
+       commit; ``rst_n`` during a burst), with the bench's DAC model applying
+       only on ``coef_last``.
+   * - DR-5
+     - A SETUP phase in the first cycles after ``presetn`` rises is missed by
+       the registered bridge, and the access is lost or hangs.
+     - serious
+     - ``apb_pready`` low in reset, and a transfer starts on registered
+       ``apb_psel`` alone.
+     - Bench run ``test=apb_reset`` (a write and a read in the first
+       ``pclk`` cycle after ``presetn`` rises, and after ``rst_n`` rises).
+   * - DR-6
+     - The root-gate enable flop, clocked early, misses setup from a
+       leaf-clocked register at the die edge by about 75 ps.
+     - serious
+     - Root, gates, enable flops and controller at the centre of the spine,
+       the wake-up request registered beside the gates, and one more capture
+       stage to keep two cycles of lead. No multicycle path (R2-1).
+     - Placed and routed setup slack on the enable flops at SS (runs/).
+   * - DR-7
+     - About 800 signals cross the spine between the west and middle
+       columns, more than a 30 um spine carries on M2, M4 and M6.
+     - serious
+     - Configuration on a narrow addressed bus, a spine of about 45 um, and
+       banks S/2 − 8 um wider than tall.
+     - Top global route with no overflow; the floorplan check in CI
+       (channel widths, spine, die ratio).
+   * - DR-8
+     - At SS 100 C an SLVT cell leaks about 40 times as much as RVT, so a
+       design at the 25% SLVT cap reads an idle-to-full ratio near 25%.
+     - serious
+     - The ratio is judged at SS 100 C and recorded at TT; RVT by default,
+       LVT where timing needs it, SLVT only where nothing else closes.
+     - The idle-to-full power script on the routed netlists at SS and TT,
+       with the SLVT and LVT shares.
+   * - DR-9
+     - A gated stage behind the input registers first clocks two cycles after
+       both valids rise and takes word 1; a lag search gated off at the end of
+       capture cannot finish its decision.
+     - serious
+     - Stream input registers and the first writer stage on the ungated
+       branch with valid enables; the lag search clocked until its decision
+       is registered.
+     - Bench runs ``test=abandon`` (word 0 of every capture checked) and
+       ``test=lags`` (automatic lag found in the same iteration).
+   * - DR-10
+     - Rounding 32767 to 12 bits gives 2048, which wraps to −2048 and flips
+       x and φ in segment 7.
+     - minor
+     - Rounding saturates to [−2048, 2047], and e saturates to 12 bits.
+     - Bench run ``test=segments`` (full-scale peaks); model test
+       ``full_scale_saturates``.
+   * - DR-11
+     - ``tap_in`` and ``tap_out`` at the ends of the pin edge fall under the
+       observation SRAMs, so their registers cannot sit at the pins.
+     - minor
+     - Tap pins just inboard of the observation SRAMs; ring hops of about
+       50 um.
+     - The floorplan check (pin order) and the placed ring paths' slack.
+   * - R2-1
+     - A two-cycle exception on the hop into the root-gate enable flops lets
+       them sample the request while it changes, so one bank can get a short
+       clock pulse while static timing and simulation pass.
+     - serious
+     - No exception on that hop: it is an ordinary one-cycle path, and if
+       placed timing fails it, the request register moves to a clock branch of
+       intermediate latency.
+     - The constraints hold no exception on the enable flops
+       (``signoff run --early``, exceptions check); placed setup slack.
+   * - R2-2
+     - A leaf-clocked coefficient register cannot meet 270 ps of output delay
+       counted from the ``clk`` pin.
+     - not a fault
+     - The port budgets count from the mean clock arrival at the port
+       registers, as the chip's clock is balanced to them, so the register
+       has 388 ps for clock-to-output and wire. An early branch would break
+       the window of port-register arrivals instead.
+     - The sign-off port budget and clock checks on the routed top.
+   * - R2-3
+     - With automatic apply off, each iteration subtracts the same step again
+       because the transmitter never sees the new set, so the set integrates
+       to saturation before software applies it.
+     - serious
+     - With automatic apply off, no iteration starts after a commit until
+       ``CTRL.APPLY`` has sent the set.
+     - Bench run ``test=manual_apply``.
+   * - R2-4
+     - A one-cycle core reset while every gate is closed reaches the banks'
+       pins before their clocks start, so the banks keep their old state.
+     - serious
+     - The stretch counter also holds the banks' reset asserted until every
+       root and inner gate has been open for at least two cycles.
+     - Bench run ``test=core_reset`` (pulse while idle, then a checked
+       iteration).
+   * - R2-5
+     - Starting on registered ``apb_psel`` alone repeats an access that has
+       just been answered, and the next access completes without effect.
+     - serious
+     - The bridge ignores registered ``apb_psel`` in the cycle in which
+       ``apb_pready`` is high and in the next cycle, on the immediate error
+       path too.
+     - Bench run ``test=apb_reset`` (back-to-back transfers with
+       ``apb_psel`` held high, near the end of core reset).
+
+Checked and sound
+-----------------
+
+The reviews also worked these through and found them sound: the capture
+interleave, the crossbar rotation and its +1 rule at lags 0, 1, 11, 12, 13,
+37 and 63, the ring with two lanes, the lane widths and accumulator indices,
+the lag search's history and counter widths, the iteration tail, the SRAM
+read stage, the one-stage rotation, the 190 um crossings, the port budgets
+and the 60% split, the IR split between the levels, and the cell estimates
+against the sign-off capacity.
