@@ -1,0 +1,40 @@
+# Tool commands and the rules that run them
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+VERILATOR ?= verilator
+EQUIV ?= eqcheck
+
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 4
+
+# simulation: compile and run at once, or build a Verilator model
+SIM_RUN = $(SIM) sim
+SIM_VERILATE = $(SIM) verilate
+
+# equivalence: one job file
+EQUIV_RUN = $(EQUIV) --config
+
+# versions that go into the build checksums
+TOOL_VERSIONS = { $(SYNTH) --version; $(PNR) --version; }
+
+# $(call run_synth,TOP,SOURCES,SDC,OUT,MACRO_LIBS,BLACKBOXES,FLAVOURS)
+# MACRO_LIBS and FLAVOURS may be left empty for the defaults of synth.tcl.
+define run_synth
+mkdir -p $(4)
+@echo "synthesis: $(1) into $(4)"
+SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
+SYNTH_MACRO_LIBS='$(5)' SYNTH_BLACKBOXES='$(6)' SYNTH_VT='$(7)' \
+SYNTH_THREADS=$(SYNTH_THREADS) \
+$(SYNTH) $(ROOT)/tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -n 30 $(4)/synth.log; exit 1; }
+@grep -h "FLOW-040" $(4)/synth.log || true
+@cat $(4)/$(1).cells.rpt
+endef
+
+# $(call run_layout,SCRIPT,LOG)
+define run_layout
+@echo "layout: $(notdir $(1)), log in $(2)"
+$(PNR) -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+@grep -h "^stage:" $(2) || true
+endef
