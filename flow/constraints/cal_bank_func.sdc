@@ -1,0 +1,38 @@
+# Bank partition, functional mode
+
+# times in ps, loads in fF
+
+create_clock -name clk -period 678 [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Hold the scan controls in functional mode
+set_case_analysis 0 [get_ports scan_en]
+# Keep the clock gates under their own enables
+set_case_analysis 0 [get_ports test_mode]
+
+# Load the outputs and drive the inputs as the top does
+set inputs [all_inputs -no_clocks]
+set_load 10 [all_outputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+
+# Derate for on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAM further, since it has a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+
+# Give the top 60% of the period on each crossing
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 407 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 407 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
