@@ -1,0 +1,186 @@
+# Reference model tests
+
+import pathlib
+import sys
+import time
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import imd3cal_model as model
+
+TESTS = []
+RESIDUE_LAGS = [12 * (r % 5) + r for r in range(12)]
+EDGE_LAGS = [0, 1, 11, 12, 13, 37, 63]
+
+
+def test(function):
+    TESTS.append(function)
+    return function
+
+
+def check(condition, message):
+    if not condition:
+        raise AssertionError(message)
+
+
+def random_capture(seed):
+    rng = np.random.default_rng(seed)
+    tx = rng.integers(0, 1 << 64, model.CAPTURE_WORDS, dtype=np.uint64)
+    obs = rng.integers(0, 1 << 64, model.CAPTURE_WORDS, dtype=np.uint64)
+    gain = tuple(int(v) for v in rng.integers(-32768, 32768, 2))
+    thresholds = sorted(int(v) for v in rng.integers(0, 1 << 23, 7))
+    return tx, obs, gain, thresholds
+
+
+def first_difference(expected, actual):
+    rows = np.nonzero((expected != actual).any(axis=1))[0]
+    return [int(k) for k in rows]
+
+
+# Sample order against the partition
+
+def compare_views(seed, lags):
+    tx, obs, gain, thresholds = random_capture(seed)
+    for lag in lags:
+        expected = model.correlate_samples(tx, obs, lag, gain, thresholds)
+        banks = {}
+        for lanes in (1, 2):
+            result = model.correlate_partition(tx, obs, lag, gain, thresholds, lanes)
+            rows = first_difference(expected, result.total)
+            check(not rows, f"lag {lag}, {lanes} lane(s): R differs at {rows}")
+            banks[lanes] = result.banks
+        check(np.array_equal(banks[1], banks[2]), f"lag {lag}: acc_out differs between lane counts")
+
+
+@test
+def views_agree_every_residue():
+    compare_views(11, RESIDUE_LAGS)
+    print(f"    lags {RESIDUE_LAGS} agree at 1 and 2 lanes")
+
+
+@test
+def views_agree_edge_lags():
+    compare_views(12, EDGE_LAGS)
+    print(f"    lags {EDGE_LAGS} agree at 1 and 2 lanes")
+
+
+@test
+def planted_ring_fault_is_caught():
+    tx, obs, gain, thresholds = random_capture(13)
+    lag = 5
+    expected = model.correlate_samples(tx, obs, lag, gain, thresholds)
+
+    # tap-0 delay of two cycles with one lane, the ring's known hazard
+    wrong = model.correlate_partition(tx, obs, lag, gain, thresholds, lanes=1, delay=2).total
+    rows = first_difference(expected, wrong)
+    check(rows == list(range(9, 17)), f"one lane, delay 2: differing rows {rows}, expected 9..16")
+
+    # no extra register on the bank 5 to bank 0 link with two lanes
+    wrong = model.correlate_partition(tx, obs, lag, gain, thresholds, lanes=2, link_stages=0).total
+    rows = first_difference(expected, wrong)
+    check(rows == list(range(9, 17)), f"two lanes, no link register: differing rows {rows}")
+    print("    both planted ring faults differ in R_9 to R_16 only")
+
+
+# Full-scale samples
+
+@test
+def full_scale_saturates_into_segment_seven():
+    x_raw = np.array([[32767, -32768]])
+    y_raw = np.array([[-32768, 32767]])
+    lane = model.front_end(x_raw, y_raw, (16384, 0), model.THRESH_RESET)
+    check(lane.x.tolist() == [[2047, -2048]], f"rounded x {lane.x.tolist()}")
+    check(lane.segment.tolist() == [7], f"segment {lane.segment.tolist()}")
+    check(lane.phi.tolist() == [[2046, -2047]], f"phi {lane.phi.tolist()}")
+    check(lane.error.tolist() == [[-2048, 2047]], f"error {lane.error.tolist()}")
+
+    # whole capture of full-scale pairs through both views
+    tx = model.samples_to_words(np.tile(x_raw, (model.SAMPLES, 1)))
+    obs = model.samples_to_words(np.tile(y_raw, (model.SAMPLES, 1)))
+    lag = 3
+    count = model.SAMPLES - lag
+    term = (-2048 * 2046 + 2047 * -2047, 2047 * 2046 - (-2048) * (-2047))
+    expected = model.correlate_samples(tx, obs, lag, (16384, 0), model.THRESH_RESET)
+    check(tuple(expected[8]) == (count * term[0], count * term[1]), f"R_8 {expected[8]}")
+    check(tuple(expected[16]) == ((count - 1) * term[0], (count - 1) * term[1]), f"R_16 {expected[16]}")
+    check(not expected[1:8].any() and not expected[9:16].any(), "segments 0 to 6 not empty")
+    for lanes in (1, 2):
+        total = model.correlate_partition(tx, obs, lag, (16384, 0), model.THRESH_RESET, lanes).total
+        check(np.array_equal(total, expected), f"{lanes} lane(s) differ on full-scale capture")
+    print(f"    R_8 = {tuple(int(v) for v in expected[8])}")
+
+
+# Lag search
+
+@test
+def lag_search_finds_known_lag():
+    rng = np.random.default_rng(21)
+    source = rng.integers(-20000, 20000, (model.SAMPLES + 64, 2))
+    for lag in (0, 1, 23, 37, 63):
+        tx = model.samples_to_words(source[64:])
+        delayed = source[64 - lag:64 - lag + model.SAMPLES]
+        rotated = np.stack([-delayed[:, 1], delayed[:, 0]], axis=1)
+        obs = model.samples_to_words(rotated)
+        best, magnitude = model.lag_search(tx, obs)
+        check(best == lag, f"lag {lag}: search gave {best} ({magnitude})")
+    print("    lags 0, 1, 23, 37 and 63 found at 90 degrees")
+
+
+@test
+def lag_tie_goes_to_smaller_lag():
+    x_raw = np.full((model.SAMPLES, 2), 100)
+    y_raw = np.full((model.SAMPLES, 2), 100)
+    t = np.arange(model.SAMPLES)
+    y_raw[(t < 10) | (t == 12)] = -100
+    tx = model.samples_to_words(x_raw)
+    obs = model.samples_to_words(y_raw)
+
+    # lags 9, 10, 13 and 14 each sum 3065 sign pairs of +2 on both parts
+    magnitudes = model.lag_magnitudes(tx, obs)
+    tied = [int(v) for v in np.nonzero(magnitudes == magnitudes.max())[0]]
+    check(tied == [9, 10, 13, 14], f"tied lags {tied}")
+    check(int(magnitudes.max()) == 6130, f"magnitude {magnitudes.max()}")
+    best, magnitude = model.lag_search(tx, obs)
+    check(best == 9, f"best lag {best}")
+    print(f"    tie between {tied} gives lag {best}, magnitude {magnitude}")
+
+
+# Whole iteration
+
+@test
+def iteration_views_agree():
+    tx, obs, gain, thresholds = random_capture(31)
+    regs = model.Registers(lag=37, auto_lag=False, thresholds=tuple(thresholds), step=0x1A10,
+                           coefs=(model.join_pair(*gain),) + tuple(range(1, 17)))
+    reference = model.run_iteration(tx, obs, regs)
+    for lanes in (1, 2):
+        result = model.run_iteration(tx, obs, regs, view="partition", lanes=lanes)
+        check(result.coef_words == reference.coef_words, f"{lanes} lane(s): coefficient words differ")
+    check(reference.lag_used == 37 and not reference.from_search, "programmed lag not used")
+    print(f"    COEF0 word {reference.coef_words[0]:08x}, LAG_RESULT {reference.lag_result:08x}")
+
+
+def main():
+    passed = 0
+    failed = 0
+    start = time.time()
+    for function in TESTS:
+        print(f"{function.__name__} ...", flush=True)
+        try:
+            function()
+        except Exception as error:
+            failed += 1
+            print(f"  FAIL {type(error).__name__}: {error}", flush=True)
+        else:
+            passed += 1
+            print("  pass", flush=True)
+    print(f"elapsed {time.time() - start:.1f} s")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
