@@ -1,0 +1,264 @@
+// Integer lag search
+
+module lag_search (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+  input  logic        word_valid,
+  input  logic        last,
+  input  logic [63:0] tx_word,
+  input  logic [63:0] obs_word,
+  output logic        busy,
+  output logic        result_valid,
+  output logic [5:0]  best_lag,
+  output logic [14:0] best_mag
+);
+
+  localparam int LAGS = 64;
+  localparam int HIST = LAGS - 1;
+
+  // Accumulators count in steps of two, so they hold half the correlation.
+  localparam int ACC_W = 14;
+
+  logic       in_valid;
+  logic       in_clear;
+  logic       in_last;
+  logic [1:0] obs_sign;
+  logic [1:0] ref_sign_low;
+  logic [1:0] ref_sign_high;
+
+  logic [1:0] hist_sign [HIST];
+  logic [HIST-1:0] hist_valid;
+
+  logic [1:0] lag_sign [LAGS];
+  logic [LAGS-1:0] lag_valid;
+  logic signed [1:0] step_re [LAGS];
+  logic signed [1:0] step_im [LAGS];
+
+  logic signed [ACC_W-1:0] acc_re [LAGS];
+  logic signed [ACC_W-1:0] acc_im [LAGS];
+  logic [ACC_W-1:0] magnitude [LAGS];
+  logic       acc_done;
+  logic       mag_ready;
+
+  logic [16*ACC_W-1:0] l1_mag;
+  logic [16*2-1:0]     l1_idx;
+  logic                l1_valid;
+  logic [4*ACC_W-1:0]  l2_mag;
+  logic [4*4-1:0]      l2_idx;
+  logic                l2_valid;
+  logic [ACC_W-1:0]    l3_mag;
+  logic [5:0]          l3_idx;
+
+  // Register the sign bits of each word
+  always_ff @(posedge clk) begin
+    obs_sign <= {obs_word[31], obs_word[15]};
+    ref_sign_low <= {tx_word[31], tx_word[15]};
+    ref_sign_high <= {tx_word[63], tx_word[47]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_clear <= 1'b0;
+      in_last <= 1'b0;
+    end else begin
+      in_valid <= word_valid;
+      in_clear <= clear;
+      in_last <= word_valid && last;
+    end
+  end
+
+  // Pair the observation sign with the reference at every lag
+  always_comb begin
+    lag_sign[0] = ref_sign_low;
+    lag_valid[0] = 1'b1;
+    for (int l = 1; l < LAGS; l++) begin
+      lag_sign[l] = hist_sign[l-1];
+      lag_valid[l] = hist_valid[l-1] && !in_clear;
+    end
+  end
+
+  // Form sgn(y)·conj(sgn(x)) in units of two
+  always_comb begin
+    for (int l = 0; l < LAGS; l++) begin
+      logic same_ii;
+      logic same_qq;
+      logic same_qi;
+      logic same_iq;
+      same_ii = obs_sign[0] == lag_sign[l][0];
+      same_qq = obs_sign[1] == lag_sign[l][1];
+      same_qi = obs_sign[1] == lag_sign[l][0];
+      same_iq = obs_sign[0] == lag_sign[l][1];
+      step_re[l] = 2'sd0;
+      step_im[l] = 2'sd0;
+      if (lag_valid[l]) begin
+        if (same_ii && same_qq) begin
+          step_re[l] = 2'sd1;
+        end
+        if (!same_ii && !same_qq) begin
+          step_re[l] = -2'sd1;
+        end
+        if (same_qi && !same_iq) begin
+          step_im[l] = 2'sd1;
+        end
+        if (!same_qi && same_iq) begin
+          step_im[l] = -2'sd1;
+        end
+      end
+    end
+  end
+
+  // Shift two reference signs into the history per word
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      hist_sign[0] <= ref_sign_high;
+      hist_sign[1] <= ref_sign_low;
+      for (int k = 2; k < HIST; k++) begin
+        hist_sign[k] <= hist_sign[k-2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hist_valid <= '0;
+    end else if (in_valid) begin
+      hist_valid[0] <= 1'b1;
+      hist_valid[1] <= 1'b1;
+      for (int k = 2; k < HIST; k++) begin
+        hist_valid[k] <= hist_valid[k-2] && !in_clear;
+      end
+    end else if (in_clear) begin
+      hist_valid <= '0;
+    end
+  end
+
+  // Take |re| + |im| of each lag
+  always_comb begin
+    for (int l = 0; l < LAGS; l++) begin
+      logic [ACC_W-1:0] abs_re;
+      logic [ACC_W-1:0] abs_im;
+      abs_re = acc_re[l][ACC_W-1] ? ACC_W'(-acc_re[l]) : ACC_W'(acc_re[l]);
+      abs_im = acc_im[l][ACC_W-1] ? ACC_W'(-acc_im[l]) : ACC_W'(acc_im[l]);
+      magnitude[l] = abs_re + abs_im;
+    end
+  end
+
+  // Accumulate, then keep the magnitude in the real accumulator once the capture ends
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LAGS; l++) begin
+      if (in_valid) begin
+        acc_re[l] <= (in_clear ? ACC_W'(0) : acc_re[l]) + ACC_W'(step_re[l]);
+        acc_im[l] <= (in_clear ? ACC_W'(0) : acc_im[l]) + ACC_W'(step_im[l]);
+      end else if (in_clear) begin
+        acc_re[l] <= '0;
+        acc_im[l] <= '0;
+      end else if (acc_done) begin
+        acc_re[l] <= magnitude[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      acc_done <= 1'b0;
+      mag_ready <= 1'b0;
+      l1_valid <= 1'b0;
+      l2_valid <= 1'b0;
+      result_valid <= 1'b0;
+    end else begin
+      acc_done <= in_last;
+      mag_ready <= acc_done;
+      l1_valid <= mag_ready;
+      l2_valid <= l1_valid;
+      result_valid <= l2_valid;
+    end
+  end
+
+  // Reduce 64 lags to 16
+  for (genvar g = 0; g < 16; g++) begin : g_level1
+    logic [4*ACC_W-1:0] mag_in;
+    logic [ACC_W-1:0]   mag_out;
+    logic [3:0]         idx_out;
+
+    always_comb begin
+      for (int i = 0; i < 4; i++) begin
+        mag_in[i*ACC_W +: ACC_W] = acc_re[4*g + i];
+      end
+    end
+
+    lag_search_max4 #(
+      .MAG_W (ACC_W),
+      .IDX_W (2)
+    ) u_max (
+      .mag_in  (mag_in),
+      .idx_in  ('0),
+      .mag_out (mag_out),
+      .idx_out (idx_out)
+    );
+
+    always_ff @(posedge clk) begin
+      if (mag_ready) begin
+        l1_mag[g*ACC_W +: ACC_W] <= mag_out;
+        l1_idx[g*2 +: 2] <= idx_out[3:2];
+      end
+    end
+  end
+
+  // Reduce 16 to 4
+  for (genvar g = 0; g < 4; g++) begin : g_level2
+    logic [ACC_W-1:0] mag_out;
+    logic [3:0]       idx_out;
+
+    lag_search_max4 #(
+      .MAG_W (ACC_W),
+      .IDX_W (2)
+    ) u_max (
+      .mag_in  (l1_mag[g*4*ACC_W +: 4*ACC_W]),
+      .idx_in  (l1_idx[g*8 +: 8]),
+      .mag_out (mag_out),
+      .idx_out (idx_out)
+    );
+
+    always_ff @(posedge clk) begin
+      if (l1_valid) begin
+        l2_mag[g*ACC_W +: ACC_W] <= mag_out;
+        l2_idx[g*4 +: 4] <= idx_out;
+      end
+    end
+  end
+
+  // Reduce 4 to the best lag
+  lag_search_max4 #(
+    .MAG_W (ACC_W),
+    .IDX_W (4)
+  ) u_max_last (
+    .mag_in  (l2_mag),
+    .idx_in  (l2_idx),
+    .mag_out (l3_mag),
+    .idx_out (l3_idx)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      best_lag <= '0;
+      best_mag <= '0;
+    end else if (l2_valid) begin
+      best_lag <= l3_idx;
+      best_mag <= {l3_mag, 1'b0};
+    end
+  end
+
+  // Hold the clock from clear until the result is out
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+    end else if (clear) begin
+      busy <= 1'b1;
+    end else if (result_valid) begin
+      busy <= 1'b0;
+    end
+  end
+
+endmodule
