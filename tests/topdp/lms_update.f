@@ -1,0 +1,2 @@
+../../rtl/lms_update.sv
+tb_lms_update.sv

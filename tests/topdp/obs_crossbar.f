@@ -1,0 +1,2 @@
+../../rtl/obs_crossbar.sv
+tb_obs_crossbar.sv
