@@ -1,0 +1,112 @@
+# imd3cal floorplan
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Read the netlist and constraints
+read_views
+set netlist [env_or IMD3CAL_NETLIST [file join $build_dir synth imd3cal.v]]
+read_verilog $netlist
+link_design imd3cal
+read_sdc [file join $root flow constraints imd3cal_func.sdc]
+set_dont_use $::asap7_dont_use
+load_rc
+
+# Size the die from the bank
+set bank_master [[ord::get_db] findMaster cal_bank]
+set bank_w [um [$bank_master getWidth]]
+set bank_h [um [$bank_master getHeight]]
+set step_x [expr {floor(($bank_w + $channel_max) / $macro_step_x) * $macro_step_x}]
+set channel [expr {$step_x - $bank_w}]
+set core_w [expr {2 * $step_x + $bank_w}]
+set die_w [expr {$core_w + 2 * $core_margin}]
+set core_h [expr {floor(($die_w / $die_aspect - 2 * $core_margin) / 0.27) * 0.27}]
+set die_h [expr {$core_h + 2 * $core_margin}]
+set spine [expr {$core_h - 2 * $bank_h}]
+puts [format "floorplan: bank %.3f x %.3f um, die %.3f x %.3f um, spine %.3f um, channels %.3f um" \
+    $bank_w $bank_h $die_w $die_h $spine $channel]
+if {$spine < $spine_min} { error [format "spine of %.3f um is under %.1f um" $spine $spine_min] }
+if {$channel > $channel_max} { error [format "channel of %.3f um is over %.1f um" $channel $channel_max] }
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_w $die_h] \
+    -core_area [list $core_margin $core_margin [expr {$die_w - $core_margin}] [expr {$die_h - $core_margin}]]
+source [file join $::asap7_dir openRoad make_tracks.tcl]
+
+# Place the banks around the spine
+set core_top [expr {$die_h - $core_margin}]
+set north_y [expr {$core_margin + floor(($core_h - $bank_h) / 0.27) * 0.27}]
+set spine_low [expr {$core_margin + $bank_h}]
+set spine_high $north_y
+foreach {name row column orient} $bank_slots {
+    set x [expr {$core_margin + $column * $step_x}]
+    set y [expr {$row eq "north" ? $north_y : $core_margin}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+    set inst [[ord::get_db_block] findInst $name]
+    $inst setPlacementStatus FIRM
+    set halo [dbu $bank_halo]
+    odb::dbBox_create $inst $halo $halo $halo $halo
+    puts [format "floorplan: %s at %.3f %.3f %s" $name $x $y $orient]
+}
+
+# Keep standard cells out of the channels but let repair buffers in
+set channels {}
+for {set column 0} {$column < 2} {incr column} {
+    set x0 [expr {$core_margin + $column * $step_x + $bank_w}]
+    set x1 [expr {$core_margin + ($column + 1) * $step_x}]
+    lappend channels [list $x0 $spine_high $x1 $core_top] [list $x0 $core_margin $x1 $spine_low]
+}
+foreach box $channels {
+    create_blockage -region $box -soft
+    puts [format "floorplan: channel blockage %.3f %.3f %.3f %.3f" {*}$box]
+}
+
+# Cut rows around the banks and place taps
+set tap_cell TAPCELL_ASAP7_75t_R
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $bank_halo -halo_width_y $bank_halo
+
+# Place the pins by edge and order
+proc edge_ports {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set found [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
+        if {![llength $found]} { error "no port matches $pattern" }
+        foreach name $found { if {$name ni $names} { lappend names $name } }
+    }
+    return $names
+}
+
+proc lay_pins {edge layer pitch names centre} {
+    global die_w die_h
+    set span [expr {($pitch * ([llength $names] - 1))}]
+    set first [expr {$centre - $span / 2.0}]
+    set index 0
+    foreach name $names {
+        set along [expr {round(($first + $index * $pitch - 0.012) / 0.048) * 0.048 + 0.012}]
+        switch $edge {
+            west  { set location [list 0 [expr {$first + $span - ($along - $first)}]] }
+            east  { set location [list $die_w [expr {$first + $span - ($along - $first)}]] }
+            north { set location [list $along $die_h] }
+            south { set location [list $along 0] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+    puts [format "floorplan: %d pins on the %s edge, %.3f to %.3f um" [llength $names] $edge $first [expr {$first + $span}]]
+}
+
+set spine_centre [expr {($spine_low + $spine_high) / 2.0}]
+set north_centre [expr {$core_margin + $north_mouth * $step_x + $bank_w + $channel / 2.0}]
+set south_centre [expr {$core_margin + $south_mouth * $step_x + $bank_w + $channel / 2.0}]
+foreach {edge layer pitch patterns} $pin_edges {
+    set centre [dict get [dict create west $spine_centre east $spine_centre north $north_centre south $south_centre] $edge]
+    lay_pins $edge $layer $pitch [edge_ports $patterns] $centre
+}
+
+# Build the power grid
+source [file join $root flow imd3cal pdn.tcl]
+
+# Set the routing layers
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
+
+save_stage floorplan

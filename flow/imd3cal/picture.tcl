@@ -1,0 +1,22 @@
+# imd3cal layout picture
+
+source [file join [file dirname [info script]] .. common asap7.tcl]
+
+set def $::env(IMD3CAL_PICTURE_DEF)
+set png $::env(IMD3CAL_PICTURE_PNG)
+set bank_lef $::env(IMD3CAL_BANK_LEF)
+
+# Read the views and the layout
+read_lef [asap7_tech_lef]
+foreach lef [asap7_cell_lefs {RVT LVT SLVT}] { read_lef $lef }
+read_lef $bank_lef
+read_def $def
+
+# Draw cells, banks and pins over the upper grid
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+    lappend options -display_option [list Layers/$layer false]
+}
+lappend options -display_option [list "Heat Maps/Placement Density" true]
+save_image -resolution 0.35 {*}$options $png
+puts "picture: $png"

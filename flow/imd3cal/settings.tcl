@@ -1,0 +1,60 @@
+# imd3cal layout settings
+
+# die and bank array
+set die_aspect 1.5
+set core_margin 2.16
+set channel_max 12.0
+set spine_min 45.0
+set macro_step_x 0.432
+set macro_step_y 2.16
+set bank_halo 2.16
+
+# bank slots: instance, row, column from the west, orientation
+set bank_slots {
+    u_bank0 north 0 R0
+    u_bank1 north 1 R0
+    u_bank2 north 2 R0
+    u_bank3 south 2 R180
+    u_bank4 south 1 R180
+    u_bank5 south 0 R180
+}
+
+# The north pins enter through the channel between columns 1 and 2, the scan
+# pins through the one between columns 0 and 1 on the south side.
+set north_mouth 1
+set south_mouth 0
+
+# pin edges: edge, layer, pitch, port patterns in order along the edge
+# West and east run north to south, north and south west to east.
+set pin_edges {
+    west  M4 0.144 {tx_valid tx_data[*] coef_valid coef_last coef_addr[*] coef_data[*] clk rst_n}
+    east  M4 0.144 {obs_valid obs_data[*]}
+    north M5 0.096 {apb_* pclk presetn irq}
+    south M5 0.144 {scan_in[*] scan_out[*] scan_en test_mode}
+}
+
+# routing layers
+set min_signal_layer M2
+set max_signal_layer M7
+set min_clock_layer M4
+set max_clock_layer M7
+
+# power grid
+set rail_width 0.018
+set m7_strap_width 0.544
+set m7_strap_pitch 10.8
+set m8_strap_width 1.6
+set m8_strap_pitch 25.0
+set m9_strap_width 1.6
+set m9_strap_pitch 25.0
+set bump_pitch 50.0
+
+# placement
+set tap_distance 25
+set place_density 0.55
+set dont_use_extra {}
+
+# Placement regions: name, instance patterns, box in um or by spine part
+# (west, middle, east or apb). An empty list leaves placement to timing.
+set place_regions {}
+set region_span 70.0
