@@ -1,5 +1,6 @@
 # Reference model tests
 
+import functools
 import pathlib
 import sys
 import time
@@ -9,11 +10,17 @@ import numpy as np
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
+import closed_loop
 import imd3cal_model as model
 
 TESTS = []
 RESIDUE_LAGS = [12 * (r % 5) + r for r in range(12)]
 EDGE_LAGS = [0, 1, 11, 12, 13, 37, 63]
+LOOP_ITERATIONS = 80
+LOOP_GAIN_TOLERANCE = 0.02
+LOOP_TAP_TOLERANCE = 0.25
+LOOP_IMPROVEMENT_DB = 10.0
+DIVERGE_ITERATIONS = 24
 
 
 def test(function):
@@ -161,6 +168,89 @@ def iteration_views_agree():
         check(result.coef_words == reference.coef_words, f"{lanes} lane(s): coefficient words differ")
     check(reference.lag_used == 37 and not reference.from_search, "programmed lag not used")
     print(f"    COEF0 word {reference.coef_words[0]:08x}, LAG_RESULT {reference.lag_result:08x}")
+
+
+# Closed loop
+
+def convergence_faults(run):
+    config = run.config
+    faults = []
+    lags = sorted({record.lag_used for record in run.records})
+    if lags != [config.lag]:
+        faults.append(f"lags used {lags}")
+    if min(int(record.segments.min()) for record in run.records) == 0:
+        faults.append("a capture left a segment empty")
+
+    # error as the cubic set starts to move, against the mean of the last five
+    settled = run.records[closed_loop.ACQUISITION_ITERATIONS - 1].error_db
+    final = float(np.mean([record.error_db for record in run.records[-5:]]))
+    print(f"    error ratio {run.records[0].error_db:.1f} dB at start, {settled:.1f} dB "
+          f"after acquisition, {final:.1f} dB after {len(run.records)} iterations")
+    if final > settled - LOOP_IMPROVEMENT_DB:
+        faults.append(f"error ratio improved by {settled - final:.1f} dB")
+
+    gain_error = run.gain_error()
+    tap0_error = run.tap_error(8, config.target_tap0)
+    tap1_error = run.tap_error(16, config.target_tap1)
+    print(f"    G {run.final[0]} against {config.target_gain}, segment 7 taps off by "
+          f"{100 * tap0_error:.0f}% and {100 * tap1_error:.0f}%")
+    if gain_error >= LOOP_GAIN_TOLERANCE:
+        faults.append(f"G off by {100 * gain_error:.1f}%")
+    if tap0_error >= LOOP_TAP_TOLERANCE:
+        faults.append(f"tap 0 segment 7 off by {100 * tap0_error:.0f}%")
+    if tap1_error >= LOOP_TAP_TOLERANCE:
+        faults.append(f"tap 1 segment 7 off by {100 * tap1_error:.0f}%")
+    return faults
+
+
+def check_convergence(phase):
+    run = closed_loop.run_loop(closed_loop.LoopConfig(phase_deg=phase), LOOP_ITERATIONS)
+    faults = convergence_faults(run)
+    check(not faults, ", ".join(faults))
+
+
+@test
+def loop_converges_at_0_degrees():
+    check_convergence(0)
+
+
+@test
+def loop_converges_at_90_degrees():
+    check_convergence(90)
+
+
+@test
+def loop_converges_at_180_degrees():
+    check_convergence(180)
+
+
+@test
+def wrong_sign_update_diverges():
+    update = functools.partial(closed_loop.unrotated_update, gain_sign=-1)
+    for phase in (0, 90, 180):
+        config = closed_loop.LoopConfig(phase_deg=phase)
+        run = closed_loop.run_loop(config, LOOP_ITERATIONS, update=update)
+        start = run.records[0].error_db
+        end = run.records[-1].error_db
+        print(f"    {phase} degrees: error ratio {start:.1f} dB to {end:.1f} dB, G {run.final[0]}")
+        check(run.gain_error() > 1.0, f"{phase} degrees: G off by only {100 * run.gain_error():.0f}%")
+        check(end > start, f"{phase} degrees: error ratio fell")
+
+        # the convergence criteria must reject this run
+        faults = convergence_faults(run)
+        check(faults, f"{phase} degrees: convergence criteria passed a diverging loop")
+
+
+@test
+def unrotated_update_diverges_off_zero_degrees():
+    update = functools.partial(closed_loop.unrotated_update, gain_sign=1)
+    for phase in (90, 180):
+        config = closed_loop.LoopConfig(phase_deg=phase)
+        run = closed_loop.run_loop(config, DIVERGE_ITERATIONS, update=update)
+        lowest = min(record.error_db for record in run.records)
+        end = run.records[-1].error_db
+        print(f"    {phase} degrees: error ratio down to {lowest:.1f} dB, then {end:.1f} dB")
+        check(end > lowest + LOOP_IMPROVEMENT_DB, f"{phase} degrees: error ratio rose by {end - lowest:.1f} dB")
 
 
 def main():
