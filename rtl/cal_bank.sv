@@ -111,24 +111,24 @@ module cal_bank
     .gain_q     (gain_q)
   );
 
-  // Carry the read flags to the lane input register. Index k holds the
-  // flag of the read whose pin register was loaded k edges earlier.
-  logic [6:0] read_pipe;
-  logic [6:0] clear_pipe;
-  logic [6:0] half_pipe;
+  // Carry the read flags to the lane input register. Bit k is loaded k
+  // edges after the pin register.
+  logic [6:1] read_pipe;
+  logic [6:1] clear_pipe;
+  logic [6:1] half_pipe;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       read_pipe <= '0;
       clear_pipe <= '0;
     end else begin
-      read_pipe <= {read_pipe[5:0], rd_valid_q};
-      clear_pipe <= {clear_pipe[5:0], rd_clear_q};
+      read_pipe <= {read_pipe[5:1], rd_valid_q};
+      clear_pipe <= {clear_pipe[5:1], rd_clear_q};
     end
   end
 
   always_ff @(posedge clk) begin
-    half_pipe <= {half_pipe[5:0], rd_half_q};
+    half_pipe <= {half_pipe[5:1], rd_half_q};
   end
 
   // clock gates

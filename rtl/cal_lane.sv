@@ -32,14 +32,15 @@ module cal_lane #(
   output logic                clear_done
 );
 
-  // Stage 0 is the lane input register. Phi is registered at stage 4 and
-  // leaves on tap_out one edge later. The neighbour's tap_in register then
-  // holds its phi TAP_DELAY edges after our own stage 4, which is stage
-  // ALIGN, where the tap-1 predecessor is taken.
+  // Stage 0 is the lane input register and phi is registered at stage PHI.
+  // It leaves on tap_out one edge later, so the next bank's tap_in register
+  // holds it two edges after our own stage PHI; with one lane the
+  // neighbour's sample is a read cycle later, which makes it three. Holding
+  // the own terms TAP_DELAY stages brings them to stage ALIGN together with
+  // the tap_in register, and the tap-1 predecessor is taken there.
   localparam int D = imd3cal_pkg::TAP_DELAY;
-  localparam int PHI = 4;
+  localparam int PHI = 6;
   localparam int ALIGN = PHI + D;
-  localparam int LAST = ALIGN + 1;
 
   function automatic logic [11:0] saturate12(input logic [16:0] value);
     if (value[16:11] == {6{value[16]}})
@@ -57,14 +58,16 @@ module cal_lane #(
   endfunction
 
   // control flags on the free clock
-  logic [LAST:0] valid_pipe;
+  logic [ALIGN+1:0] valid_pipe;
   logic [ALIGN:0] partner_pipe;
-  logic [LAST:0] clear_pipe;
+  logic [ALIGN:0] clear_pipe;
   logic [ALIGN:0] upper_pipe;
-  logic term_en;
-  logic tap1_en;
-  logic acc_clear;
-  logic own_prev_valid;
+  logic term_en1;
+  logic tap1_en1;
+  logic clear1;
+  logic term_en2;
+  logic tap1_en2;
+  logic clear2;
   logic pred_valid_sel;
 
   always_ff @(posedge clk) begin
@@ -73,23 +76,28 @@ module cal_lane #(
       partner_pipe <= '0;
       clear_pipe <= '0;
       upper_pipe <= '0;
-      term_en <= 1'b0;
-      tap1_en <= 1'b0;
-      acc_clear <= 1'b0;
+      term_en1 <= 1'b0;
+      tap1_en1 <= 1'b0;
+      clear1 <= 1'b0;
+      term_en2 <= 1'b0;
+      tap1_en2 <= 1'b0;
+      clear2 <= 1'b0;
     end else begin
-      valid_pipe <= {valid_pipe[LAST-1:0], in_valid};
+      valid_pipe <= {valid_pipe[ALIGN:0], in_valid};
       partner_pipe <= {partner_pipe[ALIGN-1:0], in_partner};
-      clear_pipe <= {clear_pipe[LAST-1:0], in_clear};
+      clear_pipe <= {clear_pipe[ALIGN-1:0], in_clear};
       upper_pipe <= {upper_pipe[ALIGN-1:0], in_upper};
-      term_en <= valid_pipe[ALIGN] & partner_pipe[ALIGN];
-      tap1_en <= valid_pipe[ALIGN] & partner_pipe[ALIGN] & pred_valid_sel;
-      acc_clear <= clear_pipe[ALIGN];
+      term_en1 <= valid_pipe[ALIGN] & partner_pipe[ALIGN];
+      tap1_en1 <= valid_pipe[ALIGN] & partner_pipe[ALIGN] & pred_valid_sel;
+      clear1 <= clear_pipe[ALIGN];
+      term_en2 <= term_en1;
+      tap1_en2 <= tap1_en1;
+      clear2 <= clear1;
     end
   end
 
-  assign own_prev_valid = valid_pipe[LAST];
-  assign busy = |valid_pipe | |clear_pipe | term_en | acc_clear;
-  assign clear_done = acc_clear;
+  assign busy = |valid_pipe | |clear_pipe | term_en1 | clear1 | term_en2 | clear2;
+  assign clear_done = clear2;
 
   // stage 0: lane input register
   logic [15:0] raw_x_i;
@@ -117,100 +125,164 @@ module cal_lane #(
     y1_q <= round_sample(raw_y_q);
   end
 
-  // stage 2: power and linear estimate
-  logic signed [24:0] power_full;
-  logic signed [29:0] estimate_i_full;
-  logic signed [29:0] estimate_q_full;
-  logic [23:0] power2;
-  logic [14:0] estimate2_i;
-  logic [14:0] estimate2_q;
+  // Every product is split at bit 6 of one operand and the two halves are
+  // added in the next stage, because a whole 12x12 product and its carry
+  // chain do not fit one period at the slow corner.
+
+  // stage 2: partial squares and gain products
+  logic signed [17:0] square_lo_i;
+  logic signed [17:0] square_lo_q;
+  logic signed [17:0] square_hi_i;
+  logic signed [17:0] square_hi_q;
+  logic signed [21:0] gain_lo_ii;
+  logic signed [21:0] gain_lo_qq;
+  logic signed [21:0] gain_lo_iq;
+  logic signed [21:0] gain_lo_qi;
+  logic signed [21:0] gain_hi_ii;
+  logic signed [21:0] gain_hi_qq;
+  logic signed [21:0] gain_hi_iq;
+  logic signed [21:0] gain_hi_qi;
   logic [11:0] x2_i;
   logic [11:0] x2_q;
   logic [11:0] y2_i;
   logic [11:0] y2_q;
 
-  always_comb begin
-    power_full = $signed(x1_i) * $signed(x1_i) + $signed(x1_q) * $signed(x1_q);
-    estimate_i_full = $signed(gain_i) * $signed(x1_i) - $signed(gain_q) * $signed(x1_q) + 30'sd8192;
-    estimate_q_full = $signed(gain_i) * $signed(x1_q) + $signed(gain_q) * $signed(x1_i) + 30'sd8192;
-  end
-
   always_ff @(posedge gclk) begin
-    power2 <= power_full[23:0];
-    estimate2_i <= estimate_i_full[28:14];
-    estimate2_q <= estimate_q_full[28:14];
+    square_lo_i <= $signed(x1_i) * $signed({1'b0, x1_i[5:0]});
+    square_lo_q <= $signed(x1_q) * $signed({1'b0, x1_q[5:0]});
+    square_hi_i <= $signed(x1_i) * $signed(x1_i[11:6]);
+    square_hi_q <= $signed(x1_q) * $signed(x1_q[11:6]);
+    gain_lo_ii <= $signed(gain_i) * $signed({1'b0, x1_i[5:0]});
+    gain_lo_qq <= $signed(gain_q) * $signed({1'b0, x1_q[5:0]});
+    gain_lo_iq <= $signed(gain_i) * $signed({1'b0, x1_q[5:0]});
+    gain_lo_qi <= $signed(gain_q) * $signed({1'b0, x1_i[5:0]});
+    gain_hi_ii <= $signed(gain_i) * $signed(x1_i[11:6]);
+    gain_hi_qq <= $signed(gain_q) * $signed(x1_q[11:6]);
+    gain_hi_iq <= $signed(gain_i) * $signed(x1_q[11:6]);
+    gain_hi_qi <= $signed(gain_q) * $signed(x1_i[11:6]);
     x2_i <= x1_i;
     x2_q <= x1_q;
     y2_i <= y1_i;
     y2_q <= y1_q;
   end
 
-  // stage 3: segment, rounded power, error
+  // stage 3: power and linear estimate
+  logic [24:0] power_full;
+  logic [29:0] estimate_i_full;
+  logic [29:0] estimate_q_full;
+  logic [23:0] power3;
+  logic [14:0] estimate3_i;
+  logic [14:0] estimate3_q;
+  logic [11:0] x3_i;
+  logic [11:0] x3_q;
+  logic [11:0] y3_i;
+  logic [11:0] y3_q;
+
+  always_comb begin
+    power_full = {19'(square_hi_i), 6'd0} + 25'(square_lo_i) + {19'(square_hi_q), 6'd0} + 25'(square_lo_q);
+    estimate_i_full = {24'(gain_hi_ii), 6'd0} + 30'(gain_lo_ii) - {24'(gain_hi_qq), 6'd0} - 30'(gain_lo_qq) + 30'd8192;
+    estimate_q_full = {24'(gain_hi_iq), 6'd0} + 30'(gain_lo_iq) + {24'(gain_hi_qi), 6'd0} + 30'(gain_lo_qi) + 30'd8192;
+  end
+
+  always_ff @(posedge gclk) begin
+    power3 <= power_full[23:0];
+    estimate3_i <= estimate_i_full[28:14];
+    estimate3_q <= estimate_q_full[28:14];
+    x3_i <= x2_i;
+    x3_q <= x2_q;
+    y3_i <= y2_i;
+    y3_q <= y2_q;
+  end
+
+  // stage 4: segment, rounded power, error
   logic [2:0] seg_count;
   logic [24:0] power_biased;
   logic [16:0] error_i_full;
   logic [16:0] error_q_full;
-  logic [2:0] seg3;
-  logic [12:0] power3;
-  logic [11:0] error3_i;
-  logic [11:0] error3_q;
-  logic [11:0] x3_i;
-  logic [11:0] x3_q;
-
-  always_comb begin
-    seg_count = 3'd0;
-    for (int k = 0; k < 7; k++)
-      seg_count = seg_count + 3'(power2 >= thresholds[k*24 +: 24]);
-    power_biased = {1'b0, power2} + 25'd1024;
-    error_i_full = {{5{y2_i[11]}}, y2_i} - {{2{estimate2_i[14]}}, estimate2_i};
-    error_q_full = {{5{y2_q[11]}}, y2_q} - {{2{estimate2_q[14]}}, estimate2_q};
-  end
-
-  always_ff @(posedge gclk) begin
-    seg3 <= seg_count;
-    power3 <= power_biased[23:11];
-    error3_i <= saturate12(error_i_full);
-    error3_q <= saturate12(error_q_full);
-    x3_i <= x2_i;
-    x3_q <= x2_q;
-  end
-
-  // stage 4: cubic reference
-  logic signed [25:0] phi_i_full;
-  logic signed [25:0] phi_q_full;
-  logic [11:0] phi4_i;
-  logic [11:0] phi4_q;
   logic [2:0] seg4;
+  logic [12:0] power4;
   logic [11:0] error4_i;
   logic [11:0] error4_q;
   logic [11:0] x4_i;
   logic [11:0] x4_q;
 
   always_comb begin
-    phi_i_full = $signed(x3_i) * $signed({1'b0, power3}) + 26'sd2048;
-    phi_q_full = $signed(x3_q) * $signed({1'b0, power3}) + 26'sd2048;
+    seg_count = 3'd0;
+    for (int k = 0; k < 7; k++)
+      seg_count = seg_count + 3'(power3 >= thresholds[k*24 +: 24]);
+    power_biased = {1'b0, power3} + 25'd1024;
+    error_i_full = {{5{y3_i[11]}}, y3_i} - {{2{estimate3_i[14]}}, estimate3_i};
+    error_q_full = {{5{y3_q[11]}}, y3_q} - {{2{estimate3_q[14]}}, estimate3_q};
   end
 
   always_ff @(posedge gclk) begin
-    phi4_i <= saturate12({{3{phi_i_full[25]}}, phi_i_full[25:12]});
-    phi4_q <= saturate12({{3{phi_q_full[25]}}, phi_q_full[25:12]});
-    seg4 <= seg3;
-    error4_i <= error3_i;
-    error4_q <= error3_q;
+    seg4 <= seg_count;
+    power4 <= power_biased[23:11];
+    error4_i <= saturate12(error_i_full);
+    error4_q <= saturate12(error_q_full);
     x4_i <= x3_i;
     x4_q <= x3_q;
   end
 
-  assign tap_phi_i = phi4_i;
-  assign tap_phi_q = phi4_q;
-  assign tap_seg = seg4;
+  // stage 5: partial cubic products
+  logic signed [18:0] cube_lo_i;
+  logic signed [18:0] cube_lo_q;
+  logic signed [17:0] cube_hi_i;
+  logic signed [17:0] cube_hi_q;
+  logic [2:0] seg5;
+  logic [11:0] error5_i;
+  logic [11:0] error5_q;
+  logic [11:0] x5_i;
+  logic [11:0] x5_q;
+
+  always_ff @(posedge gclk) begin
+    cube_lo_i <= $signed({1'b0, x4_i[5:0]}) * $signed({1'b0, power4});
+    cube_lo_q <= $signed({1'b0, x4_q[5:0]}) * $signed({1'b0, power4});
+    cube_hi_i <= $signed(x4_i[11:6]) * $signed({1'b0, power4});
+    cube_hi_q <= $signed(x4_q[11:6]) * $signed({1'b0, power4});
+    seg5 <= seg4;
+    error5_i <= error4_i;
+    error5_q <= error4_q;
+    x5_i <= x4_i;
+    x5_q <= x4_q;
+  end
+
+  // stage 6: round the cubic reference
+  logic [24:0] cube_i_biased;
+  logic [24:0] cube_q_biased;
+  logic [11:0] phi6_i;
+  logic [11:0] phi6_q;
+  logic [2:0] seg6;
+  logic [11:0] error6_i;
+  logic [11:0] error6_q;
+  logic [11:0] x6_i;
+  logic [11:0] x6_q;
+
+  always_comb begin
+    cube_i_biased = {19'(cube_hi_i), 6'd0} + 25'(cube_lo_i) + 25'd2048;
+    cube_q_biased = {19'(cube_hi_q), 6'd0} + 25'(cube_lo_q) + 25'd2048;
+  end
+
+  always_ff @(posedge gclk) begin
+    phi6_i <= saturate12({{4{cube_i_biased[24]}}, cube_i_biased[24:12]});
+    phi6_q <= saturate12({{4{cube_q_biased[24]}}, cube_q_biased[24:12]});
+    seg6 <= seg5;
+    error6_i <= error5_i;
+    error6_q <= error5_q;
+    x6_i <= x5_i;
+    x6_q <= x5_q;
+  end
+
+  assign tap_phi_i = phi6_i;
+  assign tap_phi_q = phi6_q;
+  assign tap_seg = seg6;
   assign tap_valid = valid_pipe[PHI];
 
   // stages 5 to ALIGN: hold the own terms until the ring catches up
   logic [74:0] hold_pipe [D];
 
   always_ff @(posedge gclk) begin
-    hold_pipe[0] <= {seg4, phi4_q, phi4_i, error4_q, error4_i, x4_q, x4_i};
+    hold_pipe[0] <= {seg6, phi6_q, phi6_i, error6_q, error6_i, x6_q, x6_i};
     for (int k = 1; k < D; k++)
       hold_pipe[k] <= hold_pipe[k-1];
   end
@@ -249,7 +321,7 @@ module cal_lane #(
       pred_sel_i = own_prev_phi_i;
       pred_sel_q = own_prev_phi_q;
       pred_seg_sel = own_prev_seg;
-      pred_valid_sel = own_prev_valid;
+      pred_valid_sel = valid_pipe[ALIGN+1];
     end else begin
       pred_sel_i = pred_phi_i;
       pred_sel_q = pred_phi_q;
@@ -258,50 +330,79 @@ module cal_lane #(
     end
   end
 
-  // stage ALIGN+1: the three complex products
-  logic signed [24:0] linear_i_full;
-  logic signed [24:0] linear_q_full;
-  logic signed [24:0] tap0_i_full;
-  logic signed [24:0] tap0_q_full;
-  logic signed [24:0] tap1_i_full;
-  logic signed [24:0] tap1_q_full;
+  // stage ALIGN+1: partial products of e with x, phi and the predecessor
+  logic signed [17:0] ex_lo [4];
+  logic signed [17:0] ex_hi [4];
+  logic signed [17:0] ep_lo [4];
+  logic signed [17:0] ep_hi [4];
+  logic signed [17:0] er_lo [4];
+  logic signed [17:0] er_hi [4];
+  logic [11:0] error_part [4];
+  logic [11:0] x_part [4];
+  logic [11:0] phi_part [4];
+  logic [11:0] pred_part [4];
+  logic [2:0] tap0_seg1;
+  logic [2:0] tap1_seg1;
+
+  // operand pairs ii, qq, qi, iq
+  assign error_part = '{errora_i, errora_q, errora_q, errora_i};
+  assign x_part = '{xa_i, xa_q, xa_i, xa_q};
+  assign phi_part = '{phia_i, phia_q, phia_i, phia_q};
+  assign pred_part = '{pred_sel_i, pred_sel_q, pred_sel_i, pred_sel_q};
+
+  always_ff @(posedge gclk) begin
+    for (int k = 0; k < 4; k++) begin
+      ex_lo[k] <= $signed(error_part[k]) * $signed({1'b0, x_part[k][5:0]});
+      ex_hi[k] <= $signed(error_part[k]) * $signed(x_part[k][11:6]);
+      ep_lo[k] <= $signed(error_part[k]) * $signed({1'b0, phi_part[k][5:0]});
+      ep_hi[k] <= $signed(error_part[k]) * $signed(phi_part[k][11:6]);
+      er_lo[k] <= $signed(error_part[k]) * $signed({1'b0, pred_part[k][5:0]});
+      er_hi[k] <= $signed(error_part[k]) * $signed(pred_part[k][11:6]);
+    end
+    tap0_seg1 <= sega;
+    tap1_seg1 <= pred_seg_sel;
+  end
+
+  // stage ALIGN+2: complex sums, each term 25 bits
+  logic [24:0] ex_full [4];
+  logic [24:0] ep_full [4];
+  logic [24:0] er_full [4];
   logic [24:0] linear_i;
   logic [24:0] linear_q;
   logic [24:0] tap0_i;
   logic [24:0] tap0_q;
   logic [24:0] tap1_i;
   logic [24:0] tap1_q;
-  logic [2:0] tap0_seg;
-  logic [2:0] tap1_seg;
+  logic [2:0] tap0_seg2;
+  logic [2:0] tap1_seg2;
 
   always_comb begin
-    linear_i_full = $signed(errora_i) * $signed(xa_i) + $signed(errora_q) * $signed(xa_q);
-    linear_q_full = $signed(errora_q) * $signed(xa_i) - $signed(errora_i) * $signed(xa_q);
-    tap0_i_full = $signed(errora_i) * $signed(phia_i) + $signed(errora_q) * $signed(phia_q);
-    tap0_q_full = $signed(errora_q) * $signed(phia_i) - $signed(errora_i) * $signed(phia_q);
-    tap1_i_full = $signed(errora_i) * $signed(pred_sel_i) + $signed(errora_q) * $signed(pred_sel_q);
-    tap1_q_full = $signed(errora_q) * $signed(pred_sel_i) - $signed(errora_i) * $signed(pred_sel_q);
+    for (int k = 0; k < 4; k++) begin
+      ex_full[k] = {19'(ex_hi[k]), 6'd0} + 25'(ex_lo[k]);
+      ep_full[k] = {19'(ep_hi[k]), 6'd0} + 25'(ep_lo[k]);
+      er_full[k] = {19'(er_hi[k]), 6'd0} + 25'(er_lo[k]);
+    end
   end
 
   always_ff @(posedge gclk) begin
-    linear_i <= linear_i_full;
-    linear_q <= linear_q_full;
-    tap0_i <= tap0_i_full;
-    tap0_q <= tap0_q_full;
-    tap1_i <= tap1_i_full;
-    tap1_q <= tap1_q_full;
-    tap0_seg <= sega;
-    tap1_seg <= pred_seg_sel;
+    linear_i <= ex_full[0] + ex_full[1];
+    linear_q <= ex_full[2] - ex_full[3];
+    tap0_i <= ep_full[0] + ep_full[1];
+    tap0_q <= ep_full[2] - ep_full[3];
+    tap1_i <= er_full[0] + er_full[1];
+    tap1_q <= er_full[2] - er_full[3];
+    tap0_seg2 <= tap0_seg1;
+    tap1_seg2 <= tap1_seg1;
   end
 
-  // stage ALIGN+2: accumulate
+  // stage ALIGN+3: accumulate
   lane_accumulators u_acc (
     .gclk      (gclk),
-    .clear     (acc_clear),
-    .term_en   (term_en),
-    .tap1_en   (tap1_en),
-    .tap0_seg  (tap0_seg),
-    .tap1_seg  (tap1_seg),
+    .clear     (clear2),
+    .term_en   (term_en2),
+    .tap1_en   (tap1_en2),
+    .tap0_seg  (tap0_seg2),
+    .tap1_seg  (tap1_seg2),
     .linear_i  (linear_i),
     .linear_q  (linear_q),
     .tap0_i    (tap0_i),

@@ -1,0 +1,33 @@
+# Bank unit test: one bank against the reference model
+
+ROOT := $(abspath ../..)
+BUILD ?= $(ROOT)/build/bank_rtl/tests
+PYTHON ?= python3
+
+include $(ROOT)/tools/tools.mk
+
+# lanes, bank and lag of each case
+CASES := 2-3-37 2-0-13 2-5-0 2-1-63 2-2-6 2-4-23 \
+         1-3-37 1-0-13 1-5-0 1-1-63 1-2-6 1-4-23
+
+.PHONY: all clean
+all: $(CASES:%=$(BUILD)/%.pass)
+	@echo "bank test: all $(words $(CASES)) cases pass"
+
+lanes = $(word 1,$(subst -, ,$(1)))
+bank = $(word 2,$(subst -, ,$(1)))
+lag = $(word 3,$(subst -, ,$(1)))
+define_for = $(if $(filter 1,$(call lanes,$(1))),+define+IMD3CAL_ONE_LANE)
+
+$(BUILD)/%.pass: bank_tb.sv bank_vectors.py files.f $(wildcard $(ROOT)/rtl/*.sv) $(ROOT)/model/imd3cal_model.py
+	@mkdir -p $(BUILD)/$*
+	@echo "bank test $*: $(call lanes,$*) lane(s), bank $(call bank,$*), lag $(call lag,$*)"
+	$(PYTHON) bank_vectors.py --lanes $(call lanes,$*) --bank $(call bank,$*) --lag $(call lag,$*) \
+	    --out $(BUILD)/$* > $(BUILD)/$*/expected.txt
+	cd $(BUILD)/$* && $(SIM_RUN) -F $(CURDIR)/files.f $(call define_for,$*) --top bank_tb \
+	    +vectors=$(BUILD)/$* > sim.log 2>&1 || { tail -n 20 sim.log; exit 1; }
+	@tail -n 1 $(BUILD)/$*/sim.log | grep -qx "BENCH PASS" || { tail -n 20 $(BUILD)/$*/sim.log; exit 1; }
+	@touch $@
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,254 @@
+// Bank unit testbench
+
+`timescale 1ns / 1ps
+
+module bank_tb;
+  import imd3cal_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst_n;
+  logic [2:0] bank_id;
+  logic wr_en;
+  logic [8:0] wr_addr;
+  logic [63:0] wr_ref;
+  logic [63:0] wr_obs;
+  logic rd_valid;
+  logic rd_clear;
+  logic [8:0] rd_ref_addr;
+  logic [9:0] rd_obs_addr;
+  logic [3:0] rd_rot;
+  logic rd_half;
+  logic [63:0] obs_data;
+  logic [1:0] obs_valid;
+  logic [63:0] xb_data;
+  logic [1:0] xb_valid;
+  logic [TAP_W-1:0] tap_in;
+  logic [TAP_W-1:0] tap_out;
+  logic [4:0] acc_sel;
+  logic [71:0] acc_out;
+  logic cfg_valid;
+  logic [2:0] cfg_addr;
+  logic [31:0] cfg_data;
+  logic scan_en;
+  logic test_mode;
+  logic [BANK_CHAINS-1:0] scan_in;
+  logic [BANK_CHAINS-1:0] scan_out;
+
+  always #0.5 clk = ~clk;
+
+  cal_bank dut (.*);
+
+  // vectors from bank_vectors.py
+  logic [63:0] ref_words [512];
+  logic [63:0] obs_words [512];
+  logic [31:0] cfg_words [8];
+  logic [31:0] params [4];
+  logic [31:0] reads [1024];
+  logic [65:0] obs_expected [1024];
+  logic [65:0] xb_words [1024];
+  logic [27:0] tap_expected [1024];
+  logic [27:0] tap_words [1024];
+  logic [71:0] acc_expected [17];
+
+  int bank;
+  int cycles;
+  int ring_stages;
+  int errors = 0;
+  int edge_count = 0;
+  int start_edge = -1000000;
+  int taps_seen = 0;
+  logic [27:0] ring [4];
+
+  always @(posedge clk)
+    edge_count <= edge_count + 1;
+
+  task automatic fail(input string what);
+    errors++;
+    if (errors <= 20)
+      $display("bank_tb: MISMATCH at edge %0d: %s", edge_count, what);
+  endtask
+
+  // drive xb_data, follow tap_out and check obs_data between edges
+  always @(negedge clk) begin
+    int c;
+    logic [27:0] model_tap;
+
+    // the xb_data pin register loads read cycle c at edge E + 6
+    c = edge_count + 1 - 6 - start_edge;
+    if (c >= 0 && c < cycles) begin
+      xb_data <= xb_words[c][63:0];
+      xb_valid <= xb_words[c][65:64];
+    end else begin
+      xb_data <= '0;
+      xb_valid <= '0;
+    end
+
+    // obs_data holds read cycle c from edge E + 3
+    c = edge_count - 3 - start_edge;
+    if (c >= 0 && c < cycles) begin
+      if ({obs_valid, obs_data} !== obs_expected[c])
+        fail($sformatf("obs cycle %0d: %h %h, expected %h", c, obs_valid, obs_data, obs_expected[c]));
+    end else if (rst_n === 1'b1 && obs_valid !== 2'b00) begin
+      fail($sformatf("obs_valid %b outside a read", obs_valid));
+    end
+
+    // The neighbour's tap_out changes in step with ours, so tap_in follows
+    // our own tap_out, through the ring registers for bank 0.
+    model_tap = '0;
+    if (tap_out[27] === 1'b1) begin
+      if (taps_seen < cycles) begin
+        if (tap_out !== tap_expected[taps_seen])
+          fail($sformatf("tap_out %0d: %h, expected %h", taps_seen, tap_out, tap_expected[taps_seen]));
+        model_tap = tap_words[taps_seen];
+      end
+      taps_seen++;
+    end else if (tap_out !== '0) begin
+      fail($sformatf("tap_out %h without valid", tap_out));
+    end
+    for (int k = 3; k > 0; k--)
+      ring[k] <= ring[k-1];
+    ring[0] <= model_tap;
+    if (bank == 0 && ring_stages > 0)
+      tap_in <= ring[ring_stages - 1];
+    else
+      tap_in <= model_tap;
+  end
+
+  task automatic check_idle_outputs(input string when);
+    if (obs_data !== '0 || obs_valid !== '0 || tap_out !== '0 || acc_out !== '0 || scan_out !== '0)
+      fail($sformatf("outputs not zero %s: %h %b %h %h %h", when, obs_data, obs_valid, tap_out, acc_out, scan_out));
+  endtask
+
+  task automatic correlate(input int pass);
+    $display("bank_tb: correlation %0d, %0d read cycles", pass, cycles);
+    @(negedge clk);
+    rd_clear = 1'b1;
+    @(negedge clk);
+    rd_clear = 1'b0;
+    taps_seen = 0;
+    start_edge = edge_count + 1;
+    for (int c = 0; c < cycles; c++) begin
+      rd_valid = 1'b1;
+      rd_ref_addr = reads[c][8:0];
+      rd_obs_addr = reads[c][19:10];
+      rd_half = reads[c][20];
+      @(negedge clk);
+    end
+    rd_valid = 1'b0;
+    rd_ref_addr = '0;
+    rd_obs_addr = '0;
+    rd_half = 1'b0;
+
+    // drain the read path and the lanes
+    repeat (40) @(negedge clk);
+    if (taps_seen != cycles)
+      fail($sformatf("%0d tap_out samples, expected %0d", taps_seen, cycles));
+
+    // read out every accumulator
+    for (int k = 0; k < 17; k++) begin
+      acc_sel = 5'(k);
+      repeat (3) @(posedge clk);
+      @(negedge clk);
+      if (acc_out !== acc_expected[k])
+        fail($sformatf("R%0d: %h, expected %h", k, acc_out, acc_expected[k]));
+    end
+    acc_sel = 5'd17;
+    repeat (3) @(negedge clk);
+    if (acc_out !== '0)
+      fail($sformatf("acc_sel 17 gives %h", acc_out));
+    $display("bank_tb: correlation %0d read out, %0d mismatches so far", pass, errors);
+  endtask
+
+  initial begin
+    string dir;
+    if (!$value$plusargs("vectors=%s", dir)) begin
+      $display("BENCH FAIL: no +vectors=DIR");
+      $fatal(1);
+    end
+    $readmemh({dir, "/ref.hex"}, ref_words);
+    $readmemh({dir, "/obs.hex"}, obs_words);
+    $readmemh({dir, "/cfg.hex"}, cfg_words);
+    $readmemh({dir, "/params.hex"}, params);
+    bank = params[0];
+    cycles = params[2];
+    ring_stages = params[3];
+    $readmemh({dir, "/reads.hex"}, reads, 0, cycles - 1);
+    $readmemh({dir, "/obs_out.hex"}, obs_expected, 0, cycles - 1);
+    $readmemh({dir, "/xb_in.hex"}, xb_words, 0, cycles - 1);
+    $readmemh({dir, "/tap_out.hex"}, tap_expected, 0, cycles - 1);
+    $readmemh({dir, "/tap_in.hex"}, tap_words, 0, cycles - 1);
+    $readmemh({dir, "/acc.hex"}, acc_expected);
+    $display("bank_tb: bank %0d, rotation %0d, %0d lane(s), vectors from %s", bank, params[1], LANES, dir);
+
+    // reset
+    rst_n = 1'b0;
+    bank_id = 3'(bank);
+    wr_en = 1'b0;
+    wr_addr = '0;
+    wr_ref = '0;
+    wr_obs = '0;
+    rd_valid = 1'b0;
+    rd_clear = 1'b0;
+    rd_ref_addr = '0;
+    rd_obs_addr = '0;
+    rd_rot = 4'(params[1]);
+    rd_half = 1'b0;
+    acc_sel = '0;
+    cfg_valid = 1'b0;
+    cfg_addr = '0;
+    cfg_data = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    repeat (8) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    check_idle_outputs("after reset");
+
+    // capture writes, in a shuffled order with gaps
+    $display("bank_tb: writing 512 words of each stream");
+    for (int w = 0; w < 512; w++) begin
+      int a;
+      a = (w * 197) % 512;
+      wr_en = 1'b1;
+      wr_addr = 9'(a);
+      wr_ref = ref_words[a];
+      wr_obs = obs_words[a];
+      @(negedge clk);
+      if (w % 5 == 0) begin
+        wr_en = 1'b0;
+        wr_ref = '1;
+        @(negedge clk);
+      end
+    end
+    wr_en = 1'b0;
+    check_idle_outputs("after the writes");
+
+    // thresholds and gain
+    for (int k = 0; k < 8; k++) begin
+      cfg_valid = 1'b1;
+      cfg_addr = 3'(k);
+      cfg_data = cfg_words[k];
+      @(negedge clk);
+    end
+    cfg_valid = 1'b0;
+    repeat (4) @(negedge clk);
+
+    correlate(1);
+    correlate(2);
+
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d mismatches", errors);
+    $finish;
+  end
+
+  // watchdog
+  initial begin
+    #200000;
+    $display("BENCH FAIL: watchdog");
+    $fatal(1);
+  end
+
+endmodule
