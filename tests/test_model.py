@@ -2,7 +2,9 @@
 
 import functools
 import pathlib
+import shutil
 import sys
+import tempfile
 import time
 
 import numpy as np
@@ -12,6 +14,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import closed_loop
 import imd3cal_model as model
+import make_cases
 
 TESTS = []
 RESIDUE_LAGS = [12 * (r % 5) + r for r in range(12)]
@@ -251,6 +254,27 @@ def unrotated_update_diverges_off_zero_degrees():
         end = run.records[-1].error_db
         print(f"    {phase} degrees: error ratio down to {lowest:.1f} dB, then {end:.1f} dB")
         check(end > lowest + LOOP_IMPROVEMENT_DB, f"{phase} degrees: error ratio rose by {end - lowest:.1f} dB")
+
+
+# Directed case files
+
+@test
+def case_files_match_model():
+    problems = make_cases.check(make_cases.CASES_DIR)
+    check(not problems, "; ".join(problems))
+
+    # one altered coefficient word must be reported
+    with tempfile.TemporaryDirectory() as folder:
+        copy = pathlib.Path(folder)
+        for path in make_cases.CASES_DIR.glob("*.hex"):
+            shutil.copy(path, copy / path.name)
+        name = f"{make_cases.CASES[0].name}_coef.hex"
+        lines = (copy / name).read_text().splitlines()
+        lines[-1] = f"{int(lines[-1], 16) ^ 1:08x}"
+        (copy / name).write_text("\n".join(lines) + "\n")
+        problems = make_cases.check(copy)
+        check(len(problems) == 1, f"altered copy gave {problems}")
+    print(f"    {len(make_cases.CASES)} cases match, an altered word is reported")
 
 
 def main():
