@@ -10,6 +10,7 @@ module cal_controller
   input  logic        auto_apply,
   input  logic        auto_lag,
   input  logic        apply_cmd,
+  input  logic        apply_block,
   input  logic [5:0]  lag,
   input  logic [14:0] lag_floor,
   input  logic [5:0]  mu0,
@@ -274,7 +275,7 @@ module cal_controller
   end
 
   // Capture control
-  assign arm = enable && !apply_cmd && (state == ARMED || state == CAPTURE);
+  assign arm = enable && ((state == ARMED && !apply_block) || state == CAPTURE);
   assign cfg_start = settle;
   assign read_abort = abort;
 

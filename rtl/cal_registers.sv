@@ -35,6 +35,7 @@ module cal_registers
   output logic         auto_apply,
   output logic         auto_lag,
   output logic         apply_cmd,
+  output logic         apply_block,
   output logic [5:0]   lag,
   output logic [14:0]  lag_floor,
   output logic [5:0]   mu0,
@@ -79,6 +80,7 @@ module cal_registers
   logic [16:0] sel_coef;
   logic        sel_any;
   logic        apply_bit;
+  logic        apply_write;
 
   logic        execute;
   logic        refused;
@@ -166,6 +168,7 @@ module cal_registers
         sel_coef[k] <= addr == REG_COEF0 + 10'(k);
       end
       apply_bit <= write && strb[1] && wdata[8];
+      apply_write <= addr == REG_CTRL && write && strb[1] && wdata[8];
       for (int b = 0; b < 4; b++) begin
         strb_mask[b*8 +: 8] <= {8{write && strb[b]}};
       end
@@ -179,6 +182,10 @@ module cal_registers
   assign refused = !sel_any || (write && |sel_coef && (enable || sending)) || (sel_ctrl && apply_bit && busy);
   assign write_ok = execute && write && !refused;
   assign apply_cmd = write_ok && sel_ctrl && apply_bit;
+
+  // Tell the controller early that an APPLY write is executing, so that the
+  // capture does not start in the cycle that the command is taken.
+  assign apply_block = access == EXECUTE && apply_write;
 
   // Merge the enabled bytes into a register
   function automatic logic [31:0] merge(input logic [31:0] old_value, input logic [31:0] new_value, input logic [31:0] mask);

@@ -59,6 +59,7 @@ module imd3cal
   logic             auto_apply;
   logic             auto_lag;
   logic             apply_cmd;
+  logic             apply_block;
   logic [5:0]       lag;
   logic [14:0]      lag_floor;
   logic [5:0]       mu0;
@@ -225,6 +226,7 @@ module imd3cal
     .auto_apply       (auto_apply),
     .auto_lag         (auto_lag),
     .apply_cmd        (apply_cmd),
+    .apply_block      (apply_block),
     .lag              (lag),
     .lag_floor        (lag_floor),
     .mu0              (mu0),
@@ -249,6 +251,7 @@ module imd3cal
     .auto_apply       (auto_apply),
     .auto_lag         (auto_lag),
     .apply_cmd        (apply_cmd),
+    .apply_block      (apply_block),
     .lag              (lag),
     .lag_floor        (lag_floor),
     .mu0              (mu0),
