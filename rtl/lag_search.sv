@@ -17,8 +17,10 @@ module lag_search (
   localparam int LAGS = 64;
   localparam int HIST = LAGS - 1;
 
-  // Accumulators count in steps of two, so they hold half the correlation.
-  localparam int ACC_W = 14;
+  // The accumulators are kept as sign and magnitude, counted in units of two.
+  // Every counted pair moves exactly one of re and im by one unit, so
+  // |re| + |im| never exceeds 3,072 and fits 12 bits.
+  localparam int MAG_W = 12;
 
   logic       in_valid;
   logic       in_clear;
@@ -32,22 +34,26 @@ module lag_search (
 
   logic [1:0] lag_sign [LAGS];
   logic [LAGS-1:0] lag_valid;
-  logic signed [1:0] step_re [LAGS];
-  logic signed [1:0] step_im [LAGS];
+  logic [LAGS-1:0] move_re;
+  logic [LAGS-1:0] down_re;
+  logic [LAGS-1:0] move_im;
+  logic [LAGS-1:0] down_im;
 
-  logic signed [ACC_W-1:0] acc_re [LAGS];
-  logic signed [ACC_W-1:0] acc_im [LAGS];
-  logic [ACC_W-1:0] magnitude [LAGS];
+  logic [MAG_W-1:0] mag_re [LAGS];
+  logic [MAG_W-1:0] mag_im [LAGS];
+  logic [LAGS-1:0]  neg_re;
+  logic [LAGS-1:0]  neg_im;
+  logic [MAG_W-1:0] magnitude [LAGS];
   logic       acc_done;
   logic       mag_ready;
 
-  logic [16*ACC_W-1:0] l1_mag;
+  logic [16*MAG_W-1:0] l1_mag;
   logic [16*2-1:0]     l1_idx;
   logic                l1_valid;
-  logic [4*ACC_W-1:0]  l2_mag;
+  logic [4*MAG_W-1:0]  l2_mag;
   logic [4*4-1:0]      l2_idx;
   logic                l2_valid;
-  logic [ACC_W-1:0]    l3_mag;
+  logic [MAG_W-1:0]    l3_mag;
   logic [5:0]          l3_idx;
 
   // Register the sign bits of each word
@@ -79,7 +85,7 @@ module lag_search (
     end
   end
 
-  // Form sgn(y)·conj(sgn(x)) in units of two
+  // Form sgn(y)·conj(sgn(x)): one of re and im moves up or down by one unit
   always_comb begin
     for (int l = 0; l < LAGS; l++) begin
       logic same_ii;
@@ -90,22 +96,10 @@ module lag_search (
       same_qq = obs_sign[1] == lag_sign[l][1];
       same_qi = obs_sign[1] == lag_sign[l][0];
       same_iq = obs_sign[0] == lag_sign[l][1];
-      step_re[l] = 2'sd0;
-      step_im[l] = 2'sd0;
-      if (lag_valid[l]) begin
-        if (same_ii && same_qq) begin
-          step_re[l] = 2'sd1;
-        end
-        if (!same_ii && !same_qq) begin
-          step_re[l] = -2'sd1;
-        end
-        if (same_qi && !same_iq) begin
-          step_im[l] = 2'sd1;
-        end
-        if (!same_qi && same_iq) begin
-          step_im[l] = -2'sd1;
-        end
-      end
+      move_re[l] = in_valid && lag_valid[l] && (same_ii == same_qq);
+      down_re[l] = !same_ii;
+      move_im[l] = in_valid && lag_valid[l] && (same_qi != same_iq);
+      down_im[l] = same_iq;
     end
   end
 
@@ -134,29 +128,39 @@ module lag_search (
     end
   end
 
+  // Step a sign-magnitude count by one unit, away from zero or towards it
+  function automatic logic [MAG_W:0] count(input logic neg,
+                                           input logic [MAG_W-1:0] mag,
+                                           input logic clear_count,
+                                           input logic move,
+                                           input logic down);
+    logic [MAG_W-1:0] base;
+    logic zero;
+    logic away;
+    logic [MAG_W-1:0] addend;
+    base = clear_count ? '0 : mag;
+    zero = base == '0;
+    away = zero || (down == neg);
+    addend = {{(MAG_W-1){move && !away}}, move};
+    return {(move && zero) ? down : neg, base + addend};
+  endfunction
+
   // Take |re| + |im| of each lag
   always_comb begin
     for (int l = 0; l < LAGS; l++) begin
-      logic [ACC_W-1:0] abs_re;
-      logic [ACC_W-1:0] abs_im;
-      abs_re = acc_re[l][ACC_W-1] ? ACC_W'(-acc_re[l]) : ACC_W'(acc_re[l]);
-      abs_im = acc_im[l][ACC_W-1] ? ACC_W'(-acc_im[l]) : ACC_W'(acc_im[l]);
-      magnitude[l] = abs_re + abs_im;
+      magnitude[l] = mag_re[l] + mag_im[l];
     end
   end
 
-  // Accumulate, then keep the magnitude in the real accumulator once the capture ends
+  // Count, then keep the magnitude in place of |re| once the capture ends
   always_ff @(posedge clk) begin
     for (int l = 0; l < LAGS; l++) begin
-      if (in_valid) begin
-        acc_re[l] <= (in_clear ? ACC_W'(0) : acc_re[l]) + ACC_W'(step_re[l]);
-        acc_im[l] <= (in_clear ? ACC_W'(0) : acc_im[l]) + ACC_W'(step_im[l]);
-      end else if (in_clear) begin
-        acc_re[l] <= '0;
-        acc_im[l] <= '0;
-      end else if (acc_done) begin
-        acc_re[l] <= magnitude[l];
+      if (acc_done && !in_clear) begin
+        mag_re[l] <= magnitude[l];
+      end else begin
+        {neg_re[l], mag_re[l]} <= count(neg_re[l], mag_re[l], in_clear, move_re[l], down_re[l]);
       end
+      {neg_im[l], mag_im[l]} <= count(neg_im[l], mag_im[l], in_clear, move_im[l], down_im[l]);
     end
   end
 
@@ -178,18 +182,18 @@ module lag_search (
 
   // Reduce 64 lags to 16
   for (genvar g = 0; g < 16; g++) begin : g_level1
-    logic [4*ACC_W-1:0] mag_in;
-    logic [ACC_W-1:0]   mag_out;
+    logic [4*MAG_W-1:0] mag_in;
+    logic [MAG_W-1:0]   mag_out;
     logic [3:0]         idx_out;
 
     always_comb begin
       for (int i = 0; i < 4; i++) begin
-        mag_in[i*ACC_W +: ACC_W] = acc_re[4*g + i];
+        mag_in[i*MAG_W +: MAG_W] = mag_re[4*g + i];
       end
     end
 
     lag_search_max4 #(
-      .MAG_W (ACC_W),
+      .MAG_W (MAG_W),
       .IDX_W (2)
     ) u_max (
       .mag_in  (mag_in),
@@ -199,39 +203,35 @@ module lag_search (
     );
 
     always_ff @(posedge clk) begin
-      if (mag_ready) begin
-        l1_mag[g*ACC_W +: ACC_W] <= mag_out;
-        l1_idx[g*2 +: 2] <= idx_out[3:2];
-      end
+      l1_mag[g*MAG_W +: MAG_W] <= mag_out;
+      l1_idx[g*2 +: 2] <= idx_out[3:2];
     end
   end
 
   // Reduce 16 to 4
   for (genvar g = 0; g < 4; g++) begin : g_level2
-    logic [ACC_W-1:0] mag_out;
+    logic [MAG_W-1:0] mag_out;
     logic [3:0]       idx_out;
 
     lag_search_max4 #(
-      .MAG_W (ACC_W),
+      .MAG_W (MAG_W),
       .IDX_W (2)
     ) u_max (
-      .mag_in  (l1_mag[g*4*ACC_W +: 4*ACC_W]),
+      .mag_in  (l1_mag[g*4*MAG_W +: 4*MAG_W]),
       .idx_in  (l1_idx[g*8 +: 8]),
       .mag_out (mag_out),
       .idx_out (idx_out)
     );
 
     always_ff @(posedge clk) begin
-      if (l1_valid) begin
-        l2_mag[g*ACC_W +: ACC_W] <= mag_out;
-        l2_idx[g*4 +: 4] <= idx_out;
-      end
+      l2_mag[g*MAG_W +: MAG_W] <= mag_out;
+      l2_idx[g*4 +: 4] <= idx_out;
     end
   end
 
   // Reduce 4 to the best lag
   lag_search_max4 #(
-    .MAG_W (ACC_W),
+    .MAG_W (MAG_W),
     .IDX_W (4)
   ) u_max_last (
     .mag_in  (l2_mag),
@@ -246,7 +246,7 @@ module lag_search (
       best_mag <= '0;
     end else if (l2_valid) begin
       best_lag <= l3_idx;
-      best_mag <= {l3_mag, 1'b0};
+      best_mag <= {2'b00, l3_mag, 1'b0};
     end
   end
 

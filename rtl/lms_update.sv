@@ -18,14 +18,14 @@ module lms_update (
   localparam int COEFS = 17;
   localparam int ACC_W = 36;
   localparam int SUM_W = 38;
-  localparam int SPLIT = 19;
-  localparam int PART_W = 36;
   localparam int PROD_W = 55;
   localparam int STEP_W = 19;
 
-  // Pipeline stages after the acc_sel register
+  // Edges from the acc_sel register to the banks' acc_out register
   localparam int BANK_DELAY = 3;
-  localparam int STAGES = 9;
+
+  // Stage tags: 0 bank sums, 1 pairs, 2 R_k, 3-4 product, 5-6 rounding
+  localparam int STAGES = 7;
 
   logic       sel_run;
   logic [5:0] mu0_q;
@@ -33,8 +33,6 @@ module lms_update (
 
   logic [BANK_DELAY-1:0] bank_valid;
   logic [4:0] bank_idx [BANK_DELAY];
-
-  // Stage tags: 0 bank input, 1-3 adder tree, 4-6 multiplier, 7-8 rounding
   logic [STAGES-1:0] stage_valid;
   logic [4:0] stage_idx [STAGES];
 
@@ -42,33 +40,15 @@ module lms_update (
   logic signed [ACC_W-1:0] in_q [BANKS];
   logic signed [ACC_W:0]   pair_i [3];
   logic signed [ACC_W:0]   pair_q [3];
-  logic signed [SUM_W-1:0] quad_i;
-  logic signed [SUM_W-1:0] quad_q;
-  logic signed [ACC_W:0]   rest_i;
-  logic signed [ACC_W:0]   rest_q;
   logic signed [SUM_W-1:0] sum_i;
   logic signed [SUM_W-1:0] sum_q;
 
-  logic signed [15:0] gain_i;
-  logic signed [15:0] gain_q;
-  logic signed [15:0] mul_gi;
-  logic signed [15:0] mul_gq;
-  logic signed [SPLIT:0]   ri_low;
-  logic signed [SPLIT:0]   rq_low;
-  logic signed [SPLIT-1:0] ri_high;
-  logic signed [SPLIT-1:0] rq_high;
-  logic signed [PART_W-2:0] gi_ri_low;
-  logic signed [PART_W-2:0] gi_ri_high;
-  logic signed [PART_W-2:0] gq_rq_low;
-  logic signed [PART_W-2:0] gq_rq_high;
-  logic signed [PART_W-2:0] gi_rq_low;
-  logic signed [PART_W-2:0] gi_rq_high;
-  logic signed [PART_W-2:0] gq_ri_low;
-  logic signed [PART_W-2:0] gq_ri_high;
-  logic signed [PART_W-1:0] pi_low;
-  logic signed [PART_W-1:0] pi_high;
-  logic signed [PART_W-1:0] pq_low;
-  logic signed [PART_W-1:0] pq_high;
+  logic [7:0] gi_neg;
+  logic [7:0] gi_one;
+  logic [7:0] gi_two;
+  logic [7:0] gq_neg;
+  logic [7:0] gq_one;
+  logic [7:0] gq_two;
   logic signed [PROD_W-1:0] prod_i;
   logic signed [PROD_W-1:0] prod_q;
 
@@ -111,7 +91,7 @@ module lms_update (
     end
   end
 
-  // Follow each index through the banks' readout
+  // Follow each index through the banks' readout and the pipeline
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_valid <= '0;
@@ -135,94 +115,82 @@ module lms_update (
 
   // Register the banks' sums
   always_ff @(posedge clk) begin
-    if (bank_valid[BANK_DELAY-1]) begin
-      for (int b = 0; b < BANKS; b++) begin
-        in_i[b] <= acc_out[b*72 +: ACC_W];
-        in_q[b] <= acc_out[b*72 + ACC_W +: ACC_W];
-      end
+    for (int b = 0; b < BANKS; b++) begin
+      in_i[b] <= acc_out[b*72 +: ACC_W];
+      in_q[b] <= acc_out[b*72 + ACC_W +: ACC_W];
     end
   end
 
-  // Add the banks in pairs
+  // Add the banks in pairs, then the three pairs
   always_ff @(posedge clk) begin
-    if (stage_valid[0]) begin
-      for (int p = 0; p < 3; p++) begin
-        pair_i[p] <= in_i[2*p] + in_i[2*p+1];
-        pair_q[p] <= in_q[2*p] + in_q[2*p+1];
-      end
+    for (int p = 0; p < 3; p++) begin
+      pair_i[p] <= in_i[2*p] + in_i[2*p+1];
+      pair_q[p] <= in_q[2*p] + in_q[2*p+1];
     end
+    sum_i <= pair_i[0] + pair_i[1] + pair_i[2];
+    sum_q <= pair_q[0] + pair_q[1] + pair_q[2];
   end
 
-  // Add the first two pairs
-  always_ff @(posedge clk) begin
-    if (stage_valid[1]) begin
-      quad_i <= pair_i[0] + pair_i[1];
-      quad_q <= pair_q[0] + pair_q[1];
-      rest_i <= pair_i[2];
-      rest_q <= pair_q[2];
+  // Encode the multiplier as radix-4 Booth digits: one for R_0, conj(G) for the rest
+  function automatic logic [23:0] booth_digits(input logic [15:0] value);
+    logic [16:0] bits;
+    logic [7:0] neg;
+    logic [7:0] one;
+    logic [7:0] two;
+    bits = {value, 1'b0};
+    for (int i = 0; i < 8; i++) begin
+      neg[i] = bits[2*i+2];
+      one[i] = bits[2*i+1] ^ bits[2*i];
+      two[i] = (bits[2*i+2] && !bits[2*i+1] && !bits[2*i]) || (!bits[2*i+2] && bits[2*i+1] && bits[2*i]);
     end
-  end
-
-  // Finish R_k
-  always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
-      sum_i <= quad_i + rest_i;
-      sum_q <= quad_q + rest_q;
-    end
-  end
-
-  // Multiply R_0 by one, and every other R_k by conj(G)
-  assign gain_i = coef_in[15:0];
-  assign gain_q = coef_in[31:16];
-  assign mul_gi = (stage_idx[3] == 5'd0) ? 16'sd1 : gain_i;
-  assign mul_gq = (stage_idx[3] == 5'd0) ? 16'sd0 : gain_q;
-
-  assign ri_low = {1'b0, sum_i[SPLIT-1:0]};
-  assign rq_low = {1'b0, sum_q[SPLIT-1:0]};
-  assign ri_high = sum_i[SUM_W-1:SPLIT];
-  assign rq_high = sum_q[SUM_W-1:SPLIT];
-
-  // Form the sixteen-by-nineteen partial products
-  always_ff @(posedge clk) begin
-    if (stage_valid[3]) begin
-      gi_ri_low <= mul_gi * ri_low;
-      gi_ri_high <= mul_gi * ri_high;
-      gq_rq_low <= mul_gq * rq_low;
-      gq_rq_high <= mul_gq * rq_high;
-      gi_rq_low <= mul_gi * rq_low;
-      gi_rq_high <= mul_gi * rq_high;
-      gq_ri_low <= mul_gq * ri_low;
-      gq_ri_high <= mul_gq * ri_high;
-    end
-  end
-
-  // Combine them by weight
-  always_ff @(posedge clk) begin
-    if (stage_valid[4]) begin
-      pi_low <= gi_ri_low + gq_rq_low;
-      pi_high <= gi_ri_high + gq_rq_high;
-      pq_low <= gi_rq_low - gq_ri_low;
-      pq_high <= gi_rq_high - gq_ri_high;
-    end
-  end
+    return {neg, one, two};
+  endfunction
 
   always_ff @(posedge clk) begin
-    if (stage_valid[5]) begin
-      prod_i <= (PROD_W'(pi_high) <<< SPLIT) + PROD_W'(pi_low);
-      prod_q <= (PROD_W'(pq_high) <<< SPLIT) + PROD_W'(pq_low);
+    if (stage_idx[1] == 5'd0) begin
+      {gi_neg, gi_one, gi_two} <= booth_digits(16'd1);
+      {gq_neg, gq_one, gq_two} <= booth_digits(16'd0);
+    end else begin
+      {gi_neg, gi_one, gi_two} <= booth_digits(coef_in[15:0]);
+      {gq_neg, gq_one, gq_two} <= booth_digits(coef_in[31:16]);
     end
   end
+
+  // Form conj(G)·R_k: GI·RI + GQ·RQ and GI·RQ - GQ·RI
+  lms_dot_product u_product_i (
+    .clk     (clk),
+    .a_neg   (gi_neg),
+    .a_one   (gi_one),
+    .a_two   (gi_two),
+    .a_value (sum_i),
+    .b_neg   (gq_neg),
+    .b_one   (gq_one),
+    .b_two   (gq_two),
+    .b_value (sum_q),
+    .product (prod_i)
+  );
+
+  lms_dot_product u_product_q (
+    .clk     (clk),
+    .a_neg   (gi_neg),
+    .a_one   (gi_one),
+    .a_two   (gi_two),
+    .a_value (sum_q),
+    .b_neg   (~gq_neg),
+    .b_one   (gq_one),
+    .b_two   (gq_two),
+    .b_value (sum_i),
+    .product (prod_q)
+  );
 
   // Shift by mu, keeping the last bit shifted out for rounding
-  assign shift = (stage_idx[6] == 5'd0) ? mu0_q : mu_q;
+  assign shift = (stage_idx[4] == 5'd0) ? mu0_q : mu_q;
   assign doubled_i = {prod_i, 1'b0};
   assign doubled_q = {prod_q, 1'b0};
 
   always_ff @(posedge clk) begin
-    if (stage_valid[6]) begin
-      shifted_i <= doubled_i >>> shift;
-      shifted_q <= doubled_q >>> shift;
-    end
+    shifted_i <= doubled_i >>> shift;
+    shifted_q <= doubled_q >>> shift;
   end
 
   // Clamp the step where it saturates the coefficient anyway
@@ -240,15 +208,13 @@ module lms_update (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (stage_valid[7]) begin
-      step_i <= clamp_step(shifted_i[PROD_W:1]);
-      step_q <= clamp_step(shifted_q[PROD_W:1]);
-      half_i <= shifted_i[0];
-      half_q <= shifted_q[0];
-      add_step <= stage_idx[7] == 5'd0;
-      base_i <= coef_in[stage_idx[7]*32 +: 16];
-      base_q <= coef_in[stage_idx[7]*32 + 16 +: 16];
-    end
+    step_i <= clamp_step(shifted_i[PROD_W:1]);
+    step_q <= clamp_step(shifted_q[PROD_W:1]);
+    half_i <= shifted_i[0];
+    half_q <= shifted_q[0];
+    add_step <= stage_idx[5] == 5'd0;
+    base_i <= coef_in[stage_idx[5]*32 +: 16];
+    base_q <= coef_in[stage_idx[5]*32 + 16 +: 16];
   end
 
   // Apply the rounded step and saturate
@@ -272,9 +238,9 @@ module lms_update (
   endfunction
 
   always_ff @(posedge clk) begin
-    if (stage_valid[8]) begin
+    if (stage_valid[6]) begin
       for (int k = 0; k < COEFS; k++) begin
-        if (stage_idx[8] == 5'(k)) begin
+        if (stage_idx[6] == 5'(k)) begin
           coef_new[k*32 +: 16] <= sat16(next_i);
           coef_new[k*32 + 16 +: 16] <= sat16(next_q);
         end
@@ -288,10 +254,10 @@ module lms_update (
       done <= 1'b0;
       busy <= 1'b0;
     end else begin
-      done <= stage_valid[8] && stage_idx[8] == 5'(COEFS - 1);
+      done <= stage_valid[6] && stage_idx[6] == 5'(COEFS - 1);
       if (start) begin
         busy <= 1'b1;
-      end else if (stage_valid[8] && stage_idx[8] == 5'(COEFS - 1)) begin
+      end else if (stage_valid[6] && stage_idx[6] == 5'(COEFS - 1)) begin
         busy <= 1'b0;
       end
     end

@@ -1,2 +1,3 @@
+../../rtl/lms_dot_product.sv
 ../../rtl/lms_update.sv
 tb_lms_update.sv
