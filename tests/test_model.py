@@ -123,6 +123,21 @@ def full_scale_saturates_into_segment_seven():
     print(f"    R_8 = {tuple(int(v) for v in expected[8])}")
 
 
+@test
+def largest_sums_do_not_wrap():
+    # e = x = (-2048, -2048) with G = 0 gives the largest product, 2^23, at every sample
+    pairs = np.full((model.SAMPLES, 2), -32768)
+    words = model.samples_to_words(pairs)
+    expected = model.correlate_samples(words, words, 0, (0, 0), model.THRESH_RESET)
+    check(tuple(expected[0]) == (model.SAMPLES << 23, 0), f"R_0 {expected[0]}")
+    for lanes in (1, 2):
+        result = model.correlate_partition(words, words, 0, (0, 0), model.THRESH_RESET, lanes)
+        check(np.array_equal(result.total, expected), f"{lanes} lane(s): R differs")
+        check(int(result.lanes[:, :, 0, 0].max()) == (1024 // lanes) << 23, f"{lanes} lane(s): lane sum")
+        check(int(result.banks[:, 0, 0].max()) == 1 << 33, f"{lanes} lane(s): acc_out")
+    print(f"    R_0 = {int(expected[0][0])}, acc_out 2^33 in every bank")
+
+
 # Lag search
 
 @test
@@ -156,6 +171,27 @@ def lag_tie_goes_to_smaller_lag():
     best, magnitude = model.lag_search(tx, obs)
     check(best == 9, f"best lag {best}")
     print(f"    tie between {tied} gives lag {best}, magnitude {magnitude}")
+
+
+# Update
+
+@test
+def update_matches_hand_values():
+    coefs = [(16384, -8192), (100, -200), (32760, -32760)] + [(7, -7)] * 14
+    sums = [(1000000, -393216), (3, 5), (-1000, 1000)] + [(0, 0)] * 14
+
+    # conj(G)·R_1 = (8192, 106496) and conj(G)·R_2 = (-24576000, 8192000)
+    new = model.update(coefs, sums, 18, 13)
+    check(new[0] == (16388, -8193), f"G' {new[0]}")
+    check(new[1] == (99, -213), f"c_1' {new[1]}")
+    check(new[2] == (32767, -32768), f"c_2' {new[2]}")
+    check(all(pair == (7, -7) for pair in new[3:]), "c_3' to c_16' moved")
+
+    # a step of zero adds the whole correlation
+    new = model.update(coefs, sums, 0, 0)
+    check(new[0] == (32767, -32768), f"G' with mu0 = 0 {new[0]}")
+    check(new[1] == (-8092, -32768), f"c_1' with mu = 0 {new[1]}")
+    print("    rounding, saturation and a zero step match")
 
 
 # Whole iteration
