@@ -11,7 +11,7 @@ module bank_config (
   output logic [15:0]       gain_q
 );
 
-  // load on write, reset to the register map's values
+  // load thresholds on write
   for (genvar k = 0; k < 7; k++) begin : g_threshold
     always_ff @(posedge clk) begin
       if (!rst_n)
@@ -21,6 +21,7 @@ module bank_config (
     end
   end
 
+  // load the gain on write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gain_i <= 16'h4000;

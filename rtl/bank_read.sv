@@ -25,7 +25,7 @@ module bank_read (
   output logic         read_next
 );
 
-  // observation words for the two halves
+  // find the word of each half
   logic [9:0] low_word;
   logic [9:0] high_word;
   logic low_ok;
@@ -38,7 +38,7 @@ module bank_read (
     high_ok = rd_valid & ~high_word[9];
   end
 
-  // edge 0: observation read-address register
+  // register the observation address
   logic low_odd1;
   logic high_odd1;
   logic low_ok1;
@@ -65,7 +65,7 @@ module bank_read (
     end
   end
 
-  // edge 1: follow the SRAM read
+  // follow the SRAM read
   logic low_odd2;
   logic high_odd2;
   logic low_ok2;
@@ -86,7 +86,7 @@ module bank_read (
     end
   end
 
-  // reference read, four cycles behind the observation read
+  // read the reference four cycles later
   logic [8:0] ref_word [4];
   logic [3:0] ref_pending;
   logic ref_odd;
@@ -115,7 +115,7 @@ module bank_read (
 
   assign read_next = rd_valid | ref_pending[3];
 
-  // edge 2: obs_data output register
+  // register the observation output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       obs_data <= '0;
@@ -127,7 +127,7 @@ module bank_read (
     end
   end
 
-  // reference word for the lane input register
+  // select the reference word
   assign ref_data = ref_odd_out ? ref1_rdata : ref0_rdata;
 
 endmodule

@@ -13,7 +13,7 @@ module bank_readout #(
 
   localparam int W = imd3cal_pkg::ACC_W;
 
-  // pick the index in every lane
+  // pick the index in each lane
   logic [71:0] picked [LANES];
   logic [71:0] picked_q [LANES];
   logic ready_q;

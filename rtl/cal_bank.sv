@@ -33,7 +33,7 @@ module cal_bank
   output logic [BANK_CHAINS-1:0]  scan_out
 );
 
-  // pin registers, control
+  // register control inputs
   logic rst_q;
   logic wr_en_q;
   logic rd_valid_q;
@@ -64,7 +64,7 @@ module cal_bank
     end
   end
 
-  // pin registers, data
+  // register data inputs
   logic [2:0] bank_id_q;
   logic [8:0] wr_addr_q;
   logic [63:0] wr_ref_q;
@@ -95,7 +95,7 @@ module cal_bank
     cfg_data_q <= cfg_data;
   end
 
-  // configuration
+  // hold the configuration
   logic [7*24-1:0] thresholds;
   logic [15:0] gain_i;
   logic [15:0] gain_q;
@@ -131,7 +131,7 @@ module cal_bank
     half_pipe <= {half_pipe[5:1], rd_half_q};
   end
 
-  // clock gates
+  // gate the clocks
   logic test_enable;
   logic lane_gate_en;
   logic write_gate_en;
@@ -168,7 +168,7 @@ module cal_bank
     .gclk        (mem_clk)
   );
 
-  // read addressing and observation output
+  // address the reads
   logic [63:0] ref0_rdata;
   logic [63:0] ref1_rdata;
   logic [63:0] obs0_rdata;
@@ -207,7 +207,7 @@ module cal_bank
     .read_next   (read_next)
   );
 
-  // capture writes, even bank words to ram 0 and odd to ram 1
+  // write even words to ram 0, odd to ram 1
   logic write0;
   logic write1;
   logic [7:0] write_addr;
@@ -252,7 +252,7 @@ module cal_bank
     .rdata (obs1_rdata)
   );
 
-  // lanes
+  // build the lanes
   logic [11:0] tap_phi_i [LANES];
   logic [11:0] tap_phi_q [LANES];
   logic [2:0] tap_seg [LANES];
@@ -321,7 +321,7 @@ module cal_bank
     );
   end
 
-  // tap_out from the last lane's phi register, zero when no sample
+  // send the last lane's phi
   always_ff @(posedge clk) begin
     if (!rst_q)
       tap_out <= '0;
@@ -331,7 +331,7 @@ module cal_bank
       tap_out <= '0;
   end
 
-  // readout
+  // read out the accumulators
   logic acc_ready;
 
   always_ff @(posedge clk) begin
@@ -350,7 +350,7 @@ module cal_bank
     .acc_out  (acc_out)
   );
 
-  // chains are stitched after placement
+  // tie off the scan chains
   assign scan_out = '0;
 
 endmodule

@@ -32,12 +32,11 @@ module cal_lane #(
   output logic                clear_done
 );
 
-  // Stage 0 is the lane input register and phi is registered at stage PHI.
-  // It leaves on tap_out one edge later, so the next bank's tap_in register
-  // holds it two edges after our own stage PHI; with one lane the
-  // neighbour's sample is a read cycle later, which makes it three. Holding
-  // the own terms TAP_DELAY stages brings them to stage ALIGN together with
-  // the tap_in register, and the tap-1 predecessor is taken there.
+  // Phi is registered at stage PHI, counting the lane input register as
+  // stage 0, and tap_out takes it one edge later. The next bank's tap_in
+  // register holds it at stage PHI + 2, or PHI + 3 with one lane, where the
+  // predecessor is read one cycle after its successor. The own terms are
+  // held TAP_DELAY stages to stage ALIGN, where the tap-1 term meets tap_in.
   localparam int D = imd3cal_pkg::TAP_DELAY;
   localparam int PHI = 6;
   localparam int ALIGN = PHI + D;
@@ -57,7 +56,7 @@ module cal_lane #(
     return saturate12({{4{biased[16]}}, biased[16:4]});
   endfunction
 
-  // control flags on the free clock
+  // carry flags on the free clock
   logic [ALIGN+1:0] valid_pipe;
   logic [ALIGN:0] partner_pipe;
   logic [ALIGN:0] clear_pipe;
@@ -99,7 +98,7 @@ module cal_lane #(
   assign busy = |valid_pipe | |clear_pipe | term_en1 | clear1 | term_en2 | clear2;
   assign clear_done = clear2;
 
-  // stage 0: lane input register
+  // register the lane inputs
   logic [15:0] raw_x_i;
   logic [15:0] raw_x_q;
   logic [15:0] raw_y_i;
@@ -112,7 +111,7 @@ module cal_lane #(
     raw_y_q <= in_obs[31:16];
   end
 
-  // stage 1: round to 12 bits
+  // round to 12 bits
   logic [11:0] x1_i;
   logic [11:0] x1_q;
   logic [11:0] y1_i;
@@ -129,7 +128,19 @@ module cal_lane #(
   // added in the next stage, because a whole 12x12 product and its carry
   // chain do not fit one period at the slow corner.
 
-  // stage 2: partial squares and gain products
+  // Copy the gain into the lane to cut the fanout of the configuration
+  // register. The copy loads while the lane clock runs, which starts two
+  // edges before the first sample reaches stage 2, and the gain is static
+  // from four cycles before the first read.
+  logic [15:0] lane_gain_i;
+  logic [15:0] lane_gain_q;
+
+  always_ff @(posedge gclk) begin
+    lane_gain_i <= gain_i;
+    lane_gain_q <= gain_q;
+  end
+
+  // form partial squares and gain products
   logic signed [17:0] square_lo_i;
   logic signed [17:0] square_lo_q;
   logic signed [17:0] square_hi_i;
@@ -152,21 +163,21 @@ module cal_lane #(
     square_lo_q <= $signed(x1_q) * $signed({1'b0, x1_q[5:0]});
     square_hi_i <= $signed(x1_i) * $signed(x1_i[11:6]);
     square_hi_q <= $signed(x1_q) * $signed(x1_q[11:6]);
-    gain_lo_ii <= $signed(gain_i) * $signed({1'b0, x1_i[5:0]});
-    gain_lo_qq <= $signed(gain_q) * $signed({1'b0, x1_q[5:0]});
-    gain_lo_iq <= $signed(gain_i) * $signed({1'b0, x1_q[5:0]});
-    gain_lo_qi <= $signed(gain_q) * $signed({1'b0, x1_i[5:0]});
-    gain_hi_ii <= $signed(gain_i) * $signed(x1_i[11:6]);
-    gain_hi_qq <= $signed(gain_q) * $signed(x1_q[11:6]);
-    gain_hi_iq <= $signed(gain_i) * $signed(x1_q[11:6]);
-    gain_hi_qi <= $signed(gain_q) * $signed(x1_i[11:6]);
+    gain_lo_ii <= $signed(lane_gain_i) * $signed({1'b0, x1_i[5:0]});
+    gain_lo_qq <= $signed(lane_gain_q) * $signed({1'b0, x1_q[5:0]});
+    gain_lo_iq <= $signed(lane_gain_i) * $signed({1'b0, x1_q[5:0]});
+    gain_lo_qi <= $signed(lane_gain_q) * $signed({1'b0, x1_i[5:0]});
+    gain_hi_ii <= $signed(lane_gain_i) * $signed(x1_i[11:6]);
+    gain_hi_qq <= $signed(lane_gain_q) * $signed(x1_q[11:6]);
+    gain_hi_iq <= $signed(lane_gain_i) * $signed(x1_q[11:6]);
+    gain_hi_qi <= $signed(lane_gain_q) * $signed(x1_i[11:6]);
     x2_i <= x1_i;
     x2_q <= x1_q;
     y2_i <= y1_i;
     y2_q <= y1_q;
   end
 
-  // stage 3: power and linear estimate
+  // add power and linear estimate
   logic [24:0] power_full;
   logic [29:0] estimate_i_full;
   logic [29:0] estimate_q_full;
@@ -194,7 +205,7 @@ module cal_lane #(
     y3_q <= y2_q;
   end
 
-  // stage 4: segment, rounded power, error
+  // find segment and error
   logic [2:0] seg_count;
   logic [24:0] power_biased;
   logic [16:0] error_i_full;
@@ -224,7 +235,7 @@ module cal_lane #(
     x4_q <= x3_q;
   end
 
-  // stage 5: partial cubic products
+  // form partial cubic products
   logic signed [18:0] cube_lo_i;
   logic signed [18:0] cube_lo_q;
   logic signed [17:0] cube_hi_i;
@@ -247,7 +258,7 @@ module cal_lane #(
     x5_q <= x4_q;
   end
 
-  // stage 6: round the cubic reference
+  // round the cubic reference
   logic [24:0] cube_i_biased;
   logic [24:0] cube_q_biased;
   logic [11:0] phi6_i;
@@ -278,7 +289,7 @@ module cal_lane #(
   assign tap_seg = seg6;
   assign tap_valid = valid_pipe[PHI];
 
-  // stages 5 to ALIGN: hold the own terms until the ring catches up
+  // hold own terms for the ring
   logic [74:0] hold_pipe [D];
 
   always_ff @(posedge gclk) begin
@@ -297,12 +308,23 @@ module cal_lane #(
 
   assign {sega, phia_q, phia_i, errora_q, errora_i, xa_q, xa_i} = hold_pipe[D-1];
 
+  // copy the error per product group
+  logic [11:0] error_phi_i;
+  logic [11:0] error_phi_q;
+  logic [11:0] error_pred_i;
+  logic [11:0] error_pred_q;
+
+  always_ff @(posedge gclk) begin
+    {error_phi_q, error_phi_i} <= hold_pipe[D-2][47:24];
+    {error_pred_q, error_pred_i} <= hold_pipe[D-2][47:24];
+  end
+
   assign align_phi_i = phia_i;
   assign align_phi_q = phia_q;
   assign align_seg = sega;
   assign align_valid = valid_pipe[ALIGN];
 
-  // pick the predecessor: the ring, the lane before, or the own last sample
+  // pick the predecessor
   logic [11:0] own_prev_phi_i;
   logic [11:0] own_prev_phi_q;
   logic [2:0] own_prev_seg;
@@ -330,7 +352,7 @@ module cal_lane #(
     end
   end
 
-  // stage ALIGN+1: partial products of e with x, phi and the predecessor
+  // multiply by the error
   logic signed [17:0] ex_lo [4];
   logic signed [17:0] ex_hi [4];
   logic signed [17:0] ep_lo [4];
@@ -338,14 +360,18 @@ module cal_lane #(
   logic signed [17:0] er_lo [4];
   logic signed [17:0] er_hi [4];
   logic [11:0] error_part [4];
+  logic [11:0] error_phi_part [4];
+  logic [11:0] error_pred_part [4];
   logic [11:0] x_part [4];
   logic [11:0] phi_part [4];
   logic [11:0] pred_part [4];
   logic [2:0] tap0_seg1;
   logic [2:0] tap1_seg1;
 
-  // operand pairs ii, qq, qi, iq
+  // order operand pairs ii, qq, qi, iq
   assign error_part = '{errora_i, errora_q, errora_q, errora_i};
+  assign error_phi_part = '{error_phi_i, error_phi_q, error_phi_q, error_phi_i};
+  assign error_pred_part = '{error_pred_i, error_pred_q, error_pred_q, error_pred_i};
   assign x_part = '{xa_i, xa_q, xa_i, xa_q};
   assign phi_part = '{phia_i, phia_q, phia_i, phia_q};
   assign pred_part = '{pred_sel_i, pred_sel_q, pred_sel_i, pred_sel_q};
@@ -354,16 +380,16 @@ module cal_lane #(
     for (int k = 0; k < 4; k++) begin
       ex_lo[k] <= $signed(error_part[k]) * $signed({1'b0, x_part[k][5:0]});
       ex_hi[k] <= $signed(error_part[k]) * $signed(x_part[k][11:6]);
-      ep_lo[k] <= $signed(error_part[k]) * $signed({1'b0, phi_part[k][5:0]});
-      ep_hi[k] <= $signed(error_part[k]) * $signed(phi_part[k][11:6]);
-      er_lo[k] <= $signed(error_part[k]) * $signed({1'b0, pred_part[k][5:0]});
-      er_hi[k] <= $signed(error_part[k]) * $signed(pred_part[k][11:6]);
+      ep_lo[k] <= $signed(error_phi_part[k]) * $signed({1'b0, phi_part[k][5:0]});
+      ep_hi[k] <= $signed(error_phi_part[k]) * $signed(phi_part[k][11:6]);
+      er_lo[k] <= $signed(error_pred_part[k]) * $signed({1'b0, pred_part[k][5:0]});
+      er_hi[k] <= $signed(error_pred_part[k]) * $signed(pred_part[k][11:6]);
     end
     tap0_seg1 <= sega;
     tap1_seg1 <= pred_seg_sel;
   end
 
-  // stage ALIGN+2: complex sums, each term 25 bits
+  // sum the complex terms
   logic [24:0] ex_full [4];
   logic [24:0] ep_full [4];
   logic [24:0] er_full [4];
@@ -395,7 +421,7 @@ module cal_lane #(
     tap1_seg2 <= tap1_seg1;
   end
 
-  // stage ALIGN+3: accumulate
+  // accumulate the terms
   lane_accumulators u_acc (
     .gclk      (gclk),
     .clear     (clear2),

@@ -32,7 +32,7 @@ module lane_accumulators (
   logic [W-1:0] tap1_sum_i;
   logic [W-1:0] tap1_sum_q;
 
-  // read, add, write back in one cycle
+  // add the terms
   always_comb begin
     linear_sum_i = linear_acc_i + {{(W-25){linear_i[24]}}, linear_i};
     linear_sum_q = linear_acc_q + {{(W-25){linear_q[24]}}, linear_q};
@@ -42,7 +42,7 @@ module lane_accumulators (
     tap1_sum_q = tap1_acc_q[tap1_seg] + {{(W-25){tap1_q[24]}}, tap1_q};
   end
 
-  // accumulator 0
+  // update accumulator 0
   always_ff @(posedge gclk) begin
     if (clear) begin
       linear_acc_i <= '0;
@@ -53,7 +53,7 @@ module lane_accumulators (
     end
   end
 
-  // accumulators 1 to 16
+  // update accumulators 1 to 16
   for (genvar k = 0; k < 8; k++) begin : g_segment
     always_ff @(posedge gclk) begin
       if (clear) begin
