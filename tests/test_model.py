@@ -154,14 +154,17 @@ def lag_search_finds_known_lag():
     print("    lags 0, 1, 23, 37 and 63 found at 90 degrees")
 
 
-@test
-def lag_tie_goes_to_smaller_lag():
+def tie_capture():
     x_raw = np.full((model.SAMPLES, 2), 100)
     y_raw = np.full((model.SAMPLES, 2), 100)
     t = np.arange(model.SAMPLES)
     y_raw[(t < 10) | (t == 12)] = -100
-    tx = model.samples_to_words(x_raw)
-    obs = model.samples_to_words(y_raw)
+    return model.samples_to_words(x_raw), model.samples_to_words(y_raw)
+
+
+@test
+def lag_tie_goes_to_smaller_lag():
+    tx, obs = tie_capture()
 
     # lags 9, 10, 13 and 14 each sum 3065 sign pairs of +2 on both parts
     magnitudes = model.lag_magnitudes(tx, obs)
@@ -171,6 +174,32 @@ def lag_tie_goes_to_smaller_lag():
     best, magnitude = model.lag_search(tx, obs)
     check(best == 9, f"best lag {best}")
     print(f"    tie between {tied} gives lag {best}, magnitude {magnitude}")
+
+
+@test
+def floor_must_be_exceeded():
+    tx, obs = tie_capture()
+    for floor, from_search, lag_used in ((6130, False, 5), (6129, True, 9)):
+        regs = model.Registers(lag=5, auto_lag=True, lag_floor=floor)
+        result = model.run_iteration(tx, obs, regs)
+        check((result.from_search, result.lag_used) == (from_search, lag_used),
+              f"floor {floor}: from search {result.from_search}, lag {result.lag_used}")
+    regs = model.Registers(lag=5, auto_lag=False, lag_floor=0)
+    check(model.run_iteration(tx, obs, regs).lag_used == 5, "search lag used in manual mode")
+    print("    magnitude 6130 takes the search lag above a floor of 6129, not at 6130")
+
+
+@test
+def threshold_and_sign_boundaries():
+    # power exactly at T_1 belongs to segment 1
+    x_raw = np.array([[16384, 0], [16368, 0], [0, -16384]])
+    lane = model.front_end(x_raw, np.zeros_like(x_raw), (0, 0), model.THRESH_RESET)
+    check(lane.segment.tolist() == [1, 0, 1], f"segments {lane.segment.tolist()}")
+
+    # a zero sample has sign +1 in the lag search
+    signs = model.sign_of(np.array([0, 1, -1, 32767, -32768]))
+    check(signs.tolist() == [1, 1, -1, 1, -1], f"signs {signs.tolist()}")
+    print("    power at T_1 is in segment 1, sgn(0) is +1")
 
 
 # Update
