@@ -144,6 +144,10 @@ module bank_tb;
     if (taps_seen != cycles)
       fail($sformatf("%0d tap_out samples, expected %0d", taps_seen, cycles));
 
+    // check that both inner gates have closed
+    if (dut.lane_gate_en !== 1'b0 || dut.write_gate_en !== 1'b0)
+      fail($sformatf("gates still open after the drain: lane %b, write %b", dut.lane_gate_en, dut.write_gate_en));
+
     // read out every accumulator
     for (int k = 0; k < 17; k++) begin
       acc_sel = 5'(k);
@@ -201,6 +205,8 @@ module bank_tb;
     test_mode = 1'b0;
     scan_in = '0;
     repeat (8) @(negedge clk);
+    if (dut.lane_gate_en !== 1'b1 || dut.write_gate_en !== 1'b1)
+      fail("gates not forced open in reset");
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
     check_idle_outputs("after reset");
@@ -223,6 +229,9 @@ module bank_tb;
     end
     wr_en = 1'b0;
     check_idle_outputs("after the writes");
+    @(negedge clk);
+    if (dut.lane_gate_en !== 1'b0 || dut.write_gate_en !== 1'b0)
+      fail("gates open after the writes");
 
     // thresholds and gain
     for (int k = 0; k < 8; k++) begin
