@@ -45,7 +45,7 @@ def random_capture(seed):
     return tx, obs, gain, thresholds
 
 
-def first_difference(expected, actual):
+def differing_rows(expected, actual):
     rows = np.nonzero((expected != actual).any(axis=1))[0]
     return [int(k) for k in rows]
 
@@ -59,7 +59,7 @@ def compare_views(seed, lags):
         banks = {}
         for lanes in (1, 2):
             result = model.correlate_partition(tx, obs, lag, gain, thresholds, lanes)
-            rows = first_difference(expected, result.total)
+            rows = differing_rows(expected, result.total)
             check(not rows, f"lag {lag}, {lanes} lane(s): R differs at {rows}")
             banks[lanes] = result.banks
         check(np.array_equal(banks[1], banks[2]), f"lag {lag}: acc_out differs between lane counts")
@@ -85,12 +85,12 @@ def planted_ring_fault_is_caught():
 
     # tap-0 delay of two cycles with one lane, the ring's known hazard
     wrong = model.correlate_partition(tx, obs, lag, gain, thresholds, lanes=1, delay=2).total
-    rows = first_difference(expected, wrong)
+    rows = differing_rows(expected, wrong)
     check(rows == list(range(9, 17)), f"one lane, delay 2: differing rows {rows}, expected 9..16")
 
     # no extra register on the bank 5 to bank 0 link with two lanes
     wrong = model.correlate_partition(tx, obs, lag, gain, thresholds, lanes=2, link_stages=0).total
-    rows = first_difference(expected, wrong)
+    rows = differing_rows(expected, wrong)
     check(rows == list(range(9, 17)), f"two lanes, no link register: differing rows {rows}")
     print("    both planted ring faults differ in R_9 to R_16 only")
 
