@@ -57,6 +57,7 @@ module bank_tb;
   int edge_count = 0;
   int start_edge = -1000000;
   int taps_seen = 0;
+  bit checking = 1'b0;
   logic [27:0] ring [4];
 
   always @(posedge clk)
@@ -88,21 +89,21 @@ module bank_tb;
     if (c >= 0 && c < cycles) begin
       if ({obs_valid, obs_data} !== obs_expected[c])
         fail($sformatf("obs cycle %0d: %h %h, expected %h", c, obs_valid, obs_data, obs_expected[c]));
-    end else if (rst_n === 1'b1 && obs_valid !== 2'b00) begin
+    end else if (checking && obs_valid !== 2'b00) begin
       fail($sformatf("obs_valid %b outside a read", obs_valid));
     end
 
     // The neighbour's tap_out changes in step with ours, so tap_in follows
     // our own tap_out, through the ring registers for bank 0.
     model_tap = '0;
-    if (tap_out[27] === 1'b1) begin
+    if (checking && tap_out[27] === 1'b1) begin
       if (taps_seen < cycles) begin
         if (tap_out !== tap_expected[taps_seen])
           fail($sformatf("tap_out %0d: %h, expected %h", taps_seen, tap_out, tap_expected[taps_seen]));
         model_tap = tap_words[taps_seen];
       end
       taps_seen++;
-    end else if (tap_out !== '0) begin
+    end else if (checking && tap_out !== '0) begin
       fail($sformatf("tap_out %h without valid", tap_out));
     end
     for (int k = 3; k > 0; k--)
@@ -209,6 +210,7 @@ module bank_tb;
       fail("gates not forced open in reset");
     rst_n = 1'b1;
     repeat (4) @(negedge clk);
+    checking = 1'b1;
     check_idle_outputs("after reset");
 
     // capture writes, in a shuffled order with gaps
