@@ -149,18 +149,17 @@ module bank_tb;
     if (dut.lane_gate_en !== 1'b0 || dut.write_gate_en !== 1'b0)
       fail($sformatf("gates still open after the drain: lane %b, write %b", dut.lane_gate_en, dut.write_gate_en));
 
-    // read out every accumulator
-    for (int k = 0; k < 17; k++) begin
-      acc_sel = 5'(k);
-      repeat (3) @(posedge clk);
+    // read out one index a cycle, each two edges after its pin register
+    for (int k = 0; k < 21; k++) begin
+      acc_sel = (k < 19) ? 5'(k) : 5'd0;
       @(negedge clk);
-      if (acc_out !== acc_expected[k])
-        fail($sformatf("R%0d: %h, expected %h", k, acc_out, acc_expected[k]));
+      if (k >= 2 && k < 19) begin
+        if (acc_out !== acc_expected[k-2])
+          fail($sformatf("R%0d: %h, expected %h", k - 2, acc_out, acc_expected[k-2]));
+      end else if (k >= 19 && acc_out !== '0) begin
+        fail($sformatf("acc_sel %0d gives %h", k - 2, acc_out));
+      end
     end
-    acc_sel = 5'd17;
-    repeat (3) @(negedge clk);
-    if (acc_out !== '0)
-      fail($sformatf("acc_sel 17 gives %h", acc_out));
     $display("bank_tb: correlation %0d read out, %0d mismatches so far", pass, errors);
   endtask
 
