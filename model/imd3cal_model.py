@@ -226,7 +226,7 @@ def correlate_partition(tx_words, obs_words, lag, gain, thresholds, lanes,
         bank_lanes = []
         for lane in range(lanes):
             part = lane if lanes == 2 else half
-            slot = 2 * bank + (lane if lanes == 2 else half)
+            slot = 2 * bank + part
             x_raw = split_pair(half_of(ref_data, part))
             y_raw = split_pair(xb_data[cycle, slot])
             result = front_end(x_raw, y_raw, gain, thresholds)
