@@ -127,8 +127,12 @@ module cal_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    half_pipe <= {half_pipe[5:1], rd_half_q};
+  if (LANES == 1) begin : g_half
+    always_ff @(posedge clk) begin
+      half_pipe <= {half_pipe[5:1], rd_half_q};
+    end
+  end else begin : g_no_half
+    assign half_pipe = '0;
   end
 
   // gate the clocks

@@ -60,7 +60,6 @@ module cal_lane #(
   logic [ALIGN+1:0] valid_pipe;
   logic [ALIGN:0] partner_pipe;
   logic [ALIGN:0] clear_pipe;
-  logic [ALIGN:0] upper_pipe;
   logic term_en1;
   logic tap1_en1;
   logic clear1;
@@ -74,7 +73,6 @@ module cal_lane #(
       valid_pipe <= '0;
       partner_pipe <= '0;
       clear_pipe <= '0;
-      upper_pipe <= '0;
       term_en1 <= 1'b0;
       tap1_en1 <= 1'b0;
       clear1 <= 1'b0;
@@ -85,7 +83,6 @@ module cal_lane #(
       valid_pipe <= {valid_pipe[ALIGN:0], in_valid};
       partner_pipe <= {partner_pipe[ALIGN-1:0], in_partner};
       clear_pipe <= {clear_pipe[ALIGN-1:0], in_clear};
-      upper_pipe <= {upper_pipe[ALIGN-1:0], in_upper};
       term_en1 <= valid_pipe[ALIGN] & partner_pipe[ALIGN];
       tap1_en1 <= valid_pipe[ALIGN] & partner_pipe[ALIGN] & pred_valid_sel;
       clear1 <= clear_pipe[ALIGN];
@@ -325,31 +322,47 @@ module cal_lane #(
   assign align_valid = valid_pipe[ALIGN];
 
   // pick the predecessor
-  logic [11:0] own_prev_phi_i;
-  logic [11:0] own_prev_phi_q;
-  logic [2:0] own_prev_seg;
   logic [11:0] pred_sel_i;
   logic [11:0] pred_sel_q;
   logic [2:0] pred_seg_sel;
 
-  always_ff @(posedge gclk) begin
-    own_prev_phi_i <= phia_i;
-    own_prev_phi_q <= phia_q;
-    own_prev_seg <= sega;
-  end
+  if (OWN_PREDECESSOR) begin : g_own
+    logic [ALIGN:0] upper_pipe;
+    logic [11:0] own_prev_phi_i;
+    logic [11:0] own_prev_phi_q;
+    logic [2:0] own_prev_seg;
 
-  always_comb begin
-    if (OWN_PREDECESSOR && upper_pipe[ALIGN]) begin
-      pred_sel_i = own_prev_phi_i;
-      pred_sel_q = own_prev_phi_q;
-      pred_seg_sel = own_prev_seg;
-      pred_valid_sel = valid_pipe[ALIGN+1];
-    end else begin
-      pred_sel_i = pred_phi_i;
-      pred_sel_q = pred_phi_q;
-      pred_seg_sel = pred_seg;
-      pred_valid_sel = pred_valid;
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        upper_pipe <= '0;
+      else
+        upper_pipe <= {upper_pipe[ALIGN-1:0], in_upper};
     end
+
+    always_ff @(posedge gclk) begin
+      own_prev_phi_i <= phia_i;
+      own_prev_phi_q <= phia_q;
+      own_prev_seg <= sega;
+    end
+
+    always_comb begin
+      if (upper_pipe[ALIGN]) begin
+        pred_sel_i = own_prev_phi_i;
+        pred_sel_q = own_prev_phi_q;
+        pred_seg_sel = own_prev_seg;
+        pred_valid_sel = valid_pipe[ALIGN+1];
+      end else begin
+        pred_sel_i = pred_phi_i;
+        pred_sel_q = pred_phi_q;
+        pred_seg_sel = pred_seg;
+        pred_valid_sel = pred_valid;
+      end
+    end
+  end else begin : g_ring
+    assign pred_sel_i = pred_phi_i;
+    assign pred_sel_q = pred_phi_q;
+    assign pred_seg_sel = pred_seg;
+    assign pred_valid_sel = pred_valid;
   end
 
   // multiply by the error
