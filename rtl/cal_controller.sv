@@ -69,13 +69,16 @@ module cal_controller
     READ,
     DRAIN_WAIT,
     UPDATE,
+    COMMIT,
     SEND,
     HOLD
   } state_t;
 
   state_t     state;
   state_t     next_state;
+  state_t     last_state;
   logic [4:0] step_count;
+  logic [4:0] step;
   logic       lag_ready;
   logic       sample_auto_lag;
   logic [5:0] sample_lag;
@@ -87,9 +90,11 @@ module cal_controller
   logic       use_search;
   logic       settle;
 
-  // Leave any iteration step that has not committed when enable clears
+  // Leave any iteration step that has not committed when enable clears. The
+  // COMMIT state takes the set whatever enable shows, because the update has
+  // already finished when it is entered.
   assign abort = !enable;
-  assign iteration_active = state == CAPTURE || state == LAG || state == READ || state == DRAIN_WAIT || state == UPDATE;
+  assign iteration_active = state == CAPTURE || state == LAG || state == READ || state == DRAIN_WAIT || state == UPDATE || state == COMMIT;
 
   always_comb begin
     next_state = state;
@@ -128,7 +133,7 @@ module cal_controller
       LAG: begin
         if (abort) begin
           next_state = IDLE;
-        end else if (lag_ready && step_count >= 5'(SETUP)) begin
+        end else if (lag_ready && step >= 5'(SETUP)) begin
           next_state = READ;
           read_start = 1'b1;
         end
@@ -143,22 +148,25 @@ module cal_controller
       DRAIN_WAIT: begin
         if (abort) begin
           next_state = IDLE;
-        end else if (step_count == 5'(DRAIN - 1)) begin
+        end else if (step == 5'(DRAIN - 1)) begin
           next_state = UPDATE;
           update_start = 1'b1;
         end
       end
       UPDATE: begin
         if (update_done) begin
-          commit = 1'b1;
-          if (auto_apply) begin
-            next_state = SEND;
-            send = 1'b1;
-          end else begin
-            next_state = HOLD;
-          end
+          next_state = COMMIT;
         end else if (abort) begin
           next_state = IDLE;
+        end
+      end
+      COMMIT: begin
+        commit = 1'b1;
+        if (auto_apply) begin
+          next_state = SEND;
+          send = 1'b1;
+        end else begin
+          next_state = HOLD;
         end
       end
       SEND: begin
@@ -192,14 +200,18 @@ module cal_controller
     end
   end
 
-  // Count the setup and drain steps
+  // Count the cycles spent in a state, from 0 in its first cycle
   always_ff @(posedge clk) begin
-    if (!rst_n || next_state != state) begin
+    if (!rst_n) begin
+      last_state <= IDLE;
       step_count <= '0;
-    end else if (step_count != 5'h1F) begin
-      step_count <= step_count + 5'd1;
+    end else begin
+      last_state <= state;
+      step_count <= (step == 5'h1F) ? step : step + 5'd1;
     end
   end
+
+  assign step = (state != last_state) ? 5'd0 : step_count;
 
   // Mark a burst that closes an iteration, and a second APPLY during a burst
   always_ff @(posedge clk) begin
@@ -208,7 +220,7 @@ module cal_controller
       apply_queued <= 1'b0;
     end else begin
       if (send) begin
-        send_for_iteration <= state == UPDATE;
+        send_for_iteration <= state == COMMIT;
       end
       if (send) begin
         apply_queued <= 1'b0;
@@ -230,7 +242,7 @@ module cal_controller
   end
 
   // Sample the correlation's settings in the first LAG cycle
-  assign settle = state == LAG && step_count == 5'd0;
+  assign settle = state == LAG && step == 5'd0;
 
   always_ff @(posedge clk) begin
     if (settle) begin

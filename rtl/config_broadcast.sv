@@ -13,29 +13,26 @@ module config_broadcast (
 
   logic        running;
   logic [2:0]  index;
-  logic [2:0]  select;
   logic [31:0] word;
-
-  assign select = start ? 3'd0 : index;
 
   // Pick threshold T_1 to T_7, then G
   always_comb begin
     word = gain;
     for (int k = 0; k < 7; k++) begin
-      if (select == 3'(k)) begin
+      if (index == 3'(k)) begin
         word = {8'd0, thresholds[k*24 +: 24]};
       end
     end
   end
 
-  // Walk the eight addresses once per start
+  // Walk the eight addresses once per start; the index rests at 0
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
       index <= '0;
     end else if (start || running) begin
-      running <= select != 3'd7;
-      index <= select + 3'd1;
+      running <= index != 3'd7;
+      index <= index + 3'd1;
     end
   end
 
@@ -47,7 +44,7 @@ module config_broadcast (
     end else begin
       cfg_valid <= start || running;
       if (start || running) begin
-        cfg_addr <= select;
+        cfg_addr <= index;
         cfg_data <= word;
       end
     end

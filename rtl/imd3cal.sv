@@ -100,7 +100,6 @@ module imd3cal
   logic             lag_last;
   logic [63:0]      lag_tx;
   logic [63:0]      lag_obs;
-  logic             lag_busy;
   logic             lag_result_valid;
   logic [5:0]       best_lag;
   logic [14:0]      best_mag;
@@ -319,7 +318,7 @@ module imd3cal
     .last         (lag_last),
     .tx_word      (lag_tx),
     .obs_word     (lag_obs),
-    .busy         (lag_busy),
+    .busy         (),
     .result_valid (lag_result_valid),
     .best_lag     (best_lag),
     .best_mag     (best_mag)
