@@ -32,9 +32,58 @@ module top_smoke_tb;
   int          write_index = 0;
   bit          seen_last = 0;
   bit          reset_seen = 0;
+  logic [31:0] last_set [COEFS];
+  longint      commit_cycle;
+  longint      clear_cycle;
+  longint      last_cycle;
+
+  always @(negedge dut.enable) clear_cycle = cycle;
   int          apply_writes = 0;
 
   logic [31:0] rdata;
+
+  // Root gate monitor
+  logic [BANKS-1:0] root_open;
+  logic [BANKS-1:0] root_was_open = '0;
+  int               open_run [BANKS];
+  int               first_writes = 0;
+
+  assign root_open = {dut.u_gate_control.g_bank[5].u_gate.u_icg.enable_latch,
+                      dut.u_gate_control.g_bank[4].u_gate.u_icg.enable_latch,
+                      dut.u_gate_control.g_bank[3].u_gate.u_icg.enable_latch,
+                      dut.u_gate_control.g_bank[2].u_gate.u_icg.enable_latch,
+                      dut.u_gate_control.g_bank[1].u_gate.u_icg.enable_latch,
+                      dut.u_gate_control.g_bank[0].u_gate.u_icg.enable_latch};
+
+  // A write must find its bank's clock running for the two edges before it
+  always @(negedge clk) begin
+    if (reset_seen && dut.run_rst_n === 1'b1) begin
+      for (int b = 0; b < BANKS; b++) begin
+        open_run[b] = (root_open[b] === 1'b1) ? open_run[b] + 1 : 0;
+        if (dut.wr_en[b] === 1'b1) begin
+          check(open_run[b] >= 3, $sformatf("bank %0d takes a write with its clock running for %0d edge(s)", b, open_run[b] - 1));
+          if (open_run[b] == 3) begin
+            first_writes++;
+          end
+        end
+      end
+    end
+  end
+
+  // A root gate must close only on drained banks
+  always @(negedge clk) begin
+    if (root_was_open[0] && root_open[0] === 1'b0) begin
+      check(dut.u_bank0.read_pipe === '0 && dut.u_bank0.clear_pipe === '0 && dut.u_bank0.wr_en_q === 1'b0 &&
+            dut.u_bank0.lane_busy === '0 && dut.u_bank0.obs_valid === '0 && dut.u_bank0.tap_out[27] === 1'b0,
+            "bank 0 gated off before its pipelines drained");
+    end
+    if (root_was_open[5] && root_open[5] === 1'b0) begin
+      check(dut.u_bank5.read_pipe === '0 && dut.u_bank5.clear_pipe === '0 && dut.u_bank5.wr_en_q === 1'b0 &&
+            dut.u_bank5.lane_busy === '0 && dut.u_bank5.obs_valid === '0 && dut.u_bank5.tap_out[27] === 1'b0,
+            "bank 5 gated off before its pipelines drained");
+    end
+    root_was_open = root_open;
+  end
 
   always @(negedge clk) begin
     if (!reset_seen) begin
@@ -47,8 +96,10 @@ module top_smoke_tb;
               $sformatf("set %0d: coefficient %0d is 0x%08x, expected 0x%08x", set_index, write_index, coef_data, expected[set_index][write_index]));
       end
       apply_writes++;
+      last_set[write_index] = coef_data;
       if (write_index == COEFS - 1) begin
         $display("top_smoke_tb: set %0d sent at cycle %0d", set_index, cycle);
+        last_cycle = cycle;
         write_index = 0;
         set_index++;
         seen_last = 1;
@@ -154,6 +205,8 @@ module top_smoke_tb;
     wait (dut.u_controller.apply_pending === 1'b1);
     repeat (400) @(posedge clk);
     check(set_index == 3, "a set was sent without APPLY");
+    check(dut.u_gate_control.bank_enable === '0 && dut.u_gate_control.lag_enable === 1'b0 &&
+          dut.u_gate_control.corr_enable === 1'b0, "clocks still enabled while the engine holds for APPLY");
     apb_expect(12'h008, 32'h0000_0002);
     apb_write(12'h004, 32'h0000_0105);
     wait (set_index == 4);
@@ -163,18 +216,52 @@ module top_smoke_tb;
     apb_write(12'h004, 32'h0000_0000);
     streams_on = 0;
 
-    $display("top_smoke_tb: counts, results and interrupt");
+    for (int k = 0; k < COEFS; k++) begin
+      apb_expect(12'h080 + 12'(4 * k), expected[3][k]);
+    end
+
+    $display("top_smoke_tb: enable cleared in mid-correlation");
+    streams_on = 1;
+    apb_write(12'h004, 32'h0000_0003);
+    wait (dut.u_controller.state == 4);
+    repeat (100) @(posedge clk);
+    apb_write(12'h004, 32'h0000_0000);
+    repeat (300) @(posedge clk);
+    check(set_index == 4 && dut.u_controller.state == 0, "an aborted iteration sent a set or did not stop");
+    check(dut.u_gate_control.bank_enable === '0, "bank clocks still enabled after the abort");
     apb_expect(12'h024, 32'd3);
+
+    $display("top_smoke_tb: enable cleared after the commit");
+    apb_write(12'h004, 32'h0000_0003);
+    wait (dut.u_controller.state == 6);
+    repeat (18) @(posedge clk);
+    fork
+      apb_write(12'h004, 32'h0000_0000);
+      begin
+        wait (dut.commit === 1'b1);
+        commit_cycle = cycle;
+      end
+    join
+    wait (set_index == 5);
+    $display("top_smoke_tb: commit at cycle %0d, enable cleared at %0d, last write at %0d", commit_cycle, clear_cycle, last_cycle);
+    check(clear_cycle > commit_cycle && clear_cycle < last_cycle, "enable was not cleared during the burst");
+    streams_on = 0;
+    repeat (40) @(posedge clk);
+    check(dut.u_controller.state == 0, "engine not idle after the last burst");
+    apb_expect(12'h024, 32'd4);
+    apb_write(12'h024, 32'd0);
+    for (int k = 0; k < COEFS; k++) begin
+      apb_expect(12'h080 + 12'(4 * k), last_set[k]);
+    end
+
+    $display("top_smoke_tb: counts, results and interrupt");
+    apb_expect(12'h024, 32'd4);
     apb_expect(12'h028, 32'd1);
     apb_expect(12'h00C, 32'h0000_0003);
     check(irq === 1'b1, "irq low with both status bits set and enabled");
     apb_write(12'h00C, 32'h0000_0003);
     repeat (4) @(posedge pclk);
     check(irq === 1'b0, "irq still high four pclk cycles after the status was cleared");
-    for (int k = 0; k < COEFS; k++) begin
-      apb_expect(12'h080 + 12'(4 * k), expected[3][k]);
-    end
-
     for (int k = 1; k < 3; k++) begin
       $display("top_smoke_tb: word 0 to word 0: %0d cycles, %0d beyond %0d + %0d (limit %0d)",
                word0_cycle[k] - word0_cycle[k-1], word0_cycle[k] - word0_cycle[k-1] - CAPTURE_WORDS - READ_CYCLES,
@@ -184,6 +271,8 @@ module top_smoke_tb;
 
     repeat (40) @(posedge clk);
     check(dut.u_gate_control.bank_enable === '0, "bank clocks still enabled after the engine was disabled");
+    $display("top_smoke_tb: %0d write(s) found their bank clock started exactly two edges before", first_writes);
+    check(first_writes >= 2, "no write at a bank clock start was checked");
 
     if (errors == 0) begin
       $display("top_smoke_tb: PASS");
