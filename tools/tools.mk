@@ -32,9 +32,10 @@ $(SYNTH) $(ROOT)/tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -n 30 $(4)/synt
 @cat $(4)/$(1).cells.rpt
 endef
 
-# $(call run_layout,SCRIPT,LOG)
+# $(call run_layout,SCRIPT,LOG[,ENVIRONMENT])
+# ENVIRONMENT is a list of NAME=value words for the script.
 define run_layout
 @echo "layout: $(notdir $(1)), log in $(2)"
-$(PNR) -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+$(3) $(PNR) -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
 @grep -h "^stage:" $(2) || true
 endef
