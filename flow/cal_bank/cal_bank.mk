@@ -1,0 +1,78 @@
+# Bank partition flow
+
+BANK_BUILD := $(BUILD)/cal_bank
+BANK_FLOW := flow/cal_bank
+BANK_RTL ?= rtl/imd3cal_pkg.sv rtl/cal_bank.sv rtl/cal_lane.sv rtl/lane_accumulators.sv \
+            rtl/bank_config.sv rtl/bank_read.sv rtl/bank_readout.sv rtl/clock_gate.sv rtl/sram_256x64.sv
+BANK_VT ?= RVT LVT
+BANK_SDC := flow/constraints/cal_bank_func.sdc
+BANK_SDC_SHIFT := flow/constraints/cal_bank_shift.sdc
+BANK_NETLIST := $(BANK_BUILD)/synth/cal_bank.v
+BANK_VIEWS := $(BANK_BUILD)/views
+BANK_CORNERS ?= SS TT FF
+BANK_COMMON := flow/common/asap7.tcl flow/common/layout.tcl $(BANK_FLOW)/settings.tcl
+BANK_PICTURE := runs/cal_bank_placed.png
+BANK_ENV = BANK_BUILD=$(abspath $(BANK_BUILD)) BANK_SDC=$(abspath $(BANK_SDC)) BANK_VT='$(BANK_VT)'
+BANK_VIEW_ENV = BANK_BUILD=$(abspath $(BANK_BUILD)) BANK_SDC=$(abspath $(BANK_VIEWS)/cal_bank_views.sdc) BANK_VT='$(BANK_VT)'
+
+.PHONY: bank-synth bank-floorplan bank-place bank-views bank-picture bank-force
+
+bank-synth: $(BANK_NETLIST)
+bank-floorplan: $(BANK_BUILD)/floorplan.def
+bank-place: $(BANK_BUILD)/place.def $(BANK_PICTURE)
+bank-views: $(BANK_VIEWS)/cal_bank.lef $(foreach corner,$(BANK_CORNERS),$(BANK_VIEWS)/cal_bank_$(corner).lib)
+bank-picture: $(BANK_PICTURE)
+
+# A stage runs again only when the checksum of its inputs, settings and
+# tools changes, whatever the files' dates.
+# $(call bank_checksum,SUM_FILE,INPUTS,SETTINGS)
+define bank_checksum
+@mkdir -p $(dir $(1))
+@{ $(TOOL_VERSIONS); echo "settings: $(3)"; sha256sum $(2); } > $(1).new 2>&1 || { cat $(1).new; rm -f $(1).new; exit 1; }
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs changed: $(notdir $(1))"; fi
+endef
+
+# Synthesize the bank
+$(BANK_BUILD)/synth.sum: bank-force
+	$(call bank_checksum,$@,$(BANK_RTL) $(BANK_SDC) tools/synth.tcl flow/common/asap7.tcl,$(BANK_VT))
+
+$(BANK_NETLIST): $(BANK_BUILD)/synth.sum
+	$(call run_synth,cal_bank,$(BANK_RTL),$(BANK_SDC),$(BANK_BUILD)/synth,,,$(BANK_VT))
+
+# Size the outline, place macros, pins, taps and grid, and swap in scan flops
+$(BANK_BUILD)/floorplan.sum: bank-force
+	$(call bank_checksum,$@,$(BANK_NETLIST) $(BANK_SDC) $(BANK_COMMON) $(addprefix $(BANK_FLOW)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl),$(BANK_VT))
+
+$(BANK_BUILD)/floorplan.def: $(BANK_BUILD)/floorplan.sum
+	$(call run_layout,$(BANK_FLOW)/floorplan.tcl,$(BANK_BUILD)/floorplan.log,$(BANK_ENV) BANK_NETLIST=$(abspath $(BANK_NETLIST)))
+
+# Place for timing and make the first repairs
+$(BANK_BUILD)/place.sum: bank-force
+	$(call bank_checksum,$@,$(BANK_BUILD)/floorplan.def $(BANK_SDC) $(BANK_COMMON) $(BANK_FLOW)/place.tcl,$(BANK_VT))
+
+$(BANK_BUILD)/place.def: $(BANK_BUILD)/place.sum
+	$(call run_layout,$(BANK_FLOW)/place.tcl,$(BANK_BUILD)/place.log,$(BANK_ENV))
+	@cat $(BANK_BUILD)/place_summary.rpt
+
+# Draw the placed bank, then rewrite it with a palette to keep it small
+$(BANK_PICTURE): $(BANK_BUILD)/place.def $(BANK_FLOW)/picture.tcl flow/common/png_palette.py
+	QT_QPA_PLATFORM=offscreen BANK_DEF=$(abspath $<) BANK_PICTURE=$(abspath $(BANK_BUILD)/placed.png) \
+	openroad -no_init -exit $(BANK_FLOW)/picture.tcl > $(BANK_BUILD)/picture.log 2>&1 || { tail -n 20 $(BANK_BUILD)/picture.log; exit 1; }
+	python3 flow/common/png_palette.py $(BANK_BUILD)/placed.png $@
+	@echo "picture: $@, $$(stat -c %s $@) bytes"
+
+# Abstract and timing views for the top, one corner a session. The views'
+# constraints leave out the driving cells, which write_timing_model would
+# count into every arc.
+$(BANK_VIEWS)/cal_bank_views.sdc: $(BANK_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(BANK_BUILD)/views.sum: bank-force
+	$(call bank_checksum,$@,$(BANK_BUILD)/place.def $(BANK_SDC) $(BANK_COMMON) $(BANK_FLOW)/views.tcl,$(BANK_VT))
+
+$(BANK_VIEWS)/cal_bank.lef: $(BANK_BUILD)/views.sum $(BANK_VIEWS)/cal_bank_views.sdc
+	$(call run_layout,$(BANK_FLOW)/views.tcl,$(BANK_VIEWS)/lef.log,$(BANK_VIEW_ENV) BANK_CORNER=SS BANK_WRITE_LEF=1)
+
+$(BANK_VIEWS)/cal_bank_%.lib: $(BANK_BUILD)/views.sum $(BANK_VIEWS)/cal_bank_views.sdc
+	$(call run_layout,$(BANK_FLOW)/views.tcl,$(BANK_VIEWS)/$*.log,$(BANK_VIEW_ENV) BANK_CORNER=$*)

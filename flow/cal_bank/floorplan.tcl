@@ -1,0 +1,64 @@
+# Bank floorplan
+
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir settings.tcl]
+source [file join $flow_dir .. common layout.tcl]
+set build $::env(BANK_BUILD)
+set_thread_count $bank_threads
+
+# Read the netlist and constraints
+read_asap7_views SS $bank_flavours
+read_verilog $::env(BANK_NETLIST)
+link_design $bank_top
+read_sdc $::env(BANK_SDC)
+set_asap7_wires
+set block [ord::get_db_block]
+
+# Size the core from the scan-inserted netlist
+lassign [scan_inserted_area $block] cell_area macro_area
+set core_area [expr {($cell_area + $macro_area) / $bank_utilization}]
+set d $bank_width_over_height
+set core_height [expr {(-$d + sqrt($d * $d + 4.0 * $core_area)) / 2.0}]
+set core_height [expr {ceil($core_height / $bank_row_height) * $bank_row_height}]
+set core_width [expr {ceil(($core_height + $d) / $bank_site_width) * $bank_site_width}]
+set m $bank_core_margin
+set die_width [expr {$core_width + 2 * $m}]
+set die_height [expr {$core_height + 2 * $m}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
+make_asap7_tracks
+stage_note [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+stage_note [format "utilization %.3f, width over height %.3f um" \
+    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$die_width - $die_height}]]
+
+# Swap the plain flops for scan flops
+set scan_enable [[[$block findBTerm scan_en] getNet] getName]
+stage_note "scan flops swapped: [swap_scan_flops $block $scan_enable]"
+
+source [file join $flow_dir macros.tcl]
+source [file join $flow_dir pins.tcl]
+
+# Cut the rows around the macros and place taps
+tapcell -distance $bank_tap_distance \
+    -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $bank_macro_halo -halo_width_y $bank_macro_halo
+
+source [file join $flow_dir pdn.tcl]
+pdngen
+
+# Hold the clock gates through the repairs
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates [$inst getName] }
+}
+if {[llength $gates]} { set_dont_touch [get_cells $gates] }
+stage_note "clock gates held: [llength $gates]"
+
+set counts [count_cells $block]
+stage_note "instances [dict get $counts total], flops [dict get $counts flops] (scan [dict get $counts scan]), taps [dict get $counts taps], macros [dict get $counts macros]"
+
+write_db $build/floorplan.odb
+write_def $build/floorplan.def
+write_verilog $build/floorplan.v

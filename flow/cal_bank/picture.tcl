@@ -1,0 +1,17 @@
+# Picture of the placed bank
+
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir .. common asap7.tcl]
+
+read_lef [asap7_tech_lef]
+foreach lef [asap7_cell_lefs {RVT LVT SLVT}] { read_lef $lef }
+read_lef [asap7_macro_lef fakeram_256x64]
+read_def $::env(BANK_DEF)
+
+# Show cell outlines, macros and the M5 pins, without the grid
+set options {}
+foreach layer {M1 M2 M3 M4 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
+    lappend options -display_option [list Layers/$layer false]
+}
+lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+save_image -width 800 {*}$options $::env(BANK_PICTURE)

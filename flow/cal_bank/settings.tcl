@@ -1,0 +1,33 @@
+# Bank layout settings
+
+set bank_top cal_bank
+if {[info exists ::env(BANK_VT)] && $::env(BANK_VT) ne ""} {
+    set bank_flavours $::env(BANK_VT)
+} else {
+    set bank_flavours {RVT LVT}
+}
+set bank_threads 4
+
+# floorplan
+set bank_utilization 0.62
+set bank_width_over_height 14.5
+set bank_core_margin 1.08
+set bank_site_width 0.054
+set bank_row_height 0.27
+set bank_tap_distance 25
+
+# macros
+set bank_macro_halo 2.0
+set bank_macro_channel 1.0
+
+# pins
+set bank_pin_layer M5
+set bank_pin_pitch 0.144
+set bank_pin_size {0.048 0.5}
+
+# power grid
+set bank_rail_pitch 0.54
+set bank_strap_pitch 5.4
+
+# placement
+set bank_place_density 0.70
