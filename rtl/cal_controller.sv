@@ -184,6 +184,8 @@ module cal_controller
         if (apply_cmd) begin
           next_state = SEND;
           send = 1'b1;
+        end else if (!enable) begin
+          next_state = IDLE;
         end
       end
       default: begin
@@ -230,13 +232,13 @@ module cal_controller
     end
   end
 
-  // Hold after a commit without automatic apply
+  // Hold after a commit without automatic apply, until APPLY or a disable
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       apply_pending <= 1'b0;
     end else if (commit && !auto_apply) begin
       apply_pending <= 1'b1;
-    end else if (send) begin
+    end else if (send || (state == HOLD && !enable)) begin
       apply_pending <= 1'b0;
     end
   end
