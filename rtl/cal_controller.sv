@@ -53,7 +53,9 @@ module cal_controller
   output logic        capture_active
 );
 
-  // Read-path and lane drain, from the last read cycle to the readout start
+  // Cycles from the last read to the readout start. The lag-0 smoke run needs
+  // at least 17 with two lanes and 18 with one, so 20 leaves two cycles of
+  // margin. With it, word 0 to word 0 takes 3,072 + READ_CYCLES + 81 cycles.
   localparam int DRAIN = 20;
 
   // Cycles from the first LAG cycle to the read start. The configuration
@@ -169,6 +171,8 @@ module cal_controller
           next_state = HOLD;
         end
       end
+      // The port raises sent in the cycle after coef_last, so ARMED starts
+      // when the input registers hold the pair of the cycle after coef_last.
       SEND: begin
         if (sent) begin
           if (apply_queued || apply_cmd) begin

@@ -137,7 +137,10 @@ module capture_writer
     end
   end
 
-  // Delay the writes while the bank clocks start
+  // Delay the writes while the bank clocks start. A bank's first gated edge
+  // comes three cycles after word 0 reaches the input registers (wake-up
+  // request, then enable flop), and stages 2 and 3 and the bus register let
+  // it run for two edges before its pin register takes word 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;

@@ -409,7 +409,7 @@ module imd3cal
     assign tap_in[b] = tap_out[b-1];
   end
 
-  // Chain the banks' scan segments; the top's own flops are stitched after placement
+  // Chain the banks' scan segments. The top's own flops join the chains after placement.
   assign chain[0] = scan_in[BANK_CHAINS-1:0];
   assign scan_out = {1'b0, chain[BANKS]};
 

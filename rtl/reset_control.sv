@@ -12,8 +12,10 @@ module reset_control
 );
 
   // Stretch after the synchronizer, in clk cycles. The banks' reset is held
-  // for STRETCH - BANK_RELEASE cycles with every gate open, and the rest of the
-  // core waits BANK_RELEASE more cycles for the reset to leave the banks.
+  // for the first 32 with every gate open, and the rest of the core waits 16
+  // more for the reset to leave the banks. Core ready then stays low for at
+  // least 49 cycles, longer than four pclk cycles, and the core leaves reset
+  // 51 cycles after rst_n rises.
   localparam int STRETCH = 48;
   localparam int BANK_RELEASE = 16;
 
