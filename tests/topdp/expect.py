@@ -95,6 +95,10 @@ def lag_vectors(rng):
     captures.append(("delay 37, turned 90 degrees", *delayed_capture(rng, 37, 1)))
     captures.append(("delay 0", *delayed_capture(rng, 0, 0)))
     captures.append(("delay 63, turned 180 degrees", *delayed_capture(rng, 63, 2)))
+    captures.append(("delay 2", *delayed_capture(rng, 2, 0)))
+    captures.append(("delay 12, turned 270 degrees", *delayed_capture(rng, 12, 3)))
+    captures.append(("delay 36, turned 90 degrees", *delayed_capture(rng, 36, 1)))
+    captures.append(("delay 62", *delayed_capture(rng, 62, 0)))
     captures.append(("tie at lags 1 and 2", *tied_capture(1)))
     captures.append(("tie at lags 3 and 4", *tied_capture(2)))
     captures.append(("tie at lags 15 and 16", *tied_capture(8)))
@@ -131,6 +135,22 @@ def lag_vectors(rng):
         expect.append(pack([(best, 8), (magnitude, 16)]))
         names.append("{}: lag {} magnitude {}".format(name, best, magnitude))
     return stim, expect, names
+
+
+def max4_vectors(rng, count=3000):
+    """Four magnitudes and indexes, many of them tied, and the first maximum."""
+    stim = []
+    expect = []
+    for n in range(count):
+        if n % 3 == 0:
+            mags = rng.integers(0, 1 << 12, 4)
+        else:
+            mags = rng.choice(rng.integers(0, 1 << 12, 2), 4)
+        idx = rng.integers(0, 16, 4)
+        best = int(np.argmax(mags))
+        stim.append(pack([(v, 12) for v in reversed(mags)] + [(v, 4) for v in reversed(idx)]))
+        expect.append(pack([(mags[best], 12), (best, 2), (idx[best], 4)]))
+    return stim, expect
 
 
 # LMS update
@@ -247,6 +267,13 @@ def main():
     write(args.folder, "lag_expect.hex", expect, 6)
     for name in names:
         print("expect: lag search, " + name)
+
+    stim, expect = max4_vectors(rng)
+    if args.corrupt:
+        expect[7] ^= 1 << 4
+    write(args.folder, "max4_stim.hex", stim, 16)
+    write(args.folder, "max4_expect.hex", expect, 5)
+    print("expect: four-way maximum, {} cases".format(len(stim)))
 
     ctrl, coef, acc, expect, names = lms_vectors(rng)
     if args.corrupt:

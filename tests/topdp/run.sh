@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 out=${TOPDP_BUILD:-build/topdp/tests}
-benches="obs_crossbar lag_search lms_update"
+benches="obs_crossbar lag_search_max4 lag_search lms_update"
 mkdir -p "$out"
 
 # Write the vectors, then a copy with one wrong value per bench

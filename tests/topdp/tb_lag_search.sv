@@ -2,8 +2,8 @@
 
 module tb_lag_search;
 
-  localparam int MAX_CYCLES = 40000;
-  localparam int MAX_RESULTS = 16;
+  localparam int MAX_CYCLES = 60000;
+  localparam int MAX_RESULTS = 32;
   localparam int RESULT_LIMIT = 8;
 
   logic        clk = 1'b0;
@@ -28,6 +28,7 @@ module tb_lag_search;
   int since_last = -1;
   int worst_latency = 0;
   logic pending = 1'b0;
+  logic busy_due = 1'b0;
   logic [5:0]  held_lag;
   logic [14:0] held_mag;
 
@@ -81,9 +82,12 @@ module tb_lag_search;
         errors++;
         $error("tb_lag_search: result changed without result_valid");
       end
-      if (pending && !busy) begin
+      if (busy !== busy_due) begin
         errors++;
-        $error("tb_lag_search: busy fell before the result");
+        $error("tb_lag_search: busy %b, expected %b (high from clear to the result)", busy, busy_due);
+      end
+      if (result_valid) begin
+        busy_due = 1'b0;
       end
     end
   end
@@ -131,6 +135,9 @@ module tb_lag_search;
       if (word_valid && last) begin
         pending = 1'b1;
         since_last = 0;
+      end
+      if (clear) begin
+        busy_due = 1'b1;
       end
       #2;
     end

@@ -95,9 +95,14 @@ module tb_lms_update;
     repeat (4) @(posedge clk);
     #2;
     rst_n = 1'b1;
-    if (done !== 1'b0 || busy !== 1'b0 || acc_sel !== 5'd0) begin
-      errors++;
-      $error("tb_lms_update: done, busy or acc_sel not 0 after reset");
+    // Stay idle for a while after reset
+    repeat (40) begin
+      if (done !== 1'b0 || busy !== 1'b0 || acc_sel !== 5'd0) begin
+        errors++;
+        $error("tb_lms_update: done, busy or acc_sel not 0 while idle after reset");
+      end
+      @(posedge clk);
+      #2;
     end
 
     for (int index = 0; index < cases; index++) begin
@@ -121,6 +126,10 @@ module tb_lms_update;
           errors++;
           $error("tb_lms_update: case %0d: acc_sel %0d in cycle %0d after start", index, acc_sel, latency);
         end
+        if (latency > COEFS && acc_sel !== 5'd0) begin
+          errors++;
+          $error("tb_lms_update: case %0d: acc_sel %0d after the readout", index, acc_sel);
+        end
         if (busy !== 1'b1) begin
           errors++;
           $error("tb_lms_update: case %0d: busy low in cycle %0d after start", index, latency);
@@ -132,6 +141,10 @@ module tb_lms_update;
       if (done !== 1'b1) begin
         $fatal(1, "tb_lms_update: case %0d: no done", index);
       end
+      if (busy !== 1'b0) begin
+        errors++;
+        $error("tb_lms_update: case %0d: busy still high with done", index);
+      end
       if (latency > worst_latency) begin
         worst_latency = latency;
       end
@@ -139,9 +152,9 @@ module tb_lms_update;
 
       @(posedge clk);
       #2;
-      if (done !== 1'b0 || acc_sel !== 5'd0) begin
+      if (done !== 1'b0 || busy !== 1'b0 || acc_sel !== 5'd0) begin
         errors++;
-        $error("tb_lms_update: case %0d: done longer than a cycle or acc_sel not back at 0", index);
+        $error("tb_lms_update: case %0d: done longer than a cycle, or busy or acc_sel not back at 0", index);
       end
       check_set(index);
       $display("tb_lms_update: case %0d done %0d cycles after start, %0d errors so far", index, latency, errors);
