@@ -79,7 +79,6 @@ module cal_registers
   logic [6:0]  sel_thresh;
   logic [16:0] sel_coef;
   logic        sel_any;
-  logic        apply_bit;
   logic        apply_write;
 
   logic        execute;
@@ -167,7 +166,6 @@ module cal_registers
       for (int k = 0; k < COEFS; k++) begin
         sel_coef[k] <= addr == REG_COEF0 + 10'(k);
       end
-      apply_bit <= write && strb[1] && wdata[8];
       apply_write <= addr == REG_CTRL && write && strb[1] && wdata[8];
       for (int b = 0; b < 4; b++) begin
         strb_mask[b*8 +: 8] <= {8{write && strb[b]}};
@@ -179,9 +177,9 @@ module cal_registers
 
   // Refuse unmapped addresses, locked coefficients and APPLY while busy
   assign execute = access == EXECUTE && !stall;
-  assign refused = !sel_any || (write && |sel_coef && (enable || sending)) || (sel_ctrl && apply_bit && busy);
+  assign refused = !sel_any || (write && |sel_coef && (enable || sending)) || (apply_write && busy);
   assign write_ok = execute && write && !refused;
-  assign apply_cmd = write_ok && sel_ctrl && apply_bit;
+  assign apply_cmd = write_ok && apply_write;
 
   // Tell the controller early that an APPLY write is executing, so that the
   // capture does not start in the cycle that the command is taken.
