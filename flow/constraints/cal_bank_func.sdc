@@ -23,10 +23,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Derate the SRAM further, since it has a typical view only
+# Derate the SRAM further, since it has a typical view only. Its setup
+# checks grow too; its hold checks keep their value, since shrinking them
+# would only help.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # Give the top 60% of the period on each crossing
