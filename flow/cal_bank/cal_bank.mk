@@ -40,14 +40,14 @@ $(BANK_NETLIST): $(BANK_BUILD)/synth.sum
 	$(call run_synth,cal_bank,$(BANK_RTL),$(BANK_SDC),$(BANK_BUILD)/synth,,,$(BANK_VT))
 
 # Size the outline, place macros, pins, taps and grid, and swap in scan flops
-$(BANK_BUILD)/floorplan.sum: bank-force
+$(BANK_BUILD)/floorplan.sum: $(BANK_NETLIST) bank-force
 	$(call bank_checksum,$@,$(BANK_NETLIST) $(BANK_SDC) $(BANK_COMMON) $(addprefix $(BANK_FLOW)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl),$(BANK_VT))
 
 $(BANK_BUILD)/floorplan.def: $(BANK_BUILD)/floorplan.sum
 	$(call run_layout,$(BANK_FLOW)/floorplan.tcl,$(BANK_BUILD)/floorplan.log,$(BANK_ENV) BANK_NETLIST=$(abspath $(BANK_NETLIST)))
 
 # Place for timing and make the first repairs
-$(BANK_BUILD)/place.sum: bank-force
+$(BANK_BUILD)/place.sum: $(BANK_BUILD)/floorplan.def bank-force
 	$(call bank_checksum,$@,$(BANK_BUILD)/floorplan.def $(BANK_SDC) $(BANK_COMMON) $(BANK_FLOW)/place.tcl,$(BANK_VT))
 
 $(BANK_BUILD)/place.def: $(BANK_BUILD)/place.sum
@@ -68,7 +68,7 @@ $(BANK_VIEWS)/cal_bank_views.sdc: $(BANK_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(BANK_BUILD)/views.sum: bank-force
+$(BANK_BUILD)/views.sum: $(BANK_BUILD)/place.def bank-force
 	$(call bank_checksum,$@,$(BANK_BUILD)/place.def $(BANK_SDC) $(BANK_COMMON) $(BANK_FLOW)/views.tcl,$(BANK_VT))
 
 $(BANK_VIEWS)/cal_bank.lef: $(BANK_BUILD)/views.sum $(BANK_VIEWS)/cal_bank_views.sdc
