@@ -7,7 +7,7 @@ BANK_RTL ?= rtl/imd3cal_pkg.sv rtl/cal_bank.sv rtl/cal_lane.sv rtl/lane_accumula
 BANK_VT ?= RVT LVT
 BANK_SDC := flow/constraints/cal_bank_func.sdc
 BANK_SDC_SHIFT := flow/constraints/cal_bank_shift.sdc
-BANK_NETLIST := $(BANK_BUILD)/synth/cal_bank.v
+BANK_NETLIST := $(BANK_BUILD)/1_synth.v
 BANK_VIEWS := $(BANK_BUILD)/views
 BANK_CORNERS ?= SS TT FF
 BANK_COMMON := flow/common/asap7.tcl flow/common/layout.tcl $(BANK_FLOW)/settings.tcl
@@ -18,8 +18,8 @@ BANK_VIEW_ENV = BANK_BUILD=$(abspath $(BANK_BUILD)) BANK_SDC=$(abspath $(BANK_VI
 .PHONY: bank-synth bank-floorplan bank-place bank-views bank-picture bank-force
 
 bank-synth: $(BANK_NETLIST)
-bank-floorplan: $(BANK_BUILD)/floorplan.def
-bank-place: $(BANK_BUILD)/place.def $(BANK_PICTURE)
+bank-floorplan: $(BANK_BUILD)/2_floorplan.def
+bank-place: $(BANK_BUILD)/3_place.def $(BANK_PICTURE)
 bank-views: $(BANK_VIEWS)/cal_bank.lef $(foreach corner,$(BANK_CORNERS),$(BANK_VIEWS)/cal_bank_$(corner).lib)
 bank-picture: $(BANK_PICTURE)
 
@@ -38,24 +38,25 @@ $(BANK_BUILD)/synth.sum: bank-force
 
 $(BANK_NETLIST): $(BANK_BUILD)/synth.sum
 	$(call run_synth,cal_bank,$(BANK_RTL),$(BANK_SDC),$(BANK_BUILD)/synth,,,$(BANK_VT))
+	cp $(BANK_BUILD)/synth/cal_bank.v $@
 
 # Size the outline, place macros, pins, taps and grid, and swap in scan flops
 $(BANK_BUILD)/floorplan.sum: $(BANK_NETLIST) bank-force
 	$(call bank_checksum,$@,$(BANK_NETLIST) $(BANK_SDC) $(BANK_COMMON) $(addprefix $(BANK_FLOW)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl),$(BANK_VT))
 
-$(BANK_BUILD)/floorplan.def: $(BANK_BUILD)/floorplan.sum
+$(BANK_BUILD)/2_floorplan.def: $(BANK_BUILD)/floorplan.sum
 	$(call run_layout,$(BANK_FLOW)/floorplan.tcl,$(BANK_BUILD)/floorplan.log,$(BANK_ENV) BANK_NETLIST=$(abspath $(BANK_NETLIST)))
 
 # Place for timing and make the first repairs
-$(BANK_BUILD)/place.sum: $(BANK_BUILD)/floorplan.def bank-force
-	$(call bank_checksum,$@,$(BANK_BUILD)/floorplan.def $(BANK_SDC) $(BANK_COMMON) $(BANK_FLOW)/place.tcl,$(BANK_VT))
+$(BANK_BUILD)/place.sum: $(BANK_BUILD)/2_floorplan.def bank-force
+	$(call bank_checksum,$@,$(BANK_BUILD)/2_floorplan.def $(BANK_SDC) $(BANK_COMMON) $(BANK_FLOW)/place.tcl,$(BANK_VT))
 
-$(BANK_BUILD)/place.def: $(BANK_BUILD)/place.sum
+$(BANK_BUILD)/3_place.def: $(BANK_BUILD)/place.sum
 	$(call run_layout,$(BANK_FLOW)/place.tcl,$(BANK_BUILD)/place.log,$(BANK_ENV))
 	@cat $(BANK_BUILD)/place_summary.rpt
 
 # Draw the placed bank, then rewrite it with a palette to keep it small
-$(BANK_PICTURE): $(BANK_BUILD)/place.def $(BANK_FLOW)/picture.tcl flow/common/png_palette.py
+$(BANK_PICTURE): $(BANK_BUILD)/3_place.def $(BANK_FLOW)/picture.tcl flow/common/png_palette.py
 	QT_QPA_PLATFORM=offscreen BANK_DEF=$(abspath $<) BANK_PICTURE=$(abspath $(BANK_BUILD)/placed.png) \
 	openroad -no_init -exit $(BANK_FLOW)/picture.tcl > $(BANK_BUILD)/picture.log 2>&1 || { tail -n 20 $(BANK_BUILD)/picture.log; exit 1; }
 	python3 flow/common/png_palette.py $(BANK_BUILD)/placed.png $@
@@ -68,8 +69,8 @@ $(BANK_VIEWS)/cal_bank_views.sdc: $(BANK_SDC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(BANK_BUILD)/views.sum: $(BANK_BUILD)/place.def bank-force
-	$(call bank_checksum,$@,$(BANK_BUILD)/place.def $(BANK_SDC) $(BANK_COMMON) $(BANK_FLOW)/views.tcl,$(BANK_VT))
+$(BANK_BUILD)/views.sum: $(BANK_BUILD)/3_place.def bank-force
+	$(call bank_checksum,$@,$(BANK_BUILD)/3_place.def $(BANK_SDC) $(BANK_COMMON) $(BANK_FLOW)/views.tcl,$(BANK_VT))
 
 $(BANK_VIEWS)/cal_bank.lef: $(BANK_BUILD)/views.sum $(BANK_VIEWS)/cal_bank_views.sdc
 	$(call run_layout,$(BANK_FLOW)/views.tcl,$(BANK_VIEWS)/lef.log,$(BANK_VIEW_ENV) BANK_CORNER=SS BANK_WRITE_LEF=1)

@@ -59,6 +59,6 @@ stage_note "clock gates held: [llength $gates]"
 set counts [count_cells $block]
 stage_note "instances [dict get $counts total], flops [dict get $counts flops] (scan [dict get $counts scan]), taps [dict get $counts taps], macros [dict get $counts macros]"
 
-write_db $build/floorplan.odb
-write_def $build/floorplan.def
-write_verilog $build/floorplan.v
+write_db $build/2_floorplan.odb
+write_def $build/2_floorplan.def
+write_verilog $build/2_floorplan.v

@@ -6,7 +6,7 @@ source [file join $flow_dir .. common layout.tcl]
 set build $::env(BANK_BUILD)
 set_thread_count $bank_threads
 
-read_db $build/floorplan.odb
+read_db $build/2_floorplan.odb
 read_asap7_liberty SS $bank_flavours
 read_sdc $::env(BANK_SDC)
 set_asap7_wires
@@ -49,6 +49,6 @@ report_design_area
 set_routing_layers -signal M2-M6 -clock M4-M6
 global_route -congestion_report_file $build/place_congestion.rpt -allow_congestion -verbose
 
-write_db $build/place.odb
-write_def $build/place.def
-write_verilog $build/place.v
+write_db $build/3_place.odb
+write_def $build/3_place.def
+write_verilog $build/3_place.v

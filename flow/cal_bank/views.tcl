@@ -8,7 +8,7 @@ set corner $::env(BANK_CORNER)
 set_thread_count $bank_threads
 file mkdir $build/views
 
-read_db $build/place.odb
+read_db $build/3_place.odb
 read_asap7_liberty $corner $bank_flavours
 read_sdc $::env(BANK_SDC)
 set_asap7_wires
