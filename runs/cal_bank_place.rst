@@ -98,7 +98,7 @@ and placement blockages keep cells off.
 Early sign-off
 --------------
 
-``signoff run signoff/cal_bank.toml --early build/cal_bank/place.def``
+``signoff run signoff/cal_bank.toml --early build/cal_bank/3_place.def``
 passed lock, placement (taps), exceptions and constrained. Its sdc check
 failed on every signal port, because the locked limits of the bank give no
 ``[[timing.port]]`` entry for the port delays, driving cell and load::
