@@ -1,0 +1,45 @@
+# Top datapath unit tests: crossbar, lag search and LMS update against the model
+
+ROOT := $(abspath ../..)
+BUILD ?= $(ROOT)/build/topdp/tests
+PYTHON ?= python3
+
+include $(ROOT)/tools/tools.mk
+
+BENCHES := obs_crossbar lag_search_max4 lag_search lms_update
+RTL := $(wildcard $(ROOT)/rtl/*.sv)
+
+.PHONY: all clean
+all: $(BENCHES:%=$(BUILD)/%.pass) $(BENCHES:%=$(BUILD)/%.rejects)
+	@echo "topdp test: all $(words $(BENCHES)) benches pass and reject a wrong value"
+
+# Write the model's values, and a copy with one wrong value a bench
+$(BUILD)/good/done: expect.py $(ROOT)/model/imd3cal_model.py
+	@mkdir -p $(@D)
+	$(PYTHON) expect.py $(@D)
+	@touch $@
+
+$(BUILD)/bad/done: expect.py $(ROOT)/model/imd3cal_model.py
+	@mkdir -p $(@D)
+	$(PYTHON) expect.py --corrupt $(@D) > /dev/null
+	@touch $@
+
+# Run a bench on the model's values
+$(BUILD)/%.pass: %.f tb_%.sv $(RTL) $(BUILD)/good/done
+	@echo "topdp test $*"
+	$(SIM_RUN) -F $(CURDIR)/$*.f --top tb_$* --seed 1 +vectors=$(BUILD)/good > $(BUILD)/$*.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/$*.log; exit 1; }
+	@grep -E "^tb_$*: PASS" $(BUILD)/$*.log || { tail -n 20 $(BUILD)/$*.log; exit 1; }
+	@touch $@
+
+# Run it on the wrong value, which it must reject
+$(BUILD)/%.rejects: %.f tb_%.sv $(RTL) $(BUILD)/bad/done
+	@echo "topdp test $* on a wrong value"
+	@if $(SIM_RUN) -F $(CURDIR)/$*.f --top tb_$* --seed 1 +vectors=$(BUILD)/bad > $(BUILD)/$*.bad.log 2>&1; then \
+	    echo "topdp test $*: accepted a wrong value"; exit 1; fi
+	@grep -o -E "tb_$*: FAIL.*" $(BUILD)/$*.bad.log | head -n 1 \
+	    || { tail -n 20 $(BUILD)/$*.bad.log; echo "topdp test $*: did not run on the wrong value"; exit 1; }
+	@touch $@
+
+clean:
+	rm -rf $(BUILD)
