@@ -37,7 +37,7 @@ $(BUILD)/%.rejects: %.f tb_%.sv $(RTL) $(BUILD)/bad/done
 	@echo "topdp test $* on a wrong value"
 	@if $(SIM_RUN) -F $(CURDIR)/$*.f --top tb_$* --seed 1 +vectors=$(BUILD)/bad > $(BUILD)/$*.bad.log 2>&1; then \
 	    echo "topdp test $*: accepted a wrong value"; exit 1; fi
-	@grep -o -E "tb_$*: FAIL.*" $(BUILD)/$*.bad.log | head -n 1 \
+	@grep -m 1 -o -E "tb_$*: FAIL.*" $(BUILD)/$*.bad.log \
 	    || { tail -n 20 $(BUILD)/$*.bad.log; echo "topdp test $*: did not run on the wrong value"; exit 1; }
 	@touch $@
 
