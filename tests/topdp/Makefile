@@ -10,8 +10,11 @@ BENCHES := obs_crossbar lag_search_max4 lag_search lms_update
 RTL := $(wildcard $(ROOT)/rtl/*.sv)
 
 .PHONY: all clean
-all: $(BENCHES:%=$(BUILD)/%.pass) $(BENCHES:%=$(BUILD)/%.rejects)
-	@echo "topdp test: all $(words $(BENCHES)) benches pass and reject a wrong value"
+STATE_SEEDS := 1 2 3 4
+STATEFUL := obs_crossbar lag_search lms_update
+
+all: $(BENCHES:%=$(BUILD)/%.pass) $(STATEFUL:%=$(BUILD)/%.random) $(BENCHES:%=$(BUILD)/%.rejects)
+	@echo "topdp test: all $(words $(BENCHES)) benches pass, also from random register values, and reject a wrong value"
 
 # Write the model's values, and a copy with one wrong value a bench
 $(BUILD)/good/done: expect.py $(ROOT)/model/imd3cal_model.py
@@ -30,6 +33,16 @@ $(BUILD)/%.pass: %.f tb_%.sv $(RTL) $(BUILD)/good/done
 	$(SIM_RUN) -F $(CURDIR)/$*.f --top tb_$* --seed 1 +vectors=$(BUILD)/good > $(BUILD)/$*.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/$*.log; exit 1; }
 	@grep -E "^tb_$*: PASS" $(BUILD)/$*.log || { tail -n 20 $(BUILD)/$*.log; exit 1; }
+	@touch $@
+
+# Run it again from random register values in the unit, which only its reset may settle
+$(BUILD)/%.random: %.f tb_%.sv $(RTL) $(BUILD)/good/done
+	@for seed in $(STATE_SEEDS); do \
+	    echo "topdp test $* from random state $$seed"; \
+	    $(SIM_RUN) -F $(CURDIR)/$*.f --top tb_$* --seed 1 --two-state=random:$$seed --two-state-module $* \
+	        +vectors=$(BUILD)/good > $(BUILD)/$*.random.log 2>&1 || { tail -n 20 $(BUILD)/$*.random.log; exit 1; }; \
+	    grep -E "^tb_$*: PASS" $(BUILD)/$*.random.log || { tail -n 20 $(BUILD)/$*.random.log; exit 1; }; \
+	done
 	@touch $@
 
 # Run it on the wrong value, which it must reject
