@@ -9,10 +9,10 @@ include $(ROOT)/tools/tools.mk
 BENCHES := obs_crossbar lag_search_max4 lag_search lms_update
 RTL := $(wildcard $(ROOT)/rtl/*.sv)
 
-.PHONY: all clean
 STATE_SEEDS := 1 2 3 4
 STATEFUL := obs_crossbar lag_search lms_update
 
+.PHONY: all clean
 all: $(BENCHES:%=$(BUILD)/%.pass) $(STATEFUL:%=$(BUILD)/%.random) $(BENCHES:%=$(BUILD)/%.rejects)
 	@echo "topdp test: all $(words $(BENCHES)) benches pass, also from random register values, and reject a wrong value"
 
