@@ -15,7 +15,7 @@ module lag_search (
 );
 
   localparam int LAGS = 64;
-  localparam int HIST = LAGS - 1;
+  localparam int HISTORY = LAGS - 1;
 
   // The accumulators are kept as sign and magnitude, counted in units of two.
   // Every counted pair moves exactly one of re and im by one unit, so
@@ -29,8 +29,8 @@ module lag_search (
   logic [1:0] ref_sign_low;
   logic [1:0] ref_sign_high;
 
-  logic [1:0] hist_sign [HIST];
-  logic [HIST-1:0] hist_valid;
+  logic [1:0] history_sign [HISTORY];
+  logic [HISTORY-1:0] history_valid;
 
   logic [1:0] lag_sign [LAGS];
   logic [LAGS-1:0] lag_valid;
@@ -47,14 +47,14 @@ module lag_search (
   logic       acc_done;
   logic       mag_ready;
 
-  logic [16*MAG_W-1:0] l1_mag;
-  logic [16*2-1:0]     l1_idx;
-  logic                l1_valid;
-  logic [4*MAG_W-1:0]  l2_mag;
-  logic [4*4-1:0]      l2_idx;
-  logic                l2_valid;
-  logic [MAG_W-1:0]    l3_mag;
-  logic [5:0]          l3_idx;
+  logic [16*MAG_W-1:0] level1_mag;
+  logic [16*2-1:0]     level1_idx;
+  logic                level1_valid;
+  logic [4*MAG_W-1:0]  level2_mag;
+  logic [4*4-1:0]      level2_idx;
+  logic                level2_valid;
+  logic [MAG_W-1:0]    level3_mag;
+  logic [5:0]          level3_idx;
 
   // Register the sign bits of each word
   always_ff @(posedge clk) begin
@@ -80,8 +80,8 @@ module lag_search (
     lag_sign[0] = ref_sign_low;
     lag_valid[0] = 1'b1;
     for (int l = 1; l < LAGS; l++) begin
-      lag_sign[l] = hist_sign[l-1];
-      lag_valid[l] = hist_valid[l-1] && !in_clear;
+      lag_sign[l] = history_sign[l-1];
+      lag_valid[l] = history_valid[l-1] && !in_clear;
     end
   end
 
@@ -106,25 +106,25 @@ module lag_search (
   // Shift two reference signs into the history per word
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      hist_sign[0] <= ref_sign_high;
-      hist_sign[1] <= ref_sign_low;
-      for (int k = 2; k < HIST; k++) begin
-        hist_sign[k] <= hist_sign[k-2];
+      history_sign[0] <= ref_sign_high;
+      history_sign[1] <= ref_sign_low;
+      for (int k = 2; k < HISTORY; k++) begin
+        history_sign[k] <= history_sign[k-2];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      hist_valid <= '0;
+      history_valid <= '0;
     end else if (in_valid) begin
-      hist_valid[0] <= 1'b1;
-      hist_valid[1] <= 1'b1;
-      for (int k = 2; k < HIST; k++) begin
-        hist_valid[k] <= hist_valid[k-2] && !in_clear;
+      history_valid[0] <= 1'b1;
+      history_valid[1] <= 1'b1;
+      for (int k = 2; k < HISTORY; k++) begin
+        history_valid[k] <= history_valid[k-2] && !in_clear;
       end
     end else if (in_clear) begin
-      hist_valid <= '0;
+      history_valid <= '0;
     end
   end
 
@@ -168,15 +168,15 @@ module lag_search (
     if (!rst_n) begin
       acc_done <= 1'b0;
       mag_ready <= 1'b0;
-      l1_valid <= 1'b0;
-      l2_valid <= 1'b0;
+      level1_valid <= 1'b0;
+      level2_valid <= 1'b0;
       result_valid <= 1'b0;
     end else begin
       acc_done <= in_last;
       mag_ready <= acc_done;
-      l1_valid <= mag_ready;
-      l2_valid <= l1_valid;
-      result_valid <= l2_valid;
+      level1_valid <= mag_ready;
+      level2_valid <= level1_valid;
+      result_valid <= level2_valid;
     end
   end
 
@@ -203,8 +203,8 @@ module lag_search (
     );
 
     always_ff @(posedge clk) begin
-      l1_mag[g*MAG_W +: MAG_W] <= mag_out;
-      l1_idx[g*2 +: 2] <= idx_out[3:2];
+      level1_mag[g*MAG_W +: MAG_W] <= mag_out;
+      level1_idx[g*2 +: 2] <= idx_out[3:2];
     end
   end
 
@@ -217,15 +217,15 @@ module lag_search (
       .MAG_W (MAG_W),
       .IDX_W (2)
     ) u_max (
-      .mag_in  (l1_mag[g*4*MAG_W +: 4*MAG_W]),
-      .idx_in  (l1_idx[g*8 +: 8]),
+      .mag_in  (level1_mag[g*4*MAG_W +: 4*MAG_W]),
+      .idx_in  (level1_idx[g*8 +: 8]),
       .mag_out (mag_out),
       .idx_out (idx_out)
     );
 
     always_ff @(posedge clk) begin
-      l2_mag[g*MAG_W +: MAG_W] <= mag_out;
-      l2_idx[g*4 +: 4] <= idx_out;
+      level2_mag[g*MAG_W +: MAG_W] <= mag_out;
+      level2_idx[g*4 +: 4] <= idx_out;
     end
   end
 
@@ -234,19 +234,19 @@ module lag_search (
     .MAG_W (MAG_W),
     .IDX_W (4)
   ) u_max_last (
-    .mag_in  (l2_mag),
-    .idx_in  (l2_idx),
-    .mag_out (l3_mag),
-    .idx_out (l3_idx)
+    .mag_in  (level2_mag),
+    .idx_in  (level2_idx),
+    .mag_out (level3_mag),
+    .idx_out (level3_idx)
   );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       best_lag <= '0;
       best_mag <= '0;
-    end else if (l2_valid) begin
-      best_lag <= l3_idx;
-      best_mag <= {2'b00, l3_mag, 1'b0};
+    end else if (level2_valid) begin
+      best_lag <= level3_idx;
+      best_mag <= {2'b00, level3_mag, 1'b0};
     end
   end
 

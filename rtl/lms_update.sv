@@ -27,7 +27,7 @@ module lms_update (
   // Stage tags: 0 bank sums, 1 pairs, 2 R_k, 3-4 product, 5-6 rounding
   localparam int STAGES = 7;
 
-  logic       sel_run;
+  logic       readout_run;
   logic [5:0] mu0_q;
   logic [5:0] mu_q;
 
@@ -70,15 +70,15 @@ module lms_update (
   // Step acc_sel through the 17 sums
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sel_run <= 1'b0;
+      readout_run <= 1'b0;
       acc_sel <= '0;
     end else if (start) begin
-      sel_run <= 1'b1;
+      readout_run <= 1'b1;
       acc_sel <= '0;
-    end else if (sel_run && acc_sel == 5'(COEFS - 1)) begin
-      sel_run <= 1'b0;
+    end else if (readout_run && acc_sel == 5'(COEFS - 1)) begin
+      readout_run <= 1'b0;
       acc_sel <= '0;
-    end else if (sel_run) begin
+    end else if (readout_run) begin
       acc_sel <= acc_sel + 5'd1;
     end
   end
@@ -97,7 +97,7 @@ module lms_update (
       bank_valid <= '0;
       stage_valid <= '0;
     end else begin
-      bank_valid <= {bank_valid[BANK_DELAY-2:0], sel_run};
+      bank_valid <= {bank_valid[BANK_DELAY-2:0], readout_run};
       stage_valid <= {stage_valid[STAGES-2:0], bank_valid[BANK_DELAY-1]};
     end
   end
