@@ -19,3 +19,26 @@ name = "fakeram_256x64"
 
 [power]
 workload = "test=workload"
+
+# Port budgets of the partition: the top keeps 60% of the period on each
+# crossing, so the bank's own side is held to 40% (specification, Budgets).
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.407]
+output_ns = [0.0, 0.407]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
