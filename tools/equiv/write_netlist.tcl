@@ -1,0 +1,4 @@
+# Netlist of a saved layout
+
+read_db $::env(EQUIV_ODB)
+write_verilog $::env(EQUIV_NETLIST)
