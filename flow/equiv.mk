@@ -4,9 +4,11 @@ EQUIV_BANK_PLACED ?= $(BANK_BUILD)/place.v
 EQUIV_TOP_PLACED ?= $(TOP_BUILD)/place.odb
 EQUIV_TOP_VT ?= RVT LVT SLVT
 
-# Stage outputs asked of each level's flow, in order
+# Stage outputs asked of the flow before each check, in order. The top's
+# synthesis reads the bank's timing view, so the bank comes first.
 EQUIV_BANK_FLOW ?= $(BANK_NETLIST) $(BANK_BUILD)/floorplan.def $(BANK_BUILD)/place.def
-EQUIV_TOP_FLOW ?= $(TOP_NETLIST) $(TOP_BUILD)/floorplan.def $(TOP_BUILD)/place.def
+EQUIV_TOP_SYNTH_FLOW ?= $(EQUIV_BANK_FLOW) $(BANK_VIEWS)/cal_bank.lef $(TOP_BANK_LIB) $(TOP_NETLIST)
+EQUIV_TOP_FLOW ?= $(EQUIV_TOP_SYNTH_FLOW) $(TOP_BUILD)/floorplan.def $(TOP_BUILD)/place.def
 
 include tools/equiv/equiv.mk
 include tests/four_state/four_state.mk
@@ -39,7 +41,7 @@ equiv-bank:
 equiv-top:
 	@mkdir -p $(BUILD)/equiv
 	@rc=0; \
-	$(call equiv_flow,top_synth,$(TOP_NETLIST)) \
+	$(call equiv_flow,top_synth,$(EQUIV_TOP_SYNTH_FLOW)) \
 	    && $(EQUIV_TOP) --name top_synth --netlist $(TOP_NETLIST) || rc=1; \
 	$(call equiv_flow,top_place,$(EQUIV_TOP_FLOW)) \
 	    && $(EQUIV_TOP) --name top_place --odb $(EQUIV_TOP_PLACED) --scan || rc=1; \
