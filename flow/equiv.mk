@@ -1,14 +1,17 @@
 # Equivalence of the netlists with the RTL
 
-EQUIV_BANK_PLACED ?= $(BANK_BUILD)/place.v
+# Last placed stage of each level and the netlist or database it leaves
+EQUIV_BANK_PLACED_STAGE ?= $(BANK_BUILD)/3_place.def
+EQUIV_BANK_PLACED ?= $(BANK_BUILD)/3_place.v
+EQUIV_TOP_PLACED_STAGE ?= $(TOP_BUILD)/place.def
 EQUIV_TOP_PLACED ?= $(TOP_BUILD)/place.odb
 EQUIV_TOP_VT ?= RVT LVT SLVT
 
 # Stage outputs asked of the flow before each check, in order. The top's
-# synthesis reads the bank's timing view, so the bank comes first.
-EQUIV_BANK_FLOW ?= $(BANK_NETLIST) $(BANK_BUILD)/floorplan.def $(BANK_BUILD)/place.def
-EQUIV_TOP_SYNTH_FLOW ?= $(EQUIV_BANK_FLOW) $(BANK_VIEWS)/cal_bank.lef $(TOP_BANK_LIB) $(TOP_NETLIST)
-EQUIV_TOP_FLOW ?= $(EQUIV_TOP_SYNTH_FLOW) $(TOP_BUILD)/floorplan.def $(TOP_BUILD)/place.def
+# synthesis reads the bank's timing view and its floorplan the bank's
+# abstract, so the bank comes first.
+EQUIV_TOP_SYNTH_FLOW ?= $(EQUIV_BANK_PLACED_STAGE) $(BANK_VIEWS)/cal_bank.lef $(TOP_BANK_LIB) $(TOP_NETLIST)
+EQUIV_TOP_FLOW ?= $(EQUIV_TOP_SYNTH_FLOW) $(EQUIV_TOP_PLACED_STAGE)
 
 include tools/equiv/equiv.mk
 include tests/four_state/four_state.mk
@@ -33,7 +36,7 @@ equiv-bank:
 	@rc=0; \
 	$(call equiv_flow,bank_synth,$(BANK_NETLIST)) \
 	    && $(EQUIV_BANK) --name bank_synth --netlist $(BANK_NETLIST) || rc=1; \
-	$(call equiv_flow,bank_place,$(EQUIV_BANK_FLOW)) \
+	$(call equiv_flow,bank_place,$(EQUIV_BANK_PLACED_STAGE)) \
 	    && $(EQUIV_BANK) --name bank_place --netlist $(EQUIV_BANK_PLACED) --scan || rc=1; \
 	if [ $$rc = 0 ]; then echo "$@: PASS"; else echo "$@: FAIL"; fi; \
 	exit $$rc
