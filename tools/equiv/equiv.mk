@@ -19,4 +19,5 @@ $(TOP_NETLIST): export SYNTH_STAGES = $(abspath $(EQUIV_STAGES)/imd3cal)
 endif
 
 # Simulate in four states on the pinned threads
-FOUR_STATE_SIM = $(SIM_RUN) --threads $(EQUIV_THREADS)
+# $(call four_state_sim,SOURCES,DEFINES,FILE_LIST,TOP)
+four_state_sim = $(SIM_RUN) --threads $(EQUIV_THREADS) $(addprefix +define+,$(2)) -F $(3) --top $(4) $(1)
