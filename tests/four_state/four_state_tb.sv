@@ -77,14 +77,20 @@ module four_state_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // Count an error and show the first ones
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= 10) begin
+      $display("four_state: %s", message);
+      $error("%s", message);
+    end
+  endtask
+
   // Note an unknown control; after arming it is an error
   task automatic look(input bit unknown, input string name, input string value, input bit armed);
     if (unknown) begin
       if (armed) begin
-        errors++;
-        if (errors <= 20) begin
-          $error("cycle %0d: %s is %s", cycle, name, value);
-        end
+        fail($sformatf("cycle %0d: %s is %s", cycle, name, value));
       end else begin
         last_unknown = cycle;
         if (first_unknown == "") begin
@@ -153,8 +159,7 @@ module four_state_tb;
       @(negedge pclk);
     end while (apb_pready !== 1'b1);
     if (apb_pslverr !== 1'b0 || apb_prdata !== expected) begin
-      errors++;
-      $error("ID read: 0x%08x, pslverr %b, expected 0x%08x", apb_prdata, apb_pslverr, expected);
+      fail($sformatf("ID read 0x%08x, pslverr %b, expected 0x%08x", apb_prdata, apb_pslverr, expected));
     end else begin
       $display("four_state: ID read 0x%08x", apb_prdata);
     end
@@ -188,8 +193,7 @@ module four_state_tb;
       wait (dut.core_ready === 1'b1);
       begin
         repeat (READY_LIMIT) @(posedge clk);
-        errors++;
-        $error("core_ready not high %0d cycles after the release", READY_LIMIT);
+        fail($sformatf("core_ready not high %0d cycles after the release", READY_LIMIT));
       end
     join_any
     disable fork;
@@ -202,8 +206,9 @@ module four_state_tb;
     if (errors == 0) begin
       $display("four_state: PASS");
     end else begin
-      $error("four_state: FAIL, %0d unknown controls or errors", errors);
+      $display("four_state: %0d errors", errors);
       $display("four_state: FAIL");
+      $error("four_state: FAIL");
     end
     $finish;
   end
