@@ -49,7 +49,7 @@ $(BANK_BUILD)/2_floorplan.def: $(BANK_BUILD)/floorplan.sum
 
 # Place for timing and make the first repairs
 $(BANK_BUILD)/place.sum: $(BANK_BUILD)/2_floorplan.def bank-force
-	$(call bank_checksum,$@,$(BANK_BUILD)/2_floorplan.def $(BANK_SDC) $(BANK_COMMON) $(BANK_FLOW)/place.tcl,$(BANK_VT))
+	$(call bank_checksum,$@,$(BANK_BUILD)/2_floorplan.def $(BANK_SDC) $(BANK_COMMON) flow/common/scan_stitch.tcl $(BANK_FLOW)/place.tcl,$(BANK_VT))
 
 $(BANK_BUILD)/3_place.def: $(BANK_BUILD)/place.sum
 	$(call run_layout,$(BANK_FLOW)/place.tcl,$(BANK_BUILD)/place.log,$(BANK_ENV))

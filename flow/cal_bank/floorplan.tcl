@@ -48,6 +48,12 @@ tapcell -distance $bank_tap_distance \
 source [file join $flow_dir pdn.tcl]
 pdngen
 
+# Stop if a strap crosses an SRAM supply pin without a via
+set crossings [macro_pin_crossings_without_via $block]
+foreach crossing [lrange $crossings 0 9] { puts "no via: $crossing" }
+if {[llength $crossings]} { error "floorplan: [llength $crossings] strap crossings over SRAM supply pins have no via" }
+stage_note "every strap crossing over an SRAM supply pin has its via"
+
 # Hold the clock gates through the repairs
 set gates {}
 foreach inst [$block getInsts] {

@@ -3,6 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
 source [file join $flow_dir .. common layout.tcl]
+source [file join $flow_dir .. common scan_stitch.tcl]
 set build $::env(BANK_BUILD)
 set_thread_count $bank_threads
 
@@ -17,6 +18,15 @@ set block [ord::get_db_block]
 global_placement -timing_driven -density $bank_place_density
 estimate_parasitics -placement
 stage_note [format "global placement: wns %.1f ps, tns %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+
+# Stitch the scan chains by location
+set scan_enable [[[$block findBTerm scan_en] getNet] getName]
+set chains {}
+for {set i 0} {$i < $bank_chains} {incr i} {
+    lappend chains [list $i clk "scan_in\[$i\]" "scan_out\[$i\]"]
+}
+set lengths [stitch_scan_chains $chains $build/scan_chains.txt -enable $scan_enable]
+stage_note "scan chains: [llength $lengths], [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
 
 # Repair slew and load. The scan enable is freed from its case value for
 # this step alone, so that it gets a buffer tree like any other net.

@@ -28,6 +28,12 @@ set bank_pin_size {0.048 0.5}
 # power grid
 set bank_rail_pitch 0.54
 set bank_strap_pitch 5.4
+# M5 straps start 0.2 um into the core. At 0.3 the VDD strap by the inner
+# edge of each mirrored SRAM overhung the end of its M4 pins and got no via.
+set bank_strap_offset 0.200
 
 # placement
 set bank_place_density 0.70
+
+# scan chains, one for each scan_in and scan_out bit, all on clk
+set bank_chains 8

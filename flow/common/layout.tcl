@@ -132,3 +132,73 @@ proc report_stage_timing {file paths} {
         -fields {slew cap input_pins fanout} -digits $digits >> $file
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
 }
+
+# Crossings of grid straps over macro supply pins that hold no via, as a
+# list of {instance pin layer xmin ymin xmax ymax} in microns. A strap that
+# covers only part of a pin's width counts as a crossing too.
+proc macro_pin_crossings_without_via {block} {
+    # note the straps and the middle of every via by net and layer
+    set straps [dict create]
+    set landings [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        set name [$net getName]
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} { set via [$box getBlockVia] }
+                    dict lappend landings $name,[[$via getBottomLayer] getName] \
+                        [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                } else {
+                    dict lappend straps $name,[[$box getTechLayer] getName] \
+                        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+
+    set missing {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set transform [$inst getTransform]
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} continue
+            set net [[$inst findITerm [$mterm getName]] getNet]
+            if {$net eq "NULL"} { error "macro_pin_crossings_without_via: [$inst getName]/[$mterm getName] has no net" }
+            set net [$net getName]
+            foreach mpin [$mterm getMPins] {
+                foreach shape [$mpin getGeometry] {
+                    set layer [$shape getTechLayer]
+                    set upper [[$layer getUpperLayer] getUpperLayer]
+                    if {$upper eq "NULL"} continue
+                    set key $net,[$upper getName]
+                    if {![dict exists $straps $key]} continue
+                    set rect [odb::Rect]
+                    $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+                    $transform apply $rect
+                    set x0 [$rect xMin]; set y0 [$rect yMin]; set x1 [$rect xMax]; set y1 [$rect yMax]
+                    set points {}
+                    if {[dict exists $landings $net,[$layer getName]]} { set points [dict get $landings $net,[$layer getName]] }
+                    foreach strap [dict get $straps $key] {
+                        lassign $strap sx0 sy0 sx1 sy1
+                        set ox0 [expr {max($x0, $sx0)}]; set oy0 [expr {max($y0, $sy0)}]
+                        set ox1 [expr {min($x1, $sx1)}]; set oy1 [expr {min($y1, $sy1)}]
+                        if {$ox0 >= $ox1 || $oy0 >= $oy1} continue
+                        set landed 0
+                        foreach point $points {
+                            lassign $point x y
+                            if {$x > $ox0 && $x < $ox1 && $y > $oy0 && $y < $oy1} { set landed 1; break }
+                        }
+                        if {!$landed} {
+                            lappend missing [list [$inst getName] [$mterm getName] [$layer getName] \
+                                [ord::dbu_to_microns $ox0] [ord::dbu_to_microns $oy0] \
+                                [ord::dbu_to_microns $ox1] [ord::dbu_to_microns $oy1]]
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $missing
+}
