@@ -120,6 +120,10 @@ def main():
     except subprocess.TimeoutExpired as error:
         say(name, f"FAIL (time-out after {error.timeout:.0f} s): {error.cmd[0]}")
         code = EXIT_TIMEOUT
+    except Exception as error:
+        # keep exit 1 for a real difference alone, which the self test expects
+        say(name, f"FAIL (driver stopped): {error!r}")
+        code = EXIT_SETUP
     return code
 
 
