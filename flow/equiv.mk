@@ -56,7 +56,8 @@ equiv-selftest:
 	@mkdir -p $(BUILD)/equiv
 	@$(call equiv_flow,selftest_bank,$(BANK_NETLIST)) || exit 1; \
 	$(EQUIV_BANK) --name selftest_bank --netlist $(BANK_NETLIST) --break-one-gate; rc=$$?; \
-	if [ $$rc = 1 ]; then echo "$@: PASS (the changed netlist was found not equivalent)"; \
+	if [ $$rc = 1 ] && grep -qx "verdict NOT-EQUIVALENT" $(BUILD)/equiv/selftest_bank/result.txt; \
+	then echo "$@: PASS (the changed netlist was found not equivalent)"; \
 	else echo "$@: FAIL (exit $$rc, where 1 for not equivalent was expected)"; exit 1; fi
 
 # Every check of this file and its self tests, all run whatever fails
