@@ -1,0 +1,48 @@
+# Layouts that the own checks read
+
+ifndef CHECKS_LAYOUTS
+CHECKS_LAYOUTS := $(BUILD)/checks/layout
+CHECKS_THREADS ?= 3
+
+# Take each level's routed layout once it exists, else the placed one
+CHECKS_BANK_DEF ?= $(firstword $(wildcard $(BUILD)/cal_bank/6_final.def $(BUILD)/cal_bank/final.def) $(BUILD)/cal_bank/3_place.def)
+CHECKS_TOP_DEF ?= $(firstword $(wildcard $(BUILD)/imd3cal/6_final.def $(BUILD)/imd3cal/final.def) $(BUILD)/imd3cal/place.def)
+CHECKS_BANK_LEF ?= $(BUILD)/cal_bank/views/cal_bank.lef
+CHECKS_BANK_SYNTH ?= $(BUILD)/cal_bank/1_synth.v
+CHECKS_TOP_SYNTH ?= $(BUILD)/imd3cal/synth/imd3cal.v
+
+# Sign-off's extraction of a corner, where a whole run has left one
+checks_corner_words_SS := slow ss SS
+checks_corner_words_FF := fast ff FF
+checks_corner_words_TT := typ tt TT
+checks_signoff_spef = $(firstword $(foreach word,$(checks_corner_words_$(2)),$(wildcard $(BUILD)/signoff/$(1)/parasitics/*$(word)*.spef)))
+
+# Read sign-off's netlist and SPEF where both levels have them, else the own ones
+CHECKS_FROM_SIGNOFF := $(and $(call checks_signoff_spef,cal_bank,SS),$(call checks_signoff_spef,imd3cal,SS),yes)
+ifeq ($(CHECKS_FROM_SIGNOFF),yes)
+CHECKS_BANK_NETLIST := $(BUILD)/signoff/cal_bank/layout/final.v
+CHECKS_TOP_NETLIST := $(BUILD)/signoff/imd3cal/layout/final.v
+checks_spef = $(or $(call checks_signoff_spef,$(1),$(2)),$(error no sign-off SPEF of $(1) at $(2)))
+else
+CHECKS_BANK_NETLIST := $(CHECKS_LAYOUTS)/cal_bank.v
+CHECKS_TOP_NETLIST := $(CHECKS_LAYOUTS)/imd3cal.v
+checks_spef = $(CHECKS_LAYOUTS)/$(1).spef
+endif
+
+# Write each level's netlist and parasitics from its layout
+$(CHECKS_LAYOUTS)/cal_bank.v $(CHECKS_LAYOUTS)/cal_bank.spef: PNR_THREADS = $(CHECKS_THREADS)
+$(CHECKS_LAYOUTS)/cal_bank.v $(CHECKS_LAYOUTS)/cal_bank.spef &: $(CHECKS_BANK_DEF) tests/flat_timing/level_parasitics.tcl
+	@mkdir -p $(CHECKS_LAYOUTS)
+	@echo "checks: bank netlist and parasitics from $(CHECKS_BANK_DEF)"
+	$(call run_layout,tests/flat_timing/level_parasitics.tcl,$(CHECKS_LAYOUTS)/cal_bank.log,\
+	    CHECK_DEF=$(CHECKS_BANK_DEF) CHECK_NETLIST_OUT=$(CHECKS_LAYOUTS)/cal_bank.v \
+	    CHECK_SPEF_OUT=$(CHECKS_LAYOUTS)/cal_bank.spef CHECK_THREADS=$(CHECKS_THREADS))
+
+$(CHECKS_LAYOUTS)/imd3cal.v $(CHECKS_LAYOUTS)/imd3cal.spef: PNR_THREADS = $(CHECKS_THREADS)
+$(CHECKS_LAYOUTS)/imd3cal.v $(CHECKS_LAYOUTS)/imd3cal.spef &: $(CHECKS_TOP_DEF) $(CHECKS_BANK_LEF) tests/flat_timing/level_parasitics.tcl
+	@mkdir -p $(CHECKS_LAYOUTS)
+	@echo "checks: top netlist and parasitics from $(CHECKS_TOP_DEF)"
+	$(call run_layout,tests/flat_timing/level_parasitics.tcl,$(CHECKS_LAYOUTS)/imd3cal.log,\
+	    CHECK_DEF=$(CHECKS_TOP_DEF) CHECK_EXTRA_LEFS=$(CHECKS_BANK_LEF) CHECK_NETLIST_OUT=$(CHECKS_LAYOUTS)/imd3cal.v \
+	    CHECK_SPEF_OUT=$(CHECKS_LAYOUTS)/imd3cal.spef CHECK_THREADS=$(CHECKS_THREADS))
+endif

@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+"""Flat timing summary over the mode and corner sessions."""
+
+import argparse
+import re
+import sys
+
+FIGURE = re.compile(r"^FIGURE (\S+) (-?[0-9.]+)$")
+VERDICT = re.compile(r"^flat: (PASS|FAIL)\b")
+
+
+def read_session(path):
+    """Return the figures and verdicts of one session log."""
+    figures = {}
+    verdicts = []
+    with open(path, encoding="utf-8", errors="replace") as log:
+        for line in log:
+            line = line.rstrip("\n")
+            if line.startswith("FIGURE "):
+                match = FIGURE.match(line)
+                if not match:
+                    raise ValueError(f"{path}: unparsed figure line: {line}")
+                figures[match.group(1)] = float(match.group(2))
+            match = VERDICT.match(line)
+            if match:
+                verdicts.append(line)
+    return figures, verdicts
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--session", action="append", required=True, metavar="MODE:CORNER:LOG",
+                        help="one session and its log")
+    args = parser.parse_args()
+
+    failed = False
+    rows = []
+    for session in args.session:
+        mode, corner, path = session.split(":", 2)
+        tag = f"{mode}_{corner}"
+        try:
+            figures, verdicts = read_session(path)
+        except (OSError, ValueError) as error:
+            print(f"flat summary: {tag} cannot be read: {error}")
+            failed = True
+            continue
+        names = [f"flat_setup_slack_ps_{tag}", f"flat_hold_slack_ps_{tag}",
+                 f"flat_crossing_setup_slack_ps_{tag}", f"flat_crossing_hold_slack_ps_{tag}",
+                 f"flat_unannotated_loaded_drivers_{tag}"]
+        missing = [name for name in names if name not in figures]
+        if missing or not verdicts:
+            print(f"flat summary: {tag} has no verdict or lacks {' '.join(missing)}")
+            failed = True
+            continue
+        for name in names:
+            print(f"FIGURE {name} {figures[name]:g}")
+        for verdict in verdicts:
+            print(f"flat summary: {tag}: {verdict[len('flat: '):]}")
+        if any(v.startswith("flat: FAIL") for v in verdicts):
+            failed = True
+        rows.append((mode, corner) + tuple(figures[name] for name in names[:4]))
+
+    # Print the table of the sessions
+    print()
+    print(f"{'mode':6} {'corner':6} {'setup ps':>9} {'hold ps':>9} {'cross setup':>12} {'cross hold':>11}")
+    for row in rows:
+        print(f"{row[0]:6} {row[1]:6} {row[2]:9.1f} {row[3]:9.1f} {row[4]:12.1f} {row[5]:11.1f}")
+    if rows:
+        print(f"FIGURE flat_setup_slack_ps {min(row[2] for row in rows):g}")
+        print(f"FIGURE flat_hold_slack_ps {min(row[3] for row in rows):g}")
+    if failed or len(rows) != len(args.session):
+        print("flat timing: FAIL")
+        return 1
+    print("flat timing: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
