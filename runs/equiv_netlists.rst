@@ -48,33 +48,33 @@ checks".
      - not equivalent at ``tap_out[9]`` in frame 32, as required
      - 33 s
 
-``equiv-bank`` and ``equiv-top`` therefore fail, and ``equiv-selftest``
-passes.
+``equiv-bank`` and ``equiv-top`` therefore failed at this commit, and
+``equiv-selftest`` passed. The next two sections give the later runs.
 
 Placed bank
 -----------
 
-The placement swaps every flop for a scan flop and leaves its scan input
-open until the chains are stitched. The check refuses a netlist with an open
-input in a compared cone, so the first of the 6,558 scan flops
-(``wr_ref_q[0]``) stops it before any proof. This stays a failure until the
-flow stitches the chains, and the target is left as it is.
+At commit d3484b0 the placement swapped every flop for a scan flop and left
+its scan input open. The check refuses a netlist with an open input in a
+compared cone, so the first of the 6,558 scan flops (``wr_ref_q[0]``)
+stopped it before any proof. A probe then tied every open scan input low in
+a further copy of that netlist and ran the same job, and it was equivalent.
 
-A probe tied every open scan input low in a further copy of the same
-netlist and ran the same job:
+Commit 99a815f stitched the bank's eight chains after the first global
+placement. ``make equiv-bank`` in a clean copy of commit 39c7e73 then
+passed, with the synthesized netlist unchanged.
 
 .. list-table::
    :header-rows: 1
 
-   * - Netlist
+   * - Placed bank netlist
      - Result
-   * - ``3_place.v`` as placed
-     - refused, scan input of ``wr_ref_q[0]`` open
-   * - the same with every scan input tied low (probe)
-     - equivalent in 11 s, 1,557 tap cells left out
-
-The probe shows that placement and repair kept the function. It is not a
-substitute for the check of the stitched netlist.
+   * - d3484b0, ``3_place.v`` (6d416d9adcb7), scan inputs open
+     - refused
+   * - d3484b0, the same with every scan input tied low (probe)
+     - equivalent in 11 s
+   * - 39c7e73, ``3_place.v`` (e79f30a3b0b0), chains stitched
+     - equivalent in 12 s, 1,557 tap cells left out
 
 Placed top
 ----------
@@ -82,11 +82,16 @@ Placed top
 At commit d3484b0 the top's floorplan stage stops (the spine comes out at
 43.47 um, under its 45 um floor), and its placement stage does not ask for
 the floorplan first, so no placed top was built and ``top_place`` was not
-checked. A probe placed the top with the committed placement script on a
-floorplan of the working tree at that time, wrote the netlist of the saved
-database and ran ``top_place`` on it. It was equivalent in 19 s with 4,988
-tap cells left out. The top had no scan flops yet, so that probe checked no
-scan path.
+checked. At commit 39c7e73 the placement stage still does not ask for the
+floorplan, and ``make equiv-top`` again failed on ``top_place`` before any
+check, while ``top_synth`` passed in 17 s on a new netlist
+(5dddef38b56a).
+
+An earlier probe placed the top with the placement script of commit a39c385
+on a floorplan from the uncommitted floorplan script of that time, wrote the
+netlist of the saved database and ran ``top_place`` on it. It was equivalent
+in 19 s with 4,988 tap cells left out. The top had no scan flops then, so
+that probe checked no scan path.
 
 Not checked
 -----------
@@ -94,4 +99,4 @@ Not checked
 - Shift mode, since ``scan_en`` is held at 0 for placed netlists.
 - Glitches and clock crossings at the top.
 - Routed netlists, which the flow does not write yet.
-- The stitched scan chains of either level.
+- The scan chains themselves, at either level.
