@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/cal_bank/cal_bank.mk
 include flow/imd3cal/imd3cal.mk
 include tb/bench.mk
+include flow/equiv.mk
 
 .PHONY: all test signoff clean
 
