@@ -349,7 +349,10 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are independent, and either may be asserted at any
-time.
+time. Each acts through a two-stage synchronizer, so an assertion or a release
+takes effect at the third rising edge of its own clock after the pin changes,
+and a pulse shorter than one clock period may be missed. In the text below,
+"while asserted" counts from that edge.
 
 While ``rst_n`` is asserted, and for a stretch of at most 64 ``clk`` cycles
 after it is released, the core is in reset. The ``clk`` domain is reset:
