@@ -12,7 +12,8 @@ BENCH_RUN_FLAGS ?= +verilator+quiet
 BENCH_RUNS := workload lag_sweep_apply core_reset_traffic core_reset_pulse apb_reset_traffic \
   capture_abandon segments_fullscale_saturation abort_enable apb_registers_irq phase_convergence \
   model_case_replay
-BENCH_SHORT_RUNS := workload core_reset_pulse capture_abandon abort_enable model_case_replay
+BENCH_SHORT_RUNS := workload lag_sweep_apply core_reset_pulse capture_abandon segments_fullscale_saturation \
+  abort_enable model_case_replay
 
 # simulator commands, normally from tools/tools.mk
 SIM ?= poppy

@@ -123,6 +123,7 @@ module imd3cal_tb;
   // Reporting
 
   string test_name = "";
+  bit trace = 0;
   int errors = 0;
   int max_errors = 1;
 
@@ -873,7 +874,7 @@ module imd3cal_tb;
     dac_applied++;
     status_change(burst_commit ? 4'b0101 : 4'b0100, cyc, cyc + 2);
     if (apply_pending > 0)
-      apply_deadline = cyc + 10;
+      apply_deadline = cyc + 8;
     if (burst_commit) begin
       last_burst_gapless = tx_on && obs_on;
       if (cyc > post_deadline)
@@ -1094,6 +1095,7 @@ module imd3cal_tb;
   real xfer_start_ns;
   real xfer_end_ns;
   int pready_count = 0;
+  int xfer_cycles;
 
   task automatic apb_edge();
     @(negedge pclk);
@@ -1149,6 +1151,7 @@ module imd3cal_tb;
     end
     xfer_end = cyc;
     xfer_end_ns = $realtime;
+    xfer_cycles = waited + 2;
     if (aborted) begin
       apb_idle();
       return;
@@ -1161,22 +1164,24 @@ module imd3cal_tb;
   endtask
 
   // protocol and interrupt pins in every pclk cycle
-  bit trace = 0;
   logic irq_last = 0;
+
+  // reset of the pclk domain has acted after four rising edges
+  always @(posedge pclk)
+    presetn_low_cycles = presetn ? 0 : presetn_low_cycles + 1;
 
   always @(negedge pclk) begin
     if (trace && irq !== irq_last)
       note($sformatf("irq %b at clk cycle %0d", irq, cyc));
     irq_last = irq;
-    presetn_low_cycles = presetn ? 0 : presetn_low_cycles + 1;
-    if (presetn_low_cycles >= 3)
+    if (presetn_low_cycles >= 4)
       judge_apb = 1;
     if (judge_apb) begin
       if ($isunknown({apb_pready, apb_pslverr, apb_prdata, irq}))
         fail($sformatf("APB outputs unknown: pready %b pslverr %b prdata %h irq %b", apb_pready, apb_pslverr, apb_prdata, irq));
       if (apb_pready)
         pready_count++;
-      if (presetn_low_cycles >= 3) begin
+      if (presetn_low_cycles >= 4) begin
         if (apb_pready || irq)
           fail($sformatf("pready %b irq %b while presetn is asserted", apb_pready, irq));
       end else if (apb_pready && !(apb_waiting && apb_psel && apb_penable)) begin
@@ -1196,8 +1201,6 @@ module imd3cal_tb;
 
   function automatic bit irq_uncertain();
     if (irq_write_inflight)
-      return 1;
-    if (rst_low)
       return 1;
     if (tstate == T_POST && m_irq_enable[DONE] && !m_irq_status[DONE])
       return 1;
@@ -1276,7 +1279,8 @@ module imd3cal_tb;
           apply_taken--;
         else begin
           apply_pending++;
-          apply_deadline = cyc + 10;
+          if (!burst_active)
+            apply_deadline = stop + 8;
         end
       end
     end else if (word == 10'h003) begin
@@ -1444,6 +1448,8 @@ module imd3cal_tb;
       outcome = EITHER;
     if (outcome != EITHER && err != (outcome == ERR))
       fail($sformatf("write of %h to %s (strobes %b): expected pslverr %0d, seen %b", data, reg_name(addr), strb, outcome == ERR, err));
+    if (err && rst_low && xfer_start_ns > rst_assert_ns + 12.0 && xfer_cycles > 4)
+      fail($sformatf("write refused in core reset after %0d pclk cycles, not at once", xfer_cycles));
     if (err && is_apply && apply_taken > 0) begin
       fail($sformatf("a refused APPLY sent a burst"));
       apply_taken--;
@@ -1479,6 +1485,8 @@ module imd3cal_tb;
       fail($sformatf("read of %s: expected pslverr %0d, seen %b (data %h)", reg_name(addr), outcome == ERR, err, data));
       return;
     end
+    if (err && rst_low && xfer_start_ns > rst_assert_ns + 12.0 && xfer_cycles > 4)
+      fail($sformatf("read refused in core reset after %0d pclk cycles, not at once", xfer_cycles));
     if (err) begin
       if (data != 0)
         fail($sformatf("read of %s with pslverr returned %h", reg_name(addr), data));
@@ -1608,6 +1616,8 @@ module imd3cal_tb;
   endtask
 
   // wait until accesses are carried out again after a core reset
+  int id_lanes = 0;
+
   task automatic do_bridge_ready();
     logic [31:0] data;
     bit err;
@@ -1616,8 +1626,10 @@ module imd3cal_tb;
     limit = rst_release_ns + 66.0 * clk_period + 25.0 + 20.0;
     do begin
       apb_transfer(0, ADDR_ID, 32'h0, 4'h0, 0, 0, data, err, aborted);
-      if (!err && data != {16'h1D3C, 4'h0, 4'(lanes), 4'h0, 4'h6})
+      if (!err && (data[31:12] != 20'h1D3C0 || data[7:0] != 8'h06 || (data[11:8] != 4'd1 && data[11:8] != 4'd2)))
         fail($sformatf("ID read %h after the core reset", data));
+      if (!err)
+        id_lanes = int'(data[11:8]);
       if (err && xfer_start_ns > limit)
         fail($sformatf("accesses still refused %0.1f ns after rst_n was released", xfer_start_ns - rst_release_ns));
     end while (err && errors == 0);
@@ -1728,6 +1740,51 @@ module imd3cal_tb;
     tx_data = '0;
     obs_data = '0;
     apb_idle();
+    apb_waiting = 0;
+    judge_apb = 0;
+    judge_core = 0;
+    presetn_low_cycles = 0;
+    burst_active = 0;
+    burst_index = 0;
+    burst_commit = 0;
+    ctrl_inflight = 0;
+    cfg_inflight = 0;
+    irq_write_inflight = 0;
+    apply_inflight = 0;
+    apply_taken = 0;
+    apply_deadline = 0;
+    enable_hold_until = 0;
+    irq_settle_ns = 0.0;
+    rst_release_ns = -1.0e9;
+    last_burst_gapless = 0;
+    iteration_cycles_max = 0;
+    spacing_count = 0;
+    captures_done = 0;
+    commits_seen = 0;
+    abandons_seen = 0;
+    bursts_seen = 0;
+    dac_applied = 0;
+    sample_count = 0;
+    fir_head = 0;
+    run_left = 0;
+    replay_index = 0;
+    dac_prev_phi_i = 0;
+    dac_prev_phi_q = 0;
+    dac_prev_seg = 0;
+    pa_prev_i = 0.0;
+    pa_prev_q = 0.0;
+    same_segment_pairs = 0;
+    segment7_fullscale = 0;
+    sat_high_gain = 0;
+    sat_low_gain = 0;
+    sat_high_cubic = 0;
+    sat_low_cubic = 0;
+    for (int k = 0; k < 128; k++) begin
+      tx_ring_i[k] = 0;
+      tx_ring_q[k] = 0;
+      y_ring_i[k] = 0;
+      y_ring_q[k] = 0;
+    end
     model_reset();
     for (int k = 0; k < 7; k++)
       dac_thresh[k] = m_thresh[k];
@@ -1742,11 +1799,17 @@ module imd3cal_tb;
     presetn = 1;
     core_reset_release();
     wait_bridge_ready();
-    lanes = 2;
-`ifdef IMD3CAL_ONE_LANE
-    lanes = 1;
-`endif
+
+    // the lane count comes from ID, and must be the one compiled
+    lanes = id_lanes;
     read_cycles = 1024 / lanes;
+`ifdef IMD3CAL_ONE_LANE
+    if (lanes != 1)
+      fail($sformatf("ID gives %0d lanes, the design was compiled with one", lanes));
+`else
+    if (lanes != 2)
+      fail($sformatf("ID gives %0d lanes, the design was compiled with two", lanes));
+`endif
     check_reg(ADDR_ID);
     note($sformatf("engine out of reset, %0d lanes a bank", lanes));
   endtask
@@ -2370,6 +2433,22 @@ module imd3cal_tb;
     reg_write(ADDR_LAG, 32'h21, 4'hF, MODEL, 0, 1);
     check_reg(ADDR_LAG);
 
+    // APPLY while waiting for valids: the capture waits for the burst
+    program_step(14'h3F12);
+    enable(CTRL_AUTO_APPLY);
+    wait_clk(20);
+    bursts = bursts_seen;
+    write_ctrl(CTRL_ENABLE | CTRL_AUTO_APPLY | CTRL_APPLY);
+    streams(1);
+    wait_commits(1);
+    if (bursts_seen != bursts + 1)
+      fail("APPLY while waiting for valids sent no burst before the iteration");
+    disable_engine();
+    wait_burst_end();
+    streams(0);
+    program_step(14'h1E12);
+    check_coefs();
+
     // interrupt from an abandoned capture, cleared by W1C
     program_step(14'h3F12);
     reg_write(ADDR_IRQ_ENABLE, 32'h3);
@@ -2564,6 +2643,8 @@ module imd3cal_tb;
   initial begin
     void'($value$plusargs("max_errors=%d", max_errors));
     trace = $test$plusargs("trace");
+    stim_state = 64'h9E37_79B9_7F4A_7C15;
+    misc_state = 64'hD1B5_4A32_D192_ED03;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
