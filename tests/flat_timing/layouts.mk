@@ -5,8 +5,10 @@ CHECKS_LAYOUTS := $(BUILD)/checks/layout
 CHECKS_THREADS ?= 3
 
 # Take each level's routed layout once it exists, else the placed one
-CHECKS_BANK_DEF ?= $(firstword $(wildcard $(BUILD)/cal_bank/6_final.def $(BUILD)/cal_bank/final.def) $(BUILD)/cal_bank/3_place.def)
-CHECKS_TOP_DEF ?= $(firstword $(wildcard $(BUILD)/imd3cal/6_final.def $(BUILD)/imd3cal/final.def) $(BUILD)/imd3cal/place.def)
+CHECKS_BANK_DEF ?= $(firstword $(wildcard $(addprefix $(BUILD)/cal_bank/,6_final.def final.def 5_route.def 4_cts.def)) \
+    $(BUILD)/cal_bank/3_place.def)
+CHECKS_TOP_DEF ?= $(firstword $(wildcard $(addprefix $(BUILD)/imd3cal/,6_final.def final.def route.def cts.def)) \
+    $(BUILD)/imd3cal/place.def)
 CHECKS_BANK_LEF ?= $(BUILD)/cal_bank/views/cal_bank.lef
 CHECKS_BANK_SYNTH ?= $(BUILD)/cal_bank/1_synth.v
 CHECKS_TOP_SYNTH ?= $(BUILD)/imd3cal/synth/imd3cal.v
@@ -29,20 +31,41 @@ CHECKS_TOP_NETLIST := $(CHECKS_LAYOUTS)/imd3cal.v
 checks_spef = $(CHECKS_LAYOUTS)/$(1).spef
 endif
 
+# The checks read the layouts as the flow left them and never rebuild them,
+# so no flow file is a prerequisite here. A stamp holds each layout's
+# checksum, and the netlist and parasitics are written again when it changes.
+.PHONY: checks-layout-force
+
+# $(call checks_stamp,STAMP,FILES)
+define checks_stamp
+@mkdir -p $(dir $(1))
+@for file in $(2); do test -s $$file || { echo "checks: $$file is missing, build the layout first"; exit 1; }; done
+@sha256sum $(2) > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+$(CHECKS_LAYOUTS)/cal_bank.sum: checks-layout-force
+	$(call checks_stamp,$@,$(CHECKS_BANK_DEF) tests/flat_timing/level_parasitics.tcl)
+
+$(CHECKS_LAYOUTS)/imd3cal.sum: checks-layout-force
+	$(call checks_stamp,$@,$(CHECKS_TOP_DEF) $(CHECKS_BANK_LEF) tests/flat_timing/level_parasitics.tcl)
+
 # Write each level's netlist and parasitics from its layout
 $(CHECKS_LAYOUTS)/cal_bank.v $(CHECKS_LAYOUTS)/cal_bank.spef: PNR_THREADS = $(CHECKS_THREADS)
-$(CHECKS_LAYOUTS)/cal_bank.v $(CHECKS_LAYOUTS)/cal_bank.spef &: $(CHECKS_BANK_DEF) tests/flat_timing/level_parasitics.tcl
-	@mkdir -p $(CHECKS_LAYOUTS)
+$(CHECKS_LAYOUTS)/cal_bank.v $(CHECKS_LAYOUTS)/cal_bank.spef &: $(CHECKS_LAYOUTS)/cal_bank.sum
 	@echo "checks: bank netlist and parasitics from $(CHECKS_BANK_DEF)"
 	$(call run_layout,tests/flat_timing/level_parasitics.tcl,$(CHECKS_LAYOUTS)/cal_bank.log,\
 	    CHECK_DEF=$(CHECKS_BANK_DEF) CHECK_NETLIST_OUT=$(CHECKS_LAYOUTS)/cal_bank.v \
 	    CHECK_SPEF_OUT=$(CHECKS_LAYOUTS)/cal_bank.spef CHECK_THREADS=$(CHECKS_THREADS))
 
 $(CHECKS_LAYOUTS)/imd3cal.v $(CHECKS_LAYOUTS)/imd3cal.spef: PNR_THREADS = $(CHECKS_THREADS)
-$(CHECKS_LAYOUTS)/imd3cal.v $(CHECKS_LAYOUTS)/imd3cal.spef &: $(CHECKS_TOP_DEF) $(CHECKS_BANK_LEF) tests/flat_timing/level_parasitics.tcl
-	@mkdir -p $(CHECKS_LAYOUTS)
+$(CHECKS_LAYOUTS)/imd3cal.v $(CHECKS_LAYOUTS)/imd3cal.spef &: $(CHECKS_LAYOUTS)/imd3cal.sum
 	@echo "checks: top netlist and parasitics from $(CHECKS_TOP_DEF)"
 	$(call run_layout,tests/flat_timing/level_parasitics.tcl,$(CHECKS_LAYOUTS)/imd3cal.log,\
 	    CHECK_DEF=$(CHECKS_TOP_DEF) CHECK_EXTRA_LEFS=$(CHECKS_BANK_LEF) CHECK_NETLIST_OUT=$(CHECKS_LAYOUTS)/imd3cal.v \
 	    CHECK_SPEF_OUT=$(CHECKS_LAYOUTS)/imd3cal.spef CHECK_THREADS=$(CHECKS_THREADS))
+
+# Check that sign-off's netlists are there when they are read
+$(BUILD)/signoff/%/layout/final.v:
+	@echo "checks: $@ is missing, though sign-off's parasitics of both levels are there"; exit 1
 endif
