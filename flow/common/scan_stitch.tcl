@@ -469,3 +469,59 @@ proc stitch_scan_chains {chains list_file args} {
     puts "scan: chain list in $list_file"
     return $lengths
 }
+
+# Report how the scan enable reaches its pins through buffers, and fail if a
+# scan flop's SE hangs elsewhere. Returns a dict of the figures.
+proc report_scan_enable {{port scan_en} {flops SDFH*}} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "scan_stitch: no net on port $port" }
+
+    # Walk down from the port through buffers
+    set root [$bterm getNet]
+    set tree [dict create [$root getId] 0]
+    set queue [list $root]
+    set buffers 0
+    set widest 0
+    set deepest 0
+    set pins 0
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set depth [dict get $tree [$net getId]]
+        set sinks [scan_stitch::sinks $net]
+        set widest [expr {max($widest, [llength $sinks])}]
+        foreach sink $sinks {
+            if {[string match *dbBTerm* $sink]} continue
+            set inst [$sink getInst]
+            if {[scan_stitch::is_buffer $inst]} {
+                foreach iterm [$inst getITerms] {
+                    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                        dict set tree [[$iterm getNet] getId] [expr {$depth + 1}]
+                        lappend queue [$iterm getNet]
+                    }
+                }
+                incr buffers
+            } else {
+                incr pins
+                set deepest [expr {max($deepest, $depth)}]
+            }
+        }
+    }
+
+    # Check every scan flop against the tree
+    set total 0
+    set missed {}
+    foreach inst [$block getInsts] {
+        if {![string match $flops [[$inst getMaster] getName]]} continue
+        incr total
+        set net [[$inst findITerm SE] getNet]
+        if {$net eq "NULL" || ![dict exists $tree [$net getId]]} { lappend missed [$inst getName] }
+    }
+    puts "scan: $port reaches $pins pins through up to $deepest buffers ($buffers in its tree), widest net drives $widest"
+    puts "scan: [expr {$total - [llength $missed]}] of $total scan flops have SE on the $port tree"
+    if {[llength $missed]} {
+        error "scan_stitch: SE of [llength $missed] scan flops is not on $port, first [lindex $missed 0]"
+    }
+    return [dict create pins $pins buffers $buffers depth $deepest widest $widest flops $total]
+}
