@@ -926,8 +926,11 @@ module imd3cal_tb;
       end
       return;
     end
+    if (trace && rst_low)
+      note($sformatf("coefficient write %0d at cycle %0d in reset (grace to %0d)", coef_addr, cyc, cut_grace_until));
     if (rst_low && cyc > cut_grace_until) begin
-      fail($sformatf("coefficient write at cycle %0d while the core is in reset", cyc));
+      fail($sformatf("coefficient write %0d at cycle %0d, %0d cycles after the third rising clk edge after rst_n fell",
+                     coef_addr, cyc, cyc - cut_grace_until));
       return;
     end
     if (!burst_active) begin
@@ -1166,7 +1169,7 @@ module imd3cal_tb;
   // protocol and interrupt pins in every pclk cycle
   logic irq_last = 0;
 
-  // reset of the pclk domain has acted after four rising edges
+  // the pclk domain is in reset from the third rising edge after presetn falls
   always @(posedge pclk)
     presetn_low_cycles = presetn ? 0 : presetn_low_cycles + 1;
 
@@ -1181,7 +1184,7 @@ module imd3cal_tb;
         fail($sformatf("APB outputs unknown: pready %b pslverr %b prdata %h irq %b", apb_pready, apb_pslverr, apb_prdata, irq));
       if (apb_pready)
         pready_count++;
-      if (presetn_low_cycles >= 4) begin
+      if (presetn_low_cycles >= 3) begin
         if (apb_pready || irq)
           fail($sformatf("pready %b irq %b while presetn is asserted", apb_pready, irq));
       end else if (apb_pready && !(apb_waiting && apb_psel && apb_penable)) begin
@@ -1496,6 +1499,9 @@ module imd3cal_tb;
       return;
     repeat (10) @(posedge clk);
     read_expect(addr, start, stop, want, other, mask);
+    if (trace)
+      note($sformatf("read %s cycles %0d to %0d: %h, expected %h or %h on %h", reg_name(addr), start, stop, data, want,
+                     other, mask));
     if (((data ^ want) & mask) != 0 && ((data ^ other) & mask) != 0)
       fail($sformatf("read of %s at cycle %0d: expected %h%s (mask %h), seen %h", reg_name(addr), stop, want,
                      other != want ? $sformatf(" or %h", other) : "", mask, data));
@@ -1585,7 +1591,11 @@ module imd3cal_tb;
     rst_n = 0;
     rst_low = 1;
     rst_assert_ns = $realtime;
-    cut_grace_until = cyc + 6;
+    if (trace)
+      note($sformatf("rst_n asserted after the rising edge that follows cycle %0d", cyc));
+
+    // the third rising edge after the pin change resets the port registers
+    cut_grace_until = cyc + 3;
     model_reset();
     push_irq_settle(30.0 + 10.0 * clk_period);
   endtask
@@ -1925,6 +1935,7 @@ module imd3cal_tb;
         reg_write(ADDR_LAG, 13);
       end
       wait_state(T_HOLD, 8000 + read_cycles, "the commit without automatic apply");
+      wait_clk(20);
       if (m_lag_used != 6'(sweep[i]))
         fail($sformatf("bench: lag used %0d, programmed %0d", m_lag_used, sweep[i]));
       check_reg(ADDR_STATUS);
@@ -1959,6 +1970,7 @@ module imd3cal_tb;
 
     // automatic lag found in the same iteration
     wait_state(T_HOLD, 8000 + read_cycles, "the automatic lag iteration");
+    wait_clk(20);
     if (m_lag_used != 37 || !m_lag_result[31])
       fail($sformatf("automatic lag: lag used %0d, LAG_RESULT %h, observation lag 37", m_lag_used, m_lag_result));
     check_reg(ADDR_LAG_RESULT);
@@ -1970,6 +1982,7 @@ module imd3cal_tb;
     reg_write(ADDR_LAG_FLOOR, 6106);
     write_ctrl(CTRL_ENABLE | CTRL_AUTO_LAG | CTRL_APPLY);
     wait_state(T_HOLD, 8000 + read_cycles, "the floor iteration");
+    wait_clk(20);
     if (m_lag_result[22:8] != 6106 || m_lag_result[5:0] != 37)
       fail($sformatf("bench: mirrored stream gave LAG_RESULT %h, expected magnitude 6106 at lag 37", m_lag_result));
     if (m_lag_used != 3)
@@ -1980,6 +1993,7 @@ module imd3cal_tb;
     reg_write(ADDR_LAG_FLOOR, 6105);
     write_ctrl(CTRL_ENABLE | CTRL_AUTO_LAG | CTRL_APPLY);
     wait_state(T_HOLD, 8000 + read_cycles, "the floor iteration");
+    wait_clk(20);
     if (m_lag_used != 37)
       fail("bench: floor below the magnitude must take the searched lag");
     check_reg(ADDR_LAG_RESULT);
@@ -2321,6 +2335,7 @@ module imd3cal_tb;
     // committed without automatic apply, then disabled and sent by APPLY
     enable(0);
     wait_state(T_HOLD, 8000 + read_cycles, "the commit without automatic apply");
+    wait_clk(20);
     disable_engine();
     wait_clk(500);
     check_reg(ADDR_STATUS);

@@ -90,17 +90,39 @@ def main():
     args = parser.parse_args()
 
     random.seed(args.seed)
-    rtl = sorted((ROOT / "rtl").glob("*.sv"))
-    rtl = [path for path in rtl if path.name not in ("imd3cal_pkg.sv",)]
-    sites = candidate_lines(rtl)
-    print(f"{len(sites)} candidate sites in {len(rtl)} files", flush=True)
+    print("mutants of one copy of the RTL and the bench, taken at the start", flush=True)
+    # runs that fail without a fault cannot judge one
+    work = args.out / "base"
+    shutil.rmtree(work, ignore_errors=True)
+    shutil.copytree(ROOT / "rtl", work / "rtl")
+    shutil.copytree(ROOT / "tb", work / "tb")
+    shutil.copytree(ROOT / "tests" / "cases", work / "tests" / "cases")
+    build = ["verilator", "--binary", "--timing", "-Wno-fatal", "--timescale", "1ns/1ps", "-j", str(args.threads),
+             "-f", "tb/imd3cal_tb.f", "--top", "imd3cal_tb", "-Mdir", "obj", "-o", "imd3cal_tb"]
+    if subprocess.run(build, cwd=work, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL).returncode != 0:
+        print("the unchanged RTL does not build", flush=True)
+        return 1
+    runs = []
+    for name in RUNS:
+        log = work / f"{name}.log"
+        subprocess.run(["./obj/imd3cal_tb", "+verilator+quiet", f"+test={name}", "+period_ns=0.678"],
+                       cwd=work, stdout=open(log, "w"), stderr=subprocess.STDOUT, timeout=120)
+        if verdict(log) == "BENCH PASS":
+            runs.append(name)
+        else:
+            print(f"run {name} fails on the unchanged RTL and is left out", flush=True)
+    tb_copy = work / "tb"
+    rtl_copy = work / "rtl"
+    sites = candidate_lines(sorted(path for path in rtl_copy.glob("*.sv") if path.name != "imd3cal_pkg.sv"))
+    print(f"{len(sites)} candidate sites", flush=True)
+
     caught = 0
     for number in range(args.count):
         path, line_number, rule_index = random.choice(sites)
         work = args.out / f"m{number:03d}"
         shutil.rmtree(work, ignore_errors=True)
-        shutil.copytree(ROOT / "rtl", work / "rtl")
-        shutil.copytree(ROOT / "tb", work / "tb")
+        shutil.copytree(rtl_copy, work / "rtl")
+        shutil.copytree(tb_copy, work / "tb")
         shutil.copytree(ROOT / "tests" / "cases", work / "tests" / "cases")
         target = work / "rtl" / path.name
         lines = target.read_text().splitlines()
@@ -111,15 +133,13 @@ def main():
         print(f"mutant {number}: {where}\n  - {original.strip()}\n  + {lines[line_number].strip()}", flush=True)
 
         # build, then stop at the first run that fails
-        build = ["verilator", "--binary", "--timing", "-Wno-fatal", "--timescale", "1ns/1ps", "-j", str(args.threads),
-                 "-f", "tb/imd3cal_tb.f", "--top", "imd3cal_tb", "-Mdir", "obj", "-o", "imd3cal_tb"]
         start = time.time()
         code = subprocess.run(build, cwd=work, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL).returncode
         if code != 0:
             print("  does not build, not counted", flush=True)
             continue
         seen = None
-        for name in RUNS:
+        for name in runs:
             log = work / f"{name}.log"
             code = subprocess.run(["./obj/imd3cal_tb", "+verilator+quiet", f"+test={name}", "+period_ns=0.678"],
                                   cwd=work, stdout=open(log, "w"), stderr=subprocess.STDOUT, timeout=120).returncode
