@@ -402,7 +402,7 @@ proc stitch_scan_chains {chains list_file args} {
             if {$reason ne ""} { dict set barred $name $reason }
         }
     }
-    puts "scan: [dict size $barred] flops take D from another domain or an asynchronous port, and end no chain"
+    puts "scan: [dict size $barred] flops end no chain, fed from another domain or an asynchronous port, or named"
 
     # Order each domain and cut it into its chains
     set stitched {}
