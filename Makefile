@@ -11,6 +11,7 @@ include flow/cal_bank/cal_bank.mk
 include flow/imd3cal/imd3cal.mk
 include tb/bench.mk
 include flow/equiv.mk
+include tests/scan/scan.mk
 
 .PHONY: all test signoff clean
 
