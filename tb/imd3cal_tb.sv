@@ -362,7 +362,7 @@ module imd3cal_tb;
   function automatic void irq_change(input int bit_index, input longint lo, input longint hi);
     irq_lo[bit_index] = (irq_hi[bit_index] + 16 >= lo) ? irq_lo[bit_index] : lo;
     irq_hi[bit_index] = hi;
-    push_irq_settle(30.0 + 10.0 * clk_period + real'(hi > cyc ? hi - cyc : 0) * clk_period);
+    push_irq_settle(21.0 + 6.0 * clk_period + real'(hi > cyc ? hi - cyc : 0) * clk_period);
   endfunction
 
   function automatic void push_irq_settle(input real extra_ns);
@@ -1297,7 +1297,7 @@ module imd3cal_tb;
     end else if (word == 10'h004) begin
       value = merge({30'h0, m_irq_enable}, data, strb);
       m_irq_enable = value[1:0];
-      push_irq_settle(30.0 + 10.0 * clk_period);
+      push_irq_settle(21.0 + 2.0 * clk_period);
     end else if (word == 10'h005) begin
       value = merge({26'h0, m_lag}, data, strb);
       m_lag = value[5:0];
@@ -1460,7 +1460,7 @@ module imd3cal_tb;
     if (!err)
       apply_write(addr, data, strb, xfer_start, xfer_end);
     if (irq_write_inflight)
-      push_irq_settle(30.0 + 10.0 * clk_period);
+      push_irq_settle(21.0 + 2.0 * clk_period);
     irq_write_inflight = 0;
   endtask
 
@@ -1597,7 +1597,7 @@ module imd3cal_tb;
     // the third rising edge after the pin change resets the port registers
     cut_grace_until = cyc + 3;
     model_reset();
-    push_irq_settle(30.0 + 10.0 * clk_period);
+    push_irq_settle(21.0 + 4.0 * clk_period);
   endtask
 
   task automatic core_reset_release();
@@ -1622,7 +1622,7 @@ module imd3cal_tb;
   // release with the next transfer's SETUP in the first cycle after it
   task automatic apb_reset_release();
     presetn = 1;
-    push_irq_settle(30.0);
+    push_irq_settle(36.0);
   endtask
 
   // wait until accesses are carried out again after a core reset
@@ -1895,6 +1895,9 @@ module imd3cal_tb;
     check_reg(ADDR_LAG_RESULT);
     check_reg(ADDR_LAG_USED);
     check_coefs();
+    wait_state(T_POST, 8000, "the correlation");
+    wait_clk(30);
+    check_reg(ADDR_STATUS);
     wait_commits(3);
     wait_next_capture(busy_end_ns);
     $display("FIGURE busy_end_ns %0.3f", busy_end_ns);
