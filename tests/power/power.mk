@@ -1,0 +1,89 @@
+# Idle-to-full ratio of standard-cell power
+
+include tests/flat_timing/layouts.mk
+include tests/latency/cells.mk
+
+POWER_BUILD := $(BUILD)/checks/power
+POWER_LIMIT_PCT := 15
+POWER_JUDGED := SS
+POWER_SESSIONS := idle-SS busy-SS idle-TT busy-TT
+POWER_PERIOD := 0.678
+POWER_SDC := flow/constraints/imd3cal_func.sdc
+POWER_BENCH := tb/imd3cal_ref_pkg.sv tb/imd3cal_tb.sv
+POWER_BENCH_ARGS := +test=workload +period_ns=$(POWER_PERIOD)
+POWER_WINDOWS := idle_start_ns idle_end_ns busy_start_ns busy_end_ns
+
+.PHONY: power power-selftest
+
+# $(call power_window_ps,FIGURE): a window time of the bench's log in ps
+power_window_ps = $(shell awk '$$1 == "FIGURE" && $$2 == "$(1)" { printf "%d", $$3 * 1000 + 0.5 }' $(POWER_BUILD)/windows.log)
+
+# Write the netlist copies and the bench's file list
+$(POWER_BUILD)/files.f: $(CHECKS_TOP_NETLIST) $(CHECKS_BANK_NETLIST) $(CHECKS_CELLS) tests/latency/sim_netlists.py
+	@mkdir -p $(POWER_BUILD)
+	python3 tests/latency/sim_netlists.py --top $(CHECKS_TOP_NETLIST) --bank $(CHECKS_BANK_NETLIST) --out $(POWER_BUILD)/netlists
+	@{ for file in $(CHECKS_CELLS) $(CHECKS_OWN_MODELS) $(POWER_BUILD)/netlists/imd3cal.v \
+	    $(foreach bank,0 1 2 3 4 5,$(POWER_BUILD)/netlists/cal_bank_copy$(bank).v) $(POWER_BENCH); do \
+	    echo $(abspath $$file); done; } > $@
+
+# Run the workload on the netlists once to learn its windows
+$(POWER_BUILD)/windows.log: $(POWER_BUILD)/files.f $(POWER_BENCH)
+	@echo "power: workload on the netlists, log in $@"
+	cd $(POWER_BUILD) && $(SIM_RUN) -f files.f --top imd3cal_tb --threads $(CHECKS_THREADS) $(POWER_BENCH_ARGS) \
+	    > windows.log 2>&1 || { tail -n 20 windows.log; exit 1; }
+	@grep -v '^- ' $@ | tail -n 1 | grep -qx "BENCH PASS" || { tail -n 20 $@; echo "power: the bench failed on the netlists"; exit 1; }
+	@grep "^FIGURE" $@
+
+# Run it again with both windows dumped; the windows must come out the same
+$(POWER_BUILD)/activity.vcd: $(POWER_BUILD)/windows.log tests/power/power_dump.sv
+	@echo "power: workload again with the windows dumped, log in $(POWER_BUILD)/dump.log"
+	cd $(POWER_BUILD) && $(SIM_RUN) -f files.f $(abspath tests/power/power_dump.sv) --top imd3cal_tb --top power_dump \
+	    --threads $(CHECKS_THREADS) $(POWER_BENCH_ARGS) +dump_file=activity.vcd \
+	    $(foreach name,$(POWER_WINDOWS),+$(name)=$$(awk '$$2 == "$(name)" { print $$3 }' windows.log)) \
+	    > dump.log 2>&1 || { tail -n 20 dump.log; exit 1; }
+	@grep -v '^- ' $(POWER_BUILD)/dump.log | tail -n 1 | grep -qx "BENCH PASS" || { tail -n 20 $(POWER_BUILD)/dump.log; exit 1; }
+	@diff <(grep "^FIGURE" $(POWER_BUILD)/windows.log) <(grep "^FIGURE" $(POWER_BUILD)/dump.log) \
+	    || { echo "power: the second run gave other windows"; exit 1; }
+	@grep "^power dump:" $(POWER_BUILD)/dump.log
+	@test -s $@ || { echo "power: no dump written"; exit 1; }
+
+# $(call power_session,WINDOW,CORNER,BEGIN_PS,END_PS,NAME)
+define power_session
+$(call run_layout,tests/power/power.tcl,$(POWER_BUILD)/$(5).log,POWER_CORNER=$(2) POWER_WINDOW=$(1) \
+    POWER_BEGIN_PS=$(strip $(3)) POWER_END_PS=$(strip $(4)) POWER_VCD=$(POWER_BUILD)/activity.vcd POWER_SDC=$(POWER_SDC) \
+    POWER_TOP_NETLIST=$(CHECKS_TOP_NETLIST) POWER_BANK_NETLIST=$(CHECKS_BANK_NETLIST) \
+    POWER_TOP_SPEF=$(call checks_spef,imd3cal,$(2)) POWER_BANK_SPEF=$(call checks_spef,cal_bank,$(2)) \
+    POWER_REPORT=$(POWER_BUILD)/$(5).json POWER_THREADS=$(CHECKS_THREADS))
+endef
+
+power_window = $(word 1,$(subst -, ,$(1)))
+power_corner = $(word 2,$(subst -, ,$(1)))
+
+# Report each window at each corner in a session of its own
+$(POWER_BUILD)/%.json: PNR_THREADS = $(CHECKS_THREADS)
+$(POWER_BUILD)/%.json: $(POWER_BUILD)/activity.vcd tests/power/power.tcl $(POWER_SDC)
+	@echo "power: $(call power_window,$*) window at $(call power_corner,$*)"
+	$(call power_session,$(call power_window,$*),$(call power_corner,$*),\
+	    $(call power_window_ps,$(call power_window,$*)_start_ns),$(call power_window_ps,$(call power_window,$*)_end_ns),$*)
+
+# $(call power_summary,SESSIONS), each session as WINDOW-CORNER or FOLDER/WINDOW-CORNER
+power_summary = python3 tests/power/power_summary.py --limit-pct $(POWER_LIMIT_PCT) --judged $(POWER_JUDGED) \
+    $(foreach session,$(1),--session $(call power_corner,$(notdir $(session))):$(call power_window,$(notdir $(session))):$(POWER_BUILD)/$(session).json:$(POWER_BUILD)/$(session).log)
+
+power: $(POWER_SESSIONS:%=$(POWER_BUILD)/%.json)
+	@echo "power: netlists $(CHECKS_TOP_NETLIST) and $(CHECKS_BANK_NETLIST)"
+	@grep -h "^parasitics: \(estimated\|extracted\)" $(CHECKS_LAYOUTS)/*.log 2>/dev/null || true
+	$(call power_summary,$(POWER_SESSIONS)) --windows $(POWER_BUILD)/windows.log
+
+# Report the sustained window's activity as the idle window; the ratio is
+# then near 100% and the summary must fail on it
+power-selftest: PNR_THREADS = $(CHECKS_THREADS)
+power-selftest: $(POWER_BUILD)/busy-SS.json
+	@echo "$@: the sustained window's activity reported as idle"
+	@mkdir -p $(POWER_BUILD)/selftest
+	$(call power_session,idle,SS,$(call power_window_ps,busy_start_ns),$(call power_window_ps,busy_end_ns),selftest/idle-SS)
+	@if $(call power_summary,selftest/idle-SS busy-SS) > $(POWER_BUILD)/selftest/summary.txt; then \
+	    cat $(POWER_BUILD)/selftest/summary.txt; echo "$@: FAIL (the wrong window passed)"; exit 1; \
+	elif grep -q "FAIL, idle power is" $(POWER_BUILD)/selftest/summary.txt; then \
+	    grep "FAIL, idle power is" $(POWER_BUILD)/selftest/summary.txt; echo "$@: PASS (the wrong window failed on its ratio)"; \
+	else cat $(POWER_BUILD)/selftest/summary.txt; echo "$@: FAIL (the run failed for another reason)"; exit 1; fi
