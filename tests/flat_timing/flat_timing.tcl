@@ -154,34 +154,46 @@ puts [format "FIGURE flat_hold_slack_ps_%s %.1f" $tag $hold]
 puts [format "FIGURE flat_setup_tns_ps_%s %.1f" $tag $setup_tns]
 puts [format "FIGURE flat_hold_tns_ps_%s %.1f" $tag $hold_tns]
 
-report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout} -digits 1
+# Find the worst paths, all of them or those through some pins
+proc worst_paths {delay count {through {}}} {
+    set options [list -path_delay $delay -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $through]} { lappend options -through $through }
+    set found [find_timing_paths {*}$options]
+    set rows {}
+    foreach path_end $found {
+        set slack [get_property $path_end slack]
+        set from [get_full_name [get_property $path_end startpoint]]
+        set endpoint [get_property $path_end endpoint]
+        lappend rows [list $slack $from [get_full_name $endpoint] $endpoint]
+    }
+    return [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]]
+}
+
+# List and report the worst paths of the whole design
+foreach {delay check} {max setup min hold} {
+    set rows [worst_paths $delay $path_count]
+    puts "flat: worst $check paths, $mode $corner (slack ps, start, end)"
+    foreach row $rows {
+        puts [format "worst %s %8.1f %s -> %s" $check {*}[lrange $row 0 2]]
+    }
+    if {[llength $rows]} {
+        report_checks -path_delay $delay -to [lindex $rows 0 3] \
+            -format full_clock_expanded -fields {slew cap fanout} -digits 1
+    }
+}
 
 # List the worst paths through a bank boundary
 set boundary {}
 foreach bank $banks { lappend boundary {*}[get_pins $bank/*] }
 puts "flat: [llength $boundary] bank boundary pins"
 
-proc crossing_paths {delay boundary count} {
-    set found [find_timing_paths -path_delay $delay -through $boundary -group_path_count $count \
-        -endpoint_path_count 1 -sort_by_slack]
-    set rows {}
-    foreach path_end $found {
-        set slack [get_property $path_end slack]
-        set from [get_full_name [get_property $path_end startpoint]]
-        set to [get_full_name [get_property $path_end endpoint]]
-        lappend rows [list $slack $from $to]
-    }
-    return $rows
-}
-
 foreach {delay check} {max setup min hold} {
-    set rows [crossing_paths $delay $boundary $path_count]
+    set rows [worst_paths $delay $path_count $boundary]
     if {![llength $rows]} { error "flat_timing: no $check path crosses a bank boundary" }
     puts [format "FIGURE flat_crossing_%s_slack_ps_%s %.1f" $check $tag [lindex $rows 0 0]]
     puts "flat: worst $check paths across a bank boundary, $mode $corner (slack ps, start, end)"
     foreach row $rows {
-        puts [format "crossing %s %8.1f %s -> %s" $check {*}$row]
+        puts [format "crossing %s %8.1f %s -> %s" $check {*}[lrange $row 0 2]]
     }
 }
 report_checks -path_delay max -through $boundary -format full_clock_expanded -fields {slew cap fanout} -digits 1
