@@ -1,4 +1,4 @@
-# Picture of the placed bank
+# Picture of the bank
 
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir .. common asap7.tcl]
@@ -8,9 +8,11 @@ foreach lef [asap7_cell_lefs {RVT LVT SLVT}] { read_lef $lef }
 read_lef [asap7_macro_lef fakeram_256x64]
 read_def $::env(BANK_DEF)
 
-# Show cell outlines, macros and the M5 pins, without the grid
+# Show cell outlines, macros and the given layers, without the grid
+set hidden {M1 M2 M3 M4 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad}
+if {[info exists ::env(BANK_HIDDEN_LAYERS)]} { set hidden $::env(BANK_HIDDEN_LAYERS) }
 set options {}
-foreach layer {M1 M2 M3 M4 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 V9 Pad} {
+foreach layer $hidden {
     lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}

@@ -4,6 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
 source [file join $flow_dir .. common layout.tcl]
 source [file join $flow_dir .. common scan_stitch.tcl]
+source [file join $flow_dir scan_ends.tcl]
 set build $::env(BANK_BUILD)
 set_thread_count $bank_threads
 
@@ -11,7 +12,7 @@ read_db $build/2_floorplan.odb
 read_asap7_liberty SS $bank_flavours
 read_sdc $::env(BANK_SDC)
 set_asap7_wires
-set_dont_use $::asap7_dont_use
+set_dont_use $bank_dont_use
 set block [ord::get_db_block]
 
 # Place for timing under ideal clocks
@@ -27,6 +28,20 @@ for {set i 0} {$i < $bank_chains} {incr i} {
 }
 set lengths [stitch_scan_chains $chains $build/scan_chains.txt -enable $scan_enable]
 stage_note "scan chains: [llength $lengths], [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+
+# End each chain beside its output. A chain end placed far from the pins
+# cannot reach scan_out within the functional output budget.
+set outputs [lmap chain $chains { lindex $chain 3 }]
+foreach move [end_chains_near_outputs $block $build/scan_chains.txt $outputs] {
+    lassign $move chain flop from distance
+    stage_note [format "chain %d ends on %s from chain %d, %.1f um from its output" $chain $flop $from $distance]
+}
+
+# Put a buffer between each switching port and its logic, as the reset
+# gates behind some input pins would otherwise meet the port bare
+set before [dict get [count_cells $block] total]
+buffer_ports -inputs -outputs
+stage_note "port buffers: [expr {[dict get [count_cells $block] total] - $before}]"
 
 # Repair slew and load. The scan enable is freed from its case value for
 # this step alone, so that it gets a buffer tree like any other net.

@@ -1,5 +1,7 @@
 # Bank layout settings
 
+source [file join [file dirname [file normalize [info script]]] .. common asap7.tcl]
+
 set bank_top cal_bank
 if {[info exists ::env(BANK_VT)] && $::env(BANK_VT) ne ""} {
     set bank_flavours $::env(BANK_VT)
@@ -23,7 +25,9 @@ set bank_macro_channel 1.0
 # pins
 set bank_pin_layer M5
 set bank_pin_pitch 0.144
-set bank_pin_size {0.048 0.5}
+# one M5 track wide, which the layer's width table allows; the 0.048 um
+# pins of the placed bank gave a width and a minimum area marker each
+set bank_pin_size {0.024 0.5}
 
 # power grid
 set bank_rail_pitch 0.54
@@ -37,3 +41,22 @@ set bank_place_density 0.70
 
 # scan chains, one for each scan_in and scan_out bit, all on clk
 set bank_chains 8
+
+# clock tree: LVT buffers of the BUFx12 class, priced on M5
+set bank_clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set bank_clock_root BUFx12f_ASAP7_75t_L
+set bank_clock_layer M5
+set bank_clock_skew 20
+set bank_clock_slew 50
+
+# repair: hold margin kept for the flat timing of both levels. Once the
+# flops are swapped, repair may size the scan flops and change their flavour.
+set bank_dont_use [lsearch -all -inline -not -exact $::asap7_dont_use SDF*_ASAP7_75t_*]
+set bank_hold_margin 6
+set bank_setup_margin 5
+set bank_eco_setup_margin 3
+
+# routing
+set bank_signal_layers M2-M6
+set bank_clock_layers M4-M6
+set bank_fillers {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}

@@ -202,3 +202,15 @@ proc macro_pin_crossings_without_via {block} {
     }
     return $missing
 }
+
+# Markers in a report of the router's checker
+proc count_drc_markers {file} {
+    if {![file exists $file]} { error "count_drc_markers: no report $file" }
+    set count 0
+    set in [open $file]
+    while {[gets $in line] >= 0} {
+        if {[string match "violation type:*" $line]} { incr count }
+    }
+    close $in
+    return $count
+}
