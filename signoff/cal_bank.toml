@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/cal_bank/1_synth.v"
-def = "build/cal_bank/3_place.def"
+def = "build/cal_bank/final.def"
+gds = "build/cal_bank/final.gds"
 
 [[mode]]
 name = "func"
