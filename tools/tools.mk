@@ -16,6 +16,10 @@ SIM_VERILATE = $(SIM) verilate
 # equivalence: one job file
 EQUIV_RUN = $(EQUIV) --config
 
+# layout: procs around the layout tool's own commands, which the stage
+# scripts source from LAYOUT_HOOKS
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # versions that go into the build checksums
 TOOL_VERSIONS = { $(SYNTH) --version; $(PNR) --version; }
 
@@ -36,6 +40,6 @@ endef
 # ENVIRONMENT is a list of NAME=value words for the script.
 define run_layout
 @echo "layout: $(notdir $(1)), log in $(2)"
-$(3) $(PNR) -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
+LAYOUT_HOOKS=$(ROOT)/$(LAYOUT_HOOKS) $(3) $(PNR) -threads $(PNR_THREADS) -exit $(1) > $(2) 2>&1 || { tail -n 40 $(2); exit 1; }
 @grep -h "^stage:" $(2) || true
 endef

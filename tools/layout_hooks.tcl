@@ -1,0 +1,28 @@
+# Layout tool hooks
+
+# Build the clock trees with bounds on skew and on the slew at the sinks
+proc build_clock_tree {buffers root max_skew max_slew} {
+    clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $max_skew -max_slew $max_slew
+}
+
+# Repair setup and hold on extracted routes, routing and extracting again
+# after each round and taking back rounds that lose
+proc repair_routed {setup_margin hold_margin rules} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules]
+}
+
+# Write the router's markers into a report without routing
+proc check_routes {report} {
+    detailed_route -check_only -output_drc $report
+}
+
+# Mend the markers left on the routes and return how many remain
+proc mend_routes {} {
+    return [finish_route]
+}
+
+# Count opens and dead ends of the wiring, by metal alone
+proc count_wiring_faults {} {
+    return [check_wiring]
+}
