@@ -4,6 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
 source [file join $flow_dir .. common layout.tcl]
 source [file join $flow_dir timing.tcl]
+source $::env(LAYOUT_HOOKS)
 set build $::env(BANK_BUILD)
 set_thread_count $bank_threads
 
@@ -22,8 +23,7 @@ estimate_parasitics -placement
 # Build the tree from clk through both gates to the flops and SRAMs. The
 # SRAMs are the only sinks of the write gate, so their branch is balanced
 # against the register tree like any gated branch.
-clock_tree_synthesis -buf_list $bank_clock_buffers -root_buf $bank_clock_root \
-    -max_skew $bank_clock_skew -max_slew $bank_clock_slew
+build_clock_tree $bank_clock_buffers $bank_clock_root $bank_clock_skew $bank_clock_slew
 set clock_cells [expr {[dict get [count_cells $block] total] - $before}]
 stage_note "clock tree: $clock_cells cells"
 

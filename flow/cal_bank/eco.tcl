@@ -4,6 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
 source [file join $flow_dir .. common layout.tcl]
 source [file join $flow_dir timing.tcl]
+source $::env(LAYOUT_HOOKS)
 set build $::env(BANK_BUILD)
 set_thread_count $bank_threads
 
@@ -25,22 +26,21 @@ note_scene_slacks routed
 # hold on extracted wires, routing each round's changes
 remove_fillers
 set before [dict get [count_cells $block] total]
-repair_routed_timing -setup_margin $bank_eco_setup_margin -hold_margin $bank_hold_margin \
-    -extract_args [list -ext_model_file $rules]
+repair_routed $bank_eco_setup_margin $bank_hold_margin $rules
 stage_note "eco: [expr {[dict get [count_cells $block] total] - $before}] cells added"
 
 # Fill the rows again and mend what the router left
 filler_placement $bank_fillers
 global_connect
 check_placement -verbose
-detailed_route -check_only -output_drc $build/eco_drc.rpt
+check_routes $build/eco_drc.rpt
 set markers [count_drc_markers $build/eco_drc.rpt]
 if {$markers} {
-    stage_note "eco: $markers router markers before the finish, [finish_route] after"
-    detailed_route -check_only -output_drc $build/eco_drc.rpt
+    stage_note "eco: $markers router markers before the finish, [mend_routes] after"
+    check_routes $build/eco_drc.rpt
 }
 stage_note "router violations: [count_drc_markers $build/eco_drc.rpt]"
-stage_note "wiring faults: [check_wiring]"
+stage_note "wiring faults: [count_wiring_faults]"
 
 # Save before extraction, which drops the router's patches
 write_db $build/6_eco.odb

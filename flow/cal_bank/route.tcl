@@ -4,6 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
 source [file join $flow_dir .. common layout.tcl]
 source [file join $flow_dir timing.tcl]
+source $::env(LAYOUT_HOOKS)
 set build $::env(BANK_BUILD)
 set_thread_count $bank_threads
 
@@ -40,9 +41,9 @@ detailed_route -output_drc $build/route_drc.rpt -verbose 1
 filler_placement $bank_fillers
 global_connect
 check_placement -verbose
-detailed_route -check_only -output_drc $build/route_drc.rpt
+check_routes $build/route_drc.rpt
 stage_note "router violations: [count_drc_markers $build/route_drc.rpt]"
-stage_note "wiring faults: [check_wiring]"
+stage_note "wiring faults: [count_wiring_faults]"
 
 # Save the routes before extraction, which drops the router's patches.
 # The DEF takes its name once the reports are written.
