@@ -182,6 +182,29 @@ foreach {delay check} {max setup min hold} {
     }
 }
 
+# List the worst paths that end inside a bank, where each block keeps its
+# own hold margin for this run
+set bank_ends {}
+foreach pin [all_registers -data_pins] {
+    if {[string match u_bank* [get_full_name $pin]]} { lappend bank_ends $pin }
+}
+lappend bank_ends {*}[get_pins -of_objects $rams -filter "direction == input"]
+puts "flat: [llength $bank_ends] timing ends inside the banks"
+foreach {delay check} {max setup min hold} {
+    set found [find_timing_paths -path_delay $delay -to $bank_ends -group_path_count $path_count \
+        -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $found]} { error "flat_timing: no $check path ends inside a bank" }
+    set rows {}
+    foreach path_end $found {
+        lappend rows [list [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] \
+            [get_full_name [get_property $path_end endpoint]]]
+    }
+    set rows [lrange [lsort -real -index 0 $rows] 0 [expr {$path_count - 1}]]
+    puts [format "FIGURE flat_bank_%s_slack_ps_%s %.1f" $check $tag [lindex $rows 0 0]]
+    puts "flat: worst $check paths ending inside a bank, $mode $corner (slack ps, start, end)"
+    foreach row $rows { puts [format "inside %s %8.1f %s -> %s" $check {*}$row] }
+}
+
 # List the worst paths through a bank boundary
 set boundary {}
 foreach bank $banks { lappend boundary {*}[get_pins $bank/*] }

@@ -46,6 +46,7 @@ def main():
             continue
         names = [f"flat_setup_slack_ps_{tag}", f"flat_hold_slack_ps_{tag}",
                  f"flat_crossing_setup_slack_ps_{tag}", f"flat_crossing_hold_slack_ps_{tag}",
+                 f"flat_bank_setup_slack_ps_{tag}", f"flat_bank_hold_slack_ps_{tag}",
                  f"flat_unannotated_loaded_drivers_{tag}"]
         missing = [name for name in names if name not in figures]
         if missing or not verdicts:
@@ -58,13 +59,14 @@ def main():
             print(f"flat summary: {tag}: {verdict[len('flat: '):]}")
         if any(v.startswith("flat: FAIL") for v in verdicts):
             failed = True
-        rows.append((mode, corner) + tuple(figures[name] for name in names[:4]))
+        rows.append((mode, corner) + tuple(figures[name] for name in names[:6]))
 
     # Print the table of the sessions
     print()
-    print(f"{'mode':6} {'corner':6} {'setup ps':>9} {'hold ps':>9} {'cross setup':>12} {'cross hold':>11}")
+    print(f"{'mode':6} {'corner':6} {'setup ps':>9} {'hold ps':>9} {'cross setup':>12} {'cross hold':>11}"
+          f" {'bank setup':>11} {'bank hold':>10}")
     for row in rows:
-        print(f"{row[0]:6} {row[1]:6} {row[2]:9.1f} {row[3]:9.1f} {row[4]:12.1f} {row[5]:11.1f}")
+        print(f"{row[0]:6} {row[1]:6} {row[2]:9.1f} {row[3]:9.1f} {row[4]:12.1f} {row[5]:11.1f} {row[6]:11.1f} {row[7]:10.1f}")
     if rows:
         print(f"FIGURE flat_setup_slack_ps {min(row[2] for row in rows):g}")
         print(f"FIGURE flat_hold_slack_ps {min(row[3] for row in rows):g}")

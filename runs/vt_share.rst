@@ -1,0 +1,82 @@
+Threshold flavour shares
+========================
+
+This record gives the SLVT and LVT shares of both levels against the cap of
+25% SLVT cells at each level (specification, Budgets). The figures come from
+``make vt-share``, run on copies of the bank's routed ``final.def`` and the
+top's placed ``place.def`` as they stood together, with the netlists that
+the check writes from them, and on the synthesized netlists of both levels.
+The top was not routed yet.
+
+How the cells are counted
+-------------------------
+
+``tests/vt_share/vt_share.py`` counts the instances of the level's module by
+the flavour suffix of their cell (``_R``, ``_L``, ``_SL``). Taps, fillers and
+decaps are left out, as are the SRAMs and, at the top, the six bank
+instances, so the top's share is that of its own logic. An instance of a cell
+that is neither an ASAP7 cell nor a listed block, or a statement that it
+cannot read, fails the check.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - RVT
+     - LVT
+     - SLVT
+     - LVT share
+     - SLVT share
+   * - Bank, routed
+     - 44,597
+     - 22,368
+     - 22,229
+     - 0
+     - 49.8%
+     - 0.0%
+   * - Top, placed
+     - 45,909
+     - 32,042
+     - 12,033
+     - 1,834
+     - 26.2%
+     - 4.0%
+   * - Bank, synthesized
+     - 40,344
+     - 23,577
+     - 16,767
+     - 0
+     - 41.6%
+     - 0.0%
+   * - Top, synthesized
+     - 39,845
+     - 28,417
+     - 11,428
+     - 0
+     - 28.7%
+     - 0.0%
+
+Both levels are well inside the cap. The bank's LVT share rose from 41.6% at
+synthesis to 49.8% after repair and routing, and the top's placement added
+1,834 SLVT cells where synthesis used none. The LVT share is not capped, but
+it sets the idle leakage, so it is the figure to watch when Vt is recovered
+by slack after routing.
+
+Self test
+---------
+
+``make vt-share-selftest`` makes every RVT cell of the bank's netlist SLVT
+in a copy. The check failed on it as it must::
+
+   bank_slvt                   44597       0   22229   22368    49.8    50.2
+   vt share: bank_slvt: FAIL, SLVT share 50.16% is above 25%
+
+Not yet checked
+---------------
+
+The routed top and sign-off's final netlists did not exist at this run. The
+check reads them by the same targets once they do.
