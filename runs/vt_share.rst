@@ -3,10 +3,11 @@ Threshold flavour shares
 
 This record gives the SLVT and LVT shares of both levels against the cap of
 25% SLVT cells at each level (specification, Budgets). The figures come from
-``make vt-share``, run on copies of the bank's routed ``final.def`` and the
-top's placed ``place.def`` as they stood together, with the netlists that
-the check writes from them, and on the synthesized netlists of both levels.
-The top was not routed yet.
+``make vt-share`` with ``CHECKS_BANK_DEF`` and ``CHECKS_TOP_DEF`` pointing at
+copies of the bank's routed ``final.def`` and the top's placed
+``place.def`` taken together, whose netlists the check writes, and with
+``CHECKS_BANK_SYNTH`` and ``CHECKS_TOP_SYNTH`` at copies of both levels'
+synthesized netlists taken at the same time. The top was not routed yet.
 
 How the cells are counted
 -------------------------
