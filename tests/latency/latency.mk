@@ -16,7 +16,7 @@ define latency_run
 python3 tests/latency/sim_netlists.py --top $(CHECKS_TOP_NETLIST) --bank $(CHECKS_BANK_NETLIST) --out $(1)/netlists $(2)
 python3 tests/latency/probes.py --bank $(CHECKS_BANK_NETLIST) --out $(1)/latency_probes.sv
 @{ for file in $(CHECKS_CELLS) $(CHECKS_OWN_MODELS) $(1)/netlists/imd3cal.v $(foreach bank,0 1 2 3 4 5,$(1)/netlists/cal_bank_copy$(bank).v) \
-    $(1)/latency_probes.sv tests/latency/latency_tb.sv; do echo $(abspath $$file); done; } > $(1)/files.f
+    $(1)/latency_probes.sv tests/latency/latency_tb.sv; do test -s $$file && readlink -f $$file || { echo "missing $$file" >&2; exit 1; }; done; } > $(1)/files.f
 @echo "latency: simulating the top and six bank copies, log in $(1)/sim.log"
 cd $(1) && $(SIM_RUN) -f files.f --top latency_tb --threads $(CHECKS_THREADS) > sim.log 2>&1 \
     || { tail -n 20 sim.log; exit 1; }
