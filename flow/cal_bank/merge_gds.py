@@ -13,6 +13,9 @@ def main():
     # Name the LEF files with full paths, since the technology's own paths
     # count from the DEF's folder and a wrong one loses the vias quietly.
     options.lefdef_config.lef_files = lefs.split()
+    # Leave out the placement blockages and regions, which are no mask layers
+    options.lefdef_config.produce_placement_blockages = False
+    options.lefdef_config.produce_regions = False
 
     # Read the routed block, then drop the abstracts of its cells
     layout = pya.Layout()
