@@ -19,7 +19,7 @@ set step_x [expr {floor(($bank_w + $channel_max) / $macro_step_x) * $macro_step_
 set channel [expr {$step_x - $bank_w}]
 set core_w [expr {2 * $step_x + $bank_w}]
 set die_w [expr {$core_w + 2 * $core_margin}]
-set core_h [expr {floor(($die_w / $die_aspect - 2 * $core_margin) / 0.27) * 0.27}]
+set core_h [expr {round(($die_w / $die_aspect - 2 * $core_margin) / 0.27) * 0.27}]
 set die_h [expr {$core_h + 2 * $core_margin}]
 set spine [expr {$core_h - 2 * $bank_h}]
 puts [format "floorplan: bank %.3f x %.3f um, die %.3f x %.3f um, spine %.3f um, channels %.3f um" \

@@ -32,7 +32,7 @@ $(TOP_BUILD)/synth/imd3cal.v: $(TOP_BUILD)/synth.sum
 	$(call run_synth,imd3cal,$(TOP_RTL),flow/constraints/imd3cal_func.sdc,$(TOP_BUILD)/synth,$(TOP_BANK_LIB) $(TOP_PLATFORM)/lib/NLDM/fakeram_256x64.lib,cal_bank,)
 
 # Place the banks, pins and power grid
-$(TOP_BUILD)/floorplan.sum: top-force
+$(TOP_BUILD)/floorplan.sum: top-force $(TOP_NETLIST)
 	$(call top_checksum,$@,$(TOP_NETLIST) $(TOP_BANK_LEF) $(wildcard $(TOP_BANK_LIB)) $(TOP_SDC) $(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl)
 
 $(TOP_BUILD)/floorplan.def: export IMD3CAL_NETLIST = $(abspath $(TOP_NETLIST))
@@ -43,7 +43,7 @@ $(TOP_BUILD)/floorplan.def: $(TOP_BUILD)/floorplan.sum
 	$(call run_layout,$(TOP_FLOW)/floorplan.tcl,$(TOP_BUILD)/floorplan.log)
 
 # Place the cells for timing
-$(TOP_BUILD)/place.sum: top-force
+$(TOP_BUILD)/place.sum: top-force $(TOP_BUILD)/floorplan.def
 	$(call top_checksum,$@,$(TOP_BUILD)/floorplan.def $(TOP_BANK_LEF) $(wildcard $(TOP_BANK_LIB)) $(TOP_SDC) $(TOP_COMMON) $(TOP_FLOW)/place.tcl)
 
 $(TOP_BUILD)/place.def: export IMD3CAL_BANK_LEF = $(abspath $(TOP_BANK_LEF))
@@ -57,3 +57,9 @@ runs/imd3cal_placed.png: $(TOP_BUILD)/place.def
 	QT_QPA_PLATFORM=offscreen IMD3CAL_PICTURE_DEF=$< IMD3CAL_PICTURE_PNG=$@ IMD3CAL_BANK_LEF=$(TOP_BANK_LEF) \
 	openroad -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 || { tail -n 20 $(TOP_BUILD)/picture.log; exit 1; }
 	@echo "picture: $@, $$(stat -c %s $@) bytes"
+
+# Hold both levels to the floorplan targets, and the check to bad inputs
+.PHONY: floorplan-check
+floorplan-check:
+	python3 tests/floorplan/check_floorplan.py
+	python3 tests/floorplan/test_bad_inputs.py

@@ -22,48 +22,138 @@ foreach {name row column orient} $bank_slots {
 }
 puts [format "place: spine %.3f to %.3f um" $spine_low $spine_high]
 
-# Confine the units that the floorplan puts in place
+# Hold the units that the floorplan puts in place to their part of the spine
 proc region_box {part} {
-    global die_w spine_low spine_high region_span bank_slots north_mouth block
+    global die_w spine_low spine_high region_end_span region_middle_span bank_slots north_mouth block
     set centre [expr {$die_w / 2.0}]
     switch $part {
-        west   { return [list 0 $spine_low $region_span $spine_high] }
-        east   { return [list [expr {$die_w - $region_span}] $spine_low $die_w $spine_high] }
-        middle { return [list [expr {$centre - $region_span / 2}] $spine_low [expr {$centre + $region_span / 2}] $spine_high] }
+        west   { return [list 0 $spine_low $region_end_span $spine_high] }
+        east   { return [list [expr {$die_w - $region_end_span}] $spine_low $die_w $spine_high] }
+        middle { return [list [expr {$centre - $region_middle_span / 2}] $spine_low [expr {$centre + $region_middle_span / 2}] $spine_high] }
+        west_wing { return [list 0 $spine_low [expr {$centre - $region_middle_span / 2}] $spine_high] }
         apb {
             set west [[$block findInst [lindex $bank_slots [expr {4 * $north_mouth}]]] getBBox]
             set east [[$block findInst [lindex $bank_slots [expr {4 * ($north_mouth + 1)}]]] getBBox]
-            set x0 [expr {[um [$west xMax]] - 15.0}]
-            set x1 [expr {[um [$east xMin]] + 15.0}]
+            set x0 [expr {[um [$west xMax]] - 8.0}]
+            set x1 [expr {[um [$east xMin]] + 8.0}]
             return [list $x0 [expr {($spine_low + $spine_high) / 2}] $x1 $spine_high]
         }
         default { return $part }
     }
 }
 
-foreach {name patterns part} $place_regions {
+proc unit_cells {patterns} {
+    set cells {}
+    foreach pattern $patterns { lappend cells {*}[get_cells -quiet $pattern] }
+    return $cells
+}
+
+# Return box a without box b, as up to four boxes
+proc box_minus {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    if {$bx0 >= $ax1 || $bx1 <= $ax0 || $by0 >= $ay1 || $by1 <= $ay0} { return [list $a] }
+    set pieces {}
+    if {$bx0 > $ax0} { lappend pieces [list $ax0 $ay0 $bx0 $ay1] }
+    if {$bx1 < $ax1} { lappend pieces [list $bx1 $ay0 $ax1 $ay1] }
+    set cx0 [expr {max($ax0, $bx0)}]
+    set cx1 [expr {min($ax1, $bx1)}]
+    if {$by0 > $ay0} { lappend pieces [list $cx0 $ay0 $cx1 $by0] }
+    if {$by1 < $ay1} { lappend pieces [list $cx0 $by1 $cx1 $ay1] }
+    return $pieces
+}
+
+# Find the cells that drive output ports, since a fence must take them along
+set port_cone [dict create]
+foreach cell [get_fanin -to [all_outputs] -flat -only_cells] {
+    set cell_name [get_full_name $cell]
+    if {$cell_name eq "" || [get_property $cell is_sequential] || [get_property $cell is_macro]} continue
+    dict set port_cone $cell_name 1
+}
+
+# Give each fence its part less the parts of the fences listed before it
+set taken {}
+set claimed [dict create]
+foreach {name patterns part mode} $place_regions {
+    if {$mode ne "fence"} continue
     set box [region_box $part]
+    set boxes [list $box]
+    foreach other $taken {
+        set left {}
+        foreach piece $boxes { lappend left {*}[box_minus $piece $other] }
+        set boxes $left
+    }
+    lappend taken $box
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [dbu [lindex $box 0]] [dbu [lindex $box 1]] [dbu [lindex $box 2]] [dbu [lindex $box 3]]
-    set group [odb::dbGroup_create $region $name]
-    set count 0
-    foreach pattern $patterns {
-        foreach cell [get_cells -quiet $pattern] {
-            $group addInst [$block findInst [get_full_name $cell]]
-            incr count
-        }
+    foreach piece $boxes {
+        odb::dbBox_create $region [dbu [lindex $piece 0]] [dbu [lindex $piece 1]] [dbu [lindex $piece 2]] [dbu [lindex $piece 3]]
     }
-    if {$count == 0} { error "region $name: no cell matches $patterns" }
-    puts [format "place: region %s holds %d cells in %.1f %.1f %.1f %.1f" $name $count {*}$box]
+    set group [odb::dbGroup_create $region $name]
+    set cells [unit_cells $patterns]
+    if {![llength $cells]} { error "region $name: no cell matches $patterns" }
+
+    # Take the logic in front of the unit's registers along, or the fence
+    # would push it out and stretch every path into the unit
+    set members [dict create]
+    foreach cell $cells { dict set members [get_full_name $cell] 1 }
+    set inputs [get_pins -of_objects $cells -filter "direction == input"]
+    foreach cell [get_fanin -to $inputs -flat -only_cells] {
+        set cell_name [get_full_name $cell]
+        if {$cell_name eq "" || [dict exists $members $cell_name]} continue
+        if {[get_property $cell is_sequential] || [get_property $cell is_macro]} continue
+        dict set members $cell_name 1
+    }
+    # Take along the cells between the unit's registers and the output ports
+    set outputs [get_pins -of_objects $cells -filter "direction == output"]
+    foreach cell [get_fanout -from $outputs -flat -only_cells] {
+        set cell_name [get_full_name $cell]
+        if {$cell_name eq "" || [dict exists $members $cell_name]} continue
+        if {![dict exists $port_cone $cell_name]} continue
+        dict set members $cell_name 1
+    }
+    foreach cell_name [dict keys $members] {
+        if {[dict exists $claimed $cell_name]} continue
+        dict set claimed $cell_name $name
+        $group addInst [$block findInst $cell_name]
+    }
+    puts [format "place: region %s fences %d registers and %d cells in all in %d boxes within %.1f %.1f %.1f %.1f" \
+        $name [llength $cells] [dict size $members] [llength $boxes] {*}$box]
 }
 
 # Place for timing
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+
+# Repair again on the legal placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement
+
+# Report where each unit's registers landed
+foreach {name patterns part mode} $place_regions {
+    set box [region_box $part]
+    set cells [unit_cells $patterns]
+    if {![llength $cells]} { error "unit $name: no cell matches $patterns" }
+    set inside 0
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach cell $cells {
+        set bbox [[$block findInst [get_full_name $cell]] getBBox]
+        set x [um [expr {([$bbox xMin] + [$bbox xMax]) / 2}]]
+        set y [um [expr {([$bbox yMin] + [$bbox yMax]) / 2}]]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        if {$x >= [lindex $box 0] && $x <= [lindex $box 2] && $y >= [lindex $box 1] && $y <= [lindex $box 3]} { incr inside }
+    }
+    set count [llength $cells]
+    puts [format "place: unit %s, %d registers, centre %.1f %.1f, %.0f%% in its %s part (%s)" \
+        $name $count [expr {$sum_x / $count}] [expr {$sum_y / $count}] [expr {100.0 * $inside / $count}] $part $mode]
+}
 
 # Report placed timing at the slow corner
 estimate_parasitics -placement

@@ -2,7 +2,7 @@
 
 # die and bank array
 set die_aspect 1.5
-set core_margin 2.16
+set core_margin 0.0
 set channel_max 12.0
 set spine_min 45.0
 set macro_step_x 0.432
@@ -54,7 +54,15 @@ set tap_distance 25
 set place_density 0.55
 set dont_use_extra {}
 
-# Placement regions: name, instance patterns, box in um or by spine part
-# (west, middle, east or apb). An empty list leaves placement to timing.
-set place_regions {}
-set region_span 70.0
+# Unit placement: name, register patterns, part of the spine (west or east
+# end, middle, or apb below the north channel mouth), and whether the
+# registers are fenced there or only reported. A fence keeps every other cell
+# out, and takes its part less those of the fences listed above it.
+set place_regions {
+    apb {u_apb_bridge.*} apb fence
+    centre {u_crossbar.* u_lag_search.* u_controller.* u_gate_control.* u_writer.wr_* u_reader.* u_config.*} middle fence
+    west_inputs {u_writer.tx_data_q* u_writer.tx_valid_q* u_coef_port.*} west report
+    east_inputs {u_writer.obs_data_q* u_writer.obs_valid_q*} east report
+}
+set region_end_span 20.0
+set region_middle_span 180.0

@@ -1,0 +1,469 @@
+#!/usr/bin/env python3
+"""Floorplan check of the bank and the assembled top"""
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME") or "/opt/orfs/flow", "platforms", "asap7")
+
+# DEF orientations that mirror x, and those that put a cell's west edge east
+FLIPS_X = {"FN", "S", "FW", "E"}
+ROTATED = {"W", "E", "FW", "FE"}
+
+BANK_UTILIZATION = 0.62
+UTILIZATION_TOLERANCE = 0.015
+CHANNEL_MAX = 12.0
+ASPECT = 1.5
+ASPECT_TOLERANCE = 0.005
+TAP_INBOARD_MAX = 10.0
+TOP_CHAINS = 9
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, ok, text):
+        print(("pass  " if ok else "FAIL  ") + text)
+        if not ok:
+            self.failures += 1
+        return ok
+
+
+# Read a LEF for macro sizes, classes and pin shapes
+def read_lef(path, macros):
+    if not os.path.exists(path):
+        raise SystemExit(f"missing LEF {path}")
+    name = pin = layer = None
+    in_obs = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                macros[name] = {"size": None, "class": None, "pins": {}}
+            elif name is None:
+                continue
+            elif words[0] == "SIZE":
+                macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "CLASS" and pin is None:
+                macros[name]["class"] = words[1]
+            elif words[0] == "PIN":
+                pin = words[1]
+                macros[name]["pins"][pin] = []
+            elif words[0] == "OBS":
+                in_obs = True
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT" and pin is not None and not in_obs:
+                x0, y0, x1, y1 = (float(v) for v in words[1:5])
+                macros[name]["pins"][pin].append((layer, x0, y0, x1, y1))
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == name:
+                    name = None
+                    in_obs = False
+            elif words[0] == "END" and in_obs:
+                in_obs = False
+
+
+def read_def(path):
+    if not os.path.exists(path):
+        raise SystemExit(f"missing DEF {path}")
+    with open(path) as handle:
+        text = handle.read()
+    design = {"path": path, "components": {}, "pins": {}, "blockages": [], "nets": {}}
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units:
+        raise SystemExit(f"{path}: no UNITS line")
+    scale = float(units.group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not die:
+        raise SystemExit(f"{path}: no DIEAREA line")
+    design["die"] = tuple(int(v) / scale for v in die.groups())
+
+    # Split the sections into statements
+    def section(name):
+        match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+        if not match:
+            return []
+        return [s.strip() for s in match.group(1).split(";") if s.strip()]
+
+    for statement in section("COMPONENTS"):
+        match = re.match(r"- (\S+) (\S+)(.*)", statement, re.S)
+        if not match:
+            raise SystemExit(f"{path}: unread component {statement[:60]}")
+        name, master, rest = match.groups()
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", rest)
+        halo = re.search(r"\+ HALO (?:SOFT )?(-?\d+) (-?\d+) (-?\d+) (-?\d+)", rest)
+        design["components"][name.replace("\\", "")] = {
+            "master": master,
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "orient": place.group(4) if place else None,
+            "halo": tuple(int(v) / scale for v in halo.groups()) if halo else None,
+        }
+
+    for statement in section("PINS"):
+        match = re.match(r"- (\S+)", statement)
+        layer = re.search(r"\+ LAYER (\S+)", statement)
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if not match:
+            raise SystemExit(f"{path}: unread pin {statement[:60]}")
+        if not place or not layer:
+            design["pins"][match.group(1)] = None
+            continue
+        design["pins"][match.group(1)] = {
+            "layer": layer.group(1),
+            "x": int(place.group(1)) / scale,
+            "y": int(place.group(2)) / scale,
+        }
+
+    for statement in section("BLOCKAGES"):
+        if not statement.startswith("- PLACEMENT"):
+            continue
+        rect = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        if not rect:
+            raise SystemExit(f"{path}: unread blockage {statement[:60]}")
+        box = tuple(int(v) / scale for v in rect.groups())
+        design["blockages"].append({"box": box, "soft": "SOFT" in statement,
+                                    "partial": "PARTIAL" in statement})
+
+    for statement in section("NETS"):
+        match = re.match(r"- (\S+)", statement)
+        if not match:
+            raise SystemExit(f"{path}: unread net {statement[:60]}")
+        body = statement.split("+", 1)[0]
+        design["nets"][match.group(1)] = [
+            (inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", body)]
+    return design
+
+
+def read_settings(path):
+    """Read the plain 'set name value' lines of a flow's settings file."""
+    if not os.path.exists(path):
+        raise SystemExit(f"missing settings {path}")
+    values = {}
+    with open(path) as handle:
+        text = handle.read()
+    for match in re.finditer(r"^set (\w+) (.+?)\s*$", text, re.M):
+        values[match.group(1)] = match.group(2).strip()
+    braces = re.finditer(r"^set (\w+) \{\n(.*?)^\}", text, re.M | re.S)
+    for match in braces:
+        values[match.group(1)] = match.group(2)
+    return values
+
+
+def footprint(component, macros):
+    size = macros[component["master"]]["size"]
+    width, height = size
+    if component["orient"] in ROTATED:
+        width, height = height, width
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def pin_side(component, macros):
+    """The side of the placed macro that holds its pins, from its pin shapes."""
+    master = macros[component["master"]]
+    width, _ = master["size"]
+    xs = [(r[1] + r[3]) / 2 for pin, rects in master["pins"].items()
+          if pin not in ("VDD", "VSS") for r in rects]
+    west = sum(xs) / len(xs) < width / 2
+    if component["orient"] in FLIPS_X:
+        west = not west
+    return "west" if west else "east"
+
+
+def cell_area(component, macros):
+    size = macros.get(component["master"], {}).get("size")
+    if size is None:
+        raise SystemExit(f"no LEF size for {component['master']}")
+    return size[0] * size[1]
+
+
+# Check the bank's utilization, keep-outs, pins and SRAM orientation
+def check_bank(report, args, macros, settings):
+    print(f"bank floorplan {args.bank_def}")
+    design = read_def(args.bank_def)
+    x0, y0, x1, y1 = design["die"]
+    centre_x = (x0 + x1) / 2
+    margin = float(settings.get("bank_core_margin", "0"))
+    core_area = (x1 - x0 - 2 * margin) * (y1 - y0 - 2 * margin)
+    cells = macro_total = 0.0
+    srams = {}
+    for name, component in design["components"].items():
+        master = component["master"]
+        if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        area = cell_area(component, macros)
+        if master.startswith("fakeram"):
+            macro_total += area
+            srams[name] = component
+        else:
+            cells += area
+    utilization = (cells + macro_total) / core_area
+    report.check(abs(utilization - BANK_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                 f"bank utilization {utilization:.3f} (cells {cells:.0f} um2, SRAMs {macro_total:.0f} um2, "
+                 f"core {core_area:.0f} um2) within {UTILIZATION_TOLERANCE:.3f} of {BANK_UTILIZATION}")
+    scan_flops = sum(1 for c in design["components"].values() if c["master"].startswith("SDF"))
+    plain_flops = sum(1 for c in design["components"].values() if c["master"].startswith("DFF"))
+    report.check(scan_flops > 0 and plain_flops == 0,
+                 f"bank floorplan netlist is scan-inserted ({scan_flops} scan flops, {plain_flops} plain flops)")
+
+    # Check the four SRAMs for keep-outs and pins that face the middle
+    report.check(len(srams) == 4, f"bank holds {len(srams)} SRAMs, 4 expected")
+    for name, component in sorted(srams.items()):
+        box = footprint(component, macros)
+        kept = component["halo"] is not None or any(
+            b["box"][0] <= box[0] and b["box"][1] <= box[1] and b["box"][2] >= box[2] and b["box"][3] >= box[3]
+            for b in design["blockages"])
+        report.check(kept, f"bank SRAM {name} has a halo or a placement blockage over it")
+        side = pin_side(component, macros)
+        facing = "east" if (box[0] + box[2]) / 2 < centre_x else "west"
+        report.check(side == facing, f"bank SRAM {name} ({component['orient']}) has its pins on the {side}, "
+                                     f"facing the middle needs {facing}")
+    observation = [n for n in srams if "obs" in n]
+    reference = [n for n in srams if "ref" in n]
+    if observation and reference:
+        low = max(footprint(srams[n], macros)[1] for n in observation)
+        high = min(footprint(srams[n], macros)[1] for n in reference)
+        report.check(low < high, "bank observation SRAMs stand next to the pin edge, reference SRAMs behind them")
+    else:
+        report.check(False, "bank SRAMs named obs and ref found")
+
+    # Check the abstract's pins: south edge, middle third, tap pins inboard
+    abstract = macros.get("cal_bank")
+    if not report.check(abstract is not None, f"bank abstract {args.bank_lef} holds cal_bank"):
+        return
+    width, height = abstract["size"]
+    off_south = []
+    off_middle = []
+    for pin, rects in abstract["pins"].items():
+        if pin in ("VDD", "VSS"):
+            continue
+        if not rects or min(r[2] for r in rects) > 0.001:
+            off_south.append(pin)
+        x = sum((r[1] + r[3]) / 2 for r in rects) / max(len(rects), 1)
+        if re.match(r"(obs_|xb_|wr_)", pin) and not (width / 3 <= x <= 2 * width / 3):
+            off_middle.append(pin)
+    report.check(not off_south, f"bank signal pins on the south edge ({len(off_south)} elsewhere"
+                 + (f": {', '.join(sorted(off_south)[:5])}" if off_south else "") + ")")
+    report.check(not off_middle, f"bank obs_, xb_ and wr_ pins in the middle third ({len(off_middle)} outside"
+                 + (f": {', '.join(sorted(off_middle)[:5])}" if off_middle else "") + ")")
+    obs_boxes = sorted((footprint(srams[n], macros) for n in observation), key=lambda b: b[0])
+    if len(obs_boxes) == 2:
+        west_edge = obs_boxes[0][2]
+        east_edge = obs_boxes[1][0]
+        for prefix, low, high in (("tap_in", west_edge, west_edge + TAP_INBOARD_MAX),
+                                  ("tap_out", east_edge - TAP_INBOARD_MAX, east_edge)):
+            xs = [(r[1] + r[3]) / 2 for p, rects in abstract["pins"].items() if p.startswith(prefix) for r in rects]
+            report.check(bool(xs) and low <= min(xs) and max(xs) <= high,
+                         f"bank {prefix} pins between {low:.1f} and {high:.1f} um, just inboard of the "
+                         f"observation SRAM" + (f" (found {min(xs):.1f} to {max(xs):.1f})" if xs else " (none found)"))
+
+    # Check the bank flow's top routing layer
+    layers = settings.get("bank_signal_layers", "")
+    report.check(layers.endswith("-M6"), f"bank routes signals up to M6 (flow setting bank_signal_layers {layers or 'missing'})")
+
+
+def check_chains(report, label, design, expected):
+    """Every chain runs from scan_in to scan_out and every flop is a scan flop."""
+    masters = {name: c["master"] for name, c in design["components"].items()}
+    by_pin = {}
+    for net, terms in design["nets"].items():
+        for term in terms:
+            by_pin[term] = net
+    plain = sorted(n for n, m in masters.items() if m.startswith("DFF"))
+    report.check(not plain, f"{label}: every flop is a scan flop ({len(plain)} plain flops"
+                 + (f", such as {plain[0]}" if plain else "") + ")")
+    nets_of = {}
+    for net, terms in design["nets"].items():
+        for inst, pin in terms:
+            nets_of.setdefault(inst, {})[pin] = net
+
+    def passes(inst):
+        return masters.get(inst, "").startswith(("BUF", "INV", "HB"))
+
+    # Walk from the port through port buffers to the first chain element
+    def forward(net, depth=0):
+        found = []
+        for inst, pin in design["nets"].get(net, []):
+            if inst == "PIN" or passes(inst) and pin == "Y":
+                continue
+            if passes(inst) and depth < 8:
+                found += forward(nets_of[inst].get("Y"), depth + 1)
+            else:
+                found.append((inst, pin))
+        return found
+
+    def backward(net, depth=0):
+        for inst, pin in design["nets"].get(net, []):
+            if inst == "PIN":
+                continue
+            if passes(inst) and pin == "Y" and depth < 8:
+                return backward(nets_of[inst].get("A"), depth + 1)
+            if pin in ("Q", "QN") or pin.startswith("scan_out"):
+                return inst, pin
+        return None
+
+    for chain in range(expected):
+        head = by_pin.get(("PIN", f"scan_in[{chain}]"))
+        tail = by_pin.get(("PIN", f"scan_out[{chain}]"))
+        loads = forward(head) if head else []
+        driver = backward(tail) if tail else None
+        starts = any(p == "SI" or p.startswith("scan_in") for _, p in loads)
+        ends = driver is not None and masters.get(driver[0], "").startswith(("SDF", "cal_bank"))
+        report.check(starts and ends, f"{label}: chain {chain} enters at scan_in[{chain}] and leaves at "
+                     f"scan_out[{chain}] (first {loads[0] if loads else 'nothing'}, last {driver or 'nothing'})")
+
+
+# Check the top's die, banks, channels, keep-outs, pins and layers
+def check_top(report, args, macros, settings):
+    print(f"top layout {args.top_def}")
+    design = read_def(args.top_def)
+    x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+    report.check(abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
+                 f"top die {width:.3f} x {height:.3f} um, width over height {width / height:.4f}, 3:2 expected")
+
+    slots = settings.get("bank_slots", "").split()
+    if not report.check(len(slots) == 24, "top settings give six bank slots"):
+        return
+    banks = {}
+    for i in range(0, 24, 4):
+        name, row, column, orient = slots[i:i + 4]
+        component = design["components"].get(name)
+        if not report.check(component is not None and component["master"] == "cal_bank",
+                            f"top holds bank {name}"):
+            return
+        banks[name] = (row, int(column), component)
+        want = {"R0": "N", "R180": "S"}[orient]
+        report.check(component["orient"] == want and component["status"] in ("FIXED", "PLACED"),
+                     f"top bank {name} in the {row} row is {component['orient']}, {want} expected")
+        report.check(component["halo"] is not None and min(component["halo"]) > 0,
+                     f"top bank {name} has a halo {component['halo']}")
+
+    # Check the rows: banks 0, 1, 2 west to east in the north, 3, 4, 5 east to west in the south
+    order = {"north": ["u_bank0", "u_bank1", "u_bank2"], "south": ["u_bank5", "u_bank4", "u_bank3"]}
+    boxes = {name: footprint(c, macros) for name, (_, _, c) in banks.items()}
+    for row, names in order.items():
+        xs = [boxes[n][0] for n in names]
+        report.check(xs == sorted(xs), f"top {row} row runs {', '.join(names)} west to east")
+        for west, east in zip(names, names[1:]):
+            gap = boxes[east][0] - boxes[west][2]
+            report.check(0 < gap <= CHANNEL_MAX, f"top channel between {west} and {east} is {gap:.3f} um, "
+                                                 f"at most {CHANNEL_MAX} um")
+            channel = (boxes[west][2], min(boxes[west][1], boxes[east][1]), boxes[east][0],
+                       max(boxes[west][3], boxes[east][3]))
+            covered = any(b["box"][0] <= channel[0] + 0.01 and b["box"][2] >= channel[2] - 0.01
+                          and b["box"][1] <= channel[1] + 0.01 and b["box"][3] >= channel[3] - 0.01
+                          for b in design["blockages"] if b["soft"] or b["partial"])
+            report.check(covered, f"top channel between {west} and {east} has a soft or partial placement blockage")
+    spine_low = max(boxes[n][3] for n in order["south"])
+    spine_high = min(boxes[n][1] for n in order["north"])
+    spine_min = float(settings.get("spine_min", "45"))
+    report.check(spine_high - spine_low >= spine_min,
+                 f"top spine {spine_high - spine_low:.3f} um high, at least {spine_min} um")
+    report.check(all(boxes[n][3] <= y1 + 0.001 for n in boxes) and all(boxes[n][1] >= y0 - 0.001 for n in boxes),
+                 "top banks lie inside the die")
+
+    # Check the pins by edge and order
+    edges = settings.get("pin_edges", "")
+    entries = re.findall(r"(west|east|north|south)\s+(\S+)\s+(\S+)\s+\{([^}]*)\}", edges)
+    if not report.check(len(entries) == 4, "top settings give the pins of four edges"):
+        return
+    mouths = {}
+    for key, row in (("north_mouth", "north"), ("south_mouth", "south")):
+        index = int(settings.get(key, "-1"))
+        names = order[row]
+        if 0 <= index < 2:
+            mouths[row] = (boxes[names[index]][2], boxes[names[index + 1]][0])
+    placed = {name: pin for name, pin in design["pins"].items() if pin is not None}
+    unplaced = sorted(name for name, pin in design["pins"].items() if pin is None)
+    report.check(not unplaced, f"top pins all placed ({len(unplaced)} not)")
+    claimed = set()
+    for edge, layer, _, patterns in entries:
+        groups = []
+        for pattern in patterns.split():
+            found = sorted(n for n in placed if fnmatch.fnmatchcase(n, pattern.replace("[*]", "[[]*[]]"))
+                           and n not in claimed)
+            claimed.update(found)
+            report.check(bool(found), f"top port pattern {pattern} on the {edge} edge matches ports")
+            groups.append(found)
+        wrong = []
+        for found in groups:
+            for name in found:
+                pin = placed[name]
+                on_edge = {"west": abs(pin["x"] - x0) < 1.0, "east": abs(pin["x"] - x1) < 1.0,
+                           "south": abs(pin["y"] - y0) < 1.0, "north": abs(pin["y"] - y1) < 1.0}[edge]
+                if not on_edge:
+                    wrong.append(name)
+        report.check(not wrong, f"top {edge} pins on the {edge} edge ({len(wrong)} elsewhere"
+                     + (f": {', '.join(wrong[:4])}" if wrong else "") + ")")
+        # Check that the groups follow each other north to south, or west to east
+        along = (lambda p: -p["y"]) if edge in ("west", "east") else (lambda p: p["x"])
+        spans = [(min(along(placed[n]) for n in g), max(along(placed[n]) for n in g)) for g in groups if g]
+        ordered = all(a[1] <= b[0] for a, b in zip(spans, spans[1:]))
+        report.check(ordered, f"top {edge} pins in the order {patterns.strip()}")
+        if edge in mouths:
+            low, high = mouths[edge]
+            outside = [n for g in groups for n in g if not (low <= placed[n]["x"] <= high)]
+            report.check(not outside, f"top {edge} pins inside the channel mouth {low:.1f} to {high:.1f} um "
+                                      f"({len(outside)} outside)")
+        if edge in ("west", "east"):
+            outside = [n for g in groups for n in g if not (spine_low <= placed[n]["y"] <= spine_high)]
+            report.check(not outside, f"top {edge} pins face the spine ({len(outside)} outside)")
+    signal_ports = {n for n in placed if n not in ("VDD", "VSS")}
+    report.check(signal_ports <= claimed, f"top pins all given an edge ({len(signal_ports - claimed)} not)")
+
+    layer = settings.get("max_signal_layer", "missing")
+    report.check(layer == "M7", f"top routes signals up to M7 (flow setting max_signal_layer {layer})")
+    return design
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top-def", default=os.path.join(ROOT, "build/imd3cal/place.def"))
+    parser.add_argument("--bank-def", default=os.path.join(ROOT, "build/cal_bank/2_floorplan.def"))
+    parser.add_argument("--bank-place-def", default=os.path.join(ROOT, "build/cal_bank/3_place.def"))
+    parser.add_argument("--bank-lef", default=os.path.join(ROOT, "build/cal_bank/views/cal_bank.lef"))
+    parser.add_argument("--top-settings", default=os.path.join(ROOT, "flow/imd3cal/settings.tcl"))
+    parser.add_argument("--bank-settings", default=os.path.join(ROOT, "flow/cal_bank/settings.tcl"))
+    parser.add_argument("--top-chains", type=int, default=TOP_CHAINS,
+                        help="chains that the top layout must carry; 0 before stitching")
+    args = parser.parse_args()
+
+    macros = {}
+    for name in ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+                 "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef"):
+        read_lef(os.path.join(PLATFORM, "lef", name), macros)
+    read_lef(args.bank_lef, macros)
+    bank_settings = read_settings(args.bank_settings)
+    top_settings = read_settings(args.top_settings)
+
+    report = Report()
+    check_bank(report, args, macros, bank_settings)
+    chains = int(bank_settings.get("bank_chains", "0"))
+    print(f"bank placement {args.bank_place_def}")
+    report.check(chains == 8, f"bank flow stitches {chains} chains, 8 expected")
+    check_chains(report, "bank", read_def(args.bank_place_def), chains)
+    top = check_top(report, args, macros, top_settings)
+    if top is not None and args.top_chains:
+        check_chains(report, "top", top, args.top_chains)
+    elif top is not None:
+        print("note  top scan chains not checked (--top-chains 0)")
+
+    print(f"floorplan check: {report.failures} failed")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
