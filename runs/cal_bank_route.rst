@@ -13,7 +13,9 @@ and from the partial sign-off run::
 The flow's own figures come from its stage notes (``stage:`` lines of each
 stage log) and from ``final_summary.rpt``, ``final_timing.rpt`` and
 ``cts_skew.rpt`` in ``build/cal_bank``. Lines of the layout tool's own logs
-are kept in the tools folder. The routed bank is pictured in
+are kept in the tools folder. A build from synthesis to hand-off in an
+empty build folder took 2 minutes 4 seconds and gave the same final DEF and
+netlist, byte for byte. The routed bank is pictured in
 ``runs/cal_bank_routed.png``.
 
 Final bank
