@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # Read the netlist and constraints
 read_views
-set netlist [env_or IMD3CAL_NETLIST [file join $build_dir synth imd3cal.v]]
+set netlist [env_or IMD3CAL_NETLIST [file join $build_dir 1_synth.v]]
 read_verilog $netlist
 link_design imd3cal
 read_sdc [file join $root flow constraints imd3cal_func.sdc]
@@ -109,4 +109,4 @@ source [file join $root flow imd3cal pdn.tcl]
 # Set the routing layers
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 
-save_stage floorplan
+save_stage 2_floorplan

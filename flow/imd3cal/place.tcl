@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 # Load the floorplan
 read_views
-read_db [file join $build_dir floorplan.odb]
+read_db [file join $build_dir 2_floorplan.odb]
 read_sdc [file join $root flow constraints imd3cal_func.sdc]
 set_dont_use $::asap7_dont_use
 load_rc
@@ -165,4 +165,4 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -digits 1
 
-save_stage place
+save_stage 3_place

@@ -431,7 +431,7 @@ def check_top(report, args, macros, settings):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top-def", default=os.path.join(ROOT, "build/imd3cal/place.def"))
+    parser.add_argument("--top-def", default=os.path.join(ROOT, "build/imd3cal/3_place.def"))
     parser.add_argument("--bank-def", default=os.path.join(ROOT, "build/cal_bank/2_floorplan.def"))
     parser.add_argument("--bank-place-def", default=os.path.join(ROOT, "build/cal_bank/3_place.def"))
     parser.add_argument("--bank-lef", default=os.path.join(ROOT, "build/cal_bank/views/cal_bank.lef"))

@@ -13,7 +13,7 @@ ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
 CHECK = os.path.join(HERE, "check_floorplan.py")
 
 INPUTS = {
-    "top_def": "build/imd3cal/place.def",
+    "top_def": "build/imd3cal/3_place.def",
     "bank_def": "build/cal_bank/2_floorplan.def",
     "bank_place_def": "build/cal_bank/3_place.def",
     "bank_lef": "build/cal_bank/views/cal_bank.lef",
