@@ -39,8 +39,11 @@ if {$markers} {
     stage_note "eco: $markers router markers before the finish, [mend_routes] after"
     check_routes $build/eco_drc.rpt
 }
-stage_note "router violations: [count_drc_markers $build/eco_drc.rpt]"
-stage_note "wiring faults: [count_wiring_faults]"
+set markers [count_drc_markers $build/eco_drc.rpt]
+set faults [count_wiring_faults]
+stage_note "router violations: $markers"
+stage_note "wiring faults: $faults"
+if {$markers || $faults} { error "eco: $markers router markers and $faults wiring faults are left" }
 
 # Save before extraction, which drops the router's patches
 write_db $build/6_eco.odb
