@@ -24,7 +24,7 @@ $(POWER_BUILD)/files.f: $(CHECKS_TOP_NETLIST) $(CHECKS_BANK_NETLIST) $(CHECKS_CE
 	python3 tests/latency/sim_netlists.py --top $(CHECKS_TOP_NETLIST) --bank $(CHECKS_BANK_NETLIST) --out $(POWER_BUILD)/netlists
 	@{ for file in $(CHECKS_CELLS) $(CHECKS_OWN_MODELS) $(POWER_BUILD)/netlists/imd3cal.v \
 	    $(foreach bank,0 1 2 3 4 5,$(POWER_BUILD)/netlists/cal_bank_copy$(bank).v) $(POWER_BENCH); do \
-	    echo $(abspath $$file); done; } > $@
+	    test -s $$file && readlink -f $$file || { echo "missing $$file" >&2; exit 1; }; done; } > $@
 
 # Run the workload on the netlists once to learn its windows
 $(POWER_BUILD)/windows.log: $(POWER_BUILD)/files.f $(POWER_BENCH)
@@ -37,7 +37,7 @@ $(POWER_BUILD)/windows.log: $(POWER_BUILD)/files.f $(POWER_BENCH)
 # Run it again with both windows dumped; the windows must come out the same
 $(POWER_BUILD)/activity.vcd: $(POWER_BUILD)/windows.log tests/power/power_dump.sv
 	@echo "power: workload again with the windows dumped, log in $(POWER_BUILD)/dump.log"
-	cd $(POWER_BUILD) && $(SIM_RUN) -f files.f $(abspath tests/power/power_dump.sv) --top imd3cal_tb --top power_dump \
+	cd $(POWER_BUILD) && $(SIM_RUN) -f files.f $(abspath tests/power/power_dump.sv) --top power_dump \
 	    --threads $(CHECKS_THREADS) $(POWER_BENCH_ARGS) +dump_file=activity.vcd \
 	    $(foreach name,$(POWER_WINDOWS),+$(name)=$$(awk '$$2 == "$(name)" { print $$3 }' windows.log)) \
 	    > dump.log 2>&1 || { tail -n 20 dump.log; exit 1; }

@@ -43,7 +43,7 @@ foreach bank $banks { read_spef -path $bank $bank_spef }
 read_sdc $sdc
 
 # Read the window's activity
-read_vcd -scope imd3cal_tb/dut -begin_time $begin_ps -end_time $end_ps -nets $vcd
+read_vcd -scope power_dump/bench/dut -begin_time $begin_ps -end_time $end_ps -nets $vcd
 with_output_to_variable annotation { report_activity_annotation }
 puts $annotation
 

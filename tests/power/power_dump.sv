@@ -4,6 +4,8 @@
 
 module power_dump;
 
+  imd3cal_tb bench ();
+
   real idle_start;
   real idle_end;
   real busy_start;
@@ -12,13 +14,13 @@ module power_dump;
 
   // Dump the nets of the top and of every bank, not the cells' insides
   task automatic dump_nets();
-    $dumpvars(1, imd3cal_tb.dut);
-    $dumpvars(1, imd3cal_tb.dut.u_bank0);
-    $dumpvars(1, imd3cal_tb.dut.u_bank1);
-    $dumpvars(1, imd3cal_tb.dut.u_bank2);
-    $dumpvars(1, imd3cal_tb.dut.u_bank3);
-    $dumpvars(1, imd3cal_tb.dut.u_bank4);
-    $dumpvars(1, imd3cal_tb.dut.u_bank5);
+    $dumpvars(1, bench.dut);
+    $dumpvars(1, bench.dut.u_bank0);
+    $dumpvars(1, bench.dut.u_bank1);
+    $dumpvars(1, bench.dut.u_bank2);
+    $dumpvars(1, bench.dut.u_bank3);
+    $dumpvars(1, bench.dut.u_bank4);
+    $dumpvars(1, bench.dut.u_bank5);
   endtask
 
   initial begin
