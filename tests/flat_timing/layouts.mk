@@ -4,14 +4,13 @@ ifndef CHECKS_LAYOUTS
 CHECKS_LAYOUTS := $(BUILD)/checks/layout
 CHECKS_THREADS ?= 3
 
-# Take each level's routed layout once it exists, else the placed one
-CHECKS_BANK_DEF ?= $(firstword $(wildcard $(addprefix $(BUILD)/cal_bank/,6_final.def final.def 5_route.def 4_cts.def)) \
-    $(BUILD)/cal_bank/3_place.def)
-CHECKS_TOP_DEF ?= $(firstword $(wildcard $(addprefix $(BUILD)/imd3cal/,6_final.def final.def route.def cts.def)) \
-    $(BUILD)/imd3cal/place.def)
+# Take each level's latest layout stage, the routed one once it exists
+checks_stages := final.def 6_eco.def 5_route.def 4_cts.def
+CHECKS_BANK_DEF ?= $(firstword $(wildcard $(addprefix $(BUILD)/cal_bank/,$(checks_stages))) $(BUILD)/cal_bank/3_place.def)
+CHECKS_TOP_DEF ?= $(firstword $(wildcard $(addprefix $(BUILD)/imd3cal/,$(checks_stages))) $(BUILD)/imd3cal/3_place.def)
 CHECKS_BANK_LEF ?= $(BUILD)/cal_bank/views/cal_bank.lef
 CHECKS_BANK_SYNTH ?= $(BUILD)/cal_bank/1_synth.v
-CHECKS_TOP_SYNTH ?= $(BUILD)/imd3cal/synth/imd3cal.v
+CHECKS_TOP_SYNTH ?= $(BUILD)/imd3cal/1_synth.v
 
 # Sign-off's extraction of a corner, where a whole run has left one
 checks_corner_words_SS := slow ss SS
