@@ -20,11 +20,6 @@ package imd3cal_ref_pkg;
     return value;
   endfunction
 
-  // floor division by a power of two
-  function automatic longint shift_floor(input longint value, input int bits);
-    return value >>> bits;
-  endfunction
-
   // rounding of the update
   function automatic longint rnd(input longint value, input int mu);
     if (mu == 0)

@@ -237,7 +237,6 @@ module imd3cal_tb;
   // last change of each status and interrupt bit, as a window of cycles
   longint status_lo [4];
   longint status_hi [4];
-  logic [3:0] status_seen;
   longint irq_lo [2];
   longint irq_hi [2];
   real irq_settle_ns;
@@ -261,7 +260,6 @@ module imd3cal_tb;
   bit last_burst_gapless;
   longint iteration_cycles_max = 0;
   int spacing_count = 0;
-  longint word0_history [16];
   int captures_done = 0;
   int commits_seen = 0;
   int abandons_seen = 0;
@@ -273,7 +271,6 @@ module imd3cal_tb;
   logic [31:0] exp_lag_result;
   logic [5:0] exp_lag_used;
   real exp_error_db;
-  real error_db_history [64];
   int sat_high_gain = 0;
   int sat_low_gain = 0;
   int sat_high_cubic = 0;
@@ -292,7 +289,6 @@ module imd3cal_tb;
   // accesses in flight
   bit ctrl_inflight;
   bit cfg_inflight;
-  longint cfg_done_cycle = -1000;
   int apply_inflight = 0;
   int apply_taken = 0;
   int apply_pending = 0;
@@ -403,7 +399,6 @@ module imd3cal_tb;
       status_lo[b] = -1000;
       status_hi[b] = -1000;
     end
-    status_seen = '0;
     for (int b = 0; b < 2; b++) begin
       irq_lo[b] = -1000;
       irq_hi[b] = -1000;
@@ -780,7 +775,6 @@ module imd3cal_tb;
 
   logic [63:0] hist_tx [HISTORY];
   logic [63:0] hist_obs [HISTORY];
-  logic hist_both [HISTORY];
 
   // find where a mismatching set really started, for the report
   function automatic void diagnose_start(input int index, input logic [31:0] seen);
@@ -829,7 +823,6 @@ module imd3cal_tb;
       irq_change(DONE, lo, hi);
     m_irq_status[DONE] = 1;
     commits_seen++;
-    error_db_history[(commits_seen - 1) % 64] = exp_error_db;
   endfunction
 
   // ------------------------------------------------------------------
@@ -976,7 +969,6 @@ module imd3cal_tb;
       if (cyc - last_word0 > 3172 + read_cycles)
         fail($sformatf("word 0 to word 0 took %0d cycles, bound %0d", cyc - last_word0, 3172 + read_cycles));
     end
-    word0_history[captures_done % 16] = cyc;
     last_word0 = cyc;
     last_burst_gapless = 0;
   endfunction
@@ -1081,7 +1073,6 @@ module imd3cal_tb;
     obs_data = obs_word;
     hist_tx[cyc % HISTORY] = tx_word;
     hist_obs[cyc % HISTORY] = obs_word;
-    hist_both[cyc % HISTORY] = tv && ov;
 
     if (!rst_low)
       track_cycle(tv, ov, tx_word, obs_word);
@@ -1097,7 +1088,6 @@ module imd3cal_tb;
   longint xfer_end;
   real xfer_start_ns;
   real xfer_end_ns;
-  int pready_count = 0;
   int xfer_cycles;
 
   task automatic apb_edge();
@@ -1182,8 +1172,6 @@ module imd3cal_tb;
     if (judge_apb) begin
       if ($isunknown({apb_pready, apb_pslverr, apb_prdata, irq}))
         fail($sformatf("APB outputs unknown: pready %b pslverr %b prdata %h irq %b", apb_pready, apb_pslverr, apb_prdata, irq));
-      if (apb_pready)
-        pready_count++;
       if (presetn_low_cycles >= 3) begin
         if (apb_pready || irq)
           fail($sformatf("pready %b irq %b while presetn is asserted", apb_pready, irq));
@@ -1924,7 +1912,6 @@ module imd3cal_tb;
   int sweep [16] = '{0, 1, 11, 12, 13, 37, 63, 2, 3, 4, 5, 6, 7, 8, 9, 10};
 
   task automatic test_lag_sweep();
-    int captures_before;
     program_thresholds(17);
     program_step(14'h3F12);
     set_path(0.7, -40.0);
@@ -1954,7 +1941,6 @@ module imd3cal_tb;
 
       // no second iteration before APPLY
       if (i == 0) begin
-        captures_before = captures_done;
         wait_clk(4500);
         check_reg(ADDR_STATUS);
         check_reg(ADDR_ITERATIONS);
