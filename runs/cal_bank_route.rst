@@ -186,12 +186,21 @@ A trial recovery of threshold flavour on the routed bank, at a 5 ps setup
 margin and with no cell made smaller, turned 145 of the 21,267 LVT cells
 to RVT and cost 5.5 ps of setup at SS. It was not kept.
 
+The decks were run on their own on the merged GDS, in which the SRAM is an
+empty cell that sign-off takes as a black box::
+
+   signoff run signoff/cal_bank.toml --only drc,lvs --out build/signoff/cal_bank-decks -j 4
+
+Both passed. drc found the GDS equal to the database and no marker in a
+judged rule, on 36 of the die's 156 windows, with 16,791 markers in the
+rules that stock blocks break too. lvs traced every port label, no short
+and no open among 47,464 nets, and every n-well to a tap.
+
 Not checked
 -----------
 
-- The full sign-off (drc, lvs, power, ir, sdc, exceptions, equivalence and
-  the rest) was not run on this bank. drc and lvs will read the merged
-  GDS, in which the SRAM is an empty cell.
+- The full sign-off (power, ir, sdc, exceptions, equivalence and the rest)
+  was not run on this bank.
 - The final netlist was not proved equal to the RTL.
 - The chains were not shifted in simulation after the end moves of this
   run.
