@@ -11,6 +11,12 @@ read_sdc [file join $root flow constraints imd3cal_func.sdc]
 set_dont_use $::asap7_dont_use
 load_rc
 
+# Swap the plain flops for scan flops
+source [file join $root flow common layout.tcl]
+set block [ord::get_db_block]
+set scan_enable [[[$block findBTerm scan_en] getNet] getName]
+puts "floorplan: [swap_scan_flops $block $scan_enable] flops swapped for scan flops"
+
 # Size the die from the bank
 set bank_master [[ord::get_db] findMaster cal_bank]
 set bank_w [um [$bank_master getWidth]]

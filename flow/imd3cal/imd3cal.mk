@@ -34,7 +34,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.sum
 
 # Place the banks, pins and power grid
 $(TOP_BUILD)/floorplan.sum: top-force $(TOP_NETLIST)
-	$(call top_checksum,$@,$(TOP_NETLIST) $(TOP_BANK_LEF) $(wildcard $(TOP_BANK_LIB)) $(TOP_SDC) $(TOP_COMMON) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl)
+	$(call top_checksum,$@,$(TOP_NETLIST) $(TOP_BANK_LEF) $(wildcard $(TOP_BANK_LIB)) $(TOP_SDC) $(TOP_COMMON) flow/common/layout.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl)
 
 $(TOP_BUILD)/2_floorplan.def: export IMD3CAL_NETLIST = $(abspath $(TOP_NETLIST))
 $(TOP_BUILD)/2_floorplan.def: export IMD3CAL_BANK_LEF = $(abspath $(TOP_BANK_LEF))
@@ -45,7 +45,7 @@ $(TOP_BUILD)/2_floorplan.def: $(TOP_BUILD)/floorplan.sum
 
 # Place the cells for timing
 $(TOP_BUILD)/place.sum: top-force $(TOP_BUILD)/2_floorplan.def
-	$(call top_checksum,$@,$(TOP_BUILD)/2_floorplan.def $(TOP_BANK_LEF) $(wildcard $(TOP_BANK_LIB)) $(TOP_SDC) $(TOP_COMMON) $(TOP_FLOW)/place.tcl)
+	$(call top_checksum,$@,$(TOP_BUILD)/2_floorplan.def $(TOP_BANK_LEF) $(wildcard $(TOP_BANK_LIB)) $(TOP_SDC) $(TOP_COMMON) flow/common/layout.tcl flow/common/scan_stitch.tcl $(TOP_FLOW)/place.tcl)
 
 $(TOP_BUILD)/3_place.def: export IMD3CAL_BANK_LEF = $(abspath $(TOP_BANK_LEF))
 $(TOP_BUILD)/3_place.def: export IMD3CAL_BANK_LIB = $(abspath $(TOP_BANK_LIB))

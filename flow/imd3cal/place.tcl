@@ -30,7 +30,6 @@ proc region_box {part} {
         west   { return [list 0 $spine_low $region_end_span $spine_high] }
         east   { return [list [expr {$die_w - $region_end_span}] $spine_low $die_w $spine_high] }
         middle { return [list [expr {$centre - $region_middle_span / 2}] $spine_low [expr {$centre + $region_middle_span / 2}] $spine_high] }
-        west_wing { return [list 0 $spine_low [expr {$centre - $region_middle_span / 2}] $spine_high] }
         apb {
             set west [[$block findInst [lindex $bank_slots [expr {4 * $north_mouth}]]] getBBox]
             set east [[$block findInst [lindex $bank_slots [expr {4 * ($north_mouth + 1)}]]] getBBox]
@@ -124,7 +123,28 @@ foreach {name patterns part mode} $place_regions {
 # Place for timing
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
+
+# Stitch the top's flops by location. Chains 0 to 7 run through the top's clk
+# flops into the banks' segments, which the RTL already joins from bank 0 to
+# bank 5; chain 8 takes the pclk flops.
+source [file join $root flow common layout.tcl]
+source [file join $root flow common scan_stitch.tcl]
+set scan_enable [[[$block findBTerm scan_en] getNet] getName]
+set chains {}
+for {set i 0} {$i < 8} {incr i} {
+    lappend chains [list $i clk "scan_in\[$i\]" "u_bank0/scan_in\[$i\]"]
+}
+lappend chains [list 8 pclk "scan_in\[8\]" "scan_out\[8\]"]
+set lengths [stitch_scan_chains $chains [file join $build_dir scan_chains.txt] \
+    -enable $scan_enable -async_ports {rst_n presetn}]
+puts "place: scan chains of $lengths flops"
+
+# Repair slew and load, with the scan enable freed from its case value so
+# that it gets a buffer tree
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
 

@@ -2,11 +2,13 @@
 
 # die and bank array
 set die_aspect 1.5
+
+# Keep no margin between banks and die edge. At 3:2 each um of margin costs
+# the spine two thirds of an um, and the bank's shape leaves none to spare.
 set core_margin 0.0
 set channel_max 12.0
 set spine_min 45.0
 set macro_step_x 0.432
-set macro_step_y 2.16
 set bank_halo 2.16
 
 # bank slots: instance, row, column from the west, orientation
@@ -47,17 +49,17 @@ set m8_strap_width 1.6
 set m8_strap_pitch 25.0
 set m9_strap_width 1.6
 set m9_strap_pitch 25.0
-set bump_pitch 50.0
 
 # placement
 set tap_distance 25
 set place_density 0.55
-set dont_use_extra {}
 
 # Unit placement: name, register patterns, part of the spine (west or east
 # end, middle, or apb below the north channel mouth), and whether the
 # registers are fenced there or only reported. A fence keeps every other cell
-# out, and takes its part less those of the fences listed above it.
+# out, and takes its part less those of the fences listed above it. The input
+# registers are only reported, because fencing them at the ends cost 90 ps of
+# setup at placement.
 set place_regions {
     apb {u_apb_bridge.*} apb fence
     centre {u_crossbar.* u_lag_search.* u_controller.* u_gate_control.* u_writer.wr_* u_reader.* u_config.*} middle fence

@@ -298,7 +298,7 @@ def check_chains(report, label, design, expected):
         for inst, pin in design["nets"].get(net, []):
             if inst == "PIN" or passes(inst) and pin == "Y":
                 continue
-            if passes(inst) and depth < 8:
+            if passes(inst) and depth < 64:
                 found += forward(nets_of[inst].get("Y"), depth + 1)
             else:
                 found.append((inst, pin))
@@ -308,7 +308,7 @@ def check_chains(report, label, design, expected):
         for inst, pin in design["nets"].get(net, []):
             if inst == "PIN":
                 continue
-            if passes(inst) and pin == "Y" and depth < 8:
+            if passes(inst) and pin == "Y" and depth < 64:
                 return backward(nets_of[inst].get("A"), depth + 1)
             if pin in ("Q", "QN") or pin.startswith("scan_out"):
                 return inst, pin
