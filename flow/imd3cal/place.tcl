@@ -22,7 +22,7 @@ foreach {name row column orient} $bank_slots {
 }
 puts [format "place: spine %.3f to %.3f um" $spine_low $spine_high]
 
-# Hold the units that the floorplan puts in place to their part of the spine
+# Return the box of a part of the spine
 proc region_box {part} {
     global die_w spine_low spine_high region_end_span region_middle_span bank_slots north_mouth block
     set centre [expr {$die_w / 2.0}]
@@ -41,6 +41,7 @@ proc region_box {part} {
     }
 }
 
+# Return the cells that match a unit's patterns
 proc unit_cells {patterns} {
     set cells {}
     foreach pattern $patterns { lappend cells {*}[get_cells -quiet $pattern] }
