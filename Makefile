@@ -13,9 +13,17 @@ include tb/bench.mk
 include flow/equiv.mk
 include tests/scan/scan.mk
 
-.PHONY: all test signoff clean
+.PHONY: all test signoff clean ci-flow ci-floorplan handoff
 
-all: bank-place top-place
+all: handoff
+
+handoff: bank-handoff top-place
+
+# Flow at full size, as far as each level goes
+ci-flow: bank-handoff top-place
+
+# Floorplan and scan targets of both levels
+ci-floorplan: floorplan-check
 
 clean:
 	rm -rf $(BUILD)/*

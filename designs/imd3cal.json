@@ -66,7 +66,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lag_sweep_apply",
+      "+test=core_reset_traffic",
+      "+test=core_reset_pulse",
+      "+test=apb_reset_traffic",
+      "+test=capture_abandon",
+      "+test=segments_fullscale_saturation",
+      "+test=abort_enable",
+      "+test=apb_registers_irq",
+      "+test=phase_convergence",
+      "+test=model_case_replay"
     ],
     "timescale": "1ns/1ps"
   },

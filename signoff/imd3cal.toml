@@ -20,7 +20,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "cal_bank"
 lef = "build/cal_bank/views/cal_bank.lef"
-lib = { slow = "build/cal_bank/views/cal_bank_ss.lib", typical = "build/cal_bank/views/cal_bank_tt.lib", fast = "build/cal_bank/views/cal_bank_ff.lib" }
+lib = { slow = "build/cal_bank/views/cal_bank_SS.lib", typical = "build/cal_bank/views/cal_bank_TT.lib", fast = "build/cal_bank/views/cal_bank_FF.lib" }
 
 [power]
 workload = "test=workload"
