@@ -43,3 +43,11 @@ output_ns = [0.0, 2.5]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# Scan chains are stitched after the first global placement, so the
+# synthesized netlist has the scan ports but not the chains.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"

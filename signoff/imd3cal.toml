@@ -24,3 +24,11 @@ lib = { slow = "build/cal_bank/views/cal_bank_SS.lib", typical = "build/cal_bank
 
 [power]
 workload = "test=workload"
+
+# Scan chains are stitched after the first global placement, so the
+# synthesized netlist has the scan ports but not the chains.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"
