@@ -71,9 +71,17 @@ write_netlist $out/$top.v
 # Count cells, flops and flavours
 set counts [dict create total 0 flops 0 gates 0 macros 0 R 0 L 0 SL 0]
 set areas [dict create total 0.0 macros 0.0]
+set unsized {}
 foreach cell [get_cells *] {
     set ref [get_property $cell ref_name]
     set area [get_property $cell area]
+
+    # Count a box without a timing view at no area, and stop on any other cell without one
+    if {$area eq ""} {
+        if {$ref ni $boxes} { error "synth.tcl: cell [get_full_name $cell] ($ref) has no area" }
+        if {$ref ni $unsized} { lappend unsized $ref }
+        set area 0.0
+    }
     dict incr counts total
     dict set areas total [expr {[dict get $areas total] + $area}]
     if {[get_property $cell is_macro] || [string match fakeram* $ref] || $ref in $boxes} {
@@ -98,5 +106,9 @@ foreach {tag name} {R RVT L LVT SL SLVT} {
 }
 puts $report [format "%-28s %.1f" "standard cell area (um2)" [expr {[dict get $areas total] - [dict get $areas macros]}]]
 puts $report [format "%-28s %.1f" "macro area (um2)" [dict get $areas macros]]
+if {[llength $unsized]} {
+    puts $report [format "%-28s %s" "boxes without a view" [join $unsized " "]]
+    puts "synth: no area for [join $unsized { }], counted as 0"
+}
 close $report
 puts "synth: [dict get $counts total] instances, $cells standard cells, [dict get $counts flops] flops"
