@@ -994,6 +994,9 @@ module imd3cal_tb;
     status_change(4'b1000, cyc, cyc);
     note($sformatf("capture %0d complete: word 0 at cycle %0d, best lag %0d magnitude %0d, lag used %0d, error %0.1f dB",
                    captures_done, word0_cycle, exp_lag_result[5:0], exp_lag_result[22:8], exp_lag_used, exp_error_db));
+    if (trace)
+      note($sformatf("saturations so far: gain %0d/%0d, cubic %0d/%0d, step %h", sat_high_gain, sat_low_gain,
+                     sat_high_cubic, sat_low_cubic, snap_step));
   endfunction
 
   function automatic void abandon_capture();
@@ -2214,6 +2217,7 @@ module imd3cal_tb;
 
   // segments back to back, full-scale peaks, thresholds and saturation
   task automatic test_segments();
+    int saturations;
     program_step(14'h1812);
     streams(1);
 
@@ -2243,6 +2247,21 @@ module imd3cal_tb;
     enable(CTRL_AUTO_APPLY);
     wait_commits(1);
     check_coefs();
+
+    // rounding boundaries of the linear estimate, with no shift to hide them
+    disable_engine();
+    wait_burst_end();
+    reg_write(ADDR_COEF0, {16'd8191, 16'd8191});
+    for (int k = 1; k < COEFS; k++)
+      reg_write(ADDR_COEF0 + 12'(4 * k), 32'h0);
+    program_step(14'h0000);
+    stim_kind = STIM_UNIFORM;
+    stim_span = 40;
+    saturations = sat_high_gain + sat_low_gain;
+    enable(CTRL_AUTO_APPLY);
+    wait_commits(1);
+    if (sat_high_gain + sat_low_gain != saturations)
+      fail("bench: the rounding iteration saturated the gain");
 
     // saturation of every coefficient with no rounding shift
     disable_engine();
@@ -2547,6 +2566,17 @@ module imd3cal_tb;
         fail($sformatf("phase %0.0f: segment 7 cubic coefficient %0.0f from its target after 12 iterations", phases[p],
                        distance_after));
     end
+
+    // one small step on the converged loop shows every rounding in the sums
+    wait_words(300);
+    start = sat_high_gain + sat_low_gain + sat_high_cubic + sat_low_cubic;
+    program_step(14'h1008);
+    wait_commits(1);
+    wait_words(300);
+    program_step(14'h3F12);
+    if (sat_high_gain + sat_low_gain + sat_high_cubic + sat_low_cubic != start)
+      fail("bench: the small step saturated a coefficient");
+    wait_commits(1);
     check_coefs();
   endtask
 

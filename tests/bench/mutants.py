@@ -87,6 +87,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "bench" / "mutants")
+    parser.add_argument("--builder", default="verilator", help="command that takes the build options of the bench")
     args = parser.parse_args()
 
     random.seed(args.seed)
@@ -97,7 +98,7 @@ def main():
     shutil.copytree(ROOT / "rtl", work / "rtl")
     shutil.copytree(ROOT / "tb", work / "tb")
     shutil.copytree(ROOT / "tests" / "cases", work / "tests" / "cases")
-    build = ["verilator", "--binary", "--timing", "-Wno-fatal", "--timescale", "1ns/1ps", "-j", str(args.threads),
+    build = args.builder.split() + ["--binary", "--timing", "-Wno-fatal", "--timescale", "1ns/1ps", "-j", str(args.threads),
              "-f", "tb/imd3cal_tb.f", "--top", "imd3cal_tb", "-Mdir", "obj", "-o", "imd3cal_tb"]
     if subprocess.run(build, cwd=work, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL).returncode != 0:
         print("the unchanged RTL does not build", flush=True)
