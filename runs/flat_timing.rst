@@ -7,7 +7,7 @@ assembled design flat, with each bank linked as its netlist, so that every
 crossing is timed from register to register and each block's hold margin is
 seen (specification, Budgets). The figures come from ``make flat-timing``
 with ``CHECKS_BANK_DEF`` and ``CHECKS_TOP_DEF`` pointing at copies of the
-bank's routed ``final.def`` and the top's placed ``place.def`` taken
+bank's routed ``final.def`` (7096256ed14a) and the top's placed ``3_place.def`` (305fc8da15e0) taken
 together. The top was neither routed nor given a clock tree yet.
 
 How it is run
@@ -25,7 +25,7 @@ netlists, reads the top's SPEF and the bank's SPEF once for each instance
 with ``-path``, and loads the top's SDC of the mode. Clocks are propagated
 only where both levels are extracted; in this run they were ideal. A session
 fails when a loaded driver lacks parasitics, and the summary fails on any
-negative slack. Each session took under 10 seconds.
+negative slack.
 
 .. list-table::
    :header-rows: 1
@@ -35,12 +35,12 @@ negative slack. Each session took under 10 seconds.
      - Parasitics
    * - Bank
      - ``final.def``, routed
-     - extracted, 48,229 nets
+     - extracted, 47,417 nets
    * - Top
-     - ``place.def``, placed
+     - ``3_place.def``, placed
      - estimated from the placement
 
-Of the 465 drivers without parasitics or with only some, 35 drive constant
+Of the 464 drivers without parasitics or with only some, 33 drive constant
 nets from tie cells and the rest drive no load, so no switching load was
 left unannotated.
 
@@ -59,62 +59,66 @@ Results
      - Hold inside a bank (ps)
    * - func
      - SS
-     - −1,081.8
-     - +7.7
-     - −1,081.8
-     - +61.1
-     - +40.8
+     - −86.9
+     - +19.6
+     - −38.1
+     - +74.8
+     - +36.0
    * - func
      - FF
-     - −526.8
-     - −3.1
-     - −526.8
-     - +27.5
-     - +15.6
+     - +130.1
+     - +5.7
+     - +254.2
+     - +36.5
+     - +13.3
    * - shift
      - SS
-     - +1,386.9
-     - +7.7
-     - +1,386.9
-     - +61.1
-     - +40.8
+     - +1,924.7
+     - +20.4
+     - +2,128.8
+     - +74.8
+     - +36.0
    * - shift
      - FF
-     - +1,696.8
-     - −3.1
-     - +1,696.8
-     - +27.5
-     - +15.6
+     - +2,168.9
+     - +5.7
+     - +2,248.7
+     - +36.5
+     - +13.3
 
-The check fails. The worst setup misses of the functional mode lie on paths
-from the top into a bank, and the worst of all runs from the LMS update's
-``acc_sel`` register to bank 5::
+The check fails on setup in the functional mode at SS, and on nothing else.
+The worst paths lie inside the top, in the LMS update's adder tree::
 
-   worst setup  -1081.8 u_update.acc_sel[0]$_DFFE_PP_/QN -> u_bank5/acc_sel_q[0]$_DFF_P_/D
-   crossing setup   -800.7 u_writer.wr_ref[15]$_DFFE_PP_/QN -> u_bank0/wr_ref_q[15]$_DFF_P_/D
-   crossing setup   -748.6 ring[0][12]$_DFF_P_/QN -> u_bank0/tap_data_q[12]$_DFF_P_/D
+   worst setup    -86.9 u_update.pair_q[2][8]$_DFF_P_/QN -> u_update.sum_q[21]$_DFF_P_/D
+   worst setup    -78.8 u_update.stage_idx[4][3]$_DFF_P_/QN -> u_update.shifted_i[53]$_DFF_P_/D
+   worst setup    -78.1 u_update.pair_i[2][15]$_DFF_P_/QN -> u_update.sum_i[22]$_DFF_P_/D
 
-On that path the top's inverter and three buffers drive 38 to 61 fF each
-with slews of 177 to 480 ps, and the signal leaves bank 5's input buffer
-1,592 ps after the clock. The three hold buffers behind it in the bank take
-another 120 ps. The cause is on the top's side: its placed
-layout carries the long crossings to the far banks on estimated wires
-without the buffering that routing and repair will give them, so these
-figures judge the top's placement, not the crossing budget. Inside the
-top, ``u_registers.sel_coef`` into the coefficient registers misses by
-981 ps in the same way.
+On the worst one the launching flop drives 10.9 fF with a slew of 177 ps,
+and a full adder behind the buffer takes 205 ps. These paths are the top's
+own, at its placement.
 
-The two hold misses of −3.1 ps are on the top's stream input ports
-(``obs_data[51]`` into ``u_writer.obs_data_q[51]``), which the top has not
-repaired for hold yet. The worst hold at an end inside a bank is +15.6 ps at
-FF, so each bank keeps more than its 6 ps of margin on this run::
+Of the twenty worst crossings, 17 miss, by up to 38.1 ps: eleven into bank 3,
+five into bank 2 and one into bank 0::
 
-   inside hold     15.6 u_bank0/u_read.obs_data[53]$_SDFF_PP0_/QN -> u_bank0/xb_data_q[3]$_DFF_P_/SI
+   crossing setup    -38.1 u_config.cfg_data[22]$_DFFE_PP_/QN -> u_bank3/cfg_data_q[22]$_DFF_P_/D
+   crossing setup    -17.4 u_writer.wr_ref[22]$_DFFE_PP_/QN -> u_bank3/wr_ref_q[22]$_DFF_P_/D
 
-An earlier run, on the placed bank and an older placement of the top, read
-as follows. The twenty worst setup paths now all start at registers of the
-top, so the change follows the top's new placement rather than the bank's
-routing.
+On the first, the top's last buffer switches 489 ps after the clock, 82 ps
+past the 407 ps that the port budget leaves the top for its clock-to-output
+and wire together. From there the wire into the pin, the bank's input buffer
+and its two hold buffers add 169 ps, within the bank's 271 ps. The miss is
+therefore on the top's side.
+
+The worst hold is +5.7 ps at FF, on the top's transmit input ports. The worst
+hold at an end inside a bank is +13.3 ps, so each bank keeps more than its
+6 ps of margin in this run::
+
+   inside hold     13.3 u_bank0/g_lane[0].u_lane.hold_pipe[1][6]$_DFF_P_/QN -> u_bank0/g_lane[0].u_lane.hold_pipe[0][9]$_DFF_P_/SI
+
+An earlier run, on an older routed bank and an older placement of the top,
+read as follows. Its worst paths ran from the top's ``acc_sel`` and
+``wr_ref`` registers to banks 5 and 0, through buffers that drove 38 to
+61 fF with slews up to 480 ps, and the top's new placement removed them.
 
 .. list-table::
    :header-rows: 1
@@ -125,32 +129,32 @@ routing.
      - Hold before (ps)
      - Hold now (ps)
    * - func SS
-     - −66.4
      - −1,081.8
-     - +5.4
+     - −86.9
      - +7.7
+     - +19.6
    * - func FF
-     - +132.5
      - −526.8
-     - −4.2
+     - +130.1
      - −3.1
+     - +5.7
    * - shift SS
-     - +2,021.1
      - +1,386.9
-     - −17.7
+     - +1,924.7
      - +7.7
+     - +20.4
    * - shift FF
-     - +2,230.1
      - +1,696.8
-     - −14.7
+     - +2,168.9
      - −3.1
+     - +5.7
 
 Self test
 ---------
 
 ``make flat-timing-selftest`` times func at SS with every capacitance of the
 bank's SPEF scaled by 20. The summary failed on negative slack, and the
-worst setup slack fell from −1,081.8 ps to −3,420.0 ps, which shows that the
+worst setup slack fell from −86.9 ps to −3,273.8 ps, which shows that the
 bank's parasitics are read into every instance.
 
 Not checked

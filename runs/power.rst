@@ -5,8 +5,8 @@ Standard-cell power while idle must be at most 15% of that during sustained
 iterations, measured on the final netlist from the testbench's two windows at
 SS 0.63 V 100 C, with TT recorded too (specification, Clock gating and idle
 power). The figures below come from ``make power`` with ``CHECKS_BANK_DEF``
-and ``CHECKS_TOP_DEF`` pointing at copies of the bank's routed ``final.def``
-and the top's placed ``place.def`` taken together. The top was not routed
+and ``CHECKS_TOP_DEF`` pointing at copies of the bank's routed ``final.def`` (7096256ed14a)
+and the top's placed ``3_place.def`` (305fc8da15e0) taken together. The top was not routed
 yet, so it is not the final netlist that the specification names.
 
 How it is measured
@@ -38,14 +38,14 @@ and printed its windows:
 A second run with the same seed dumps the nets of the top and of each bank,
 not the cells' insides, during both windows (``tests/power/power_dump.sv``),
 and must print the same window figures as the first. The dump holds about
-1.06 GB and took 3 minutes on 3 threads.
+1.02 GB and took about 3 minutes on 3 threads.
 
 Each window is then reported at each corner in a session of its own
 (``tests/power/power.tcl``): the corner's cell Liberty, the bank linked as a
 netlist into all six instances, each level's parasitics (the bank's
 extracted from its routed wires and read once for each instance, the top's
 estimated from its placement), the functional constraints and the window's
-part of the dump, read with its nets. Every one of the 1,223,302 pins took
+part of the dump, read with its nets. Every one of the 1,225,862 pins took
 its activity from the dump. The standard-cell power is the sum of the
 sequential, combinational and clock groups, so the 24 SRAMs (macro group)
 are left out.
@@ -65,32 +65,32 @@ Results
      - Cell leakage (mW)
    * - SS
      - idle
-     - 3.139
-     - 2.667
-     - 0.109
-     - 5.914
-     - 2.125
+     - 3.352
+     - 2.093
+     - 0.116
+     - 5.562
+     - 2.321
    * - SS
      - sustained
-     - 30.475
-     - 25.806
-     - 10.037
-     - 66.318
-     - 2.082
+     - 31.925
+     - 22.751
+     - 10.596
+     - 65.273
+     - 2.255
    * - TT
      - idle
-     - 3.598
-     - 1.356
+     - 3.703
+     - 0.619
      - 0.016
-     - 4.969
-     - 0.213
+     - 4.338
+     - 0.240
    * - TT
      - sustained
-     - 38.091
-     - 30.008
-     - 12.680
-     - 80.779
-     - 0.216
+     - 39.663
+     - 26.158
+     - 13.419
+     - 79.241
+     - 0.239
 
 .. list-table::
    :header-rows: 1
@@ -99,18 +99,35 @@ Results
      - Idle over sustained
      - Limit
    * - SS 0.63 V 100 C
-     - 8.92%
+     - 8.52%
      - 15%
    * - TT
-     - 6.15%
+     - 5.48%
      - none, recorded
 
-The limit is met at SS with 6 points to spare. Leakage is a third of the idle
-power at SS and a twentieth at TT, with no SLVT cells in the bank and 50%
-LVT. Most of the rest is the flops' own power, 2.83 mW at SS besides their
-leakage. A flop whose clock is stopped draws almost none, so this is the
-power of the registers that stay clocked while idle. An earlier run on an
-older routed bank read 8.14% at SS and 5.14% at TT.
+The limit is met at SS with 6.5 points to spare. Leakage is two fifths of
+the idle power at SS and a twentieth at TT, with no SLVT cells in the bank
+and 49% LVT. Most of the rest is the flops' own power, 2.89 mW at SS besides
+their leakage. A flop whose clock is stopped draws almost none, so this is
+the power of the registers that stay clocked while idle.
+
+Earlier runs on older layouts of both levels read as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layouts
+     - SS ratio
+     - TT ratio
+   * - First routed bank, older placed top
+     - 8.14%
+     - 5.14%
+   * - Second routed bank, older placed top
+     - 8.92%
+     - 6.15%
+   * - This run
+     - 8.52%
+     - 5.48%
 
 Self test
 ---------

@@ -4,8 +4,8 @@ Threshold flavour shares
 This record gives the SLVT and LVT shares of both levels against the cap of
 25% SLVT cells at each level (specification, Budgets). The figures come from
 ``make vt-share`` with ``CHECKS_BANK_DEF`` and ``CHECKS_TOP_DEF`` pointing at
-copies of the bank's routed ``final.def`` and the top's placed
-``place.def`` taken together, whose netlists the check writes, and with
+copies of the bank's routed ``final.def`` (7096256ed14a) and the top's placed
+``3_place.def`` (305fc8da15e0) taken together, whose netlists the check writes, and with
 ``CHECKS_BANK_SYNTH`` and ``CHECKS_TOP_SYNTH`` at copies of both levels'
 synthesized netlists taken at the same time. The top was not routed yet.
 
@@ -33,19 +33,19 @@ Results
      - LVT share
      - SLVT share
    * - Bank, routed
-     - 44,597
-     - 22,368
-     - 22,229
+     - 43,785
+     - 22,518
+     - 21,267
      - 0
-     - 49.8%
+     - 48.6%
      - 0.0%
    * - Top, placed
-     - 45,909
-     - 32,042
-     - 12,033
-     - 1,834
-     - 26.2%
-     - 4.0%
+     - 44,970
+     - 28,360
+     - 13,592
+     - 3,018
+     - 30.2%
+     - 6.7%
    * - Bank, synthesized
      - 40,344
      - 23,577
@@ -54,16 +54,18 @@ Results
      - 41.6%
      - 0.0%
    * - Top, synthesized
-     - 39,845
-     - 28,417
-     - 11,428
+     - 39,357
+     - 27,760
+     - 11,597
      - 0
-     - 28.7%
+     - 29.5%
      - 0.0%
 
 Both levels are well inside the cap. The bank's LVT share rose from 41.6% at
-synthesis to 49.8% after repair and routing, and the top's placement added
-1,834 SLVT cells where synthesis used none. The LVT share is not capped, but
+synthesis to 48.6% after repair and routing, and the top's placement added
+3,018 SLVT cells where synthesis used none. An earlier run on an older
+placement of the top read 4.0% SLVT there, and on an older routed bank 49.8%
+LVT. The LVT share is not capped, but
 it sets the idle leakage, so it is the figure to watch when Vt is recovered
 by slack after routing.
 
@@ -73,8 +75,8 @@ Self test
 ``make vt-share-selftest`` makes every RVT cell of the bank's netlist SLVT
 in a copy. The check failed on it as it must::
 
-   bank_slvt                   44597       0   22229   22368    49.8    50.2
-   vt share: bank_slvt: FAIL, SLVT share 50.16% is above 25%
+   bank_slvt                   43785       0   21267   22518    48.6    51.4
+   vt share: bank_slvt: FAIL, SLVT share 51.43% is above 25%
 
 Not yet checked
 ---------------
