@@ -24,21 +24,23 @@ set_thread_count [need_env FLAT_THREADS]
 set tag ${mode}_$corner
 set banks {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5}
 
-# Time clocks through the tree only where both levels are extracted
-proc parasitics_source {spef} {
-    if {[file exists $spef.source]} {
-        set channel [open $spef.source]
-        set source [string trim [read $channel]]
-        close $channel
-        return $source
+# Time clocks through the tree once both levels have one
+proc parasitics_note {spef} {
+    if {![file exists $spef.source]} { return [list "extracted by sign-off" "clock tree built"] }
+    set channel [open $spef.source]
+    set lines [split [string trim [read $channel]] "\n"]
+    close $channel
+    if {[llength $lines] != 2 || ![string match "clock tree *" [lindex $lines 1]]} {
+        error "flat_timing: unparsed note $spef.source"
     }
-    return "extracted by sign-off"
+    return $lines
 }
-set top_source [parasitics_source $top_spef]
-set bank_source [parasitics_source $bank_spef]
+lassign [parasitics_note $top_spef] top_source top_tree
+lassign [parasitics_note $bank_spef] bank_source bank_tree
 set clocks ideal
-if {[string match extracted* $top_source] && [string match extracted* $bank_source]} { set clocks propagated }
+if {$top_tree eq "clock tree built" && $bank_tree eq "clock tree built"} { set clocks propagated }
 puts "flat: mode $mode, corner $corner, $clocks clocks"
+puts "flat: top $top_tree, bank $bank_tree"
 puts "flat: top parasitics $top_source, bank parasitics $bank_source"
 
 # Read one corner of the kit and the SRAM, never the bank's timing view

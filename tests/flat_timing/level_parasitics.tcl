@@ -51,8 +51,17 @@ if {$routed} {
     set source "estimated from the placement, before routing"
 }
 puts "parasitics: $source"
+
+# Note whether the clock tree is built, from the nets that it marks as clock
+set clock_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} { incr clock_nets }
+}
+set tree [expr {$clock_nets > 10 ? "built" : "not built"}]
+puts "parasitics: $clock_nets clock nets, clock tree $tree"
 if {![file exists $spef_out] || [file size $spef_out] == 0} { error "level_parasitics: no SPEF written to $spef_out" }
 set channel [open $spef_out.source w]
 puts $channel $source
+puts $channel "clock tree $tree"
 close $channel
 puts "parasitics: SPEF $spef_out"

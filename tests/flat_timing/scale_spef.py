@@ -41,9 +41,14 @@ def main():
 
     # Carry the note of where the parasitics came from
     note = args.source + ".source"
-    origin = open(note, encoding="utf-8").read().strip() if os.path.exists(note) else "extracted by sign-off"
+    if os.path.exists(note):
+        with open(note, encoding="utf-8") as source:
+            lines = source.read().strip().split("\n")
+    else:
+        lines = ["extracted by sign-off", "clock tree built"]
+    lines[0] += f", capacitance scaled by {args.factor:g} for the self test"
     with open(args.target + ".source", "w", encoding="utf-8") as target:
-        target.write(f"{origin}, capacitance scaled by {args.factor:g} for the self test\n")
+        target.write("\n".join(lines) + "\n")
     print(f"scale_spef: {nets} nets and {caps} capacitors scaled by {args.factor:g} into {args.target}")
 
 
