@@ -55,7 +55,7 @@ module cal_controller
 
   // Cycles from the last read to the readout start. The lag-0 smoke run needs
   // at least 17 with two lanes and 18 with one, so 20 leaves two cycles of
-  // margin. With it, word 0 to word 0 takes 3,072 + READ_CYCLES + 81 cycles.
+  // margin. With it, word 0 to word 0 takes 3,072 + READ_CYCLES + 82 cycles.
   localparam int DRAIN = 20;
 
   // Cycles from the first LAG cycle to the read start. The configuration
@@ -171,8 +171,8 @@ module cal_controller
           next_state = HOLD;
         end
       end
-      // The port raises sent in the cycle after coef_last, so ARMED starts
-      // when the input registers hold the pair of the cycle after coef_last.
+      // The port raises sent two cycles after coef_last, so ARMED starts
+      // when the spine copies hold the pair of the cycle after coef_last.
       SEND: begin
         if (sent) begin
           if (apply_queued || apply_cmd) begin

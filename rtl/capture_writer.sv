@@ -34,6 +34,12 @@ module capture_writer
   logic             obs_valid_q;
   logic [63:0]      obs_data_q;
 
+  // Copies of the input registers at the centre of the spine
+  logic             tx_valid_spine;
+  logic [63:0]      tx_data_spine;
+  logic             obs_valid_spine;
+  logic [63:0]      obs_data_spine;
+
   logic             both;
   logic             write;
   logic [BANKS-1:0] next_bank;
@@ -88,8 +94,27 @@ module capture_writer
     end
   end
 
+  // Carry both streams along the spine in a cycle of their own. The input
+  // registers stay behind their pins at the two ends, and every decision
+  // below is taken from these copies, so no logic shares a cycle with the
+  // 200 um wire.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_valid_spine <= 1'b0;
+      obs_valid_spine <= 1'b0;
+    end else begin
+      tx_valid_spine <= tx_valid_q;
+      obs_valid_spine <= obs_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tx_data_spine <= tx_data_q;
+    obs_data_spine <= obs_data_q;
+  end
+
   // Decide the word of this cycle
-  assign both = tx_valid_q && obs_valid_q;
+  assign both = tx_valid_spine && obs_valid_spine;
   assign start = arm && !capturing && both;
   assign abandon = arm && capturing && !both;
   assign write = arm && both;
@@ -132,13 +157,13 @@ module capture_writer
     if (write) begin
       s1_bank <= write_bank;
       s1_word <= write_word;
-      s1_ref <= tx_data_q;
-      s1_obs <= obs_data_q;
+      s1_ref <= tx_data_spine;
+      s1_obs <= obs_data_spine;
     end
   end
 
   // Delay the writes while the bank clocks start. A bank's first gated edge
-  // comes three cycles after word 0 reaches the input registers (wake-up
+  // comes three cycles after word 0 reaches the spine copies (wake-up
   // request, then enable flop), and stages 2 and 3 and the bus register let
   // it run for two edges before its pin register takes word 0.
   always_ff @(posedge clk) begin

@@ -21,6 +21,7 @@ module coef_port
   logic [4:0]  pick_addr;
   logic [31:0] pick_data;
   logic [31:0] word;
+  logic [1:0]  last_after;
 
   // Step through the set once per send
   always_ff @(posedge clk) begin
@@ -67,13 +68,24 @@ module coef_port
       coef_last <= 1'b0;
       coef_addr <= '0;
       coef_data <= '0;
-      sent <= 1'b0;
     end else begin
       coef_valid <= pick_valid;
       coef_last <= pick_last;
       coef_addr <= pick_addr;
       coef_data <= pick_data;
-      sent <= coef_valid && coef_last;
+    end
+  end
+
+  // Report the end of a burst two cycles after coef_last leaves the pins.
+  // The flag is taken from the select stage, not from the pin registers at
+  // the west end, and the extra cycle matches the spine copies of the streams.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_after <= '0;
+      sent <= 1'b0;
+    end else begin
+      last_after <= {last_after[0], pick_last};
+      sent <= last_after[1];
     end
   end
 

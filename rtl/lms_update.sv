@@ -213,8 +213,14 @@ module lms_update (
     half_i <= shifted_i[0];
     half_q <= shifted_q[0];
     add_step <= stage_idx[5] == 5'd0;
-    base_i <= coef_in[stage_idx[5]*32 +: 16];
-    base_q <= coef_in[stage_idx[5]*32 + 16 +: 16];
+    base_i <= '0;
+    base_q <= '0;
+    for (int k = 0; k < COEFS; k++) begin
+      if (stage_idx[5] == 5'(k)) begin
+        base_i <= coef_in[k*32 +: 16];
+        base_q <= coef_in[k*32 + 16 +: 16];
+      end
+    end
   end
 
   // Apply the rounded step and saturate
