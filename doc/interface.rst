@@ -352,7 +352,9 @@ Resets
 time. Each acts through a two-stage synchronizer, so an assertion or a release
 takes effect at the third rising edge of its own clock after the pin changes,
 and a pulse shorter than one clock period may be missed. In the text below,
-"while asserted" counts from that edge.
+"while asserted" counts from that edge. The core reset reaches the
+coefficient port through one more register of its distribution tree, so the
+port is idle from the fourth rising ``clk`` edge after ``rst_n`` falls.
 
 While ``rst_n`` is asserted, and for a stretch of at most 64 ``clk`` cycles
 after it is released, the core is in reset. The ``clk`` domain is reset:
