@@ -51,3 +51,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"
+
+# Rounding a 16-bit part to 12 bits adds 8 and drops four bits, so bits 2:0
+# of every observation sample never reach a register. rd_half picks the
+# sample half only when the bank has one lane.
+[[allow]]
+what = "unread_input"
+names = ["rd_half", "xb_data[0]", "xb_data[1]", "xb_data[2]", "xb_data[16]", "xb_data[17]", "xb_data[18]", "xb_data[32]", "xb_data[33]", "xb_data[34]", "xb_data[48]", "xb_data[49]", "xb_data[50]"]
+reason = "12-bit rounding reads bits 15:3 of each part; rd_half is used with one lane only"
