@@ -1576,9 +1576,11 @@ module imd3cal_tb;
   // ------------------------------------------------------------------
   // Resets
 
-  task automatic core_reset_assert();
-    @(posedge clk);
-    #(clk_period * 0.3);
+  task automatic core_reset_assert(input bit aligned = 1);
+    if (aligned) begin
+      @(posedge clk);
+      #(clk_period * 0.3);
+    end
     rst_n = 0;
     rst_low = 1;
     rst_assert_ns = $realtime;
@@ -2075,6 +2077,26 @@ module imd3cal_tb;
 
   // one-cycle core reset pulses
   task automatic test_core_pulse();
+    logic [31:0] data;
+
+    // accesses that meet the assertion of rst_n at every phase of the bridge
+    for (int k = 0; k < 20; k++) begin
+      fork
+        begin
+          #(1.3 * k);
+          core_reset_assert(0);
+        end
+        begin
+          repeat (2) apb_edge();
+          reg_read(ADDR_LAG_FLOOR, data);
+        end
+      join
+      wait_clk(20);
+      release_and_access();
+    end
+    check_reset_values();
+    note("accesses across the core reset checked");
+
     program_step(14'h3F12);
     streams(1);
     enable(CTRL_AUTO_APPLY);
