@@ -25,8 +25,14 @@ puts [format "place: spine %.3f to %.3f um" $spine_low $spine_high]
 # Return the box of a part of the spine
 proc region_box {part} {
     global die_w spine_low spine_high region_end_span region_middle_span bank_slots north_mouth block
+    global region_root_span region_root_height
     set centre [expr {$die_w / 2.0}]
+    set middle [expr {($spine_low + $spine_high) / 2.0}]
     switch $part {
+        root {
+            return [list [expr {$centre - $region_root_span / 2}] [expr {$middle - $region_root_height / 2}] \
+                [expr {$centre + $region_root_span / 2}] [expr {$middle + $region_root_height / 2}]]
+        }
         west   { return [list 0 $spine_low $region_end_span $spine_high] }
         east   { return [list [expr {$die_w - $region_end_span}] $spine_low $die_w $spine_high] }
         middle { return [list [expr {$centre - $region_middle_span / 2}] $spine_low [expr {$centre + $region_middle_span / 2}] $spine_high] }
@@ -139,6 +145,11 @@ lappend chains [list 8 pclk "scan_in\[8\]" "scan_out\[8\]"]
 set lengths [stitch_scan_chains $chains [file join $build_dir scan_chains.txt] \
     -enable $scan_enable -async_ports {rst_n presetn}]
 puts "place: scan chains of $lengths flops"
+
+# Put a buffer between each switching port and its register
+set before [dict get [count_cells $block] total]
+buffer_ports -inputs -outputs
+puts "place: [expr {[dict get [count_cells $block] total] - $before}] port buffers"
 
 # Repair slew and load, with the scan enable freed from its case value so
 # that it gets a buffer tree

@@ -54,17 +54,38 @@ set m9_strap_pitch 25.0
 set tap_distance 25
 set place_density 0.55
 
-# Unit placement: name, register patterns, part of the spine (west or east
-# end, middle, or apb below the north channel mouth), and whether the
-# registers are fenced there or only reported. A fence keeps every other cell
-# out, and takes its part less those of the fences listed above it. The input
-# registers are only reported, because fencing them at the ends cost 90 ps of
-# setup at placement.
+# Unit placement: name, register patterns, part of the spine (the root
+# box at the centre, the west or east end, the middle, or apb below the north
+# channel mouth), and whether the registers are fenced there or only
+# reported. A fence keeps every other cell out, and takes its part less those
+# of the fences listed above it. The stream input registers and the
+# coefficient port's pin registers stand at the ends, right behind their
+# pins; their transport copies carry the words to the middle.
 set place_regions {
+    root {u_gate_control.* u_controller.*} root fence
     apb {u_apb_bridge.*} apb fence
-    centre {u_crossbar.* u_lag_search.* u_controller.* u_gate_control.* u_writer.wr_* u_reader.* u_config.*} middle fence
-    west_inputs {u_writer.tx_data_q* u_writer.tx_valid_q* u_coef_port.*} west report
-    east_inputs {u_writer.obs_data_q* u_writer.obs_valid_q*} east report
+    west_ports {u_writer.tx_data_q* u_writer.tx_valid_q* u_coef_port.coef_valid* u_coef_port.coef_last* u_coef_port.coef_addr* u_coef_port.coef_data*} west fence
+    east_ports {u_writer.obs_data_q* u_writer.obs_valid_q*} east fence
+    centre {u_crossbar.* u_lag_search.* u_writer.wr_* u_writer.*_spine* u_reader.* u_config.*} middle fence
 }
 set region_end_span 20.0
 set region_middle_span 180.0
+set region_root_span 24.0
+set region_root_height 18.0
+
+# clock tree: LVT buffers of the BUFx12 class, priced on M5 as in the bank
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_skew 20
+set clock_slew 50
+
+# repair: 6 ps of hold kept for the flat run of both levels. Repair may size
+# the scan flops once they are stitched.
+set layout_dont_use [lsearch -all -inline -not -exact $::asap7_dont_use SDF*_ASAP7_75t_*]
+set hold_margin 6
+set setup_margin 5
+set eco_setup_margin 3
+
+# fillers
+set fillers {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
