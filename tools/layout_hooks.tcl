@@ -1,8 +1,11 @@
 # Layout tool hooks
 
-# Build the clock trees with bounds on skew and on the slew at the sinks
-proc build_clock_tree {buffers root max_skew max_slew} {
-    clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $max_skew -max_slew $max_slew
+# Build the clock trees with bounds on skew and on the slew at the sinks,
+# from the clocks' sources or, if nets are given, on those nets alone
+proc build_clock_tree {buffers root max_skew max_slew {nets {}}} {
+    set options {}
+    if {[llength $nets]} { lappend options -clk_nets $nets }
+    clock_tree_synthesis -buf_list $buffers -root_buf $root -max_skew $max_skew -max_slew $max_slew {*}$options
 }
 
 # Repair setup and hold on extracted routes, routing and extracting again
