@@ -80,6 +80,13 @@ set clock_wire_layer M5
 set clock_skew 20
 set clock_slew 50
 
+# clock root: trunk buffers from the clk pin to the centre, head buffers of
+# the branches, and the delay buffers that bring each branch to the latest
+set clock_trunk_buffers 3
+set clock_head_buffer BUFx12f_ASAP7_75t_L
+set clock_delay_buffer BUFx4f_ASAP7_75t_L
+set clock_delay_step 15.0
+
 # repair: 6 ps of hold kept for the flat run of both levels. Repair may size
 # the scan flops once they are stitched.
 set layout_dont_use [lsearch -all -inline -not -exact $::asap7_dont_use SDF*_ASAP7_75t_*]
