@@ -7,8 +7,8 @@ assembled design flat, with each bank linked as its netlist, so that every
 crossing is timed from register to register and each block's hold margin is
 seen (specification, Budgets). The figures come from ``make flat-timing``
 with ``CHECKS_BANK_DEF`` and ``CHECKS_TOP_DEF`` pointing at copies of the
-bank's routed ``final.def`` (7096256ed14a) and the top's placed ``3_place.def`` (305fc8da15e0) taken
-together. The top was neither routed nor given a clock tree yet.
+bank's routed ``final.def`` (7096256ed14a) and the top's placed
+``3_place.def`` (96d6e997ad5e) taken together. The top was neither routed nor given a clock tree yet.
 
 How it is run
 -------------
@@ -40,7 +40,7 @@ negative slack.
      - ``3_place.def``, placed
      - estimated from the placement
 
-Of the 464 drivers without parasitics or with only some, 33 drive constant
+Of the 479 drivers without parasitics or with only some, 33 drive constant
 nets from tie cells and the rest drive no load, so no switching load was
 left unannotated.
 
@@ -59,66 +59,57 @@ Results
      - Hold inside a bank (ps)
    * - func
      - SS
-     - −86.9
-     - +19.6
-     - −38.1
-     - +74.8
+     - +1.6
+     - +36.0
+     - +39.0
+     - +74.4
      - +36.0
    * - func
      - FF
-     - +130.1
-     - +5.7
-     - +254.2
-     - +36.5
+     - +144.6
+     - +13.3
+     - +296.4
+     - +36.3
      - +13.3
    * - shift
      - SS
-     - +1,924.7
-     - +20.4
-     - +2,128.8
-     - +74.8
+     - +1,830.8
+     - +36.0
+     - +2,084.7
+     - +74.4
      - +36.0
    * - shift
      - FF
-     - +2,168.9
-     - +5.7
-     - +2,248.7
-     - +36.5
+     - +2,116.6
+     - +13.3
+     - +2,265.1
+     - +36.3
      - +13.3
 
-The check fails on setup in the functional mode at SS, and on nothing else.
-The worst paths lie inside the top, in the LMS update's adder tree::
+The check passes in both modes at both corners, with 1.6 ps of setup slack
+left at SS. The worst setup paths lie inside the top, in the LMS update's
+product tree, and the worst crossings are the configuration and read
+address buses into bank 0::
 
-   worst setup    -86.9 u_update.pair_q[2][8]$_DFF_P_/QN -> u_update.sum_q[21]$_DFF_P_/D
-   worst setup    -78.8 u_update.stage_idx[4][3]$_DFF_P_/QN -> u_update.shifted_i[53]$_DFF_P_/D
-   worst setup    -78.1 u_update.pair_i[2][15]$_DFF_P_/QN -> u_update.sum_i[22]$_DFF_P_/D
+   worst setup      1.6 u_update.sum_q[18]$_DFF_P_/QN -> u_update.u_product_q.level4_q[0][18]$_DFF_P_/D
+   crossing setup     39.0 u_config.cfg_data[14]$_DFFE_PP_/QN -> u_bank0/cfg_data_q[14]$_DFF_P_/D
+   crossing setup     43.0 u_reader.rd_ref_addr[1]$_DFFE_PP_/QN -> u_bank0/rd_ref_addr_q[1]$_DFF_P_/D
+   inside setup     20.1 u_bank0/g_lane[0].u_lane.x4_i[8]$_DFF_P_/QN -> u_bank0/g_lane[0].u_lane.cube_hi_i[16]$_DFF_P_/D
 
-On the worst one the launching flop drives 10.9 fF with a slew of 177 ps,
-and a full adder behind the buffer takes 205 ps. These paths are the top's
-own, at its placement.
-
-Of the twenty worst crossings, 17 miss, by up to 38.1 ps: eleven into bank 3,
-five into bank 2 and one into bank 0::
-
-   crossing setup    -38.1 u_config.cfg_data[22]$_DFFE_PP_/QN -> u_bank3/cfg_data_q[22]$_DFF_P_/D
-   crossing setup    -17.4 u_writer.wr_ref[22]$_DFFE_PP_/QN -> u_bank3/wr_ref_q[22]$_DFF_P_/D
-
-On the first, the top's last buffer switches 489 ps after the clock, 82 ps
-past the 407 ps that the port budget leaves the top for its clock-to-output
-and wire together. From there the wire into the pin, the bank's input buffer
-and its two hold buffers add 169 ps, within the bank's 271 ps. The miss is
-therefore on the top's side.
-
-The worst hold is +5.7 ps at FF, on the top's transmit input ports. The worst
-hold at an end inside a bank is +13.3 ps, so each bank keeps more than its
-6 ps of margin in this run::
+The worst hold is +13.3 ps at FF, on the same scan path in each bank, so
+every bank keeps more than its 6 ps of margin in this run::
 
    inside hold     13.3 u_bank0/g_lane[0].u_lane.hold_pipe[1][6]$_DFF_P_/QN -> u_bank0/g_lane[0].u_lane.hold_pipe[0][9]$_DFF_P_/SI
 
-An earlier run, on an older routed bank and an older placement of the top,
-read as follows. Its worst paths ran from the top's ``acc_sel`` and
-``wr_ref`` registers to banks 5 and 0, through buffers that drove 38 to
-61 fF with slews up to 480 ps, and the top's new placement removed them.
+An earlier run on the same bank and the top's previous placement failed.
+Its worst paths were also in the LMS update (−86.9 ps, from
+``u_update.pair_q[2][8]`` to ``u_update.sum_q[21]``), and 17 of its
+twenty worst crossings missed, by up to 38.1 ps, into banks 3, 2 and 0. On
+the worst of them, ``u_config.cfg_data[22]`` into bank 3, the top's last
+buffer switched 489 ps after the clock, 82 ps past the 407 ps that the port
+budget leaves the top for its clock-to-output and wire, while the wire into
+the pin and the bank's buffers took 169 ps, within the bank's 271 ps. Those misses were the top's, and its new
+placement removed them; the bank did not change between the two runs.
 
 .. list-table::
    :header-rows: 1
@@ -129,33 +120,40 @@ read as follows. Its worst paths ran from the top's ``acc_sel`` and
      - Hold before (ps)
      - Hold now (ps)
    * - func SS
-     - −1,081.8
      - −86.9
-     - +7.7
+     - +1.6
      - +19.6
+     - +36.0
    * - func FF
-     - −526.8
      - +130.1
-     - −3.1
+     - +144.6
      - +5.7
+     - +13.3
    * - shift SS
-     - +1,386.9
      - +1,924.7
-     - +7.7
+     - +1,830.8
      - +20.4
+     - +36.0
    * - shift FF
-     - +1,696.8
      - +2,168.9
-     - −3.1
+     - +2,116.6
      - +5.7
+     - +13.3
+
+A first run, on the placed bank and an older placement of the top, read
+−66.4 ps of setup at func SS, and a second, on an older routed bank and
+placement of the top, −1,081.8 ps, where the top's ``acc_sel`` and
+``wr_ref`` registers reached banks 5 and 0 through buffers that drove 38 to
+61 fF with slews up to 480 ps.
 
 Self test
 ---------
 
 ``make flat-timing-selftest`` times func at SS with every capacitance of the
-bank's SPEF scaled by 20. The summary failed on negative slack, and the
-worst setup slack fell from −86.9 ps to −3,273.8 ps, which shows that the
-bank's parasitics are read into every instance.
+bank's SPEF scaled by 20. The summary, which passes on the plain run, failed
+on negative slack, and the worst setup slack fell from +1.6 ps to
+−3,273.8 ps, which shows that the bank's parasitics are read into every
+instance.
 
 Not checked
 -----------

@@ -6,8 +6,8 @@ register to the lane input register, identical for every bank, within a
 bound of seven (specification, Observation read latency). This record
 measures that path on the netlists. The figures come from ``make latency``
 with ``CHECKS_BANK_DEF`` and ``CHECKS_TOP_DEF`` pointing at copies of the
-bank's routed ``final.def`` (7096256ed14a) and the top's placed ``3_place.def`` (305fc8da15e0)
-taken together. The top was not routed yet.
+bank's routed ``final.def`` (7096256ed14a) and the top's placed
+``3_place.def`` (96d6e997ad5e) taken together. The top was not routed yet.
 
 How it is measured
 ------------------

@@ -5,9 +5,10 @@ Standard-cell power while idle must be at most 15% of that during sustained
 iterations, measured on the final netlist from the testbench's two windows at
 SS 0.63 V 100 C, with TT recorded too (specification, Clock gating and idle
 power). The figures below come from ``make power`` with ``CHECKS_BANK_DEF``
-and ``CHECKS_TOP_DEF`` pointing at copies of the bank's routed ``final.def`` (7096256ed14a)
-and the top's placed ``3_place.def`` (305fc8da15e0) taken together. The top was not routed
-yet, so it is not the final netlist that the specification names.
+and ``CHECKS_TOP_DEF`` pointing at copies of the bank's routed
+``final.def`` (7096256ed14a) and the top's placed ``3_place.def``
+(96d6e997ad5e) taken together. The top was not routed yet, so this is not
+the final netlist that the specification names.
 
 How it is measured
 ------------------
@@ -38,14 +39,14 @@ and printed its windows:
 A second run with the same seed dumps the nets of the top and of each bank,
 not the cells' insides, during both windows (``tests/power/power_dump.sv``),
 and must print the same window figures as the first. The dump holds about
-1.02 GB and took about 3 minutes on 3 threads.
+1.01 GB and took about 3 minutes on 3 threads.
 
 Each window is then reported at each corner in a session of its own
 (``tests/power/power.tcl``): the corner's cell Liberty, the bank linked as a
 netlist into all six instances, each level's parasitics (the bank's
 extracted from its routed wires and read once for each instance, the top's
 estimated from its placement), the functional constraints and the window's
-part of the dump, read with its nets. Every one of the 1,225,862 pins took
+part of the dump, read with its nets. Every one of the 1,225,409 pins took
 its activity from the dump. The standard-cell power is the sum of the
 sequential, combinational and clock groups, so the 24 SRAMs (macro group)
 are left out.
@@ -65,32 +66,32 @@ Results
      - Cell leakage (mW)
    * - SS
      - idle
-     - 3.352
-     - 2.093
+     - 3.348
+     - 2.115
      - 0.116
-     - 5.562
-     - 2.321
+     - 5.579
+     - 2.475
    * - SS
      - sustained
-     - 31.925
-     - 22.751
-     - 10.596
-     - 65.273
-     - 2.255
+     - 31.870
+     - 22.929
+     - 10.586
+     - 65.384
+     - 2.383
    * - TT
      - idle
-     - 3.703
-     - 0.619
+     - 3.698
+     - 0.477
      - 0.016
-     - 4.338
-     - 0.240
+     - 4.192
+     - 0.264
    * - TT
      - sustained
-     - 39.663
-     - 26.158
-     - 13.419
-     - 79.241
-     - 0.239
+     - 39.594
+     - 26.231
+     - 13.407
+     - 79.232
+     - 0.261
 
 .. list-table::
    :header-rows: 1
@@ -99,16 +100,15 @@ Results
      - Idle over sustained
      - Limit
    * - SS 0.63 V 100 C
-     - 8.52%
+     - 8.53%
      - 15%
    * - TT
-     - 5.48%
+     - 5.29%
      - none, recorded
 
-The limit is met at SS with 6.5 points to spare. Leakage is two fifths of
-the idle power at SS and a twentieth at TT, with no SLVT cells in the bank
-and 49% LVT. Most of the rest is the flops' own power, 2.89 mW at SS besides
-their leakage. A flop whose clock is stopped draws almost none, so this is
+The limit is met at SS with 6.5 points to spare. Leakage is 44% of the idle
+power at SS and 6% at TT, with no SLVT cells in the bank and 49% LVT. Most
+of the rest is the flops' own power, 2.88 mW at SS besides their leakage. A flop whose clock is stopped draws almost none, so this is
 the power of the registers that stay clocked while idle.
 
 Earlier runs on older layouts of both levels read as follows.
@@ -125,9 +125,12 @@ Earlier runs on older layouts of both levels read as follows.
    * - Second routed bank, older placed top
      - 8.92%
      - 6.15%
-   * - This run
+   * - This run's bank, the top's previous placement
      - 8.52%
      - 5.48%
+   * - This run
+     - 8.53%
+     - 5.29%
 
 Self test
 ---------

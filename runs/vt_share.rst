@@ -5,9 +5,9 @@ This record gives the SLVT and LVT shares of both levels against the cap of
 25% SLVT cells at each level (specification, Budgets). The figures come from
 ``make vt-share`` with ``CHECKS_BANK_DEF`` and ``CHECKS_TOP_DEF`` pointing at
 copies of the bank's routed ``final.def`` (7096256ed14a) and the top's placed
-``3_place.def`` (305fc8da15e0) taken together, whose netlists the check writes, and with
-``CHECKS_BANK_SYNTH`` and ``CHECKS_TOP_SYNTH`` at copies of both levels'
-synthesized netlists taken at the same time. The top was not routed yet.
+``3_place.def`` (96d6e997ad5e) taken together, whose netlists the check
+writes, and with ``CHECKS_BANK_SYNTH`` and ``CHECKS_TOP_SYNTH`` at copies of
+both levels' synthesized netlists taken at the same time. The top was not routed yet.
 
 How the cells are counted
 -------------------------
@@ -40,12 +40,12 @@ Results
      - 48.6%
      - 0.0%
    * - Top, placed
-     - 44,970
-     - 28,360
-     - 13,592
-     - 3,018
-     - 30.2%
-     - 6.7%
+     - 44,762
+     - 28,617
+     - 11,877
+     - 4,268
+     - 26.5%
+     - 9.5%
    * - Bank, synthesized
      - 40,344
      - 23,577
@@ -63,9 +63,9 @@ Results
 
 Both levels are well inside the cap. The bank's LVT share rose from 41.6% at
 synthesis to 48.6% after repair and routing, and the top's placement added
-3,018 SLVT cells where synthesis used none. An earlier run on an older
-placement of the top read 4.0% SLVT there, and on an older routed bank 49.8%
-LVT. The LVT share is not capped, but
+4,268 SLVT cells where synthesis used none. The top's SLVT share grew over
+its last three placements, from 4.0% to 6.7% and now 9.5%, while the bank's
+stayed at none. The LVT share is not capped, but
 it sets the idle leakage, so it is the figure to watch when Vt is recovered
 by slack after routing.
 
