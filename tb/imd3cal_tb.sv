@@ -300,6 +300,9 @@ module imd3cal_tb;
   int burst_index;
   bit burst_commit;
   longint burst_first;
+  longint burst_offset = 0;
+  bit apply_met_word0 = 0;
+  bit keep_valids = 0;
   logic [31:0] burst_set [COEFS];
   longint cut_grace_until = -1;
   logic [31:0] dac_set [COEFS];
@@ -834,6 +837,7 @@ module imd3cal_tb;
     burst_first = cyc;
     burst_commit = 0;
     if (tstate == T_POST && post_auto_apply) begin
+      burst_offset = cyc - capture_end_cycle;
       model_commit(cyc - 10, cyc);
       burst_commit = 1;
       found = 1;
@@ -849,6 +853,15 @@ module imd3cal_tb;
       else
         apply_taken++;
       found = 1;
+
+      // an APPLY that met word 0 was taken first, and the capture waits for its burst
+      if (tstate == T_CAPTURE && word_count < 16 && apply_taken > 0) begin
+        note($sformatf("APPLY met word 0 at cycle %0d, the capture waits for its burst", word0_cycle));
+        apply_met_word0 = 1;
+        tstate = T_ARMED;
+        last_word0 = -1;
+        status_change(4'b1001, word0_cycle, cyc);
+      end
       for (int k = 0; k < COEFS; k++)
         burst_set[k] = m_set[k];
     end
@@ -1019,7 +1032,7 @@ module imd3cal_tb;
     both = tv && ov;
     case (tstate)
       T_ARMED: begin
-        if (both && cyc >= arm_cycle && apply_pending == 0 && apply_inflight == apply_taken && !burst_active) begin
+        if (both && cyc >= arm_cycle && apply_pending == 0 && (keep_valids || apply_inflight == apply_taken) && !burst_active) begin
           start_capture();
           cap_tx[0] = tx_word;
           cap_obs[0] = obs_word;
@@ -1067,7 +1080,7 @@ module imd3cal_tb;
     end
 
     next_words(tx_word, obs_word);
-    valids_forced_low = (ctrl_inflight && (tstate == T_OFF || tstate == T_ARMED)) || (cyc < enable_hold_until);
+    valids_forced_low = (ctrl_inflight && !keep_valids && (tstate == T_OFF || tstate == T_ARMED)) || (cyc < enable_hold_until);
     tv = tx_on && !valids_forced_low;
     ov = obs_on && !valids_forced_low;
     tx_valid = tv;
@@ -1423,6 +1436,7 @@ module imd3cal_tb;
     irq_write_inflight = (addr[11:2] == 10'h003) || (addr[11:2] == 10'h004);
     if (is_apply)
       apply_inflight++;
+    apply_met_word0 = 0;
     apb_transfer(1, addr, data, strb, keep_sel, early_enable, rdata, err, aborted);
     want_end = write_error(addr, data, strb);
     ctrl_inflight = 0;
@@ -1436,10 +1450,21 @@ module imd3cal_tb;
     end
     if (outcome == MODEL)
       outcome = (want_start == want_end) ? want_start : EITHER;
+
+    // an APPLY whose access spans the end of an iteration may meet the next word 0, and is then taken first
+    if (is_apply && outcome == ERR && !((status_hi[BUSY] + 4 < xfer_start) || (status_lo[BUSY] - 4 > xfer_end))) begin
+      if (!err && !apply_met_word0)
+        fail($sformatf("APPLY accepted at cycles %0d to %0d while an iteration was under way", xfer_start, xfer_end));
+      outcome = EITHER;
+    end
+    apply_met_word0 = 0;
     if (core_reset_certain(xfer_start_ns, xfer_end_ns))
       outcome = ERR;
     else if (core_reset_possible(xfer_start_ns, xfer_end_ns) && outcome == OK)
       outcome = EITHER;
+    if (trace)
+      note($sformatf("write %h to %s, cycles %0d to %0d, pslverr %b (expected %0d), last burst from cycle %0d", data,
+                     reg_name(addr), xfer_start, xfer_end, err, outcome, burst_first));
     if (outcome != EITHER && err != (outcome == ERR))
       fail($sformatf("write of %h to %s (strobes %b): expected pslverr %0d, seen %b", data, reg_name(addr), strb, outcome == ERR, err));
     if (err && rst_low && xfer_start_ns > rst_assert_ns + 12.0 && xfer_cycles > 4)
@@ -1894,6 +1919,7 @@ module imd3cal_tb;
     wait_commits(3);
     wait_next_capture(busy_end_ns);
     $display("FIGURE busy_end_ns %0.3f", busy_end_ns);
+
     if (m_lag_used != 6'(obs_lag))
       fail($sformatf("automatic lag gave %0d, observation lag is %0d", m_lag_used, obs_lag));
     if (spacing_count < 3)
@@ -1928,6 +1954,15 @@ module imd3cal_tb;
       if (sweep[i] == 13) begin
         wait_words(800);
         reg_write(ADDR_LAG, 13);
+      end
+
+      // settings written during a correlation wait for the next one
+      if (sweep[i] == 4) begin
+        wait_state(T_POST, 8000, "the correlation");
+        wait_clk(30);
+        reg_write(ADDR_LAG, 32'h2A);
+        program_step(14'h3F13);
+        reg_write(ADDR_THRESH1 + 24, (7 << 17) + 12345);
       end
       wait_state(T_HOLD, 8000 + read_cycles, "the commit without automatic apply");
       wait_clk(20);
@@ -2536,6 +2571,18 @@ module imd3cal_tb;
     reg_write(ADDR_IRQ_ENABLE, 32'h1);
     reg_write(ADDR_IRQ_STATUS, 32'h1);
     check_reg(ADDR_IRQ_STATUS);
+
+    // APPLY at many phases around the bursts of iterations is refused
+    wait_words(100);
+    write_ctrl(CTRL_ENABLE | CTRL_AUTO_APPLY | CTRL_AUTO_LAG);
+    keep_valids = 1;
+    for (int k = 0; k < 20; k++) begin
+      wait_state(T_POST, 8000, "the correlation");
+      while (cyc < capture_end_cycle + burst_offset + 10 - 3 * k)
+        @(posedge clk);
+      write_ctrl(CTRL_ENABLE | CTRL_AUTO_APPLY | CTRL_AUTO_LAG | CTRL_APPLY);
+    end
+    keep_valids = 0;
     disable_engine();
     wait_burst_end();
     check_all_regs();
