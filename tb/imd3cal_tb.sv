@@ -1995,6 +1995,12 @@ module imd3cal_tb;
       end
       note($sformatf("lag %0d checked, APPLY", sweep[i]));
       write_ctrl(CTRL_ENABLE | CTRL_APPLY | (i == 15 ? CTRL_AUTO_LAG : 0));
+
+      // the hold ends with the set sent
+      if (i < 2) begin
+        wait_words(300);
+        check_reg(ADDR_STATUS);
+      end
     end
 
     // automatic lag found in the same iteration
@@ -2206,6 +2212,14 @@ module imd3cal_tb;
     check_reg(ADDR_IRQ_STATUS);
     check_coefs();
     note("presetn during calibration checked");
+
+    // a release with the bus idle starts no transfer
+    apb_reset_assert();
+    repeat (6) apb_edge();
+    apb_reset_release();
+    repeat (12) apb_edge();
+    check_reg(ADDR_CTRL);
+    note("presetn with an idle bus checked");
     wait_commits(1);
     expect_dac_in_use();
   endtask
