@@ -38,6 +38,27 @@ initialize_floorplan -site asap7sc7p5t \
     -core_area [list $core_margin $core_margin [expr {$die_w - $core_margin}] [expr {$die_h - $core_margin}]]
 source [file join $::asap7_dir openRoad make_tracks.tcl]
 
+# Shift a placed bank along x by less than a track so that its pins lie on
+# the tracks of their layer. A mirrored copy misses them by the parity of
+# the bank's width. The shift goes east unless that leaves the die.
+proc put_pins_on_tracks {inst pin} {
+    set block [ord::get_db_block]
+    set shape [lindex [[lindex [[[$inst getMaster] findMTerm $pin] getMPins] 0] getGeometry] 0]
+    set grid [$block findTrackGrid [$shape getTechLayer]]
+    set xs [$grid getGridX]
+    set pitch [expr {[lindex $xs 1] - [lindex $xs 0]}]
+    set rect [odb::Rect]
+    $rect init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+    [$inst getTransform] apply $rect
+    set centre [expr {([$rect xMin] + [$rect xMax]) / 2}]
+    set shift [expr {(([lindex $xs 0] - $centre) % $pitch + $pitch) % $pitch}]
+    if {[[$inst getBBox] xMax] + $shift > [[$block getDieArea] xMax]} { set shift [expr {$shift - $pitch}] }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $shift}] $y
+    return [um $shift]
+}
+
 # Place the banks around the spine
 set core_top [expr {$die_h - $core_margin}]
 set north_y [expr {$core_margin + floor(($core_h - $bank_h) / 0.27) * 0.27}]
@@ -48,6 +69,8 @@ foreach {name row column orient} $bank_slots {
     set y [expr {$row eq "north" ? $north_y : $core_margin}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     set inst [[ord::get_db_block] findInst $name]
+    set shift [put_pins_on_tracks $inst clk]
+    set x [expr {$x + $shift}]
     $inst setPlacementStatus FIRM
     set halo [dbu $bank_halo]
     odb::dbBox_create $inst $halo $halo $halo $halo
@@ -56,10 +79,17 @@ foreach {name row column orient} $bank_slots {
 
 # Keep standard cells out of the channels but let repair buffers in
 set channels {}
-for {set column 0} {$column < 2} {incr column} {
-    set x0 [expr {$core_margin + $column * $step_x + $bank_w}]
-    set x1 [expr {$core_margin + ($column + 1) * $step_x}]
-    lappend channels [list $x0 $spine_high $x1 $core_top] [list $x0 $core_margin $x1 $spine_low]
+foreach {row y0 y1} [list north $spine_high $core_top south $core_margin $spine_low] {
+    set edges {}
+    foreach {name bank_row column orient} $bank_slots {
+        if {$bank_row ne $row} continue
+        set box [[[ord::get_db_block] findInst $name] getBBox]
+        lappend edges [list [um [$box xMin]] [um [$box xMax]]]
+    }
+    set edges [lsort -real -index 0 $edges]
+    foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
+        lappend channels [list [lindex $west 1] $y0 [lindex $east 0] $y1]
+    }
 }
 foreach box $channels {
     create_blockage -region $box -soft
