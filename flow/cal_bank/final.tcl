@@ -49,4 +49,8 @@ foreach {tag name} {R RVT L LVT SL SLVT} {
 close $summary
 report_design_area
 
+# Stop here on what sign-off would refuse
+source [file join $flow_dir .. common gate.tcl]
+stage_gate cal_bank [file join $flow_dir .. ..] read_bank_constraints $build/final_summary.rpt $build/eco_drc.rpt $build/final_gate.rpt
+
 file rename -force $build/final.def.part $build/final.def
