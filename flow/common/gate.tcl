@@ -118,17 +118,51 @@ proc stage_gate {design root reader timing_report drc_report gate_report} {
         lappend notes "constraints: every one matches"
     }
 
-    # Look for unconstrained endpoints in every mode
+    # Look for unconstrained endpoints in every mode. An input port that
+    # drives nothing has no path to constrain, and an end that only a
+    # set_max_delay from an unclocked port reaches is bounded by it.
     set modes [lsort -unique [lmap scene [sta::scenes] { lindex [split [$scene name] _] 0 }]]
     foreach mode $modes {
         set_mode $mode
         with_output_to_variable text {check_setup -unconstrained_endpoints -verbose}
-        if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?\.\s*\n\s*(\S+)} $text -> count first]} {
-            lappend failures "$mode: $count unconstrained endpoints, such as $first"
-        } elseif {[regexp {unconstrained} $text]} {
-            lappend failures "$mode: unread check_setup output: [string trim $text]"
+        set listed {}
+        set reading 0
+        foreach line [split $text \n] {
+            if {[regexp {There (?:is|are) \d+ unconstrained endpoints?\.} $line]} {
+                set reading 1
+            } elseif {$reading && [regexp {^\s+(\S+)\s*$} $line -> name]} {
+                lappend listed $name
+            } elseif {[string trim $line] ne ""} {
+                set reading 0
+                if {[regexp -nocase {unconstrained} $line]} { lappend failures "$mode: unread check_setup line: $line" }
+            }
+        }
+        set open {}
+        set unread 0
+        set bounded 0
+        foreach name $listed {
+            set pattern [string map {[ \\[ ] \\]} $name]
+            set end [get_ports -quiet $pattern]
+            if {[llength $end] && [get_property $end direction] eq "input"} {
+                incr unread
+                continue
+            }
+            if {![llength $end]} { set end [get_pins -quiet $pattern] }
+            if {![llength $end]} {
+                lappend failures "$mode: unconstrained endpoint $name not found"
+                continue
+            }
+            with_output_to_variable paths {report_checks -to $end -path_delay max -format end}
+            if {[regexp {\((MET|VIOLATED)\)} $paths]} {
+                incr bounded
+            } else {
+                lappend open $name
+            }
+        }
+        if {[llength $open]} {
+            lappend failures "$mode: [llength $open] unconstrained endpoints, such as [lindex $open 0]"
         } else {
-            lappend notes "$mode: no unconstrained endpoint"
+            lappend notes "$mode: no unconstrained endpoint ($unread input ports that drive nothing, $bounded ends bounded by set_max_delay)"
         }
     }
     set_mode [lindex $modes 0]

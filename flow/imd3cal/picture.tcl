@@ -12,11 +12,19 @@ foreach lef [asap7_cell_lefs {RVT LVT SLVT}] { read_lef $lef }
 read_lef $bank_lef
 read_def $def
 
-# Draw cells, banks and pins over the upper grid
+# Draw cells, banks and pins over the upper grid, or the given layers of a
+# routed top without its supply nets
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
-    lappend options -display_option [list Layers/$layer false]
+if {[info exists ::env(IMD3CAL_PICTURE_HIDDEN)]} {
+    foreach layer $::env(IMD3CAL_PICTURE_HIDDEN) {
+        lappend options -display_option [list Layers/$layer false]
+    }
+    lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+} else {
+    foreach layer {M1 M2 M3 M4 M5 M6 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+        lappend options -display_option [list Layers/$layer false]
+    }
+    lappend options -display_option [list "Heat Maps/Placement Density" true]
 }
-lappend options -display_option [list "Heat Maps/Placement Density" true]
 save_image -resolution 0.35 {*}$options $png
 puts "picture: $png"
