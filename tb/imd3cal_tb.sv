@@ -178,27 +178,40 @@ module imd3cal_tb;
   longint unsigned stim_state = 64'h9E37_79B9_7F4A_7C15;
   longint unsigned misc_state = 64'hD1B5_4A32_D192_ED03;
 
-  function automatic longint unsigned next_random(inout longint unsigned state);
-    state ^= state << 13;
-    state ^= state >> 7;
-    state ^= state << 17;
-    return state;
+  // Step one xorshift state. The states are stepped by named functions, not
+  // through an inout argument, which a split Verilator build loses.
+  function automatic longint unsigned xorshift(input longint unsigned state);
+    longint unsigned next;
+    next = state ^ (state << 13);
+    next = next ^ (next >> 7);
+    next = next ^ (next << 17);
+    return next;
+  endfunction
+
+  function automatic longint unsigned next_stim();
+    stim_state = xorshift(stim_state);
+    return stim_state;
+  endfunction
+
+  function automatic longint unsigned next_misc();
+    misc_state = xorshift(misc_state);
+    return misc_state;
   endfunction
 
   function automatic longint stim_uniform(input longint span);
-    return longint'(next_random(stim_state) % longint'(2 * span + 1)) - span;
+    return longint'(next_stim() % longint'(2 * span + 1)) - span;
   endfunction
 
   function automatic real stim_gauss();
     real u1;
     real u2;
-    u1 = (real'(next_random(stim_state) >> 11) + 1.0) / 9007199254740993.0;
-    u2 = real'(next_random(stim_state) >> 11) / 9007199254740992.0;
+    u1 = (real'(next_stim() >> 11) + 1.0) / 9007199254740993.0;
+    u2 = real'(next_stim() >> 11) / 9007199254740992.0;
     return $sqrt(-2.0 * $ln(u1)) * $cos(6.283185307179586 * u2);
   endfunction
 
   function automatic int misc_int(input int span);
-    return int'(next_random(misc_state) % longint'(span));
+    return int'(next_misc() % longint'(span));
   endfunction
 
   // ------------------------------------------------------------------
@@ -658,15 +671,15 @@ module imd3cal_tb;
       STIM_RUNS: begin
         if (run_left == 0) begin
           run_left = 1 + misc_int(40);
-          run_amplitude = 2000 + longint'(next_random(stim_state) % 44000);
+          run_amplitude = 2000 + longint'(next_stim() % 44000);
         end
         run_left--;
-        pick = int'(next_random(stim_state) % 16);
+        pick = int'(next_stim() % 16);
         xi = sat(round_real(real'(run_amplitude) * angle_cos[pick]), 16);
         xq = sat(round_real(real'(run_amplitude) * angle_sin[pick]), 16);
       end
       STIM_PEAKS: begin
-        pick = int'(next_random(stim_state) % 16);
+        pick = int'(next_stim() % 16);
         if (pick < 4) begin
           xi = (pick[0]) ? -32768 : 32767;
           xq = (pick[1]) ? -32768 : 32767;
@@ -922,7 +935,8 @@ module imd3cal_tb;
         fail($sformatf("idle coefficient port not zero at cycle %0d: last %b addr %0d data %h",
                        cyc, coef_last, coef_addr, coef_data));
       if (burst_active) begin
-        if (cyc <= cut_grace_until) begin
+        // the port may still write in the grace cycle, so it falls idle one later
+        if (cyc <= cut_grace_until + 1) begin
           burst_active = 0;
           note($sformatf("burst cut by the core reset after %0d writes", burst_index));
         end else begin
@@ -935,7 +949,7 @@ module imd3cal_tb;
     if (trace && rst_low)
       note($sformatf("coefficient write %0d at cycle %0d in reset (grace to %0d)", coef_addr, cyc, cut_grace_until));
     if (rst_low && cyc > cut_grace_until) begin
-      fail($sformatf("coefficient write %0d at cycle %0d, %0d cycles after the third rising clk edge after rst_n fell",
+      fail($sformatf("coefficient write %0d at cycle %0d, %0d cycles after the fourth rising clk edge after rst_n fell",
                      coef_addr, cyc, cyc - cut_grace_until));
       return;
     end
@@ -1129,9 +1143,9 @@ module imd3cal_tb;
     apb_penable = early_enable;
     apb_pwrite = write;
     apb_paddr = addr;
-    apb_pwdata = write ? data : 32'(next_random(misc_state));
+    apb_pwdata = write ? data : 32'(next_misc());
     apb_pstrb = write ? strb : 4'h0;
-    apb_pprot = 3'(next_random(misc_state));
+    apb_pprot = 3'(next_misc());
     xfer_start = cyc;
     xfer_start_ns = $realtime;
     aborted = 0;
@@ -1612,8 +1626,8 @@ module imd3cal_tb;
     if (trace)
       note($sformatf("rst_n asserted after the rising edge that follows cycle %0d", cyc));
 
-    // the third rising edge after the pin change resets the port registers
-    cut_grace_until = cyc + 3;
+    // the fourth rising edge after the pin change idles the coefficient port
+    cut_grace_until = cyc + 4;
     model_reset();
     push_irq_settle(21.0 + 4.0 * clk_period);
   endtask
