@@ -28,9 +28,10 @@ Findings
      - fatal
      - G + rnd(R0·2^−μ0) for the gain and c − rnd(conj(G)·R·2^−μ) for the
        cubic set, with one complex multiplier in the update.
-     - Bench run ``test=phases`` (closed loop at 0, 90 and 180 degrees,
-       every write checked against the model); model test
-       ``convergence_phases`` and ``wrong_sign_diverges``.
+     - Bench run ``test=phase_convergence`` (closed loop at 0, 90 and 180
+       degrees, every write checked against the model); model tests
+       ``loop_converges_at_*_degrees``, ``wrong_sign_update_diverges`` and
+       ``unrotated_update_diverges_off_zero_degrees``.
    * - DR-2
      - With one lane, bank 3's sample 12w+6 needs bank 2's sample 12w+5,
        which arrives a cycle later than bank 0's predecessor through one top
@@ -39,9 +40,10 @@ Findings
      - 2/``LANES`` registers on the bank 5 to bank 0 link, a tap-0 delay of
        2 with two lanes and 3 with one, and the lane's own previous sample for
        the upper half.
-     - Model test ``partition_equals_sample_order`` at both lane counts;
-       ``make sim-one-lane`` (bench at one lane, accumulators 9 to 16
-       compared through the coefficient writes).
+     - Model tests ``views_agree_every_residue``, ``views_agree_edge_lags``
+       and ``planted_ring_fault_is_caught`` at both lane counts;
+       ``make sim-one-lane`` (the bench at one lane, coefficients 9 to 16
+       checked through the coefficient writes).
    * - DR-3
      - A one-cycle ``rst_n`` pulse gates a bank off before its pipelined
        reset arrives, freezing it mid-correlation with live valid flags.
@@ -49,9 +51,9 @@ Findings
      - A stretch counter from the synchronized reset holds every gate open,
        the banks' reset asserted, and the controller and writer idle until
        the reset has passed the deepest bank pipeline.
-     - Bench run ``test=core_reset`` (one-cycle pulses in mid-correlation,
-       mid-capture and while idle, each followed by a checked iteration);
-       the four-state run after reset.
+     - Bench run ``test=core_reset_pulse`` (one-cycle pulses in
+       mid-correlation, mid-capture and while idle, each followed by a
+       checked iteration); ``make four-state``.
    * - DR-4
      - Clearing the enable or asserting ``rst_n`` after write 5 of a burst
        leaves the DAC datapath with a mix of old and new coefficients.
@@ -59,17 +61,18 @@ Findings
      - After the commit the 17 writes complete before the enable clear takes
        effect, and ``coef_last`` marks the 17th so the DAC datapath applies
        only whole sets.
-     - Bench run ``test=abort`` (enable cleared before and after the
-       commit; ``rst_n`` during a burst), with the bench's DAC model applying
-       only on ``coef_last``.
+     - Bench run ``test=abort_enable`` (enable cleared before and after the
+       commit, ``rst_n`` during a burst), with the bench's DAC model
+       applying only on ``coef_last``.
    * - DR-5
      - A SETUP phase in the first cycles after ``presetn`` rises is missed by
        the registered bridge, and the access is lost or hangs.
      - serious
      - ``apb_pready`` low in reset, and a transfer starts on registered
        ``apb_psel`` alone.
-     - Bench run ``test=apb_reset`` (a write and a read in the first
-       ``pclk`` cycle after ``presetn`` rises, and after ``rst_n`` rises).
+     - Bench runs ``test=apb_reset_traffic`` and ``test=core_reset_traffic``
+       (an access in the first ``pclk`` cycle after ``presetn`` rises, and
+       after ``rst_n`` rises).
    * - DR-6
      - The root-gate enable flop, clocked early, misses setup from a
        leaf-clocked register at the die edge by about 75 ps.
@@ -102,15 +105,16 @@ Findings
      - Stream input registers and the first writer stage on the ungated
        branch with valid enables; the lag search clocked until its decision
        is registered.
-     - Bench runs ``test=abandon`` (word 0 of every capture checked) and
-       ``test=lags`` (automatic lag found in the same iteration).
+     - Bench runs ``test=capture_abandon`` (word 0 of every capture
+       checked) and ``test=lag_sweep_apply`` (automatic lag found in the
+       same iteration).
    * - DR-10
      - Rounding 32767 to 12 bits gives 2048, which wraps to −2048 and flips
        x and φ in segment 7.
      - minor
      - Rounding saturates to [−2048, 2047], and e saturates to 12 bits.
-     - Bench run ``test=segments`` (full-scale peaks); model test
-       ``full_scale_saturates``.
+     - Bench run ``test=segments_fullscale_saturation`` (full-scale peaks);
+       model test ``full_scale_saturates_into_segment_seven``.
    * - DR-11
      - ``tap_in`` and ``tap_out`` at the ends of the pin edge fall under the
        observation SRAMs, so their registers cannot sit at the pins.
@@ -144,15 +148,17 @@ Findings
      - serious
      - With automatic apply off, no iteration starts after a commit until
        ``CTRL.APPLY`` has sent the set.
-     - Bench run ``test=manual_apply``.
+     - Bench run ``test=lag_sweep_apply`` (no iteration before
+       ``CTRL.APPLY``); the unit test ``make -C tests/topctl``.
    * - R2-4
      - A one-cycle core reset while every gate is closed reaches the banks'
        pins before their clocks start, so the banks keep their old state.
      - serious
      - The stretch counter also holds the banks' reset asserted until every
        root and inner gate has been open for at least two cycles.
-     - Bench run ``test=core_reset`` (pulse while idle, then a checked
-       iteration).
+     - Bench run ``test=core_reset_pulse`` (pulse while idle with every
+       gate closed, then a checked iteration); the unit test
+       ``reset_stretch_tb`` in ``tests/topctl``.
    * - R2-5
      - Starting on registered ``apb_psel`` alone repeats an access that has
        just been answered, and the next access completes without effect.
@@ -160,8 +166,10 @@ Findings
      - The bridge ignores registered ``apb_psel`` in the cycle in which
        ``apb_pready`` is high and in the next cycle, on the immediate error
        path too.
-     - Bench run ``test=apb_reset`` (back-to-back transfers with
-       ``apb_psel`` held high, near the end of core reset).
+     - Bench run ``test=apb_registers_irq`` (back-to-back transfers with
+       ``apb_psel`` held high) and ``test=core_reset_pulse`` (accesses at
+       twenty phases around a core reset); the unit test ``apb_bridge_tb``
+       in ``tests/topctl``.
 
 Checked and sound
 -----------------
