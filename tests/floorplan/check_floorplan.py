@@ -79,7 +79,7 @@ def read_def(path):
         raise SystemExit(f"missing DEF {path}")
     with open(path) as handle:
         text = handle.read()
-    design = {"path": path, "components": {}, "pins": {}, "blockages": [], "nets": {}}
+    design = {"path": path, "components": {}, "pins": {}, "blockages": [], "nets": {}, "regions": {}, "groups": {}}
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if not units:
         raise SystemExit(f"{path}: no UNITS line")
@@ -136,6 +136,20 @@ def read_def(path):
         box = tuple(int(v) / scale for v in rect.groups())
         design["blockages"].append({"box": box, "soft": "SOFT" in statement,
                                     "partial": "PARTIAL" in statement})
+
+    for statement in section("REGIONS"):
+        match = re.match(r"- (\S+)", statement)
+        if not match:
+            raise SystemExit(f"{path}: unread region {statement[:60]}")
+        boxes = re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        design["regions"][match.group(1)] = [tuple(int(v) / scale for v in box) for box in boxes]
+
+    for statement in section("GROUPS"):
+        match = re.match(r"- (\S+)(.*?)(?:\+ REGION (\S+))?\s*$", statement, re.S)
+        if not match:
+            raise SystemExit(f"{path}: unread group {statement[:60]}")
+        members = [name.replace("\\", "") for name in match.group(2).split()]
+        design["groups"][match.group(1)] = {"members": set(members), "region": match.group(3)}
 
     for statement in section("NETS"):
         match = re.match(r"- (\S+)", statement)
@@ -426,14 +440,92 @@ def check_top(report, args, macros, settings):
 
     layer = settings.get("max_signal_layer", "missing")
     report.check(layer == "M7", f"top routes signals up to M7 (flow setting max_signal_layer {layer})")
+
+    check_bank_pin_tracks(report, design, macros, banks)
+    check_fences(report, design, settings, (spine_low, spine_high))
     return design
+
+
+def check_bank_pin_tracks(report, design, macros, banks):
+    """Every bank's signal pins lie on the tracks of their layer, mirrored copies too."""
+    tracks = {}
+    with open(design["path"]) as handle:
+        for start, step, layer in re.findall(r"TRACKS X (-?\d+) DO \d+ STEP (\d+) LAYER (\S+) ;", handle.read()):
+            tracks[layer] = (int(start), int(step))
+    master = macros["cal_bank"]
+    width = master["size"][0]
+    for name, (_, _, component) in sorted(banks.items()):
+        off = []
+        for pin, rects in master["pins"].items():
+            if pin in ("VDD", "VSS"):
+                continue
+            for layer, x0, _, x1, _ in rects:
+                centre = (x0 + x1) / 2
+                if component["orient"] in FLIPS_X:
+                    centre = width - centre
+                x = round((component["x"] + centre) * 1000)
+                start, step = tracks.get(layer, (0, 1))
+                if (x - start) % step:
+                    off.append(pin)
+        report.check(not off, f"top bank {name} ({component['orient']}) has its pins on their tracks "
+                              f"({len(off)} off" + (f", such as {off[0]}" if off else "") + ")")
+
+
+def check_fences(report, design, settings, spine):
+    """The stream and coefficient pin registers stand in fences at their ends of
+    the spine, and the root gates, enable flops and controller in the root box
+    at its centre."""
+    entries = re.findall(r"^\s*(\w+) \{([^}]*)\} (\w+) (\w+)\s*$", settings.get("place_regions", ""), re.M)
+    if not report.check(bool(entries), "top settings give the placement regions"):
+        return
+    x0, _, x1, _ = design["die"]
+    low, high = spine
+    span = float(settings.get("region_end_span", "0"))
+    centre_x = (x0 + x1) / 2
+    centre_y = (low + high) / 2
+    root_span = float(settings.get("region_root_span", "0"))
+    root_height = float(settings.get("region_root_height", "0"))
+    wanted = {
+        "west": (x0, low, x0 + span, high),
+        "east": (x1 - span, low, x1, high),
+        "root": (centre_x - root_span / 2, centre_y - root_height / 2,
+                 centre_x + root_span / 2, centre_y + root_height / 2),
+    }
+    parts = {part for _, _, part, _ in entries}
+    for part in ("west", "east", "root"):
+        report.check(part in parts, f"top settings fence registers in the {part} part")
+    for name, patterns, part, mode in entries:
+        if part not in wanted:
+            continue
+        box = wanted[part]
+        report.check(mode == "fence", f"top unit {name} is fenced in the {part} part (setting {mode})")
+        regions = design["regions"].get(name, [])
+        fits = bool(regions) and all(box[0] - 0.01 <= r[0] and r[2] <= box[2] + 0.01
+                                     and box[1] - 0.01 <= r[1] and r[3] <= box[3] + 0.01 for r in regions)
+        report.check(fits, f"top region {name} lies in the {part} box {box[0]:.1f} {box[1]:.1f} {box[2]:.1f} {box[3]:.1f}"
+                     + ("" if regions else " (no such region)"))
+        names = [n for n in design["components"]
+                 if design["components"][n]["master"].startswith(("SDF", "DFF", "ICG"))
+                 and any(fnmatch.fnmatchcase(n, p.replace("[", "[[]")) for p in patterns.split())]
+        group = design["groups"].get(name, {"members": set()})["members"]
+        outside = []
+        for reg in names:
+            c = design["components"][reg]
+            if c["x"] is None or not (box[0] - 0.01 <= c["x"] <= box[2] and box[1] - 0.01 <= c["y"] <= box[3]):
+                outside.append(reg)
+        report.check(bool(names) and not outside,
+                     f"top unit {name}: {len(names) - len(outside)} of {len(names)} registers and gates in the {part} box"
+                     + (f", {outside[0]} outside" if outside else ""))
+        missing = [n for n in names if n not in group]
+        report.check(bool(names) and not missing, f"top unit {name}: every register in group {name} "
+                     f"({len(missing)} not" + (f", such as {missing[0]}" if missing else "") + ")")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top-def", default=os.path.join(ROOT, "build/imd3cal/3_place.def"))
+    parser.add_argument("--top-def", default=os.path.join(ROOT, "build/imd3cal/final.def"))
     parser.add_argument("--bank-def", default=os.path.join(ROOT, "build/cal_bank/2_floorplan.def"))
-    parser.add_argument("--bank-place-def", default=os.path.join(ROOT, "build/cal_bank/3_place.def"))
+    parser.add_argument("--bank-place-def", default=os.path.join(ROOT, "build/cal_bank/final.def"))
     parser.add_argument("--bank-lef", default=os.path.join(ROOT, "build/cal_bank/views/cal_bank.lef"))
     parser.add_argument("--top-settings", default=os.path.join(ROOT, "flow/imd3cal/settings.tcl"))
     parser.add_argument("--bank-settings", default=os.path.join(ROOT, "flow/cal_bank/settings.tcl"))

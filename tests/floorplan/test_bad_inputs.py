@@ -13,9 +13,9 @@ ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
 CHECK = os.path.join(HERE, "check_floorplan.py")
 
 INPUTS = {
-    "top_def": "build/imd3cal/3_place.def",
+    "top_def": "build/imd3cal/final.def",
     "bank_def": "build/cal_bank/2_floorplan.def",
-    "bank_place_def": "build/cal_bank/3_place.def",
+    "bank_place_def": "build/cal_bank/final.def",
     "bank_lef": "build/cal_bank/views/cal_bank.lef",
     "top_settings": "flow/imd3cal/settings.tcl",
     "bank_settings": "flow/cal_bank/settings.tcl",
@@ -67,6 +67,21 @@ def chain_cut(text):
     return re.sub(r"(- scan_out\[0\] \( PIN scan_out\[0\] \)) \( \S+ Y \)", r"\1", text)
 
 
+def input_register_inward(text):
+    pattern = r"(- u_writer\.tx_valid_q\S* \S+ \+ (?:PLACED|FIXED) \( )\d+( \d+ \))"
+    return re.sub(pattern, r"\g<1>200016\g<2>", text, count=1)
+
+
+def bank_off_track(text):
+    def shift(match):
+        return f"{match.group(1)}{int(match.group(2)) + 24}{match.group(3)}"
+    return re.sub(r"(- u_bank4 cal_bank \+ FIXED \( )(\d+)( \d+ \))", shift, text)
+
+
+def bump_off_strap(text):
+    return re.sub(r'\["M9", ([\d.]+), ', lambda m: f'["M9", {float(m.group(1)) + 3:g}, ', text, count=1)
+
+
 # input, change, failure that must be printed
 CASES = [
     ("top_def", square_die, "FAIL  top die"),
@@ -79,7 +94,12 @@ CASES = [
     ("bank_def", sram_turned, "FAIL  bank SRAM u_obs0.u_ram (N) has its pins on the west"),
     ("bank_lef", tap_pins_outboard, "FAIL  bank tap_in pins between"),
     ("bank_place_def", chain_cut, "FAIL  bank: chain 0 enters"),
+    ("top_def", input_register_inward, "FAIL  top unit west_ports:"),
+    ("top_def", bank_off_track, "FAIL  top bank u_bank4 (S) has its pins on their tracks"),
 ]
+
+BUMPS = os.path.join(ROOT, "flow", "imd3cal", "bumps.py")
+CONFIG = "signoff/imd3cal.toml"
 
 
 def main():
@@ -109,8 +129,23 @@ def main():
             print(("pass  " if caught else "FAIL  ") + f"{change.__name__}: exit {result.returncode}, "
                   + ("reports '" + expected + "'" if caught else "missing '" + expected + "'"))
             failures += not caught
+
+        # A bump source moved off its strap must fail the bump check
+        with open(os.path.join(ROOT, CONFIG)) as handle:
+            original = handle.read()
+        bad = bump_off_strap(original)
+        target = os.path.join(scratch, "bump_off_strap.toml")
+        with open(target, "w") as handle:
+            handle.write(bad)
+        result = subprocess.run([sys.executable, BUMPS, "--check", "--config", target,
+                                 "--def", os.path.join(ROOT, INPUTS["top_def"])], capture_output=True, text=True)
+        caught = bad != original and result.returncode != 0 and "FAIL  VDD" in result.stdout
+        print(("pass  " if caught else "FAIL  ") + f"bump_off_strap: exit {result.returncode}, "
+              + ("reports 'FAIL  VDD'" if caught else "missing 'FAIL  VDD'"))
+        failures += not caught
         shutil.rmtree(scratch, ignore_errors=True)
-    print(f"bad inputs: {len(CASES) - failures} of {len(CASES)} refused")
+    total = len(CASES) + 1
+    print(f"bad inputs: {total - failures} of {total} refused")
     return 1 if failures else 0
 
 
