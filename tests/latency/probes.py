@@ -6,7 +6,7 @@ import re
 import sys
 
 BANKS = 6
-FLOP = re.compile(r"^\s*((?:DFF|SDF)\w+)\s+(\\\S+\s|[A-Za-z_][A-Za-z0-9_$]*)\s*\(([^;]*)\);", re.M)
+FLOP = re.compile(r"^[ \t]*((?:DFF|SDF)\w+)\s+(\\\S+\s|[A-Za-z_][A-Za-z0-9_$]*)\s*\(([^;]*)\);", re.M)
 REGISTER = re.compile(r"^(?P<name>.+?)(?:\[(?P<bit>\d+)\])?\$_\w+$")
 
 # register, width, the bits that the measurement needs

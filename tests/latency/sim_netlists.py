@@ -7,9 +7,9 @@ import re
 import sys
 
 BANKS = 6
-PHYSICAL = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\([^;]*\);\s*$", re.M)
+PHYSICAL = re.compile(r"^[ \t]*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\([^;]*\);[ \t]*\n", re.M)
 NAME = r"(?:\\\S+\s|[A-Za-z_][A-Za-z0-9_$]*)"
-FLOP = re.compile(r"^(\s*)((?:DFF|SDF)\w+)\s+(" + NAME + r")\s*\(([^;]*)\);", re.M)
+FLOP = re.compile(r"^([ \t]*)((?:DFF|SDF)\w+)\s+(" + NAME + r")\s*\(([^;]*)\);", re.M)
 
 
 def module_text(text, name):
@@ -83,7 +83,7 @@ def main():
 
     # Point each bank instance of the top at its own copy
     for index in range(BANKS):
-        top, found = re.subn(r"^(\s*)cal_bank(\s+u_bank" + str(index) + r"\s*\()",
+        top, found = re.subn(r"^([ \t]*)cal_bank(\s+u_bank" + str(index) + r"\s*\()",
                              r"\1cal_bank_copy" + str(index) + r"\2", top, flags=re.M)
         if found != 1:
             sys.exit(f"sim_netlists: {found} instances u_bank{index} of cal_bank in {args.top}")
