@@ -1,10 +1,10 @@
 # Equivalence of the netlists with the RTL
 
-# Last placed stage of each level and the netlist or database it leaves
-EQUIV_BANK_PLACED_STAGE ?= $(BANK_BUILD)/3_place.def
-EQUIV_BANK_PLACED ?= $(BANK_BUILD)/3_place.v
-EQUIV_TOP_PLACED_STAGE ?= $(TOP_BUILD)/place.def
-EQUIV_TOP_PLACED ?= $(TOP_BUILD)/place.odb
+# Last stage of each level and the netlist or database it leaves
+EQUIV_BANK_PLACED_STAGE ?= $(BANK_BUILD)/final.def
+EQUIV_BANK_PLACED ?= $(BANK_BUILD)/final.v
+EQUIV_TOP_PLACED_STAGE ?= $(TOP_BUILD)/final.def
+EQUIV_TOP_PLACED ?= $(TOP_BUILD)/final.odb
 EQUIV_TOP_VT ?= RVT LVT SLVT
 
 # Stage outputs asked of the flow before each check, in order. The top's
