@@ -46,9 +46,12 @@ module imd3cal_tb;
   localparam int STIM_RUNS = 2;
   localparam int STIM_PEAKS = 3;
   localparam int STIM_REPLAY = 4;
+  localparam int STIM_BOUNDARY = 5;
   localparam int OBS_LOOP = 0;
   localparam int OBS_MIRROR = 1;
   localparam int OBS_RANDOM = 2;
+  localparam int OBS_TURNS = 3;
+  localparam int OBS_GAIN = 4;
 
   // engine states as seen from the ports
   localparam int T_OFF = 0;
@@ -589,6 +592,8 @@ module imd3cal_tb;
   real b3_q = -0.03;
   real noise_lsb = 4.0;
   int obs_lag = 37;
+  longint obs_gain_i = 16384;
+  longint obs_gain_q = 0;
   logic [23:0] dac_thresh [7];
 
   real fir [TAPS];
@@ -618,6 +623,13 @@ module imd3cal_tb;
   logic [63:0] replay_obs [CAPTURE_WORDS];
   int replay_index = 0;
 
+  // 12-bit samples whose cubic reference lies within 4 of a rounding step
+  localparam int EDGE_SPAN = 256;
+  localparam int EDGE_MAX = 2048;
+  longint edge_a [EDGE_MAX];
+  longint edge_b [EDGE_MAX];
+  int edge_count = 0;
+
   bit tx_on = 0;
   bit obs_on = 0;
   bit valids_forced_low;
@@ -640,6 +652,24 @@ module imd3cal_tb;
     for (int k = 0; k < 16; k++) begin
       angle_cos[k] = $cos(6.283185307179586 * (real'(k) + 0.3) / 16.0);
       angle_sin[k] = $sin(6.283185307179586 * (real'(k) + 0.3) / 16.0);
+    end
+  endfunction
+
+  // list the pairs (a, b) where a*p + 2048 lies within 4 of a multiple of 4096
+  function automatic void setup_edges();
+    longint p;
+    longint r;
+    edge_count = 0;
+    for (longint a = -EDGE_SPAN; a < EDGE_SPAN; a++) begin
+      for (longint b = -EDGE_SPAN; b < EDGE_SPAN; b++) begin
+        p = (a * a + b * b + 1024) >> 11;
+        r = ((a * p + 2048) % 4096 + 4096) % 4096;
+        if (p > 0 && (r < 4 || r >= 4092) && edge_count < EDGE_MAX) begin
+          edge_a[edge_count] = a;
+          edge_b[edge_count] = b;
+          edge_count++;
+        end
+      end
     end
   endfunction
 
@@ -683,6 +713,16 @@ module imd3cal_tb;
         if (pick < 4) begin
           xi = (pick[0]) ? -32768 : 32767;
           xq = (pick[1]) ? -32768 : 32767;
+        end
+      end
+      STIM_BOUNDARY: begin
+        pick = int'(next_stim() % longint'(2 * edge_count));
+        if (pick < edge_count) begin
+          xi = 16 * edge_a[pick];
+          xq = 16 * edge_b[pick];
+        end else begin
+          xi = 16 * edge_b[pick - edge_count];
+          xq = 16 * edge_a[pick - edge_count];
         end
       end
       default: ;
@@ -750,7 +790,10 @@ module imd3cal_tb;
     longint uq;
     longint yi;
     longint yq;
+    longint ri;
+    longint rq;
     longint t;
+    int turn;
     if (stim_kind == STIM_REPLAY) begin
       tx_word = replay_tx[replay_index];
       obs_word = replay_obs[replay_index];
@@ -775,6 +818,32 @@ module imd3cal_tb;
         OBS_RANDOM: begin
           yi = stim_uniform(32767);
           yq = stim_uniform(32767);
+        end
+        OBS_TURNS: begin
+          // mostly the delayed sample itself, else a quarter or half turn of it
+          ri = (t >= obs_lag) ? tx_ring_i[(t - obs_lag) % 128] : 0;
+          rq = (t >= obs_lag) ? tx_ring_q[(t - obs_lag) % 128] : 0;
+          turn = int'(next_stim() % 20);
+          if (turn < 11) begin
+            yi = ri;
+            yq = rq;
+          end else if (turn < 16) begin
+            yi = sat(-rq, 16);
+            yq = ri;
+          end else if (turn < 19) begin
+            yi = rq;
+            yq = sat(-ri, 16);
+          end else begin
+            yi = sat(-ri, 16);
+            yq = sat(-rq, 16);
+          end
+        end
+        OBS_GAIN: begin
+          // the estimate of a known gain, exact in 12 bits, plus an error of up to 3 LSB
+          ri = (t >= obs_lag) ? round12(16'(tx_ring_i[(t - obs_lag) % 128])) : 0;
+          rq = (t >= obs_lag) ? round12(16'(tx_ring_q[(t - obs_lag) % 128])) : 0;
+          yi = sat(((obs_gain_i * ri - obs_gain_q * rq + 8192) >>> 14) + stim_uniform(3), 12) * 16;
+          yq = sat(((obs_gain_i * rq + obs_gain_q * ri + 8192) >>> 14) + stim_uniform(3), 12) * 16;
         end
         default: begin
           yi = (t >= obs_lag) ? y_ring_i[(t - obs_lag) % 128] : 0;
@@ -2051,6 +2120,33 @@ module imd3cal_tb;
     write_ctrl(CTRL_APPLY);
     wait_burst_end();
     expect_dac_in_use();
+    lag_scan();
+  endtask
+
+  // every lag in turn the best of a capture, with its magnitude read back
+  task automatic lag_scan();
+    stim_kind = STIM_UNIFORM;
+    stim_span = 4096;
+    obs_kind = OBS_TURNS;
+    obs_lag = 0;
+    reg_write(ADDR_LAG_FLOOR, 0);
+    enable(CTRL_AUTO_APPLY | CTRL_AUTO_LAG);
+    for (int l = 0; l < LAGS; l++) begin
+      wait_state(T_POST, 8000 + read_cycles, "the end of a scan capture");
+
+      // move the lag during the correlation, before the next word 0
+      if (exp_lag_result[5:0] != 6'(l) || !exp_lag_result[31])
+        fail($sformatf("bench: scan capture at lag %0d gave LAG_RESULT %h", l, exp_lag_result));
+      if (l < LAGS - 1)
+        obs_lag = l + 1;
+      wait_commits(1);
+      check_reg(ADDR_LAG_RESULT);
+      check_reg(ADDR_LAG_USED);
+    end
+    disable_engine();
+    wait_burst_end();
+    check_coefs();
+    note($sformatf("lag scan: %0d lags each the best", LAGS));
   endtask
 
   // release a core reset and access the bridge in the first pclk cycle after it
@@ -2376,6 +2472,40 @@ module imd3cal_tb;
     check_coefs();
     note($sformatf("saturations: gain %0d high %0d low, cubic %0d high %0d low", sat_high_gain, sat_low_gain,
                    sat_high_cubic, sat_low_cubic));
+    cubic_edges();
+  endtask
+
+  // cubic references at their rounding steps, and gains whose Booth digits are all two
+  task automatic cubic_edges();
+    longint gains [2] = '{26214, -26215};
+    int saturations;
+    disable_engine();
+    wait_burst_end();
+    setup_edges();
+    if (edge_count < 200)
+      fail($sformatf("bench: only %0d samples at a rounding step of the cubic reference", edge_count));
+    program_thresholds(14);
+    program_step(14'h0E3F);
+    obs_lag = 3;
+    reg_write(ADDR_LAG, 3);
+    stim_kind = STIM_BOUNDARY;
+    obs_kind = OBS_GAIN;
+    saturations = sat_high_gain + sat_low_gain + sat_high_cubic + sat_low_cubic;
+    for (int g = 0; g < 2; g++) begin
+      obs_gain_i = gains[g];
+      obs_gain_q = gains[g];
+      reg_write(ADDR_COEF0, pack(gains[g], gains[g]));
+      for (int k = 1; k < COEFS; k++)
+        reg_write(ADDR_COEF0 + 12'(4 * k), 32'h0);
+      enable(CTRL_AUTO_APPLY);
+      wait_commits(2);
+      disable_engine();
+      wait_burst_end();
+      check_coefs();
+    end
+    if (sat_high_gain + sat_low_gain + sat_high_cubic + sat_low_cubic != saturations)
+      fail("bench: a coefficient saturated at the rounding steps");
+    note($sformatf("cubic rounding steps: %0d sample pairs, gains %0d and %0d", edge_count, gains[0], gains[1]));
   endtask
 
   // ENABLE cleared before and after the commit, and rst_n during the burst
