@@ -6,26 +6,27 @@ inside the bank and the wires on both sides of its pins. This run times the
 assembled design flat, with each bank linked as its netlist, so that every
 crossing is timed from register to register and each block's hold margin is
 seen (specification, Budgets). The figures come from ``make flat-timing``
-with ``CHECKS_BANK_DEF`` and ``CHECKS_TOP_DEF`` pointing at copies of the
-bank's routed ``final.def`` (7096256ed14a) and the top's placed
-``3_place.def`` (96d6e997ad5e) taken together. The top was neither routed nor given a clock tree yet.
+with ``CHECKS_BANK_DEF`` and ``CHECKS_TOP_DEF`` pointing at copies of both
+levels' routed ``final.def``, the bank's (7096256ed14a) and the top's
+(d7f86c9cf49d), taken together.
 
 How it is run
 -------------
 
 ``tests/flat_timing/level_parasitics.tcl`` writes each level's netlist from
 its layout, and its parasitics: extracted where the layout has routed wires,
-estimated from the placement where it has none. Sign-off's netlists and SPEF
-of a whole run are read in their place once both levels have them.
+estimated from the placement where it has none. It also notes whether the
+layout has its clock tree. Sign-off's netlists and SPEF of a whole run are
+read in their place once both levels have them; no whole run had left them
+at this time.
 
 ``tests/flat_timing/flat_timing.tcl`` then runs one session for each mode and
 corner. It reads the corner's cell Liberty and the SRAM's view, never the
 bank's timing view, links the top with ``u_bank0`` to ``u_bank5`` as
 netlists, reads the top's SPEF and the bank's SPEF once for each instance
 with ``-path``, and loads the top's SDC of the mode. Clocks are propagated
-only where both levels are extracted; in this run they were ideal. A session
-fails when a loaded driver lacks parasitics, and the summary fails on any
-negative slack.
+once both levels have a tree, as here. A session fails when a loaded driver
+lacks parasitics, and the summary fails on any negative slack.
 
 .. list-table::
    :header-rows: 1
@@ -34,14 +35,13 @@ negative slack.
      - Layout
      - Parasitics
    * - Bank
-     - ``final.def``, routed
+     - ``final.def``, routed, with its tree
      - extracted, 47,417 nets
    * - Top
-     - ``3_place.def``, placed
-     - estimated from the placement
+     - ``final.def``, routed, with its tree
+     - extracted
 
-Of the 479 drivers without parasitics or with only some, 33 drive constant
-nets from tie cells and the rest drive no load, so no switching load was
+All 431 drivers without parasitics drive no load, so no switching load was
 left unannotated.
 
 Results
@@ -59,108 +59,107 @@ Results
      - Hold inside a bank (ps)
    * - func
      - SS
-     - +1.6
-     - +36.0
-     - +39.0
-     - +74.4
-     - +36.0
+     - +3.2
+     - +17.3
+     - +18.4
+     - +83.6
+     - +25.1
    * - func
      - FF
-     - +144.6
-     - +13.3
-     - +296.4
-     - +36.3
-     - +13.3
+     - +147.1
+     - +6.2
+     - +309.4
+     - +37.4
+     - +7.5
    * - shift
      - SS
-     - +1,830.8
-     - +36.0
-     - +2,084.7
-     - +74.4
-     - +36.0
+     - +1,907.3
+     - +17.3
+     - +2,094.1
+     - +83.6
+     - +25.1
    * - shift
      - FF
-     - +2,116.6
-     - +13.3
-     - +2,265.1
-     - +36.3
-     - +13.3
+     - +2,178.9
+     - +6.2
+     - +2,269.1
+     - +37.4
+     - +7.5
 
-The check passes in both modes at both corners, with 1.6 ps of setup slack
-left at SS. The worst setup paths lie inside the top, in the LMS update's
-product tree, and the worst crossings are the configuration and read
-address buses into bank 0::
+The check passes in both modes at both corners. The worst setup path runs
+from the observation input port into the capture writer, and the worst
+crossing is the reference read address into bank 5::
 
-   worst setup      1.6 u_update.sum_q[18]$_DFF_P_/QN -> u_update.u_product_q.level4_q[0][18]$_DFF_P_/D
-   crossing setup     39.0 u_config.cfg_data[14]$_DFFE_PP_/QN -> u_bank0/cfg_data_q[14]$_DFF_P_/D
-   crossing setup     43.0 u_reader.rd_ref_addr[1]$_DFFE_PP_/QN -> u_bank0/rd_ref_addr_q[1]$_DFF_P_/D
-   inside setup     20.1 u_bank0/g_lane[0].u_lane.x4_i[8]$_DFF_P_/QN -> u_bank0/g_lane[0].u_lane.cube_hi_i[16]$_DFF_P_/D
+   worst setup      3.2 obs_data[51] -> u_writer.obs_data_q[51]$_DFFE_PP_/D
+   worst setup      4.7 u_update.pair_i[2][32]$_DFF_P_/QN -> u_update.sum_i[37]$_DFF_P_/D
+   crossing setup     18.4 u_reader.rd_ref_addr[0]$_DFFE_PP_/QN -> u_bank5/rd_ref_addr_q[0]$_DFF_P_/D
+   inside setup      6.4 u_bank5/g_lane[1].u_lane.u_acc.linear_acc_q[1]$_DFFE_PP_/QN -> u_bank5/g_lane[1].u_lane.u_acc.linear_acc_q[35]$_DFFE_PP_/D
 
-The worst hold is +13.3 ps at FF, on the same scan path in each bank, so
-every bank keeps more than its 6 ps of margin in this run::
+The worst hold, +6.2 ps at FF, is a scan path inside the top's crossbar.
+The worst hold at an end inside a bank is +7.5 ps, on the same scan path in
+each bank, so every bank keeps its 6 ps of margin, with 1.5 ps to spare::
 
-   inside hold     13.3 u_bank0/g_lane[0].u_lane.hold_pipe[1][6]$_DFF_P_/QN -> u_bank0/g_lane[0].u_lane.hold_pipe[0][9]$_DFF_P_/SI
+   worst hold      6.2 u_crossbar.xb_data[136]$_DFF_P_/QN -> u_crossbar.xb_data[159]$_DFF_P_/SI
+   inside hold      7.5 u_bank0/g_lane[1].u_lane.hold_pipe[1][18]$_DFF_P_/QN -> u_bank0/g_lane[1].u_lane.ex_hi[1][13]$_DFF_P_/SI
 
-An earlier run on the same bank and the top's previous placement failed.
-Its worst paths were also in the LMS update (−86.9 ps, from
-``u_update.pair_q[2][8]`` to ``u_update.sum_q[21]``), and 17 of its
-twenty worst crossings missed, by up to 38.1 ps, into banks 3, 2 and 0. On
-the worst of them, ``u_config.cfg_data[22]`` into bank 3, the top's last
-buffer switched 489 ps after the clock, 82 ps past the 407 ps that the port
-budget leaves the top for its clock-to-output and wire, while the wire into
-the pin and the bank's buffers took 169 ps, within the bank's 271 ps. Those misses were the top's, and its new
-placement removed them; the bank did not change between the two runs.
+Earlier runs
+------------
+
+The same bank was timed with the top at two earlier stages. With the top
+placed (3_place.def 96d6e997ad5e), its parasitics estimated and the clocks
+ideal, every check passed, with +1.6 ps of setup at func SS. With the top's
+clock tree built (4_cts.def 7739b17b9182), still on estimated parasitics,
+the clocks were propagated for the first time, and the crossings from the
+banks' ``obs_data`` and ``acc_out`` registers into the crossbar and the LMS
+update missed hold by up to 31.9 ps at FF, where the capturing registers at
+the top were clocked later than the launching ones in the banks::
+
+   crossing hold    -31.9 u_bank1/u_read.obs_data[32]$_SDFF_PP0_/QN -> u_crossbar.slot_data[3][0]$_DFF_P_/D
+   crossing hold    -31.5 u_bank2/u_readout.acc_out[39]$_DFF_P_/QN -> u_update.in_q[2][3]$_DFF_P_/D
+
+Setup then missed by 20.6 ps at SS, from ``u_reset_control.gates_open`` to
+``u_gate_control.bank_enable[0]``. The top's routing and repair cleared
+both.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode and corner
-     - Setup before (ps)
-     - Setup now (ps)
-     - Hold before (ps)
-     - Hold now (ps)
-   * - func SS
-     - −86.9
+   * - Top
+     - func SS setup (ps)
+     - func FF hold (ps)
+     - Crossing hold at FF (ps)
+   * - Placed, ideal clocks
      - +1.6
-     - +19.6
-     - +36.0
-   * - func FF
-     - +130.1
-     - +144.6
-     - +5.7
      - +13.3
-   * - shift SS
-     - +1,924.7
-     - +1,830.8
-     - +20.4
-     - +36.0
-   * - shift FF
-     - +2,168.9
-     - +2,116.6
-     - +5.7
-     - +13.3
+     - +36.3
+   * - Tree built, estimated wires
+     - −20.6
+     - −31.9
+     - −31.9
+   * - Routed
+     - +3.2
+     - +6.2
+     - +37.4
 
-A first run, on the placed bank and an older placement of the top, read
-−66.4 ps of setup at func SS, and a second, on an older routed bank and
-placement of the top, −1,081.8 ps, where the top's ``acc_sel`` and
-``wr_ref`` registers reached banks 5 and 0 through buffers that drove 38 to
-61 fF with slews up to 480 ps.
+Runs on older layouts of both levels failed by up to 1,081.8 ps of setup,
+on crossings from the top's ``acc_sel``, ``wr_ref`` and ``cfg_data``
+registers and in the LMS update's adder tree. The top's later placements
+removed those misses.
 
 Self test
 ---------
 
 ``make flat-timing-selftest`` times func at SS with every capacitance of the
 bank's SPEF scaled by 20. The summary, which passes on the plain run, failed
-on negative slack, and the worst setup slack fell from +1.6 ps to
-−3,273.8 ps, which shows that the bank's parasitics are read into every
+on negative slack, and the worst setup slack fell from +3.2 ps to
+−3,319.2 ps, which shows that the bank's parasitics are read into every
 instance.
 
 Not checked
 -----------
 
-The clocks were ideal, because the top has no tree yet, so skew between the
-top's and the banks' registers is not in these figures. Only the top's SDC
-is loaded, so the bank's own extra derate on the SRAM's setup checks
-(10% on ``fakeram_256x64``) does not apply inside the banks in this run.
-The typical corner is not run. The run is to be repeated on the routed top
-and on sign-off's extraction.
+Only the top's SDC is loaded, so the bank's own extra derate on the SRAM's
+setup checks (10% on ``fakeram_256x64``) does not apply inside the banks in
+this run. The typical corner is not run. Sign-off's own extraction was not
+available, so the SPEF is the one that the check extracts from each
+``final.def``.

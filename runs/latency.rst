@@ -5,9 +5,10 @@ The specification gives six cycles from the observation read-address
 register to the lane input register, identical for every bank, within a
 bound of seven (specification, Observation read latency). This record
 measures that path on the netlists. The figures come from ``make latency``
-with ``CHECKS_BANK_DEF`` and ``CHECKS_TOP_DEF`` pointing at copies of the
-bank's routed ``final.def`` (7096256ed14a) and the top's placed
-``3_place.def`` (96d6e997ad5e) taken together. The top was not routed yet.
+with ``CHECKS_BANK_DEF`` and ``CHECKS_TOP_DEF`` pointing at copies of both
+levels' routed ``final.def``, the bank's (7096256ed14a) and the top's
+(d7f86c9cf49d), taken together. Runs on the same bank with the top's
+placement, and on older layouts of both levels, gave the same counts.
 
 How it is measured
 ------------------

@@ -5,10 +5,9 @@ Standard-cell power while idle must be at most 15% of that during sustained
 iterations, measured on the final netlist from the testbench's two windows at
 SS 0.63 V 100 C, with TT recorded too (specification, Clock gating and idle
 power). The figures below come from ``make power`` with ``CHECKS_BANK_DEF``
-and ``CHECKS_TOP_DEF`` pointing at copies of the bank's routed
-``final.def`` (7096256ed14a) and the top's placed ``3_place.def``
-(96d6e997ad5e) taken together. The top was not routed yet, so this is not
-the final netlist that the specification names.
+and ``CHECKS_TOP_DEF`` pointing at copies of both levels' routed
+``final.def``, the bank's (7096256ed14a) and the top's (d7f86c9cf49d), taken
+together.
 
 How it is measured
 ------------------
@@ -32,24 +31,22 @@ and printed its windows:
      - 3,785.813
      - 4,500
    * - Sustained, back-to-back iterations
-     - 6,356.789
-     - 13,811.399
-     - 10,995
+     - 6,357.467
+     - 13,814.111
+     - 10,998
 
 A second run with the same seed dumps the nets of the top and of each bank,
 not the cells' insides, during both windows (``tests/power/power_dump.sv``),
-and must print the same window figures as the first. The dump holds about
-1.01 GB and took about 3 minutes on 3 threads.
+and must print the same window figures as the first. The dump holds 1.13 GB.
 
 Each window is then reported at each corner in a session of its own
 (``tests/power/power.tcl``): the corner's cell Liberty, the bank linked as a
-netlist into all six instances, each level's parasitics (the bank's
-extracted from its routed wires and read once for each instance, the top's
-estimated from its placement), the functional constraints and the window's
-part of the dump, read with its nets. Every one of the 1,225,409 pins took
-its activity from the dump. The standard-cell power is the sum of the
-sequential, combinational and clock groups, so the 24 SRAMs (macro group)
-are left out.
+netlist into all six instances, each level's parasitics extracted from its
+routed wires (the bank's read once for each instance), the functional
+constraints and the window's part of the dump, read with its nets. Every one
+of the 1,247,734 pins took its activity from the dump. The standard-cell
+power is the sum of the sequential, combinational and clock groups, so the
+24 SRAMs (macro group) are left out.
 
 Results
 -------
@@ -66,32 +63,32 @@ Results
      - Cell leakage (mW)
    * - SS
      - idle
-     - 3.348
-     - 2.115
-     - 0.116
-     - 5.579
-     - 2.475
+     - 4.054
+     - 4.097
+     - 2.022
+     - 10.172
+     - 3.843
    * - SS
      - sustained
-     - 31.870
-     - 22.929
-     - 10.586
-     - 65.384
-     - 2.383
+     - 33.370
+     - 26.121
+     - 13.948
+     - 73.439
+     - 3.563
    * - TT
      - idle
-     - 3.698
-     - 0.477
-     - 0.016
-     - 4.192
-     - 0.264
+     - 4.328
+     - 1.614
+     - 2.415
+     - 8.357
+     - 0.482
    * - TT
      - sustained
-     - 39.594
-     - 26.231
-     - 13.407
-     - 79.232
-     - 0.261
+     - 40.900
+     - 28.784
+     - 17.639
+     - 87.323
+     - 0.451
 
 .. list-table::
    :header-rows: 1
@@ -100,18 +97,27 @@ Results
      - Idle over sustained
      - Limit
    * - SS 0.63 V 100 C
-     - 8.53%
+     - 13.85%
      - 15%
    * - TT
-     - 5.29%
+     - 9.57%
      - none, recorded
 
-The limit is met at SS with 6.5 points to spare. Leakage is 44% of the idle
-power at SS and 6% at TT, with no SLVT cells in the bank and 49% LVT. Most
-of the rest is the flops' own power, 2.88 mW at SS besides their leakage. A flop whose clock is stopped draws almost none, so this is
-the power of the registers that stay clocked while idle.
+The limit is met at SS, with 1.15 points to spare. The margin shrank when
+the top was routed: on the same bank with the top's placement
+(``3_place.def`` 96d6e997ad5e, no top tree, estimated wires) the ratio was
+8.53% at SS and 5.29% at TT, with 5.58 mW of idle cell power at SS. The
+routed top adds 4.59 mW to the idle window at SS and 8.06 mW to the
+sustained one. Two parts of it weigh on the idle window:
 
-Earlier runs on older layouts of both levels read as follows.
+- The clock group rose from 0.12 to 2.02 mW. It is the top's new clock
+  tree, whose root and trunk run while the engine idles.
+- Combinational leakage rose from 1.90 to 3.08 mW, with the top's SLVT cells
+  up from 4,268 to 14,425 (see the threshold flavour record).
+
+Recovering Vt on the routed top would lower the leakage and widen the
+margin. The rest of the idle power is mostly the flops' own internal power,
+3.32 mW at SS, from the registers that stay clocked while idle.
 
 .. list-table::
    :header-rows: 1
@@ -125,12 +131,15 @@ Earlier runs on older layouts of both levels read as follows.
    * - Second routed bank, older placed top
      - 8.92%
      - 6.15%
-   * - This run's bank, the top's previous placement
+   * - This bank, the top's previous placement
      - 8.52%
      - 5.48%
-   * - This run
+   * - This bank, the top's last placement
      - 8.53%
      - 5.29%
+   * - This bank, the routed top
+     - 13.85%
+     - 9.57%
 
 Self test
 ---------
@@ -143,8 +152,7 @@ window. The summary failed on it as it must::
 Not checked
 -----------
 
-The top's netlist and parasitics are those of its placement, without a clock
-tree, so the clock group of the top's own logic is missing and the ratio will
-move once the top is routed. The SRAM views are typical only and are left
-out of the ratio as the specification asks. Glitches are not counted, since
-the simulation has no cell delays.
+The SRAM views are typical only and are left out of the ratio as the
+specification asks. Glitches are not counted, since the simulation has no
+cell delays. Sign-off's own extraction was not available, so the parasitics
+are those that the check extracts from each ``final.def``.

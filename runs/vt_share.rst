@@ -4,10 +4,10 @@ Threshold flavour shares
 This record gives the SLVT and LVT shares of both levels against the cap of
 25% SLVT cells at each level (specification, Budgets). The figures come from
 ``make vt-share`` with ``CHECKS_BANK_DEF`` and ``CHECKS_TOP_DEF`` pointing at
-copies of the bank's routed ``final.def`` (7096256ed14a) and the top's placed
-``3_place.def`` (96d6e997ad5e) taken together, whose netlists the check
-writes, and with ``CHECKS_BANK_SYNTH`` and ``CHECKS_TOP_SYNTH`` at copies of
-both levels' synthesized netlists taken at the same time. The top was not routed yet.
+copies of both levels' routed ``final.def``, the bank's (7096256ed14a) and
+the top's (d7f86c9cf49d), whose netlists the check writes, and with
+``CHECKS_BANK_SYNTH`` and ``CHECKS_TOP_SYNTH`` at copies of both levels'
+synthesized netlists taken at the same time.
 
 How the cells are counted
 -------------------------
@@ -39,13 +39,13 @@ Results
      - 0
      - 48.6%
      - 0.0%
-   * - Top, placed
-     - 44,762
-     - 28,617
-     - 11,877
-     - 4,268
-     - 26.5%
-     - 9.5%
+   * - Top, routed
+     - 55,936
+     - 30,401
+     - 11,110
+     - 14,425
+     - 19.9%
+     - 25.8%
    * - Bank, synthesized
      - 40,344
      - 23,577
@@ -54,20 +54,27 @@ Results
      - 41.6%
      - 0.0%
    * - Top, synthesized
-     - 39,357
-     - 27,760
-     - 11,597
+     - 39,412
+     - 27,973
+     - 11,439
      - 0
-     - 29.5%
+     - 29.0%
      - 0.0%
 
-Both levels are well inside the cap. The bank's LVT share rose from 41.6% at
-synthesis to 48.6% after repair and routing, and the top's placement added
-4,268 SLVT cells where synthesis used none. The top's SLVT share grew over
-its last three placements, from 4.0% to 6.7% and now 9.5%, while the bank's
-stayed at none. The LVT share is not capped, but
-it sets the idle leakage, so it is the figure to watch when Vt is recovered
-by slack after routing.
+The check fails on the routed top::
+
+   top_final                   55936   30401   11110   14425    19.9    25.8
+   vt share: top_final: FAIL, SLVT share 25.79% is above 25%
+
+Synthesis of the top uses no SLVT cell. Its placement brought the share to
+9.5% (4,268 of 44,762 cells on ``3_place.def`` 96d6e997ad5e), and the clock
+tree, routing and repair to 25.8%, while the cell count grew by 11,174. The
+top's own final summary gives the same count. The share must come down on
+the routed top, by the recovery of Vt by slack that the specification
+foresees after routing, and the check fails until it does. The bank is inside the cap with
+no SLVT cell, though its LVT share rose from 41.6% at synthesis to 48.6%.
+
+Earlier placements of the top read 4.0%, 6.7% and 9.5% SLVT.
 
 Self test
 ---------
@@ -77,9 +84,3 @@ in a copy. The check failed on it as it must::
 
    bank_slvt                   43785       0   21267   22518    48.6    51.4
    vt share: bank_slvt: FAIL, SLVT share 51.43% is above 25%
-
-Not yet checked
----------------
-
-The routed top and sign-off's final netlists did not exist at this run. The
-check reads them by the same targets once they do.
