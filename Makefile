@@ -12,6 +12,10 @@ include flow/imd3cal/imd3cal.mk
 include tb/bench.mk
 include flow/equiv.mk
 include tests/scan/scan.mk
+include tests/flat_timing/flat_timing.mk
+include tests/latency/latency.mk
+include tests/power/power.mk
+include tests/vt_share/vt_share.mk
 
 .PHONY: all test signoff clean ci-flow ci-floorplan handoff
 
