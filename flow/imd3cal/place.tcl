@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 read_views
 read_db [file join $build_dir 2_floorplan.odb]
 read_sdc [file join $root flow constraints imd3cal_func.sdc]
-set_dont_use $::asap7_dont_use
+set_dont_use [concat $::asap7_dont_use $no_slvt]
 load_rc
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 

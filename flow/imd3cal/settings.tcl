@@ -88,8 +88,10 @@ set clock_delay_buffer BUFx4f_ASAP7_75t_L
 set clock_delay_step 15.0
 
 # repair: 6 ps of hold kept for the flat run of both levels. Repair may size
-# the scan flops once they are stitched.
-set layout_dont_use [lsearch -all -inline -not -exact $::asap7_dont_use SDF*_ASAP7_75t_*]
+# the scan flops once they are stitched. SLVT is barred, since repair left
+# to itself made 25.8% of the cells SLVT, over the specification's share.
+set no_slvt {*_ASAP7_75t_SL}
+set layout_dont_use [concat [lsearch -all -inline -not -exact $::asap7_dont_use SDF*_ASAP7_75t_*] $no_slvt]
 set hold_margin 6
 set setup_margin 5
 set eco_setup_margin 3
