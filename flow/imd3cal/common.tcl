@@ -10,8 +10,8 @@ proc env_or {name default} {
 }
 
 set build_dir [file normalize [env_or IMD3CAL_BUILD [file join $root build imd3cal]]]
-set bank_views [file join $root build cal_bank views]
-set bank_lef [env_or IMD3CAL_BANK_LEF [file join $bank_views cal_bank.lef]]
+set bank_lef [env_or IMD3CAL_BANK_LEF [file join $root build cal_bank views cal_bank.lef]]
+set bank_views [file dirname $bank_lef]
 set bank_lib [env_or IMD3CAL_BANK_LIB [file join $bank_views cal_bank_SS.lib]]
 set flavours {RVT LVT SLVT}
 file mkdir $build_dir

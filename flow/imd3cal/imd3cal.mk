@@ -19,7 +19,7 @@ TOP_LEFS = $(addprefix $(TOP_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t
            asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef) $(TOP_BANK_LEF)
 TOP_CELL_GDS = $(addprefix $(TOP_PLATFORM)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
                asap7sc7p5t_28_SL_220121a.gds)
-TOP_ENV = IMD3CAL_BANK_LEF=$(abspath $(TOP_BANK_LEF)) IMD3CAL_BANK_LIB=$(abspath $(TOP_BANK_LIB)) IMD3CAL_THREADS=$(PNR_THREADS)
+TOP_ENV = IMD3CAL_BUILD=$(abspath $(TOP_BUILD)) IMD3CAL_BANK_LEF=$(abspath $(TOP_BANK_LEF)) IMD3CAL_BANK_LIB=$(abspath $(TOP_BANK_LIB)) IMD3CAL_THREADS=$(PNR_THREADS)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds top-views top-handoff top-force
 
@@ -58,6 +58,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.sum
 $(TOP_BUILD)/floorplan.sum: top-force $(TOP_NETLIST)
 	$(call top_checksum,$@,$(TOP_NETLIST) $(TOP_BANK_LEF) $(wildcard $(TOP_BANK_LIB)) $(TOP_SDC) $(TOP_COMMON) flow/common/layout.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/pdn.tcl)
 
+$(TOP_BUILD)/2_floorplan.def: export IMD3CAL_BUILD = $(abspath $(TOP_BUILD))
 $(TOP_BUILD)/2_floorplan.def: export IMD3CAL_NETLIST = $(abspath $(TOP_NETLIST))
 $(TOP_BUILD)/2_floorplan.def: export IMD3CAL_BANK_LEF = $(abspath $(TOP_BANK_LEF))
 $(TOP_BUILD)/2_floorplan.def: export IMD3CAL_BANK_LIB = $(abspath $(TOP_BANK_LIB))
@@ -69,6 +70,7 @@ $(TOP_BUILD)/2_floorplan.def: $(TOP_BUILD)/floorplan.sum
 $(TOP_BUILD)/place.sum: top-force $(TOP_BUILD)/2_floorplan.def
 	$(call top_checksum,$@,$(TOP_BUILD)/2_floorplan.def $(TOP_BANK_LEF) $(wildcard $(TOP_BANK_LIB)) $(TOP_SDC) $(TOP_COMMON) flow/common/layout.tcl flow/common/scan_stitch.tcl $(TOP_FLOW)/place.tcl)
 
+$(TOP_BUILD)/3_place.def: export IMD3CAL_BUILD = $(abspath $(TOP_BUILD))
 $(TOP_BUILD)/3_place.def: export IMD3CAL_BANK_LEF = $(abspath $(TOP_BANK_LEF))
 $(TOP_BUILD)/3_place.def: export IMD3CAL_BANK_LIB = $(abspath $(TOP_BANK_LIB))
 $(TOP_BUILD)/3_place.def: export IMD3CAL_THREADS = $(PNR_THREADS)

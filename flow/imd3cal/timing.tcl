@@ -97,7 +97,9 @@ proc port_registers {block} {
                         }
                     }
                 } elseif {[regexp {^(SDF|DFF)} $master]} {
-                    dict set found [$inst getName] [$bterm getName]
+                    # a scan input on the net is the chain, not the port
+                    set pin [[$iterm getMTerm] getName]
+                    if {$forward ? $pin eq "D" : $pin in {Q QN}} { dict set found [$inst getName] [$bterm getName] }
                 }
             }
         }
