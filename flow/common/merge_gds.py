@@ -74,7 +74,10 @@ def main():
             print(f"merge_gds: {cell.name} is placed nowhere")
             errors += 1
 
-    merged.write(out)
+    # Leave the dates out, so that the same inputs give the same file
+    save = pya.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    merged.write(out, save)
     print(f"merge_gds: {out}, {merged.cells()} cells, {errors} faults")
     return 1 if errors else 0
 
