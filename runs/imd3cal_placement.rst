@@ -137,12 +137,32 @@ configuration that names the bank's views as the bank flow writes them
 (``cal_bank_SS.lib``), because the top's configuration names
 ``cal_bank_ss.lib``.
 
+Ends fenced
+-----------
+
+Once the RTL carried the streams to the centre in a transport register
+stage of their own, the stream input registers and the coefficient port's
+pin registers were fenced at their ends of the spine, 20 um deep: 104
+registers at the west end and 65 at the east end. The root gates, their
+enable flops and the controller were fenced in a box of 24 x 18 um at the
+centre, listed first so that the middle fence leaves it free, and every
+switching port got a buffer (222). The placed log::
+
+   place: unit root, 69 registers, centre 199.7 136.6, 100% in its root part (fence)
+   place: unit west_ports, 104 registers, centre 5.0 137.5, 100% in its west part (fence)
+   place: unit east_ports, 65 registers, centre 407.0 137.6, 100% in its east part (fence)
+   worst slack max -0.68
+   worst slack min 42.52
+
+With SLVT barred from repair, as the top's flow now has it, the same
+placement ends at −61.6 ps with ideal clocks, which the repair after the
+clock tree closes (``runs/imd3cal_route.rst``). The south row's banks are
+now shifted by less than a track to put their pins on the M5 tracks, which
+that record also describes.
+
 Open
 ----
 
-- The capture and observation input registers are not held at the ends of
-  the spine. After the scan swap the placer moved them to x = 194 and 379 um,
-  so the stream ports are not registered right behind their pins. Fencing
-  them cost 90 ps of setup.
-- The slack is from ideal clocks and placement parasitics. No clock tree,
-  routing or extraction has been run on the top.
+- The APB bridge's fence lies below the north channel mouth, about 115 um
+  from the APB pins, so those ports are not registered right behind their
+  pins.
