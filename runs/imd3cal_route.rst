@@ -98,8 +98,10 @@ The flow now lays the root itself (``flow/imd3cal/clock_root.tcl``):
 The wake-up request register is on the free branch and the enable flops on
 the gates' heads, which see the clock about 340 ps earlier at SS, so the
 hop from the request to the enable flops has about half a period. It is an
-ordinary one-cycle path, with no exception, and meets setup at every corner
-with the rest of the top.
+ordinary one-cycle path, with no exception. On the final database its worst
+setup slack is +114.3 ps at SS and +355.0 ps at FF, both at
+``u_gate_control.bank_enable[0]``, timed in a session of its own on the
+final parasitics.
 
 The middle and APB fences are lifted at the start of the tree stage. The
 tree's buffers join no fence, and with the middle fence in place the
