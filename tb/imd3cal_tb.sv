@@ -2482,8 +2482,10 @@ module imd3cal_tb;
     disable_engine();
     wait_burst_end();
     setup_edges();
-    if (edge_count < 200)
+    if (edge_count < 200) begin
       fail($sformatf("bench: only %0d samples at a rounding step of the cubic reference", edge_count));
+      return;
+    end
     program_thresholds(14);
     program_step(14'h0E3F);
     obs_lag = 3;
