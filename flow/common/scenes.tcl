@@ -16,14 +16,6 @@ proc define_mode_scenes {corners libraries modes reader} {
     set_mode [lindex $modes 0]
 }
 
-# Read an SDC into one mode and keep what the reader says about it, so that
-# the stage gate can find constraints that match nothing
-proc read_mode_sdc {mode file} {
-    with_output_to_variable text [list read_sdc -mode $mode $file]
-    puts -nonewline $text
-    lappend ::sdc_messages [list $mode $file $text]
-}
-
 proc scene_names {} {
     return [lmap scene [sta::scenes] { $scene name }]
 }

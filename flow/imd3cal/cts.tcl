@@ -28,7 +28,8 @@ foreach name {centre apb} {
 
 # Lay the trunk from the clk pin to the root at the centre of the spine, and
 # give the root gates, with their enable flops, and the free branch a head
-# buffer each beside the root. The new cells join the root's fence.
+# buffer each beside the root. The root and head buffers join the root's
+# fence, and the trunk buffers stand along the spine outside it.
 set region [$block findRegion root]
 if {$region eq "NULL"} { error "cts: no root region" }
 set box [lindex [$region getBoundaries] 0]

@@ -25,9 +25,8 @@ proc read_top_scenes {corners} {
 # clock edge through them, and the banks and gated units would go untimed.
 proc read_top_constraints {} {
     global root
-    set ::sdc_messages {}
-    read_mode_sdc func [file join $root flow constraints imd3cal_func.sdc]
-    read_mode_sdc shift [file join $root flow constraints imd3cal_shift.sdc]
+    read_sdc -mode func [file join $root flow constraints imd3cal_func.sdc]
+    read_sdc -mode shift [file join $root flow constraints imd3cal_shift.sdc]
     set_mode shift
     unset_case_analysis [get_ports {scan_en test_mode}]
     set_mode func
