@@ -1,0 +1,19 @@
+name,figure,value
+cal_bank,bench_busy_end_ns,13814.1
+cal_bank,bench_busy_start_ns,6357.47
+cal_bank,bench_idle_end_ns,3785.81
+cal_bank,bench_idle_start_ns,734.813
+cal_bank,bench_iteration_cycles,3666
+cal_bank,bench_lanes_per_bank,2
+cal_bank,cell_area_um2,6434.39
+cal_bank,core_area_um2,14312
+cal_bank,die_area_um2,14834.4
+cal_bank,excepted_endpoints,0
+cal_bank,exceptions,4
+cal_bank,hold_slack_ns,0.007666
+cal_bank,period_ns,0.678
+cal_bank,power_mw,15.6559
+cal_bank,setup_slack_ns,0.019594
+cal_bank,synth_cells,40344
+cal_bank,timed_endpoints,27160
+cal_bank,wire_length_um,233227
