@@ -23,13 +23,13 @@ Views
      - ``build/imd3cal/views/imd3cal.lef``
    * - Liberty, one file a corner (SS, TT, FF)
      - ``top-views``
-     - ``build/imd3cal/views/imd3cal_{ss,tt,ff}.lib``
+     - ``build/imd3cal/views/imd3cal_{SS,TT,FF}.lib``
    * - Netlist
      - ``top-final``
      - ``build/imd3cal/final.v``
    * - Parasitics
      - ``top-final``
-     - ``build/imd3cal/final_{ss,ff}.spef``
+     - ``build/imd3cal/final.spef``
    * - Constraints, by mode
      - (committed)
      - ``flow/constraints/imd3cal_func.sdc``, ``imd3cal_shift.sdc``
