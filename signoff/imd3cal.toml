@@ -127,3 +127,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and stitched by location after global placement"
+
+# The interface ignores the byte offset and the protection bits, and the
+# bridge starts a transfer on apb_psel alone, so these pins reach no register.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pprot"]
+reason = "APB byte offset and protection are ignored, and a transfer starts on apb_psel alone (interface, APB)"
