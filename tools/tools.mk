@@ -13,6 +13,26 @@ PNR_THREADS ?= 4
 SIM_RUN = $(SIM) sim
 SIM_VERILATE = $(SIM) verilate
 
+# simulation options for SIM_RUN
+# $(call sim_list,FILE): paths in FILE taken from the current folder
+sim_list = -f $(1)
+# $(call sim_list_relative,FILE): paths in FILE taken from FILE's own folder
+sim_list_relative = -F $(1)
+sim_top = --top $(1)
+sim_include = -I $(1)
+sim_defines = $(addprefix +define+,$(1))
+sim_threads = --threads $(1)
+sim_seed = --seed $(1)
+sim_timescale = --timescale $(1)
+
+# $(call sim_random_start,SEED,MODULE): registers of MODULE start from
+# random two-state values drawn with SEED
+sim_random_start = --two-state=random:$(1) --two-state-module $(2)
+
+# Run netlists without the cells' specify paths and timing checks, since the
+# gate-level runs check function alone.
+SIM_GATE_OPTIONS = -nospecify
+
 # equivalence: one job file
 EQUIV_RUN = $(EQUIV) --config
 
