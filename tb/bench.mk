@@ -14,7 +14,8 @@ BENCH_RUNS := workload lag_sweep_apply core_reset_traffic core_reset_pulse apb_r
 BENCH_SHORT_RUNS := workload lag_sweep_apply core_reset_pulse capture_abandon segments_fullscale_saturation \
   abort_enable model_case_replay
 
-# build and run options of the simulator, until tools/tools.mk gives them
+# Verilator's own build and run options, which the simulator's Verilator
+# build also takes
 BENCH_BUILD_FLAGS ?= --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(BENCH_THREADS)
 BENCH_DEFINE ?= +define+
 BENCH_RUN_FLAGS ?= +verilator+quiet

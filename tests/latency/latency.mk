@@ -18,7 +18,7 @@ python3 tests/latency/probes.py --bank $(CHECKS_BANK_NETLIST) --out $(1)/latency
 @{ for file in $(CHECKS_CELLS) $(CHECKS_OWN_MODELS) $(1)/netlists/imd3cal.v $(foreach bank,0 1 2 3 4 5,$(1)/netlists/cal_bank_copy$(bank).v) \
     $(1)/latency_probes.sv tests/latency/latency_tb.sv; do test -s $$file && readlink -f $$file || { echo "missing $$file" >&2; exit 1; }; done; } > $(1)/files.f
 @echo "latency: simulating the top and six bank copies, log in $(1)/sim.log"
-cd $(1) && $(SIM_RUN) -f files.f --top latency_tb --threads $(CHECKS_THREADS) > sim.log 2>&1 \
+cd $(1) && $(SIM_RUN) $(call sim_list,files.f) $(call sim_top,latency_tb) $(call sim_threads,$(CHECKS_THREADS)) > sim.log 2>&1 \
     || { tail -n 20 sim.log; exit 1; }
 @grep "^latency:" $(1)/sim.log
 endef

@@ -29,7 +29,7 @@ $(POWER_BUILD)/files.f: $(CHECKS_TOP_NETLIST) $(CHECKS_BANK_NETLIST) $(CHECKS_CE
 # Run the workload on the netlists once to learn its windows
 $(POWER_BUILD)/windows.log: $(POWER_BUILD)/files.f $(POWER_BENCH)
 	@echo "power: workload on the netlists, log in $@"
-	cd $(POWER_BUILD) && $(SIM_RUN) -f files.f --top imd3cal_tb --threads $(CHECKS_THREADS) $(POWER_BENCH_ARGS) \
+	cd $(POWER_BUILD) && $(SIM_RUN) $(call sim_list,files.f) $(call sim_top,imd3cal_tb) $(call sim_threads,$(CHECKS_THREADS)) $(POWER_BENCH_ARGS) \
 	    > windows.log 2>&1 || { tail -n 20 windows.log; exit 1; }
 	@grep -v '^- ' $@ | tail -n 1 | grep -qx "BENCH PASS" || { tail -n 20 $@; echo "power: the bench failed on the netlists"; exit 1; }
 	@grep "^FIGURE" $@
@@ -37,8 +37,8 @@ $(POWER_BUILD)/windows.log: $(POWER_BUILD)/files.f $(POWER_BENCH)
 # Run it again with both windows dumped; the windows must come out the same
 $(POWER_BUILD)/activity.vcd: $(POWER_BUILD)/windows.log tests/power/power_dump.sv
 	@echo "power: workload again with the windows dumped, log in $(POWER_BUILD)/dump.log"
-	cd $(POWER_BUILD) && $(SIM_RUN) -f files.f $(abspath tests/power/power_dump.sv) --top power_dump \
-	    --threads $(CHECKS_THREADS) $(POWER_BENCH_ARGS) +dump_file=activity.vcd \
+	cd $(POWER_BUILD) && $(SIM_RUN) $(call sim_list,files.f) $(abspath tests/power/power_dump.sv) $(call sim_top,power_dump) \
+	    $(call sim_threads,$(CHECKS_THREADS)) $(POWER_BENCH_ARGS) +dump_file=activity.vcd \
 	    $(foreach name,$(POWER_WINDOWS),+$(name)=$$(awk '$$2 == "$(name)" { print $$3 }' windows.log)) \
 	    > dump.log 2>&1 || { tail -n 20 dump.log; exit 1; }
 	@grep -v '^- ' $(POWER_BUILD)/dump.log | tail -n 1 | grep -qx "BENCH PASS" || { tail -n 20 $(POWER_BUILD)/dump.log; exit 1; }

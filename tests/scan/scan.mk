@@ -6,14 +6,16 @@ SCAN_STITCH ?= flow
 SCAN_BANK_STITCH ?= $(SCAN_STITCH)
 SCAN_TOP_STITCH ?= $(SCAN_STITCH)
 SCAN_BANK_DB ?= $(BUILD)/cal_bank/3_place.odb
-SCAN_TOP_DB ?= $(BUILD)/imd3cal/place.odb
+# take the top's latest stage, the routed one once it exists
+SCAN_TOP_STAGES := final.odb 6_eco.odb 5_route.odb 4_cts.odb
+SCAN_TOP_DB ?= $(firstword $(wildcard $(addprefix $(BUILD)/imd3cal/,$(SCAN_TOP_STAGES))) $(BUILD)/imd3cal/3_place.odb)
 SCAN_SEED ?= 1
 SCAN_BANK := $(BUILD)/scan/cal_bank_$(SCAN_BANK_STITCH)
 SCAN_TOP := $(BUILD)/scan/imd3cal_$(SCAN_TOP_STITCH)
 SCAN_SELFTEST := $(BUILD)/scan/selftest
 SCAN_SRAM_MODEL := tb/models/fakeram_256x64.sv
 SCAN_SCRIPTS := tests/scan/netlist.tcl flow/common/scan_stitch.tcl flow/common/layout.tcl
-SCAN_SIM_OPTIONS := --threads 2 --timescale 1ns/1ps -nospecify
+SCAN_SIM_OPTIONS := $(call sim_threads,2) $(call sim_timescale,1ns/1ps) $(SIM_GATE_OPTIONS)
 
 # $(call scan_chain_list,MODE,DATABASE,FOLDER)
 scan_chain_list = $(if $(filter copy,$(1)),$(3)/scan_chains.txt,$(dir $(2))scan_chains.txt)
@@ -21,7 +23,7 @@ SCAN_BANK_CHAINS := $(call scan_chain_list,$(SCAN_BANK_STITCH),$(SCAN_BANK_DB),$
 SCAN_TOP_CHAINS := $(call scan_chain_list,$(SCAN_TOP_STITCH),$(SCAN_TOP_DB),$(SCAN_TOP))
 SCAN_BANK_STITCHED := $(if $(filter copy,$(SCAN_BANK_STITCH)),$(SCAN_BANK)/stitched.odb,$(SCAN_BANK_DB))
 
-.PHONY: scan-bank scan-top scan-selftest
+.PHONY: scan-bank scan-top scan-selftest scan-layout-force
 
 scan-bank scan-top scan-selftest: PNR_THREADS := 2
 
@@ -34,12 +36,12 @@ $(call run_layout,tests/scan/netlist.tcl,$(3)/netlist.log,SCAN_LEVEL=$(1) SCAN_D
 @grep -h "^scan:" $(3)/netlist.log
 endef
 
-# $(call scan_shift,FOLDER,NETLISTS,DEFINES): run the bench in FOLDER, which
+# $(call scan_shift,FOLDER,NETLISTS,OPTIONS): run the bench in FOLDER, which
 # holds scan_lengths.svh and cells.v, and leave its exit code in sim.exit
 define scan_shift
 @echo "scan: shift run in $(1)"
-@cd $(1) && $(SIM_RUN) $(SCAN_SIM_OPTIONS) $(3) -I . $(ROOT)/tests/scan/scan_tb.sv cells.v \
-    $(ROOT)/$(SCAN_SRAM_MODEL) $(abspath $(2)) --top scan_tb +seed=$(SCAN_SEED) 2>&1 | tee sim.log \
+@cd $(1) && $(SIM_RUN) $(SCAN_SIM_OPTIONS) $(3) $(call sim_include,.) $(ROOT)/tests/scan/scan_tb.sv cells.v \
+    $(ROOT)/$(SCAN_SRAM_MODEL) $(abspath $(2)) $(call sim_top,scan_tb) +seed=$(SCAN_SEED) 2>&1 | tee sim.log \
     | grep --line-buffered "^scan: \(edge\|[0-9]* chains\|chain [0-9]* FAIL\)"; echo $${PIPESTATUS[0]} > sim.exit
 endef
 
@@ -61,7 +63,16 @@ endef
 $(SCAN_BANK)/cal_bank.v: $(SCAN_BANK_DB) $(SCAN_SCRIPTS)
 	$(call scan_netlist,cal_bank,$(SCAN_BANK_DB),$(SCAN_BANK),$(SCAN_BANK_CHAINS),$(SCAN_BANK_STITCH))
 
-$(SCAN_TOP)/imd3cal.v: $(SCAN_TOP_DB) $(SCAN_SCRIPTS)
+# The top's final.odb is a target of the flow, so a checksum of the database
+# stands in for it as the prerequisite. The check then reads the layout as
+# the flow left it and never starts a layout stage.
+$(SCAN_TOP)/database.sum: scan-layout-force
+	@mkdir -p $(SCAN_TOP)
+	@test -s $(SCAN_TOP_DB) || { echo "scan: $(SCAN_TOP_DB) is missing, build the layout first"; exit 1; }
+	@sha256sum $(SCAN_TOP_DB) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SCAN_TOP)/imd3cal.v: $(SCAN_TOP)/database.sum $(SCAN_SCRIPTS)
 	$(call scan_netlist,imd3cal,$(SCAN_TOP_DB),$(SCAN_TOP),$(SCAN_TOP_CHAINS),$(SCAN_TOP_STITCH))
 
 scan-bank: $(SCAN_BANK)/cal_bank.v
@@ -77,7 +88,7 @@ scan-top: $(SCAN_TOP)/imd3cal.v $(SCAN_BANK)/cal_bank.v
 	python3 tests/scan/trace_chains.py --netlist $< --chains $(SCAN_TOP_CHAINS) --top imd3cal \
 	    --bank-netlist $(SCAN_BANK)/cal_bank.v --bank-chains $(SCAN_BANK_CHAINS) --lengths $(SCAN_TOP)/scan_lengths.svh
 	python3 tests/scan/cell_models.py --out $(SCAN_TOP)/cells.v $^
-	$(call scan_shift,$(SCAN_TOP),$(SCAN_BANK)/cal_bank.v $<,-DSCAN_TOP)
+	$(call scan_shift,$(SCAN_TOP),$(SCAN_BANK)/cal_bank.v $<,$(call sim_defines,SCAN_TOP))
 	$(call scan_verdict,$(SCAN_TOP),$@)
 
 # Damage copies of the bank's chain list and netlist. The trace and the

@@ -16,7 +16,7 @@ all: $(CASES:%=$(BUILD)/%.pass)
 bench = $(word 1,$(subst -, ,$(1)))
 lanes = $(word 2,$(subst -, ,$(1)))
 delay = $(word 3,$(subst -, ,$(1)))
-define_for = $(if $(filter 1,$(call lanes,$(1))),+define+IMD3CAL_ONE_LANE)
+define_for = $(if $(filter 1,$(call lanes,$(1))),$(call sim_defines,IMD3CAL_ONE_LANE))
 top_for = $(if $(filter apb,$(1)),apb_bridge_tb,$(if $(filter reset,$(1)),reset_stretch_tb,top_smoke_tb))
 
 SOURCES := files.f top_harness.svh apb_bridge_tb.sv reset_stretch_tb.sv top_smoke_tb.sv top_vectors.py \
@@ -26,8 +26,8 @@ $(BUILD)/%.pass: $(SOURCES)
 	@mkdir -p $(BUILD)/$*
 	@echo "topctl test $*: $(call top_for,$(call bench,$*)), $(call lanes,$*) lane(s)"
 	$(if $(call delay,$*),$(PYTHON) top_vectors.py --lanes $(call lanes,$*) --delay $(call delay,$*) --out $(BUILD)/$*)
-	cd $(BUILD)/$* && $(SIM_RUN) -F $(CURDIR)/files.f $(call define_for,$*) $(CURDIR)/$(call top_for,$(call bench,$*)).sv \
-	    -I $(CURDIR) --top $(call top_for,$(call bench,$*)) +vectors=$(BUILD)/$* > sim.log 2>&1 || { tail -n 20 sim.log; exit 1; }
+	cd $(BUILD)/$* && $(SIM_RUN) $(call sim_list_relative,$(CURDIR)/files.f) $(call define_for,$*) $(CURDIR)/$(call top_for,$(call bench,$*)).sv \
+	    $(call sim_include,$(CURDIR)) $(call sim_top,$(call top_for,$(call bench,$*))) +vectors=$(BUILD)/$* > sim.log 2>&1 || { tail -n 20 sim.log; exit 1; }
 	@grep -E "^[a-z_]+: (word 0|.*edges)" $(BUILD)/$*/sim.log || true
 	@tail -n 1 $(BUILD)/$*/sim.log | grep -qx "$(call top_for,$(call bench,$*)): PASS" || { tail -n 20 $(BUILD)/$*/sim.log; exit 1; }
 	@touch $@

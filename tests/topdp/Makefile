@@ -30,7 +30,7 @@ $(BUILD)/bad/done: expect.py $(ROOT)/model/imd3cal_model.py
 # Run a bench on the model's values
 $(BUILD)/%.pass: %.f tb_%.sv $(RTL) $(BUILD)/good/done
 	@echo "topdp test $*"
-	$(SIM_RUN) -F $(CURDIR)/$*.f --top tb_$* --seed 1 +vectors=$(BUILD)/good > $(BUILD)/$*.log 2>&1 \
+	$(SIM_RUN) $(call sim_list_relative,$(CURDIR)/$*.f) $(call sim_top,tb_$*) $(call sim_seed,1) +vectors=$(BUILD)/good > $(BUILD)/$*.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/$*.log; exit 1; }
 	@grep -E "^tb_$*: PASS" $(BUILD)/$*.log || { tail -n 20 $(BUILD)/$*.log; exit 1; }
 	@touch $@
@@ -39,7 +39,7 @@ $(BUILD)/%.pass: %.f tb_%.sv $(RTL) $(BUILD)/good/done
 $(BUILD)/%.random: %.f tb_%.sv $(RTL) $(BUILD)/good/done
 	@for seed in $(STATE_SEEDS); do \
 	    echo "topdp test $* from random state $$seed"; \
-	    $(SIM_RUN) -F $(CURDIR)/$*.f --top tb_$* --seed 1 --two-state=random:$$seed --two-state-module $* \
+	    $(SIM_RUN) $(call sim_list_relative,$(CURDIR)/$*.f) $(call sim_top,tb_$*) $(call sim_seed,1) $(call sim_random_start,$$seed,$*) \
 	        +vectors=$(BUILD)/good > $(BUILD)/$*.random.log 2>&1 || { tail -n 20 $(BUILD)/$*.random.log; exit 1; }; \
 	    grep -E "^tb_$*: PASS" $(BUILD)/$*.random.log || { tail -n 20 $(BUILD)/$*.random.log; exit 1; }; \
 	done
@@ -48,7 +48,7 @@ $(BUILD)/%.random: %.f tb_%.sv $(RTL) $(BUILD)/good/done
 # Run it on the wrong value, which it must reject
 $(BUILD)/%.rejects: %.f tb_%.sv $(RTL) $(BUILD)/bad/done
 	@echo "topdp test $* on a wrong value"
-	@if $(SIM_RUN) -F $(CURDIR)/$*.f --top tb_$* --seed 1 +vectors=$(BUILD)/bad > $(BUILD)/$*.bad.log 2>&1; then \
+	@if $(SIM_RUN) $(call sim_list_relative,$(CURDIR)/$*.f) $(call sim_top,tb_$*) $(call sim_seed,1) +vectors=$(BUILD)/bad > $(BUILD)/$*.bad.log 2>&1; then \
 	    echo "topdp test $*: accepted a wrong value"; exit 1; fi
 	@grep -m 1 -o -E "tb_$*: FAIL.*" $(BUILD)/$*.bad.log \
 	    || { tail -n 20 $(BUILD)/$*.bad.log; echo "topdp test $*: did not run on the wrong value"; exit 1; }
