@@ -134,3 +134,35 @@ reason = "scan flops are swapped in at the floorplan and stitched by location af
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pprot"]
 reason = "APB byte offset and protection are ignored, and a transfer starts on apb_psel alone (interface, APB)"
+
+# Clock-domain crossings between the APB bridge (pclk) and the registers (clk)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req", "u_registers.ack", "u_registers.irq_level", "u_reset_control.core_ready"]
+reason = "request and acknowledge of the four-phase handshake, the interrupt level and the core-ready level, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_sync.stage1"]
+reason = "asynchronous core reset pin into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_reset_sync.u_sync.stage1"]
+reason = "asynchronous APB reset pin into its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.req_write", "u_apb_bridge.req_wdata", "u_apb_bridge.req_strb", "u_apb_bridge.req_addr"]
+to = ["u_registers.write", "u_registers.wdata", "u_registers.strb", "u_registers.addr"]
+reason = "access words held by the bridge from before the request rises until the acknowledge returns; taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.ack_err", "u_registers.ack_rdata"]
+to = ["u_apb_bridge.apb_pslverr", "u_apb_bridge.apb_prdata"]
+reason = "answer held by the registers from before the acknowledge rises until the request falls; taken on the synchronized acknowledge"
