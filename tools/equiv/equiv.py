@@ -77,6 +77,33 @@ def drop_output_port(text, port):
     return text
 
 
+def tie_block_scan_inputs(text, pin, width):
+    """Tie every block instance's scan input pin to zero."""
+    pattern = re.compile(r"\." + re.escape(pin) + r"\s*\(")
+    pieces = []
+    position = 0
+    count = 0
+    for match in pattern.finditer(text):
+        if match.start() < position:
+            continue
+        depth = 1
+        index = match.end()
+        while depth and index < len(text):
+            if text[index] == "(":
+                depth += 1
+            elif text[index] == ")":
+                depth -= 1
+            index += 1
+        if depth:
+            raise SetupError(f"unbalanced connection of .{pin}")
+        pieces.append(text[position:match.start()])
+        pieces.append(f".{pin}({{{width}{{1'b0}}}})")
+        position = index
+        count += 1
+    pieces.append(text[position:])
+    return "".join(pieces), count
+
+
 def break_one_gate(text):
     """Change the first two-input NAND into an AND with the same pins."""
     match = re.search(r"^(\s*)NAND2x1_ASAP7_75t_(R|L|SL)(\s+)(\S+)", text, re.M)
@@ -101,6 +128,9 @@ def main():
     parser.add_argument("--blackbox", action="append", default=[], help="module compared at its pins")
     parser.add_argument("--scan", action="store_true", help="the netlist holds scan flops")
     parser.add_argument("--scan-out", default="scan_out")
+    parser.add_argument("--tie-block-scan", metavar="PIN",
+                        help="tie this scan input of every block instance to zero on both sides")
+    parser.add_argument("--tie-width", type=int, default=8, help="width of that pin")
     parser.add_argument("--stages", help="synthesis stages for the checker's hints")
     parser.add_argument("--break-one-gate", action="store_true", help="change one gate (self test)")
     parser.add_argument("--synth", default="gatesyn")
@@ -170,6 +200,11 @@ def check(args, name, folder):
     if args.scan:
         text = drop_output_port(text, args.scan_out)
         say(name, f"scan outputs {args.scan_out} taken off the netlist copy, scan_en held at 0")
+    if args.tie_block_scan:
+        text, count = tie_block_scan_inputs(text, args.tie_block_scan, args.tie_width)
+        if count == 0:
+            raise SetupError(f"no block pin .{args.tie_block_scan} in the netlist")
+        say(name, f"{count} block connections of {args.tie_block_scan} tied to zero in the netlist copy")
     netlist.write_text(text)
 
     # Note the physical-only cells, which have no function
@@ -198,6 +233,13 @@ def check(args, name, folder):
     code = run(command, folder / "ref.log", timeout=900)
     if code != 0 or not (inputs / "ref.v").is_file():
         raise SetupError(f"reference not written (exit {code}), see {folder / 'ref.log'}")
+    if args.tie_block_scan:
+        reference = (inputs / "ref.v").read_text()
+        reference, count = tie_block_scan_inputs(reference, args.tie_block_scan, args.tie_width)
+        if count == 0:
+            raise SetupError(f"no block pin .{args.tie_block_scan} in the reference")
+        (inputs / "ref.v").write_text(reference)
+        say(name, f"{count} block connections of {args.tie_block_scan} tied to zero in the reference")
     findings = (inputs / "ref.findings").read_text().splitlines()
     kinds = {}
     for line in findings:
