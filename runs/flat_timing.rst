@@ -163,3 +163,17 @@ setup checks (10% on ``fakeram_256x64``) does not apply inside the banks in
 this run. The typical corner is not run. Sign-off's own extraction was not
 available, so the SPEF is the one that the check extracts from each
 ``final.def``.
+
+Final layouts
+-------------
+
+``make flat-timing`` on the final layouts of both levels (the top at commit
+``3d559af``), with both levels extracted and clocks propagated, passed in
+every mode and corner::
+
+   mode   corner  setup ps   hold ps  cross setup  cross hold  bank setup  bank hold
+   func   SS           3.3      25.1         15.2        78.4         6.4       25.1
+   func   FF         146.5       7.5        318.6        46.9       304.8        7.5
+   shift  SS        1920.5      25.1       2050.8        78.4      4328.4       25.1
+   shift  FF        2211.2       7.5       2252.6        46.9      4626.8        7.5
+   flat timing: PASS

@@ -156,3 +156,20 @@ The SRAM views are typical only and are left out of the ratio as the
 specification asks. Glitches are not counted, since the simulation has no
 cell delays. Sign-off's own extraction was not available, so the parasitics
 are those that the check extracts from each ``final.def``.
+
+Final layouts
+-------------
+
+After the top was rebuilt with SLVT barred from repair (commit ``3d559af``),
+``make power`` was run again on the netlists and parasitics of the two whole
+sign-off runs (``build/signoff/*/layout/final.v``). The windows were the
+same, and the ratio passed at both corners::
+
+   FIGURE power_cells_idle_SS_mw 8.23051
+   FIGURE power_cells_busy_SS_mw 70.0881
+   FIGURE power_idle_ratio_pct_SS 11.743
+   FIGURE power_idle_ratio_pct_TT 9.079
+   power: PASS
+
+The ratio fell from 13.85% to 11.74% at SS, because the top no longer has
+SLVT cells, whose leakage dominated its idle power.

@@ -84,3 +84,15 @@ in a copy. The check failed on it as it must::
 
    bank_slvt                   43785       0   21267   22518    48.6    51.4
    vt share: bank_slvt: FAIL, SLVT share 51.43% is above 25%
+
+Final layouts
+-------------
+
+The top's routed layout that failed above had 25.8% SLVT cells, all of them
+added by repair. The top's flow now bars SLVT from repair (commit
+``3d559af``) and still meets timing. ``make vt-share`` on the final layouts
+of both levels then passed::
+
+   top_final                   53392   32231   21161       0    39.6     0.0
+   bank_final                  43785   22518   21267       0    48.6     0.0
+   vt share: PASS, every SLVT share at most 25%
