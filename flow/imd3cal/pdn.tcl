@@ -13,8 +13,11 @@ add_pdn_stripe -grid top -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch
 add_pdn_stripe -grid top -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset 4.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}
+
+# Space the stacked cuts from the rails to M7, since the default V6 array
+# leaves cuts closer than the deck's 45 nm
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 
 # Space the M8 to M9 cuts apart, since the default array breaks the deck
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

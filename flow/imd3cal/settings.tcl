@@ -94,7 +94,7 @@ set no_slvt {*_ASAP7_75t_SL}
 set layout_dont_use [concat [lsearch -all -inline -not -exact $::asap7_dont_use SDF*_ASAP7_75t_*] $no_slvt]
 set hold_margin 6
 set setup_margin 5
-set eco_setup_margin 3
+set eco_setup_margin 8
 
 # fillers
 set fillers {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
