@@ -40,7 +40,18 @@ setup miss of 1.0 ps at SS (``u_update.pair_i[2][25]`` to
 ``u_update.sum_i[37]``) where the flow read +3.7 ps. The routed ECO's setup
 margin was raised from 3 to 8 ps, and the flow then closed at +13.2 ps. A
 run with ``--only drc,slack,routing,clocks,electrical,grid,ir`` on that
-layout followed.
+layout (commit ``17e7c7e``) passed slack (setup +14.2 ps at SS, hold +9.8 ps
+at FF), routing, clocks, electrical, grid and ir. The V6 markers were gone,
+but drc found 106 markers of rule M5.W.3 (M5 horizontal width an even
+multiple of the minimum) at x = 131.68 um beside the spine, in the M5 landing
+of the widened via stacks. They stand open in ``signoff/pending``::
+
+   PASS  slack        36 of 36 items passed, 267 s
+   PASS  routing      6 of 6 items passed, 475 s
+   PASS  ir           2 of 2 items passed, 617 s
+   PASS  clocks       16 of 16 items passed, 688 s
+   FAIL  drc          3 of 4 items passed, 1497 s
+           fail rule/M5.W.3: 106 of 'M5 horizontal width may not be an even integer multiple of its minimum width' at (131.68, 116.67) in imd3cal
 
 The report's lines of the whole run::
 
