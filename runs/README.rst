@@ -46,14 +46,14 @@ last column gives the paths, the cause and the fix.
      - 14,834 die
      - ``cal_bank_grid.rst``
    * - bank
-     - routed, sign-off
+     - routed, whole sign-off (PASS)
      - +19.6
      - 0
      - +7.7
      - 0
      - 0
      - 14,834 die
-     - ``cal_bank_route.rst``
+     - ``cal_bank_route.rst``, ``signoff_cal_bank.rst``
    * - top
      - placement
      - +1.7
@@ -81,6 +81,24 @@ last column gives the paths, the cause and the fix.
      - 0
      - 113,079 die
      - ``imd3cal_route.rst``
+   * - top
+     - whole sign-off
+     - +2.1
+     - 0
+     - +7.7
+     - 0
+     - 34,124 (V6)
+     - 113,079 die
+     - ``signoff_imd3cal.rst``
+   * - top
+     - grid cut pitch, ECO margin 8 ps
+     - +14.2
+     - 0
+     - +9.8
+     - 0
+     - 106 (M5.W.3)
+     - 113,079 die
+     - ``signoff_imd3cal.rst``
    * - both
      - equivalence
      -
