@@ -31,3 +31,9 @@ ci-floorplan: floorplan-check
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Every level to GDS, then the sign-off command and the own scripts
+signoff: handoff
+	signoff run signoff/cal_bank.toml -j $(THREADS)
+	signoff run signoff/imd3cal.toml -j $(THREADS)
+	$(MAKE) flat-timing latency power vt-share scan-bank scan-top floorplan-check ci-equiv
