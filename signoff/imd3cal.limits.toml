@@ -86,3 +86,10 @@ max = 3172
 figure = "bench_lanes_per_bank"
 min = 1
 max = 2
+
+# the outline fixed at RTL freeze: 411.804 x 274.590 um (3:2), from the banks
+# at 62% utilization, the spine and the 12 um channels
+[[goal]]
+figure = "die_area_um2"
+min = 113000
+max = 113100
