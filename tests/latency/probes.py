@@ -11,9 +11,10 @@ REGISTER = re.compile(r"^(?P<name>.+?)(?:\[(?P<bit>\d+)\])?\$_\w+$")
 
 # register, width, the bits that the measurement needs
 READ_REGISTERS = [("u_read.obs_addr0", 8, range(8)), ("u_read.obs_addr1", 8, range(8)),
-                  ("u_read.low_odd1", 1, range(1)), ("u_read.obs_read0", 1, range(1)),
-                  ("u_read.obs_read1", 1, range(1))]
-LANE_REGISTERS = [("raw_y_i", 16, range(4, 16)), ("raw_y_q", 16, (4, 14))]
+                  ("u_read.low_odd1", 1, range(1)), ("u_read.high_odd1", 1, range(1)),
+                  ("u_read.low_ok1", 1, range(1)), ("u_read.high_ok1", 1, range(1)),
+                  ("u_read.obs_read0", 1, range(1)), ("u_read.obs_read1", 1, range(1))]
+LANE_REGISTERS = [("raw_y_i", 16, range(4, 16)), ("raw_y_q", 16, (4, 8, 9, 10, 11, 12, 13, 14))]
 
 
 def find_flops(path):
@@ -78,16 +79,25 @@ def main():
     if missing:
         sys.exit("probes: the bank netlist has no flop for " + ", ".join(sorted(set(missing))))
 
-    # Print each bank's read registers and lane inputs once a cycle
-    lines += ["", "  always @(negedge latency_tb.clk) begin", "    if (latency_tb.logging) begin",
-              "      for (int b = 0; b < 6; b++) begin",
-              '        $display("R %0d %0d %b %b %b %h %h", latency_tb.cycle, b, '
-              "p_u_read_obs_read0[b], p_u_read_obs_read1[b], p_u_read_low_odd1[b], "
+    # Print a bank's read registers in every cycle with a read, and each lane
+    # input register when it changes
+    read_flags = "p_u_read_low_ok1[b] | p_u_read_high_ok1[b] | p_u_read_obs_read0[b] | p_u_read_obs_read1[b]"
+    lines += ["", f"  logic [31:0] last_y [{BANKS}][LANES];", "",
+              "  always @(negedge latency_tb.clk) begin", "    if (latency_tb.logging) begin",
+              f"      for (int b = 0; b < {BANKS}; b++) begin",
+              f"        if (({read_flags}) !== 1'b0)",
+              '          $display("R %0d %0d %b %b %b %b %b %b %h %h", latency_tb.cycle, b, '
+              "p_u_read_low_ok1[b], p_u_read_high_ok1[b], p_u_read_low_odd1[b], p_u_read_high_odd1[b], "
+              "p_u_read_obs_read0[b], p_u_read_obs_read1[b], "
               "p_u_read_obs_addr0[b*8 +: 8], p_u_read_obs_addr1[b*8 +: 8]);"]
     for lane in range(lanes):
         prefix = f"p_g_lane_{lane}__u_lane_"
-        lines.append(f'        $display("L %0d %0d {lane} %h %h", latency_tb.cycle, b, '
-                     f"{prefix}raw_y_i[b*16 +: 16], {prefix}raw_y_q[b*16 +: 16]);")
+        value = f"{{{prefix}raw_y_q[b*16 +: 16], {prefix}raw_y_i[b*16 +: 16]}}"
+        lines += [f"        if ({value} !== last_y[b][{lane}]) begin",
+                  f'          $display("L %0d %0d {lane} %h %h", latency_tb.cycle, b, '
+                  f"{prefix}raw_y_i[b*16 +: 16], {prefix}raw_y_q[b*16 +: 16]);",
+                  f"          last_y[b][{lane}] = {value};",
+                  "        end"]
     lines += ["      end", "    end", "  end", "", "endmodule", ""]
     with open(args.out, "w", encoding="utf-8") as out:
         out.write("\n".join(lines))
