@@ -9,6 +9,7 @@ namespace eval scan_stitch {
     variable source_memo
     variable enable_memo
     variable async_ports {}
+    variable fed_through
 }
 
 # Signal inputs of an instance
@@ -275,6 +276,17 @@ proc scan_stitch::connect_output {block target net} {
         if {$port eq "NULL"} { error "scan_stitch: no port $target" }
         set port_net [$port getNet]
         if {$port_net eq "NULL"} { error "scan_stitch: port $target has no net" }
+        # Move a port that a chain input fed straight through, such as
+        # the top's scan_out behind the last bank
+        if {[info exists ::scan_stitch::fed_through([$port getName])]} {
+            set port_name [$port_net getName]
+            $port disconnect
+            if {$port_name eq $target} { $port_net rename "scan_head_[string map {[ _ ] {}} $target]" }
+            $port connect $net
+            prune $port_net
+            if {$port_name eq $target && [$block findNet $target] eq "NULL"} { $net rename $target }
+            return
+        }
         set sink ""
         set found [driver $port_net]
         while {[llength $found] && [lindex $found 0] eq "iterm"} {
@@ -290,6 +302,49 @@ proc scan_stitch::connect_output {block target net} {
     if {$old ne "NULL"} { $sink disconnect }
     $sink connect $net
     if {$old ne "NULL"} { prune $old }
+}
+
+# Net that starts a chain: a scan input port, or an instance's output pin
+# such as a bank's scan output at the top. Where that pin also feeds the
+# chain's output port, the port is marked to be moved to the chain's end.
+proc scan_stitch::input_net {block input output} {
+    variable fed_through
+    if {[string first / $input] < 0} {
+        set port [$block findBTerm $input]
+        if {$port eq "NULL"} { error "scan_stitch: no port $input" }
+        set net [$port getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block $input]
+            $port connect $net
+        }
+        return $net
+    }
+    set slash [string last / $input]
+    set inst [$block findInst [string range $input 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} { error "scan_stitch: no instance for $input" }
+    set pin [$inst findITerm [string range $input [expr {$slash + 1}] end]]
+    if {$pin eq "NULL" || ![$pin isOutputSignal]} { error "scan_stitch: $input is no output pin" }
+    set net [output_net $block $pin]
+
+    # Follow the buffers that placement may have put in front of the port
+    set next $net
+    while {$next ne "NULL"} {
+        foreach bterm [$next getBTerms] {
+            if {[$bterm getName] ne $output} {
+                error "scan_stitch: $input also drives port [$bterm getName]"
+            }
+            set fed_through($output) 1
+        }
+        set loads [sinks $next]
+        if {[llength $loads] != 1 || [string match *dbBTerm* [lindex $loads 0]]} break
+        set inst [[lindex $loads 0] getInst]
+        if {![is_buffer $inst]} break
+        set next "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} { set next [$iterm getNet] }
+        }
+    }
+    return $net
 }
 
 # Manhattan distance from flop to flop along a chain, in microns
@@ -333,8 +388,9 @@ proc scan_stitch::write_list {file chains barred} {
 # Stitch the scan flops of the current block into chains.
 #
 #   chains      list of {number clock input output}: clock is the clock port
-#               of the chain's domain, input a scan input port, output a scan
-#               output port or an instance pin (u_bank0/scan_in[0])
+#               of the chain's domain, input a scan input port or an output
+#               pin (u_bank5/scan_out[0]), output a scan output port or an
+#               input pin (u_bank0/scan_in[0])
 #   list_file   chain list written for the shift simulation and the checks
 #   -enable NET         scan enable net (scan_en)
 #   -flops PATTERN      masters that are scan flops (SDFH*)
@@ -350,6 +406,7 @@ proc stitch_scan_chains {chains list_file args} {
     array unset scan_stitch::clock_memo
     array unset scan_stitch::source_memo
     array unset scan_stitch::enable_memo
+    array unset scan_stitch::fed_through
     set scan_stitch::async_ports [dict get $options -async_ports]
 
     set enable [$block findNet [dict get $options -enable]]
@@ -438,13 +495,7 @@ proc stitch_scan_chains {chains list_file args} {
     set enable_added 0
     foreach chain [lsort -integer -index 0 $stitched] {
         lassign $chain number clock input output flops
-        set port [$block findBTerm $input]
-        if {$port eq "NULL"} { error "scan_stitch: no port $input" }
-        set net [$port getNet]
-        if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block $input]
-            $port connect $net
-        }
+        set net [scan_stitch::input_net $block $input $output]
         foreach inst $flops {
             set si [$inst findITerm SI]
             if {[$si getNet] ne "NULL"} { error "scan_stitch: [$inst getName] is already stitched" }

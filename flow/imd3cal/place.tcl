@@ -131,15 +131,16 @@ foreach {name patterns part mode} $place_regions {
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
-# Stitch the top's flops by location. Chains 0 to 7 run through the top's clk
-# flops into the banks' segments, which the RTL already joins from bank 0 to
-# bank 5; chain 8 takes the pclk flops.
+# Stitch the top's flops by location. Chains 0 to 7 run through the banks'
+# segments, which the RTL joins from bank 0 to bank 5, and then through the
+# top's clk flops, so that every bank pin stays as synthesized. Chain 8 takes
+# the pclk flops.
 source [file join $root flow common layout.tcl]
 source [file join $root flow common scan_stitch.tcl]
 set scan_enable [[[$block findBTerm scan_en] getNet] getName]
 set chains {}
 for {set i 0} {$i < 8} {incr i} {
-    lappend chains [list $i clk "scan_in\[$i\]" "u_bank0/scan_in\[$i\]"]
+    lappend chains [list $i clk "u_bank5/scan_out\[$i\]" "scan_out\[$i\]"]
 }
 lappend chains [list 8 pclk "scan_in\[8\]" "scan_out\[8\]"]
 set lengths [stitch_scan_chains $chains [file join $build_dir scan_chains.txt] \

@@ -318,32 +318,35 @@ def main():
     for chain in sorted(chains):
         header = headers[chain]
         output = header["output"]
-        start = output if "/" not in output else None
+        source = header["input"]
         label = f"chain {chain}"
+        if "/" in output:
+            print(f"trace: {label}: ends at {output}, but every chain must end at a scan output port")
+            failures += 1
+        # a chain behind the banks starts at the level's scan input and
+        # passes every bank before the level's own flops
+        stop = source if "/" not in source else f"scan_in[{chain}]"
         try:
-            if start is None:
-                # the top's own flops end at a bank pin: trace from the level's scan output
-                start = f"scan_out[{chain}]"
-            elements, inverters = trace(top, modules, start, header["input"])
+            elements, inverters = trace(top, modules, output, stop)
         except NetlistError as error:
             print(f"trace: {label}: {error}")
             failures += 1
             elements, inverters = [], 0
         segments = [e for e in elements if e[0] == "segment"]
         blocks = sorted(name for name, (master, _) in top.instances.items() if master in modules)
-        if "/" in output and elements and sorted(e[1] for e in segments) != blocks:
+        if "/" in source and elements and sorted(e[1] for e in segments) != blocks:
             print(f"trace: {label}: passes {len(segments)} banks of {len(blocks)}")
             failures += 1
-        if segments and any(e[0] == "flop" for e in elements[elements.index(segments[0]):]):
+        if segments and any(e[0] == "flop" for e in elements[:elements.index(segments[-1])]):
             print(f"trace: {label}: the level's flops and the banks interleave")
             failures += 1
-        if segments and "/" not in output:
-            print(f"trace: {label}: banks in a chain that the list ends at {output}")
+        if segments and "/" not in source:
+            print(f"trace: {label}: banks in a chain that the list starts at {source}")
             failures += 1
-        if "/" in output and elements:
-            first = segments[0][1] + "/scan_in" + segments[0][2] if segments else None
-            if first != output:
-                print(f"trace: {label}: the top's flops reach {first}, the list says {output}")
+        if "/" in source and elements:
+            last = segments[-1][1] + "/scan_out" + segments[-1][2] if segments else None
+            if last != source:
+                print(f"trace: {label}: the level's flops follow {last}, the list says {source}")
                 failures += 1
         failures += compare(label, chains[chain], elements) if elements else 0
         if chains[chain][-1] in barred:
