@@ -139,6 +139,42 @@ foreach {edge layer pitch patterns} $pin_edges {
     lay_pins $edge $layer $pitch [edge_ports $patterns] $centre
 }
 
+# Remove the rows next to the M5 pins in the channel mouths. The M5 straps
+# keep clear of the pins, so the rails of those rows would reach no strap.
+set block [ord::get_db_block]
+set keepout [dbu $pin_row_keepout]
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] ne "M5"} continue
+            lappend pin_boxes [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+                [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+        }
+    }
+}
+set removed_rows 0
+set removed_cells 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set near 0
+    foreach pin $pin_boxes {
+        lassign $pin x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} { set near 1; break }
+    }
+    if {!$near} continue
+    foreach inst [$block getInsts] {
+        set cell [$inst getBBox]
+        if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] && [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+            odb::dbInst_destroy $inst
+            incr removed_cells
+        }
+    }
+    odb::dbRow_destroy $row
+    incr removed_rows
+}
+puts "floorplan: $removed_rows rows and their $removed_cells taps removed next to the pins"
+
 # Build the power grid
 source [file join $root flow imd3cal pdn.tcl]
 

@@ -35,6 +35,9 @@ set pin_edges {
     south M5 0.144 {scan_in[*] scan_out[*] scan_en test_mode}
 }
 
+# rows kept this far from any pin, so that every rail reaches an M5 strap
+set pin_row_keepout 1.0
+
 # routing layers
 set min_signal_layer M2
 set max_signal_layer M7
@@ -43,6 +46,13 @@ set max_clock_layer M7
 
 # power grid
 set rail_width 0.018
+set m56_strap_pitch 5.4
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_offset 0.2
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_offset 0.513
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
 set m8_strap_width 1.6
