@@ -1,7 +1,8 @@
 # Layouts that the own checks read
 
-ifndef CHECKS_LAYOUTS
-CHECKS_LAYOUTS := $(BUILD)/checks/layout
+ifndef CHECKS_LAYOUTS_INCLUDED
+CHECKS_LAYOUTS_INCLUDED := 1
+CHECKS_LAYOUTS ?= $(BUILD)/checks/layout
 CHECKS_THREADS ?= 3
 
 # Take each level's latest layout stage, the routed one once it exists
