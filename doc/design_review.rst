@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and were given only the requirements and the plan. Each finding below was
-worked as a concrete case through the plan, and the plan was changed as its
-fix says. A second reading of the plan added findings R2-1 to R2-5. Every
-finding has a test or a run that covers it; the last column names it, and
-the runs table in ``runs/`` gives its latest result.
+The plan was reviewed before design work, from the requirements and the plan
+alone. Each finding below was worked as a concrete case through the plan,
+and the plan was changed as its fix says. A second reading of the plan added
+findings R2-1 to R2-5, and a review of the first full pass through sign-off
+added R3-1 to R3-5. Every finding has a test or a run that covers it. The
+last column names it, and the runs table in ``runs/`` gives its latest
+result.
 
 Findings
 --------
@@ -170,6 +171,27 @@ Findings
        ``apb_psel`` held high) and ``test=core_reset_pulse`` (accesses at
        twenty phases around a core reset); the unit test ``apb_bridge_tb``
        in ``tests/topctl``.
+   * - R3-2
+     - The routed-netlist latency check runs at lag 0 only, so a read that
+       reaches another bank's lanes through the crossbar's rotation and the
+       word adjustment is never timed, and a route one cycle late at some
+       lags would pass.
+     - minor
+     - ``make latency`` runs one iteration at each lag from 0 to 63, pairs
+       each read through the rotation with the lane that takes its sample,
+       and fails unless every sending bank shows one latency over all lags,
+       the same in every bank and at most seven cycles.
+     - ``make latency`` (``runs/latency.rst``). Before, lag 0 only, 6 cycles
+       in every bank over 6,144 samples. After, 64 lags, 6 cycles from every
+       bank at every lag over 391,200 samples. ``make latency-selftest``
+       finds the spliced bank 3 at 7 cycles at all 64 lags.
+   * - R3-5
+     - The README gave the outline of 411.804 × 274.590 um as 113,079 um².
+     - minor
+     - The product is 113,077 um², now in the README and the runs table.
+       The die area is a goal of the locked limits (113,000 to 113,100 um²).
+     - The figure ``die_area_um2`` of the top's whole sign-off run
+       (``runs/signoff.csv``).
 
 Checked and sound
 -----------------

@@ -61,7 +61,7 @@ last column gives the paths, the cause and the fix.
      - +38.8 (ideal)
      -
      -
-     - 113,079 die
+     - 113,077 die
      - ``imd3cal_placement.rst``
    * - top
      - stream transport stage
@@ -79,7 +79,7 @@ last column gives the paths, the cause and the fix.
      - +7.7
      - 0
      - 0
-     - 113,079 die
+     - 113,077 die
      - ``imd3cal_route.rst``
    * - top
      - whole sign-off
@@ -88,7 +88,7 @@ last column gives the paths, the cause and the fix.
      - +7.7
      - 0
      - 34,124 (V6)
-     - 113,079 die
+     - 113,077 die
      - ``signoff_imd3cal.rst``
    * - top
      - grid cut pitch, ECO margin 8 ps
@@ -97,7 +97,7 @@ last column gives the paths, the cause and the fix.
      - +9.8
      - 0
      - 106 (M5.W.3)
-     - 113,079 die
+     - 113,077 die
      - ``signoff_imd3cal.rst``
    * - both
      - equivalence
