@@ -47,7 +47,7 @@ equiv-top:
 	$(call equiv_flow,top_synth,$(EQUIV_TOP_SYNTH_FLOW)) \
 	    && $(EQUIV_TOP) --name top_synth --netlist $(TOP_NETLIST) || rc=1; \
 	$(call equiv_flow,top_place,$(EQUIV_TOP_FLOW)) \
-	    && $(EQUIV_TOP) --name top_place --odb $(EQUIV_TOP_PLACED) --scan --tie-block-scan scan_in || rc=1; \
+	    && $(EQUIV_TOP) --name top_place --odb $(EQUIV_TOP_PLACED) --scan || rc=1; \
 	if [ $$rc = 0 ]; then echo "$@: PASS"; else echo "$@: FAIL"; fi; \
 	exit $$rc
 
