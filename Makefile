@@ -32,8 +32,12 @@ ci-floorplan: floorplan-check
 clean:
 	rm -rf $(BUILD)/*
 
-# Every level to GDS, then the sign-off command and the own scripts
+# Every level to GDS, then the sign-off command and the own scripts. Each
+# level's run records its figures in runs/signoff.csv, which is committed
+# after the run; set SIGNOFF_RECORD empty to compare with it instead.
+SIGNOFF_RECORD ?= --record
+
 signoff: handoff
-	signoff run signoff/cal_bank.toml -j $(THREADS)
-	signoff run signoff/imd3cal.toml -j $(THREADS)
+	signoff run signoff/cal_bank.toml -j $(THREADS) $(SIGNOFF_RECORD)
+	signoff run signoff/imd3cal.toml -j $(THREADS) $(SIGNOFF_RECORD)
 	$(MAKE) flat-timing latency power vt-share scan-bank scan-top floorplan-check ci-equiv
