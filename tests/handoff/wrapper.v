@@ -1,0 +1,63 @@
+// One imd3cal placed as the chip places it
+
+module imd3cal_wrapper (
+  input         clk,
+  input         rst_n,
+  input         tx_valid,
+  input  [63:0] tx_data,
+  output        coef_valid,
+  output        coef_last,
+  output [4:0]  coef_addr,
+  output [31:0] coef_data,
+  input         obs_valid,
+  input  [63:0] obs_data,
+  input         pclk,
+  input         presetn,
+  input  [11:0] apb_paddr,
+  input         apb_psel,
+  input         apb_penable,
+  input         apb_pwrite,
+  input  [31:0] apb_pwdata,
+  input  [3:0]  apb_pstrb,
+  input  [2:0]  apb_pprot,
+  output [31:0] apb_prdata,
+  output        apb_pready,
+  output        apb_pslverr,
+  output        irq,
+  input         scan_en,
+  input         test_mode,
+  input  [8:0]  scan_in,
+  output [8:0]  scan_out
+);
+
+  imd3cal u_imd3cal (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tx_valid(tx_valid),
+    .tx_data(tx_data),
+    .coef_valid(coef_valid),
+    .coef_last(coef_last),
+    .coef_addr(coef_addr),
+    .coef_data(coef_data),
+    .obs_valid(obs_valid),
+    .obs_data(obs_data),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_paddr(apb_paddr),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_pprot(apb_pprot),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .irq(irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+endmodule
