@@ -99,10 +99,11 @@ def cells_for(deficit, per_cell):
     return math.ceil(deficit / per_cell)
 
 
-def needed_cells(sessions, margin, adjust=None):
+def needed_cells(sessions, margin, adjust=None, by=("class",)):
     """Cells that each worst path needs to reach the margin, the larger of
-    both corners, summed by class. adjust(row, session) gives a slack gain
-    and a per-cell delay factor for a what-if."""
+    both corners, summed by class or by the fields named in by.
+    adjust(row, session) gives a slack gain and a per-cell delay factor for
+    a what-if."""
     need = {}
     for session in sessions:
         for row in session.paths.values():
@@ -111,10 +112,11 @@ def needed_cells(sessions, margin, adjust=None):
             key = (row["start"], row["end"])
             count = cells_for(deficit, row["per_cell"] * factor)
             if key not in need or count > need[key][1]:
-                need[key] = (row["class"], count)
+                group = row[by[0]] if len(by) == 1 else tuple(row[field] for field in by)
+                need[key] = (group, count)
     totals = collections.Counter()
-    for cls, count in need.values():
-        totals[cls] += count
+    for group, count in need.values():
+        totals[group] += count
     return totals
 
 
@@ -269,10 +271,16 @@ def main():
         print(table(["class", "ends", "segments", "cells", "unshared insertion", "clock gap", "nominal skew",
                      "slack", "inserted", "slack without"], rows))
         print()
+    by_ends = needed_cells(both, margin, by=("class", "relation"))
+    print("Needed cells by class and ends: " + ", ".join(
+        f"{cls} {relation} {count}" for (cls, relation), count in sorted(by_ends.items()) if count))
     skewed = [row for row in fast.paths.values() if row["nominal"] is not None and row["nominal"] > SKEWED]
     launches = sorted({row["launch_branch"] for row in skewed})
-    print(f"Paths with over {SKEWED:g} ps of nominal skew at FF: {len(skewed)} segments, "
-          f"{sum(int(row['cells']) for row in skewed)} cells, launched from {', '.join(launches) or 'none'}")
+    skews = [row["nominal"] for row in skewed]
+    print(f"Paths with over {SKEWED:g} ps of nominal skew at FF: {len(skewed)} segments of "
+          f"{min((int(row['cells']) for row in skewed), default=0)} to {max((int(row['cells']) for row in skewed), default=0)} "
+          f"cells, {sum(int(row['cells']) for row in skewed)} cells, skew {show(min(skews, default=None))} to "
+          f"{show(max(skews, default=None))} ps, launched from {', '.join(launches) or 'none'}")
     print("Unshared insertion: launch clock below the common point (midway early and late). Clock gap: late")
     print("capture less early launch less the pessimism removed at the common point. Nominal skew: capture less")
     print("launch, midway. Across: the ends part at the clock root or above it.")
