@@ -47,7 +47,10 @@ def main():
         names = [f"flat_setup_slack_ps_{tag}", f"flat_hold_slack_ps_{tag}",
                  f"flat_crossing_setup_slack_ps_{tag}", f"flat_crossing_hold_slack_ps_{tag}",
                  f"flat_bank_setup_slack_ps_{tag}", f"flat_bank_hold_slack_ps_{tag}",
-                 f"flat_unannotated_loaded_drivers_{tag}"]
+                 f"flat_top_sdc_setup_slack_ps_{tag}", f"flat_top_sdc_hold_slack_ps_{tag}",
+                 f"flat_top_sdc_sram_setup_slack_ps_{tag}", f"flat_sram_setup_slack_ps_{tag}",
+                 f"flat_top_sdc_sram_hold_slack_ps_{tag}", f"flat_sram_hold_slack_ps_{tag}",
+                 f"flat_unannotated_loaded_drivers_{tag}", f"flat_derate_probe_misses_{tag}"]
         missing = [name for name in names if name not in figures]
         if missing or not verdicts:
             print(f"flat summary: {tag} has no verdict or lacks {' '.join(missing)}")
@@ -59,7 +62,7 @@ def main():
             print(f"flat summary: {tag}: {verdict[len('flat: '):]}")
         if any(v.startswith("flat: FAIL") for v in verdicts):
             failed = True
-        rows.append((mode, corner) + tuple(figures[name] for name in names[:6]))
+        rows.append((mode, corner) + tuple(figures[name] for name in names[:12]))
 
     # Print the table of the sessions
     print()
@@ -67,6 +70,13 @@ def main():
           f" {'bank setup':>11} {'bank hold':>10}")
     for row in rows:
         print(f"{row[0]:6} {row[1]:6} {row[2]:9.1f} {row[3]:9.1f} {row[4]:12.1f} {row[5]:11.1f} {row[6]:11.1f} {row[7]:10.1f}")
+
+    # Print the same sessions with the top's constraints alone
+    print()
+    print(f"{'mode':6} {'corner':6} {'top SDC setup':>14} {'top SDC hold':>13} {'SRAM setup':>21} {'SRAM hold':>21}")
+    for row in rows:
+        print(f"{row[0]:6} {row[1]:6} {row[8]:14.1f} {row[9]:13.1f} {row[10]:9.1f} -> {row[11]:8.1f}"
+              f" {row[12]:9.1f} -> {row[13]:8.1f}")
     if rows:
         print(f"FIGURE flat_setup_slack_ps {min(row[2] for row in rows):g}")
         print(f"FIGURE flat_hold_slack_ps {min(row[3] for row in rows):g}")
