@@ -9,57 +9,227 @@ every view of it is built by ``make handoff`` from this repository.
 Views
 -----
 
+``make handoff`` builds both levels to the views below, the bank's first,
+since the top reads them. ``make handoff-files`` lists every view of both
+levels with its size and fails if one is missing or does not name its
+level.
+
 .. list-table::
    :header-rows: 1
 
    * - View
      - Make target
      - Path
-   * - GDS, merged with the banks
+   * - GDS, merged with the banks' and the cells' layouts
      - ``top-gds``
      - ``build/imd3cal/final.gds``
    * - Abstract LEF
      - ``top-views``
      - ``build/imd3cal/views/imd3cal.lef``
-   * - Liberty, one file a corner (SS, TT, FF)
+   * - Liberty, one file a corner
      - ``top-views``
      - ``build/imd3cal/views/imd3cal_{SS,TT,FF}.lib``
-   * - Netlist
+   * - Routed netlist
      - ``top-final``
      - ``build/imd3cal/final.v``
-   * - Parasitics
-     - ``top-final``
-     - ``build/imd3cal/final.spef``
-   * - Constraints, by mode
-     - (committed)
-     - ``flow/constraints/imd3cal_func.sdc``, ``imd3cal_shift.sdc``
+   * - Parasitics, one file a corner
+     - ``top-corner-views``
+     - ``build/imd3cal/views/imd3cal_{SS,TT,FF}.spef``
+   * - Constraints, one file a mode
+     - ``top-corner-views``
+     - ``build/imd3cal/views/imd3cal_{func,shift}.sdc``
+   * - Scan chain list
+     - ``top-place``
+     - ``build/imd3cal/scan_chains.txt``
+   * - Bank GDS
+     - ``bank-gds``
+     - ``build/cal_bank/final.gds``
+   * - Bank abstract LEF
+     - ``bank-views``
+     - ``build/cal_bank/views/cal_bank.lef``
+   * - Bank Liberty, one file a corner
+     - ``bank-views``
+     - ``build/cal_bank/views/cal_bank_{SS,TT,FF}.lib``
+   * - Bank routed netlist
+     - ``bank-final``
+     - ``build/cal_bank/final.v``
+   * - Bank parasitics, one file a corner
+     - ``bank-corner-views``
+     - ``build/cal_bank/views/cal_bank_{SS,TT,FF}.spef``
+   * - Bank constraints, one file a mode
+     - ``bank-handoff``
+     - ``build/cal_bank/views/cal_bank_{func,shift}.sdc``
+   * - Bank scan chain list
+     - ``bank-place``
+     - ``build/cal_bank/scan_chains.txt``
 
-The bank's views are built the same way under ``build/cal_bank/``
-(``make bank-handoff``). Each Liberty view is written in a session with only
-its corner loaded, from the functional SDC without its driving cells, so that
-the fast view carries the fast clock-to-output.
+Each Liberty view is written in a session with only its corner loaded, from
+the functional SDC without its driving cells, so that the fast view carries
+the fast clock-to-output. The kit has one set of extraction rules, so the
+three parasitics files of a level are extracted alike and differ in their
+names only. The SDC files are the blocks' own. They count every port budget
+from the mean clock arrival in the routed block, through the sign-off
+command's helper, and you need them only to time a block alone.
 
 Placement
 ---------
 
-The block is a 3:2 rectangle, wider than tall, with the transmit tap and the
-coefficient port on its west edge, facing the DAC datapath, the observation
-stream on its east edge, the APB port, ``pclk``, ``presetn`` and ``irq`` on
-its north edge, and the test ports on its south edge. ``clk`` and ``rst_n``
-enter on the west edge. The pin order along each edge follows the bus order,
-so a neighbour's wiring runs straight. The block uses M1 to M7 for signals;
-M8 and M9 are left for chip power, which feeds the block's M7 straps from
-above.
+The block is a 3:2 rectangle of 411.804 by 274.590 um. You may place it in
+R0, MX, MY or R180, which keep every layer in its preferred direction. The
+quarter turns are not allowed, because the pins on M4 and M5 and the power
+straps on M8 and M9 would then run across their layers. The abstract has no
+SYMMETRY statement. Only R0 was built and analysed, and the feed points
+below are given in that frame.
+
+The block's M1 and M2 rails end on its west and east edges, and the
+abstract lists those ends as VDD and VSS pin shapes. End your rows at least
+one site short of those edges, so that no rail of yours meets them.
+
+The transmit tap and the coefficient port face the DAC datapath on the west
+edge, with ``clk`` and ``rst_n``. The observation stream enters on the east
+edge, the APB port, ``pclk``, ``presetn`` and ``irq`` on the north edge,
+and the test ports on the south edge. The table below gives the order along
+each edge in the block's R0 frame, west and east edges from north to south,
+north and south edges from west to east. The coordinates are the pin
+centres. ``make pin-table`` writes it again from the routed top.
+
+.. include:: integration_pins.rst
+
+Layers
+~~~~~~
+
+You route nothing over the block. Its abstract blocks M1 to M9 over the
+whole outline. The block routes its signals on M1 to M7, and M8 and M9 hold
+only its power grid, whose straps are the block's VDD and VSS pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - VDD centres (um)
+     - VSS centres (um)
+   * - M9
+     - vertical, full height
+     - 1.6
+     - x = 16.5 + 25k, k = 0 to 15
+     - x = 4 + 25k, k = 0 to 16
+   * - M8
+     - horizontal, full width
+     - 1.6
+     - y = 16.5 + 25k, k = 0 to 10
+     - y = 4 + 25k, k = 0 to 10
+
+Power
+-----
+
+Your bumps feed the block's M9 straps from above. The block's drop analysis
+assumed a bump every 50 um on each rail, each over one M9 strap of its net
+and feeding it through a 16 um pad, taken as five points 4 um apart along
+the strap, from 8 um below the bump's centre to 8 um above it. Place your
+bumps at these centres, or feed the straps at least as densely.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Bumps
+     - Centres, x (um)
+     - Centres, y (um)
+   * - VDD
+     - 48
+     - 16.5 to 366.5, every 50
+     - 12.5 to 262.5, every 50
+   * - VSS
+     - 40
+     - 54 to 404, every 50
+     - 37.5 to 237.5, every 50
+
+The static drop is shared between the levels. The specification gives each
+bank 1.0% of the supply and the top 2.0%. Sign-off's drop analysis, fed at
+these 440 points, read 1.80% on VDD (12.6 mV, at ``u_bank3``) and 1.57% on
+VSS at the top, in its run on the top's layout of commit ``17e7c7e``, and
+0.30% (2.1 mV) in the bank's whole run. A bank's cells therefore see at
+most 2.1% below the supply at your bumps.
+
+The power figures below are standard-cell power of the top and its six
+banks in the testbench's two windows, with the 24 SRAMs left out, from
+``make power`` on the netlists and parasitics of both levels' whole
+sign-off runs (the run record Idle-to-full power ratio). Sign-off's own
+power of the top, SRAMs included, was 113.8 mW at TT on the workload, of
+which 93.9 mW is the six banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Corner
+     - Standard-cell power (mW)
+   * - Idle, engine disabled, streams running
+     - SS 0.63 V 100 C
+     - 8.23
+   * - Sustained, back-to-back iterations
+     - SS 0.63 V 100 C
+     - 70.09
+
+Idle power is 11.74% of sustained power at SS and 9.08% at TT.
 
 Clocks and timing budgets
 -------------------------
 
 ``clk`` runs at 1474.56 MHz (678 ps) from the sample clock and ``pclk`` at
-200 MHz, asynchronous to it. The port budgets are those of the
-specification's limits, and they count from the mean clock arrival at the
-block's port registers. The chip's clock tree should therefore be balanced to
-the block's ``clk`` pin with the insertion delay that the Liberty view gives,
-so that the port registers see the clock at the arrival the budgets assume.
+200 MHz, asynchronous to it. Every port budget counts from the mean clock
+arrival at the block's port registers, so you balance your tree to give
+your registers at the interface the clock that much after it reaches the
+block's pin. The arrivals below were measured by ``make clock-insertion``
+on the routed top of ``final.def`` 2151bb8c41ee, with its parasitics, one
+corner a session. Each is midway between the early and late arrival, and
+the range gives the means of the early and of the late arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Port registers
+     - Mean arrival (ps)
+     - Early to late (ps)
+   * - ``clk``
+     - SS
+     - 167
+     - 526.5
+     - 489.4 to 563.7
+   * - ``clk``
+     - TT
+     - 167
+     - 388.4
+     - 361.8 to 415.1
+   * - ``clk``
+     - FF
+     - 167
+     - 310.0
+     - 289.3 to 330.6
+   * - ``pclk``
+     - SS
+     - 83
+     - 158.8
+     - 147.1 to 170.4
+   * - ``pclk``
+     - TT
+     - 83
+     - 119.0
+     - 110.5 to 127.4
+   * - ``pclk``
+     - FF
+     - 83
+     - 96.9
+     - 90.3 to 103.6
+
+The block's own SDC counts its budgets from the register nearest the mean
+over all its registers of the clock. For ``clk`` that register lies 2.4 ps
+after the port registers' mean at SS, 0.3 ps before it at TT and 1.8 ps
+before it at FF. For ``pclk`` the two agree within 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -77,13 +247,66 @@ so that the port registers see the clock at the arrival the budgets assume.
    * - every port in scan shift
      - 2.5 ns each way at 200 MHz
 
+Each budget's minimum delay is 0, with 20 ps of setup and 8 ps of hold
+uncertainty on every clock.
+
+Timing the block from its views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-readback`` times one ``imd3cal`` from its LEF and Liberty in
+a wrapper, with the budgets above, and compares each port group with the
+routed top at SS and FF. On the layout above every group agreed within
+1.82 ps (the run record Hand-off views read back). Three things follow for
+your own timing:
+
+- The views' clock-to-output arcs are nominal. Derate them with your own
+  cell derates, as you derate your cells. Their setup and hold arcs already
+  hold the block's 5% derates, so set no check derate on the block.
+- The routed top's own report of its ports takes a credit for the clock
+  trunk that its reference register shares with the port registers, up to
+  61 ps on the coefficient port at SS. Your registers share no part of that
+  trunk, so expect the views' figures. The tightest are the observation
+  input at SS (9.0 ps of setup) and at FF (5.4 ps of hold), and the
+  transmit tap at FF (8.7 ps of hold).
+- The scan ports and both resets carry bounds in the functional SDC that
+  ignore clock latency. The views fold the block's insertion into their
+  arcs, so your functional report of those ports is off by about that
+  insertion, and ``scan_out`` shows a miss that is not one. Time the scan
+  ports in the shift mode.
+
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asynchronous, active low, and independent. Each
-is synchronized inside the block. A short ``rst_n`` pulse that the
-synchronizer sees still resets all six banks, because the block stretches it
-internally. The interface description gives what each reset does alone.
+``rst_n`` and ``presetn`` are asynchronous, active low and independent, and
+either may be asserted at any time. Each passes a two-stage synchronizer on
+its own clock, so that clock must run for the reset to act. Hold each low
+for at least one period of its clock, because a shorter pulse may be
+missed. In ``test_mode`` both synchronizers are bypassed.
+
+The core reset, ``rst_n``, acts on the ``clk`` domain as follows:
+
+#. The assertion takes effect at the third rising ``clk`` edge after the
+   pin falls. Every register of the domain takes its reset value, the six
+   banks are reset, and an iteration under way is lost.
+#. The coefficient port is idle from the fourth rising edge. A burst cut
+   short never raises ``coef_last``, so your datapath applies none of it.
+#. After the pin rises, the release takes effect at the third rising edge,
+   and the core stays in reset for a stretch of at most 64 more cycles. All
+   six banks leave reset in the same cycle, however short the pulse was.
+#. Until then the streams are ignored, ``irq`` is low, and the APB bridge
+   answers every access at once with ``apb_pslverr`` and no effect. The
+   bridge learns that the core has left reset within four ``pclk`` cycles
+   after the stretch ends, and accesses are then carried out normally.
+
+The APB reset, ``presetn``, acts on the ``pclk`` domain alone:
+
+#. The assertion takes effect at the third rising ``pclk`` edge after the
+   pin falls. ``irq`` and ``apb_pready`` are then low, and the engine keeps
+   calibrating. An access that was crossing to the core may or may not take
+   effect.
+#. The release takes effect at the third rising ``pclk`` edge after the pin
+   rises. A transfer whose SETUP is in the first cycle after that is
+   carried out normally.
 
 Coefficient port
 ----------------
@@ -95,9 +318,52 @@ never raises ``coef_last``.
 Scan
 ----
 
-The block has nine scan chains: chains 0 to 7 on ``clk`` run through the
-top's own flops and then through the six banks in series, and chain 8 on
-``pclk`` holds the APB bridge's flops. In shift mode, ``scan_en`` and
-``test_mode`` are both high and both clocks run at 200 MHz. Every scan flop
-of the kit has only an inverting output, so a chain inverts at each flop; the
-chain lists written by the flow give the order.
+The block has nine scan chains on the south edge, ``scan_in[8:0]`` and
+``scan_out[8:0]``, with ``scan_en`` and ``test_mode``. Hold both controls
+at 0 in the functional mode. To shift, set both to 1 and run ``clk`` and
+``pclk`` at 200 MHz. The root clock gates are then held open, and the shift
+SDC gives every port 2.5 ns on each side.
+
+Chains 0 to 7 run on ``clk``. Chain i enters at ``scan_in[i]``, passes
+through ``u_bank0`` to ``u_bank5`` in that order, and then through the
+top's own ``clk`` flops to ``scan_out[i]``. Chain 8 runs on ``pclk`` through
+the APB bridge's flops alone. No chain mixes the clocks, and none ends on
+the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops in each bank
+     - Top flops
+     - Shift length
+   * - 0
+     - ``clk``
+     - 812
+     - 902
+     - 5,774
+   * - 1, 3, 6
+     - ``clk``
+     - 821
+     - 902
+     - 5,828
+   * - 2, 5, 7
+     - ``clk``
+     - 821
+     - 903
+     - 5,829
+   * - 4
+     - ``clk``
+     - 820
+     - 902
+     - 5,822
+   * - 8
+     - ``pclk``
+     -
+     - 95
+     - 95
+
+Every scan flop of the kit has only an inverting output, so a bit inverts
+at each flop along a chain. The chain lists of both levels give the order
+of the flops.
