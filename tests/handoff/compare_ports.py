@@ -73,12 +73,10 @@ def main():
                 difference = None if views is None or bare is None else views - bare
                 if group in NOT_COMPARED:
                     verdict = "not compared"
-                elif views is None and bare is None:
-                    verdict = "no path"
                 elif difference is None:
                     verdict = "FAIL"
                     failed += 1
-                    causes.append(f"{group} {check} at {corner}: a path on one side only (views {fmt(views)}, routed {fmt(bare)})")
+                    causes.append(f"{group} {check} at {corner}: no constrained path on one side or both (views {fmt(views)}, routed {fmt(bare)})")
                 elif abs(difference) > args.threshold:
                     verdict = "FAIL"
                     failed += 1

@@ -8,7 +8,8 @@ HANDOFF_BANK ?= $(BUILD)/cal_bank
 HANDOFF_THREADS ?= 2
 HANDOFF_TOP_SDC := flow/constraints/imd3cal_func.sdc
 HANDOFF_BANK_SDC := flow/constraints/cal_bank_func.sdc
-HANDOFF_SCRIPTS := $(wildcard tests/handoff/*.tcl) tests/handoff/wrapper.v flow/imd3cal/common.tcl flow/imd3cal/timing.tcl
+HANDOFF_SCRIPTS := $(wildcard tests/handoff/*.tcl) tests/handoff/wrapper.v flow/imd3cal/common.tcl flow/imd3cal/timing.tcl \
+    flow/imd3cal/settings.tcl flow/cal_bank/settings.tcl flow/common/layout.tcl flow/common/asap7.tcl flow/common/scenes.tcl
 
 # Inputs of each session at one corner
 handoff_top_inputs = $(HANDOFF_TOP)/final.odb $(HANDOFF_TOP)/views/imd3cal_$(1).spef \

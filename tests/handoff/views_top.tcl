@@ -28,9 +28,12 @@ rename set_input_delay block_set_input_delay
 rename set_output_delay block_set_output_delay
 proc create_clock {args} {
     block_create_clock {*}$args
-    set name [lindex $args [expr {[lsearch -exact $args -name] + 1}]]
-    set period [lindex $args [expr {[lsearch -exact $args -period] + 1}]]
-    block_create_clock -name ${name}_chip -period $period
+    foreach option {-name -period} {
+        set at [lsearch -exact $args $option]
+        if {$at < 0} { error "handoff: create_clock without $option: $args" }
+        set value($option) [lindex $args $at+1]
+    }
+    block_create_clock -name $value(-name)_chip -period $value(-period)
 }
 proc chip_clock {arguments} {
     set at [lsearch -exact $arguments -clock]
