@@ -171,6 +171,22 @@ Findings
        ``apb_psel`` held high) and ``test=core_reset_pulse`` (accesses at
        twenty phases around a core reset); the unit test ``apb_bridge_tb``
        in ``tests/topctl``.
+   * - R3-1
+     - Flat timing is kinder than the bank's own sign-off. The flat run
+       loads the top's SDC alone, so the bank's late 1.10 derate on the
+       SRAM's setup check is missing inside the banks, and every SRAM input
+       keeps 5 ps that it lacks in the bank's own run (worst SRAM setup at
+       func SS +132.2 ps flat against +127.2 ps).
+     - minor
+     - The flat run reads the derates and clock of the bank's SDC of each
+       mode, checks the whole-design derates and the clock against the
+       top's, and sets the bank's SRAM cell-delay and check derates on each
+       bank's own SRAMs. A probe at each bank's worst SRAM paths checks the
+       change. Every mode and corner still passes.
+     - ``make flat-timing`` (``runs/flat_timing.rst``; probe: check 50 to
+       55 ps and slack −5.00 ps in all six banks); ``make
+       flat-timing-selftest`` (the check derate raised to 8 fails on slack
+       in all six banks, a renamed SRAM cell stops the session).
    * - R3-2
      - The routed-netlist latency check runs at lag 0 only, so a read that
        reaches another bank's lanes through the crossbar's rotation and the
