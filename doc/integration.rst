@@ -67,7 +67,9 @@ Each Liberty view is written in a session with only its corner loaded, from
 the functional SDC without its driving cells, so that the fast view carries
 the fast clock-to-output. The kit has one set of extraction rules, so the
 three parasitics files of a level are extracted alike and differ in their
-names only. The SDC files are the blocks' own. They count every port budget
+names only. The Liberty's area is the block's cell area, 63,068.6 um² in
+the SS view, not its outline, which the LEF gives. The SDC files are the
+blocks' own. They count every port budget
 from the mean clock arrival in the routed block, through the sign-off
 command's helper, and you need them only to time a block alone.
 
@@ -256,7 +258,7 @@ Timing the block from its views
 ``make handoff-readback`` times one ``imd3cal`` from its LEF and Liberty in
 a wrapper, with the budgets above, and compares each port group with the
 routed top at SS and FF. On the layout above every group agreed within
-1.82 ps (the run record Hand-off views read back). Three things follow for
+1.82 ps (the run record Hand-off views read back). Four things follow for
 your own timing:
 
 - The views' clock-to-output arcs are nominal. Derate them with your own
@@ -268,6 +270,10 @@ your own timing:
   trunk, so expect the views' figures. The tightest are the observation
   input at SS (9.0 ps of setup) and at FF (5.4 ps of hold), and the
   transmit tap at FF (8.7 ps of hold).
+- These hold figures assume the budget's driver, a BUFx2, at each input.
+  With an ideal edge at the pins, the flow's own FF view session read
+  −2.7 ps of hold into ``u_writer.obs_data_q[2]``. Drive the stream inputs
+  from a register, whose clock-to-output covers that.
 - The scan ports and both resets carry bounds in the functional SDC that
   ignore clock latency. The views fold the block's insertion into their
   arcs, so your functional report of those ports is off by about that
