@@ -9,6 +9,7 @@ THREADS ?= 8
 include tools/tools.mk
 include flow/cal_bank/cal_bank.mk
 include flow/imd3cal/imd3cal.mk
+include flow/corner_views.mk
 include tb/bench.mk
 include flow/equiv.mk
 include tests/scan/scan.mk
@@ -16,6 +17,8 @@ include tests/flat_timing/flat_timing.mk
 include tests/latency/latency.mk
 include tests/power/power.mk
 include tests/vt_share/vt_share.mk
+include tests/handoff/handoff.mk
+include tests/hold_classes/hold_classes.mk
 
 .PHONY: all test signoff clean ci-flow ci-floorplan handoff
 
