@@ -3,16 +3,18 @@
 BENCH_BUILD := $(BUILD)/bench
 BENCH_TOP := imd3cal_tb
 BENCH_LIST := tb/imd3cal_tb.f
-BENCH_SOURCES := $(shell sed -n 's/^\([^+-].*\)$$/\1/p' $(BENCH_LIST)) $(BENCH_LIST)
+# checkers bound into the design, kept out of the sign-off bench's file list
+BENCH_CHECKERS := tb/gated_clock_check.sv
+BENCH_SOURCES := $(shell sed -n 's/^\([^+-].*\)$$/\1/p' $(BENCH_LIST)) $(BENCH_LIST) $(BENCH_CHECKERS)
 BENCH_PERIOD := 0.678
 BENCH_THREADS ?= 3
 
 # one name a run, each given to the bench as +test=NAME
 BENCH_RUNS := workload lag_sweep_apply core_reset_traffic core_reset_pulse apb_reset_traffic \
   capture_abandon segments_fullscale_saturation abort_enable apb_registers_irq phase_convergence \
-  model_case_replay
+  model_case_replay scan_shift
 BENCH_SHORT_RUNS := workload lag_sweep_apply core_reset_pulse capture_abandon segments_fullscale_saturation \
-  abort_enable model_case_replay
+  abort_enable model_case_replay scan_shift
 
 # Verilator's own build and run options, which the simulator's Verilator
 # build also takes
@@ -26,7 +28,7 @@ BENCH_RUN_FLAGS ?= +verilator+quiet
 define bench_build
 @mkdir -p $(2)
 @echo "bench: building in $(2)"
-$(1) $(BENCH_BUILD_FLAGS) $(3) -f $(BENCH_LIST) --top $(BENCH_TOP) -Mdir $(2)/obj -o $(BENCH_TOP) \
+$(1) $(BENCH_BUILD_FLAGS) $(3) -f $(BENCH_LIST) $(BENCH_CHECKERS) --top $(BENCH_TOP) -Mdir $(2)/obj -o $(BENCH_TOP) \
   > $(2)/build.log 2>&1 || { tail -n 30 $(2)/build.log; exit 1; }
 endef
 

@@ -2881,6 +2881,89 @@ module imd3cal_tb;
     replay_case("lag23_floor");
   endtask
 
+  // ------------------------------------------------------------------
+  // Gated clocks, counted by the checker bound to every clock gate
+
+  // six bank roots, the lag and correlation gates, and two gates in each bank
+  localparam int GATED_CLOCKS = 20;
+  localparam real SHIFT_PERIOD = 5.0;
+
+  bit gate_window = 0;
+  bit gate_window_shift = 0;
+  int window_edges = 0;
+  int gates_reported = 0;
+
+  always @(posedge clk)
+    if (gate_window)
+      window_edges++;
+
+  function automatic void gate_report(input string name, input int clk_edges, input int gated_edges,
+                                      input int enabled_edges);
+    gates_reported++;
+    if (trace)
+      note($sformatf("%s: %0d clock edges, %0d gated edges, enable high at %0d", name, clk_edges, gated_edges,
+                     enabled_edges));
+    if (gate_window_shift) begin
+      if (clk_edges != window_edges || gated_edges != window_edges)
+        fail($sformatf("%s gave %0d gated edges on %0d clock edges in %0d cycles of scan shift", name, gated_edges,
+                       clk_edges, window_edges));
+      else if (enabled_edges != 0)
+        fail($sformatf("bench: %s had its enable high at %0d edges of scan shift, so its test pin went untested", name,
+                       enabled_edges));
+    end else if (gated_edges != 0) begin
+      fail($sformatf("%s gave %0d gated edges in %0d idle cycles", name, gated_edges, window_edges));
+    end
+  endfunction
+
+  // Open a window of clk cycles between falling edges, then require a report
+  // from every gate.
+  task automatic gate_check_window(input bit shift, input int cycles);
+    string mode;
+    @(negedge clk);
+    window_edges = 0;
+    gates_reported = 0;
+    gate_window_shift = shift;
+    gate_window = 1;
+    repeat (cycles) @(negedge clk);
+    gate_window = 0;
+    @(negedge clk);
+    mode = shift ? "scan shift" : "idle";
+    note($sformatf("%0d gated clocks reported on %0d %s cycles", gates_reported, window_edges, mode));
+    if (gates_reported != GATED_CLOCKS)
+      fail($sformatf("bench: %0d of %0d gated clocks reported (gated_clock_check.sv not bound)", gates_reported,
+                     GATED_CLOCKS));
+  endtask
+
+  // every gated clock still while idle, and running with clk in scan shift
+  task automatic test_scan_shift();
+    real functional_period;
+    streams(0);
+    wait_clk(100);
+    gate_check_window(0, 64);
+
+    // enter shift at 200 MHz, test mode first
+    functional_period = clk_period;
+    @(negedge clk);
+    test_mode = 1;
+    wait_clk(4);
+    @(negedge clk);
+    scan_en = 1;
+    clk_period = SHIFT_PERIOD;
+    wait_clk(4);
+    gate_check_window(1, 64);
+
+    // back to functional mode, with the registers as they were
+    @(negedge clk);
+    scan_en = 0;
+    clk_period = functional_period;
+    wait_clk(4);
+    @(negedge clk);
+    test_mode = 0;
+    wait_clk(20);
+    gate_check_window(0, 64);
+    check_all_regs();
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -2894,6 +2977,7 @@ module imd3cal_tb;
       "apb_registers_irq": test_apb();
       "phase_convergence": test_phase();
       "model_case_replay": test_replay();
+      "scan_shift": test_scan_shift();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
