@@ -13,7 +13,8 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 RUNS = ["workload", "lag_sweep_apply", "core_reset_traffic", "core_reset_pulse", "apb_reset_traffic",
         "capture_abandon", "segments_fullscale_saturation", "abort_enable", "apb_registers_irq",
-        "phase_convergence", "model_case_replay"]
+        "phase_convergence", "model_case_replay", "scan_shift"]
+CHECKERS = ["tb/gated_clock_check.sv"]
 
 # each rule turns one match on a line into its faulty form
 RULES = [
@@ -30,6 +31,8 @@ RULES = [
     ("constant bit flipped", r"(?<=')d(\d+)", None),
     ("condition inverted", r"if \((.+)\)(\s*(begin)?)$", None),
     ("register stuck", r"<= ([^;]+);", None),
+    ("test pin held low", r"(?:\.test_enable\s*\(|\.SE\s*\(|assign test_enable = )([^);]+)", "1'b0"),
+    ("test pin held high", r"(?:\.test_enable\s*\(|\.SE\s*\(|assign test_enable = )([^);]+)", "1'b1"),
 ]
 
 
@@ -53,6 +56,9 @@ def candidate_lines(files):
 
 def mutate(line, rule):
     name, pattern, replacement = rule
+    if name.startswith("test pin"):
+        match = re.search(pattern, line)
+        return line[:match.start(1)] + replacement + line[match.end(1):]
     if replacement is not None:
         matches = list(re.finditer(pattern, line))
         match = random.choice(matches)
@@ -88,6 +94,9 @@ def main():
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build" / "bench" / "mutants")
     parser.add_argument("--builder", default="verilator", help="command that takes the build options of the bench")
+    parser.add_argument("--site", action="append", default=[], metavar="FILE:LINE",
+                        help="mutate only this line of the RTL, once for each rule that matches it; repeatable")
+    parser.add_argument("--rule", help="with --site, apply only the rule of this name")
     args = parser.parse_args()
 
     random.seed(args.seed)
@@ -99,7 +108,7 @@ def main():
     shutil.copytree(ROOT / "tb", work / "tb")
     shutil.copytree(ROOT / "tests" / "cases", work / "tests" / "cases")
     build = args.builder.split() + ["--binary", "--timing", "-Wno-fatal", "--timescale", "1ns/1ps", "-j", str(args.threads),
-             "-f", "tb/imd3cal_tb.f", "--top", "imd3cal_tb", "-Mdir", "obj", "-o", "imd3cal_tb"]
+             "-f", "tb/imd3cal_tb.f", *CHECKERS, "--top", "imd3cal_tb", "-Mdir", "obj", "-o", "imd3cal_tb"]
     if subprocess.run(build, cwd=work, stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL).returncode != 0:
         print("the unchanged RTL does not build", flush=True)
         return 1
@@ -117,9 +126,24 @@ def main():
     sites = candidate_lines(sorted(path for path in rtl_copy.glob("*.sv") if path.name != "imd3cal_pkg.sv"))
     print(f"{len(sites)} candidate sites", flush=True)
 
+    # chosen lines are each taken once, in the order given
+    if args.site:
+        chosen = []
+        for site in args.site:
+            name, _, line = site.rpartition(":")
+            picked = [(path, number, index) for path, number, index in sites
+                      if path.name == pathlib.Path(name).name and number + 1 == int(line)
+                      and (args.rule is None or RULES[index][0] == args.rule)]
+            if not picked:
+                print(f"no rule applies to {site}", flush=True)
+                return 1
+            chosen += picked
+        draws = chosen
+    else:
+        draws = [random.choice(sites) for _ in range(args.count)]
+
     caught = 0
-    for number in range(args.count):
-        path, line_number, rule_index = random.choice(sites)
+    for number, (path, line_number, rule_index) in enumerate(draws):
         work = args.out / f"m{number:03d}"
         shutil.rmtree(work, ignore_errors=True)
         shutil.copytree(rtl_copy, work / "rtl")
@@ -153,7 +177,7 @@ def main():
         else:
             print(f"  SURVIVED ({time.time() - start:.0f} s)", flush=True)
         shutil.rmtree(work / "obj", ignore_errors=True)
-    print(f"{caught} of {args.count} caught", flush=True)
+    print(f"{caught} of {len(draws)} caught", flush=True)
     return 0
 
 
