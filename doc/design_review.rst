@@ -201,6 +201,20 @@ Findings
        in every bank over 6,144 samples. After, 64 lags, 6 cycles from every
        bank at every lag over 391,200 samples. ``make latency-selftest``
        finds the spliced bank 3 at 7 cycles at all 64 lags.
+   * - R3-4
+     - A surviving mutant that is not equivalent. A clock gate's test pin
+       held at 0 changes no port value in functional mode, but in scan shift
+       it stops that gated clock, and the chains behind it do not shift.
+     - minor
+     - A checker bound to every clock gate cell counts each gate's edges.
+       In scan shift every gated clock must pass each ``clk`` edge with its
+       own enable low, and while idle it must pass none. In every run no
+       gate may pass an edge in functional mode with its enable low.
+     - Bench run ``test=scan_shift`` in ``make sim`` (``tb/README.rst``,
+       Gated clocks). ``tests/bench/mutants.py --site`` on the seven lines
+       that wire a test pin: all seven held at 0 caught by ``scan_shift``
+       in both simulator builds, and all seven held at 1 caught by
+       ``workload``.
    * - R3-5
      - The README gave the outline of 411.804 × 274.590 um as 113,079 um².
      - minor
