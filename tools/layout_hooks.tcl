@@ -9,10 +9,18 @@ proc build_clock_tree {buffers root max_skew max_slew {nets {}}} {
 }
 
 # Repair setup and hold on extracted routes, routing and extracting again
-# after each round and taking back rounds that lose
-proc repair_routed {setup_margin hold_margin rules} {
+# after each round and taking back rounds that lose. With missed_only, hold
+# repair pads only the ends that miss the hold margin.
+proc repair_routed {setup_margin hold_margin rules {missed_only 0}} {
+    set hold_args {}
+    if {$missed_only} { lappend hold_args -hold_missed_only }
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules]
+        -extract_args [list -ext_model_file $rules] -hold_args $hold_args
+}
+
+# Repair setup, then hold at the ends that miss the hold margin alone
+proc repair_setup_and_missed_hold {setup_margin hold_margin} {
+    repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -hold_missed_only
 }
 
 # Write the router's markers into a report without routing
