@@ -193,6 +193,85 @@ proc scan_stitch::net_sources {net} {
     return $source_memo([$net getId])
 }
 
+# Clock gate that an instance's clock passes last, or empty where the clock
+# reaches it ungated
+proc scan_stitch::branch_of {inst} {
+    set pin [clock_pin $inst]
+    if {$pin eq "" || [$pin getNet] eq "NULL"} { return "" }
+    set net [$pin getNet]
+    while {1} {
+        set found [driver $net]
+        if {![llength $found] || [lindex $found 0] ne "iterm"} { return "" }
+        set iterm [lindex $found 1]
+        set cell [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "GCLK"} { return [$cell getName] }
+        set inputs [signal_inputs $cell]
+        if {[llength $inputs] != 1} { return "" }
+        set net [[lindex $inputs 0] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+}
+
+# Whether a flop drives a clock gate's enable, through buffers alone
+proc scan_stitch::drives_gate_enable {inst} {
+    set queue {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+    }
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach sink [sinks $net] {
+            if {[string match *dbBTerm* $sink]} continue
+            if {[[$sink getMTerm] getName] eq "ENA"} { return 1 }
+            set cell [$sink getInst]
+            if {![is_buffer $cell]} continue
+            foreach iterm [$cell getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+            }
+        }
+    }
+    return 0
+}
+
+# Order a domain's flops branch by branch: each clock gate's flops and the
+# ungated ones in a snake of their own, the groups from west to east, and
+# the flops that drive a gate's enable last. Hops between branches then
+# come at a few group ends, not all along the chains.
+proc scan_stitch::branch_order {block insts} {
+    set groups [dict create]
+    set enables {}
+    foreach inst $insts {
+        if {[drives_gate_enable $inst]} { lappend enables $inst; continue }
+        dict lappend groups [branch_of $inst] $inst
+    }
+    set keyed {}
+    dict for {branch members} $groups {
+        set sum 0.0
+        foreach inst $members {
+            set box [$inst getBBox]
+            set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+        }
+        lappend keyed [list [expr {$sum / [llength $members]}] $branch]
+    }
+    set ordered {}
+    set band_rows {}
+    foreach item [lsort -real -index 0 $keyed] {
+        set branch [lindex $item 1]
+        set members [dict get $groups $branch]
+        lassign [snake_order $block $members] sorted rows
+        lappend ordered {*}$sorted
+        lappend band_rows $rows
+        puts [format "scan: branch %s, %d flops" [expr {$branch eq "" ? "ungated" : $branch}] [llength $members]]
+    }
+    if {[llength $enables]} {
+        lassign [snake_order $block $enables] sorted rows
+        lappend ordered {*}$sorted
+        puts "scan: [llength $enables] flops that drive a gate's enable go last"
+    }
+    return [list $ordered [join $band_rows /]]
+}
+
 # Order flops in a snake over bands of rows. A band is as many rows as
 # keeps the turns and the steps inside a band about equal in wire, so a
 # chain does not run the whole width for every few flops.
@@ -396,12 +475,13 @@ proc scan_stitch::write_list {file chains barred} {
 #   -flops PATTERN      masters that are scan flops (SDFH*)
 #   -async_ports LIST   asynchronous reset ports, such as {rst_n presetn}
 #   -sync_patterns LIST instance name patterns of further synchronizer stages
+#   -by_branch 1        order each domain's flops clock branch by clock branch
 #
 # Each domain's flops are cut into its chains in snake order, with lengths
 # that differ by one at most. No chain ends on a flop whose D comes from
 # another domain or an asynchronous port. Returns the chain lengths.
 proc stitch_scan_chains {chains list_file args} {
-    set options [dict merge {-enable scan_en -flops SDFH* -async_ports {} -sync_patterns {}} $args]
+    set options [dict merge {-enable scan_en -flops SDFH* -async_ports {} -sync_patterns {} -by_branch 0} $args]
     set block [ord::get_db_block]
     array unset scan_stitch::clock_memo
     array unset scan_stitch::source_memo
@@ -465,7 +545,11 @@ proc stitch_scan_chains {chains list_file args} {
     set stitched {}
     dict for {clock specs} $wanted {
         if {![dict exists $domains $clock]} { error "scan_stitch: no scan flops on clock '$clock'" }
-        lassign [scan_stitch::snake_order $block [dict get $domains $clock]] ordered band_rows
+        if {[dict get $options -by_branch]} {
+            lassign [scan_stitch::branch_order $block [dict get $domains $clock]] ordered band_rows
+        } else {
+            lassign [scan_stitch::snake_order $block [dict get $domains $clock]] ordered band_rows
+        }
         set total [llength $ordered]
         set count [llength $specs]
         puts "scan: clock $clock, $total flops in $count chains, bands of $band_rows rows"

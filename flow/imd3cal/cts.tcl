@@ -90,8 +90,10 @@ note_scene_slacks tree
 report_scenes [file join $build_dir cts_tree_timing.rpt] 5
 report_top_clocks $block [file join $build_dir cts_tree_timing.rpt]
 
-# Repair setup, then hold with the margin for flat timing
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+# Repair setup, then hold with the margin for flat timing. Only the ends
+# that miss the margin get hold cells, since padding the rest took 2,800 cells
+# that no end needed.
+repair_setup_and_missed_hold $setup_margin $hold_margin
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

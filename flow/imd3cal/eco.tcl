@@ -23,7 +23,7 @@ note_scene_slacks routed
 # hold on extracted wires, routing each round's changes
 remove_fillers
 set before [dict get [count_cells $block] total]
-repair_routed $eco_setup_margin $hold_margin $rules
+repair_routed $eco_setup_margin $hold_margin $rules 1
 stage_note "eco: [expr {[dict get [count_cells $block] total] - $before}] cells added"
 
 # Fill the rows again and mend what the router left

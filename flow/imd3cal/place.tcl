@@ -134,7 +134,9 @@ estimate_parasitics -placement
 # Stitch the top's flops by location. Chains 0 to 7 run through the banks'
 # segments, which the RTL joins from bank 0 to bank 5, and then through the
 # top's clk flops, so that every bank pin stays as synthesized. Chain 8 takes
-# the pclk flops.
+# the pclk flops. The flops go branch by branch, since a hop between two
+# branches of the tree needs hold cells for the insertion that they do not
+# share.
 source [file join $root flow common layout.tcl]
 source [file join $root flow common scan_stitch.tcl]
 set scan_enable [[[$block findBTerm scan_en] getNet] getName]
@@ -144,7 +146,7 @@ for {set i 0} {$i < 8} {incr i} {
 }
 lappend chains [list 8 pclk "scan_in\[8\]" "scan_out\[8\]"]
 set lengths [stitch_scan_chains $chains [file join $build_dir scan_chains.txt] \
-    -enable $scan_enable -async_ports {rst_n presetn}]
+    -enable $scan_enable -async_ports {rst_n presetn} -by_branch 1]
 puts "place: scan chains of $lengths flops"
 
 # Put a buffer between each switching port and its register

@@ -25,7 +25,7 @@ note_scene_slacks "global route"
 # Repair what the routes cost, and route the changes
 set before [dict get [count_cells $block] total]
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_setup_and_missed_hold $setup_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
