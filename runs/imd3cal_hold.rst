@@ -5,24 +5,21 @@ The routed top carries 6,658 hold cells. The hold repair added 2,489 of them
 at the clock tree stage, 3,946 on the global routes and 223 in the routed
 ECO. This record sorts each of them by the path that it sits on, measures the
 clock at both ends of that path, and weighs the fixes that the figures
-justify. No flow file was changed for it.
+justify, before and after the fixes that the figures called for.
 
 Running the check
 -----------------
 
 The check reads several stages of one layout run, so you first copy them,
-with the bank's timing views, into a snapshot that a rebuild cannot touch.
-The make include is not yet part of the top ``Makefile``, so you name it
-with ``-f``::
+with the bank's timing views, into a snapshot that a rebuild cannot touch::
 
-   make -f Makefile -f tests/hold_classes/hold_classes.mk hold-classes-snapshot
-   make -f Makefile -f tests/hold_classes/hold_classes.mk hold-classes
-   make -f Makefile -f tests/hold_classes/hold_classes.mk hold-classes-selftest
+   make hold-classes-snapshot hold-classes
+   make hold-classes-selftest
 
-The figures below come from one run of ``hold-classes`` at 2 threads, which
-took 36 s, on a snapshot whose checksums ``snapshot.sum`` keeps beside it
-(``final.odb`` ad066c23, ``final.spef`` c79a6708, ``4_cts.odb`` 4607bd2b,
-``5_route.odb`` 12919aae). Its tables are in
+The figures before the fix come from one run of ``hold-classes`` at 2
+threads, which took 36 s, on a snapshot whose checksums ``snapshot.sum``
+keeps beside it (``final.odb`` ad066c23, ``final.spef`` c79a6708,
+``4_cts.odb`` 4607bd2b, ``5_route.odb`` 12919aae). Its tables are in
 ``build/checks/hold_classes/summary.txt``, and one table for each session
 lists every segment's path.
 
@@ -300,6 +297,79 @@ window of port-register arrivals that the port budgets assume (Design
 review, finding R2-2). Moving the registers that take bank outputs onto their bank's branch
 is not justified, since those paths need only 113 cells.
 
+After the fix
+-------------
+
+The first two fixes went into the flow at commit ``ddc323b``. The layout
+hooks give the top's repair at the tree stage, on the global routes and in
+the routed ECO the option that pads only ends that miss the margin, and the
+top's chains are stitched branch by branch, each clock gate's flops and the
+ungated ones in a snake of their own and the flops that drive a gate's
+enable pin through buffers last. The bank's flow is unchanged. The same
+check then ran on the rebuilt top (``final.odb`` 4982f8aa, ``final.spef``
+13aa5fff).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Hold cells before
+     - Hold cells after
+     - Meet the margin without, after
+   * - ``bank_to_top``
+     - 1,689
+     - 511
+     - 478
+   * - ``inside_top``
+     - 1,340
+     - 5
+     - 5
+   * - ``scan_shift``
+     - 3,179
+     - 86
+     - 7
+   * - ``ports``
+     - 450
+     - 517
+     - 9
+   * - All
+     - 6,658
+     - 1,119
+     - 499
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (``9a970a6``)
+     - After (``ddc323b``)
+   * - Cells of the routed top
+     - 53,165
+     - 47,929
+   * - Hold cells (tree, route, ECO)
+     - 6,658 (2,489, 3,946, 223)
+     - 1,119 (537, 543, 39)
+   * - Flow's final hold slack at FF
+     - +10.7 ps
+     - +7.0 ps
+   * - Flow's final setup slack at SS
+     - +13.2 ps
+     - +8.4 ps
+
+Sign-off's hold and setup slack and the idle-to-full power ratio of the
+rebuilt top are in the whole run's record (``runs/signoff_imd3cal.rst``) and
+in ``runs/power.rst``.
+
+The ports keep their cells, as the cause says they should. Of the 511 cells
+from the banks into the top, 478 meet the margin without them on the final
+layout. The repair on the global routes added them where the estimates of
+those routes showed a miss that extraction no longer shows. Two scan hops
+still start at a bank gate's enable flop (``u_gate_control.bank_enable``),
+whose output reaches the gate through logic, so the stitch did not find it,
+and they take 30 cells. The tapped delay line and the HB delay cells were
+not tried, since the cells that the paths still need are now mostly the
+ports' own.
+
 Self-test
 ---------
 
@@ -335,4 +405,4 @@ Not checked
 - The removal test covered 38 paths at FF, on estimates from placement, not
   on extracted wires.
 - Pin access of the HB cells was not tried.
-- The check is not included by the top ``Makefile`` and does not run in CI.
+- The check does not run in CI, because CI does not route the top.
