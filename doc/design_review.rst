@@ -201,6 +201,24 @@ Findings
        in every bank over 6,144 samples. After, 64 lags, 6 cycles from every
        bank at every lag over 391,200 samples. ``make latency-selftest``
        finds the spliced bank 3 at 7 cycles at all 64 lags.
+   * - R3-3
+     - About 7,300 hold buffers at the top. The routed top carried 6,658
+       hold cells (2,489 from the tree stage, 3,946 from the global routes,
+       223 from the ECO). 2,793 of them lay on paths that meet the 6 ps hold
+       margin at FF and at SS with every hold cell taken off, because the
+       repair kept hold slack in hand at ends that already met the margin.
+       Most of the rest sat on scan hops between clock branches, where
+       235 ps of insertion that the branches do not share gives a clock gap
+       of about 30 ps at FF that a hop from QN to SI cannot cover.
+     - minor
+     - Hold repair only at ends that miss the margin, at every stage of the
+       top, and the top's chains stitched clock branch by clock branch. The
+       6 ps margin and the port registers' cells stay. The tapped delay
+       line and HB delay cells were not needed.
+     - ``make hold-classes`` and ``make hold-classes-selftest``
+       (``runs/imd3cal_hold.rst``). Hold cells 6,658 before and 1,119
+       after, routed top 53,165 cells before and 47,929 after, flow's final
+       hold at FF +10.7 ps before and +7.0 ps after.
    * - R3-4
      - A surviving mutant that is not equivalent. A clock gate's test pin
        held at 0 changes no port value in functional mode, but in scan shift
