@@ -2,13 +2,12 @@ Scan chains and shift runs
 ==========================
 
 The chains are stitched by ``stitch_scan_chains`` after the first global
-placement of each level. This record covers three runs on 2 threads:
-``make scan-bank scan-selftest`` on the bank's placed database, which the
-bank's place stage had stitched itself, and ``make scan-top
-SCAN_TOP_STITCH=copy`` on a copy of the top's placed database. The top's flow
-did not yet swap its flops or stitch its chains, so that run swapped the 7,182
-plain flops in place and stitched them in the copy, after the placement and
-repair that the flow had already made.
+placement of each level. The bank's figures below come from ``make
+scan-bank scan-selftest`` on the bank's placed database, which the bank's
+place stage had stitched itself. The top's come from ``make scan-top`` on
+the routed top of commit ``ddc323b``, whose place stage stitched its own
+chains behind the banks and clock branch by clock branch. All runs used 2
+threads.
 
 Bank
 ----
@@ -62,18 +61,24 @@ stage's repairs added, so each chain still inverts once for each flop.
 The wire figures are from ``build/cal_bank/place.log``. They were taken
 before the end moves, when the chains held 819 or 820 flops.
 
-Top, stitched in a copy
------------------------
+Top
+---
 
-The top's chains 0 to 7 run on ``clk`` and pass through the six banks after
-the top's own flops. Chain 8 runs on ``pclk``. The stitching found 86 flops
-whose D comes from the other clock domain or from ``rst_n`` or ``presetn``
-and let no chain end on them. These are the first stages of all six
-synchronizers (``u_core_reset_sync``, ``u_apb_reset_sync``,
-``u_registers.u_req_sync``, ``u_apb_bridge.u_ack_sync``,
-``u_apb_bridge.u_ready_sync`` and ``u_irq_sync``) and the 80 registers that
-take the held APB request and response words. Chain 8 would have ended on
-one of them, and that flop was moved one place ahead.
+The top's chains 0 to 7 run on ``clk``. Chain i starts at
+``u_bank5/scan_out[i]``, after the six banks' segments, which the RTL joins
+from ``scan_in[i]`` through ``u_bank0`` to ``u_bank5``, and ends at
+``scan_out[i]``. Every bank pin therefore keeps the net that synthesis gave
+it. Chain 8 runs on ``pclk``. The stitching found 86 flops whose D comes
+from the other clock domain or from ``rst_n`` or ``presetn`` and let no
+chain end on them. These are the first stages of all six synchronizers and
+the 80 registers that take the held APB request and response words.
+
+The top's ``clk`` flops are ordered branch by branch: the 28 flops on bank
+0's gate, the 2,082 ungated flops, the 2,176 on the lag search's gate and
+the 2,933 on the correlation gate, each group in a snake of its own, from
+west to east. A scan hop between two branches needs hold cells for the
+insertion that they do not share (``runs/imd3cal_hold.rst``), so the hops
+between branches now come at a few group ends.
 
 .. list-table::
    :header-rows: 1
@@ -83,57 +88,47 @@ one of them, and that flop was moved one place ahead.
      - Top flops
      - Bank flops (6 segments)
      - Shift path
+     - Top flop-to-flop wire (um)
    * - 0
      - ``clk``
-     - 885
+     - 902
      - 4,872
-     - 5,757
-   * - 1, 2, 3, 5, 6, 7
+     - 5,774
+     - 3,217
+   * - 1, 3, 6
      - ``clk``
-     - 886
+     - 902
      - 4,926
-     - 5,812
+     - 5,828
+     - 2,660, 1,753, 2,543
+   * - 2, 5, 7
+     - ``clk``
+     - 903
+     - 4,926
+     - 5,829
+     - 2,459, 1,988, 2,429
    * - 4
      - ``clk``
-     - 886
+     - 902
      - 4,920
-     - 5,806
+     - 5,822
+     - 2,199
    * - 8
      - ``pclk``
      - 95
      -
      - 95
+     - 411
 
-Flop-to-flop wire was 1,577 to 2,058 um on chains 0 to 6, 3,702 um on
-chain 7 and 462 um on chain 8.
+The wire figures are from the place stage's log, at stitching.
 
 Scan enable
 -----------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - SE pins on the ``scan_en`` tree
-     - Buffers in the tree
-     - Deepest buffer level
-     - Widest net (pins)
-   * - Bank, flow database
-     - 6,558 of 6,558, and the clock gates' enable gate
-     - 335
-     - 7
-     - 65
-   * - Top, copy
-     - 7,182 of 7,182, the 8 root gates and the 6 banks' pins
-     - 9
-     - 6
-     - 7,183
-
-The bank's ``scan_en`` reaches every flop through a buffer tree. In the top's
-copy every SE pin hangs on the port net itself, because the flops were
-swapped after the flow's repair. The top's own flow must swap at its
-floorplan and free ``scan_en`` during ``repair_design``, as the bank's does,
-to get a tree.
+The bank's ``scan_en`` reaches all 6,558 SE pins and the clock gates' enable
+gate through a buffer tree of 335 buffers, at most 7 deep, whose widest net
+drives 65 pins. Both levels free ``scan_en`` from its case value during
+``repair_design``, so that the top's enable gets its own tree.
 
 Shift runs
 ----------
@@ -158,12 +153,12 @@ every bit at every output.
      - 885
      - 8 passed, 0 failed
      - 6
-   * - ``scan-top``, copy
+   * - ``scan-top``
      - 9
-     - 5,812
-     - 5,876
+     - 5,829
+     - 5,893
      - 9 passed, 0 failed
-     - 150
+     - not timed
 
 ``scan-selftest`` passed in 17 s. Its three damaged inputs each failed on the
 damaged chain alone:
@@ -190,16 +185,9 @@ report refused a copy with one SE moved off the tree.
 Not checked
 -----------
 
-- The top's figures come from a copy, and none are from the top's flow.
 - The runs have zero delay, with 20 ps from clock to output on every flop
   and latch. Shift-mode setup and hold are left to the timing runs with the
   shift constraints.
-- Sign-off was not run, so the crossing check on the chain ends is still to
-  come.
 - The trace checks chain ends against the flops that the list itself bars.
-  Nothing else checks that the stitching found every synchronizer stage.
-- No bound on the width of the enable tree was judged. The specification
-  sets none.
-- The shift paths of the top differ by up to 55 flops, because the bank's
-  chain 0 is 9 flops shorter than its other chains and the top cuts its own
-  flops without regard to the banks.
+  Sign-off's crossing check covers the chain ends against the
+  synchronizers.
