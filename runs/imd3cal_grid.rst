@@ -1,0 +1,63 @@
+Top power grid through M5 and M6 straps
+=======================================
+
+The top's grid joined its M1 and M2 rails to the M7 straps by via stacks
+from M2 to M7. Pdngen's default V6 arrays in those stacks broke the deck's
+45 nm V6 spacing (34,124 markers), and once their cut pitch was widened to
+0.078 um the stacks' M5 landings came out at an even multiple of the M5
+minimum width, which rule M5.W.3 refuses (106 markers at x = 131.68 um, by
+the spine).
+
+Fix
+---
+
+The standard-cell area of the top now has the bank's own straps: M5 at
+0.12 um and M6 at 0.288 um, both on a 5.4 um pitch, joined M2 to M5, M5 to
+M6 and M6 to M7, the last with the V6 cut pitch of 0.078 um. The rails reach
+M7 through these straps, so no stack lands on M5 with a width of its own.
+The M5 straps keep clear of the M5 pins in the two channel mouths, which
+left the rails of the rows under those pins without a strap and stopped
+pdngen (PDN-0179). The floorplan now removes the rows within 1 um of an M5
+pin, 10 rows and their 20 taps.
+
+Runs
+----
+
+Both runs are ``signoff run signoff/imd3cal.toml --only drc,grid,ir``, on the
+routed top before the change (commit ``17e7c7e``) and after it (commit
+``7cd4153``, the same layout as ``runs/imd3cal_scan_equiv.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Judged DRC markers
+     - 106 (M5.W.3)
+     - 0
+   * - Markers in rules that stock blocks break too (not judged)
+     - 213,212
+     - 148,727
+   * - Static drop, VDD
+     - 1.80% (12.6 mV, in ``u_bank3``)
+     - 1.02% (7.1 mV, at a clock delay buffer of the spine)
+   * - Static drop, VSS
+     - 1.56% (11.0 mV, in ``u_bank0``)
+     - 0.75% (5.3 mV, at a clock buffer of the spine)
+   * - Grid check
+     - 7 of 7 items
+     - 7 of 7 items
+
+The drop is the top's share, against its budget of 2.0%. The straps carry
+the rails' current to M7 every 5.4 um instead of at each M7 strap alone, so
+the drop fell by about half, and its worst point moved from the banks to
+the spine.
+
+The rebuilt top routed with no router marker.
+
+Not checked
+-----------
+
+- The deck ran on 236 of the die's 1,176 windows, as sign-off draws them,
+  in both runs.
