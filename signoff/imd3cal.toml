@@ -155,6 +155,15 @@ from = ["presetn"]
 to = ["u_apb_reset_sync.u_sync.stage1"]
 reason = "asynchronous APB reset pin into its synchronizer"
 
+# In functional mode the tester holds the scan inputs, and inside the first
+# bank they reach only scan flops' SI pins, which scan_en at 0 deselects.
+[[crossing]]
+scheme = "static"
+modes = ["func"]
+from = ["scan_in"]
+to = ["u_bank0.scan_in"]
+reason = "scan inputs held still in functional mode; in the bank they reach only the SI pins of scan flops, deselected by scan_en = 0"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.req_write", "u_apb_bridge.req_wdata", "u_apb_bridge.req_strb", "u_apb_bridge.req_addr"]
