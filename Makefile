@@ -35,21 +35,23 @@ ci-floorplan: floorplan-check
 clean:
 	rm -rf $(BUILD)/*
 
-# Every level to GDS, then the sign-off command and the own scripts. The two
-# levels' runs go side by side, each on half the threads, and each records
-# its figures in runs/signoff.csv, which is committed after the run. Set
-# SIGNOFF_RECORD empty to compare with the file instead.
+# Every level to GDS, then the sign-off command and the own scripts. The
+# bank's whole run comes first, because the top's check of its levels needs
+# the bank's own verdict on the same GDS. The top's run then goes side by
+# side with the own scripts. Each run records its figures in
+# runs/signoff.csv, which is committed after the run. Set SIGNOFF_RECORD
+# empty to compare with the file instead.
 SIGNOFF_RECORD ?= --record
-SIGNOFF_THREADS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+SIGNOFF_THREADS ?= $(THREADS)
 
 signoff: handoff
 	@mkdir -p $(BUILD)
-	@echo "signoff: cal_bank and imd3cal on $(SIGNOFF_THREADS) threads each, logs in $(BUILD)/signoff_*.log"
+	@echo "signoff: cal_bank, then imd3cal beside the own scripts, on $(SIGNOFF_THREADS) threads; logs in $(BUILD)/signoff_*.log and $(BUILD)/own_checks.log"
 	@rc=0; \
-	signoff run signoff/cal_bank.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_cal_bank.log 2>&1 & bank=$$!; \
-	sleep 60; \
+	signoff run signoff/cal_bank.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_cal_bank.log 2>&1 || rc=1; \
+	cat $(BUILD)/signoff_cal_bank.log; \
 	signoff run signoff/imd3cal.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_imd3cal.log 2>&1 & top=$$!; \
-	wait $$bank || rc=1; wait $$top || rc=1; \
-	cat $(BUILD)/signoff_cal_bank.log $(BUILD)/signoff_imd3cal.log; \
-	$(MAKE) --no-print-directory flat-timing latency power vt-share scan-bank scan-top floorplan-check ci-equiv || rc=1; \
+	$(MAKE) --no-print-directory flat-timing latency power vt-share scan-bank scan-top floorplan-check ci-equiv > $(BUILD)/own_checks.log 2>&1 || rc=1; \
+	wait $$top || rc=1; \
+	cat $(BUILD)/own_checks.log $(BUILD)/signoff_imd3cal.log; \
 	exit $$rc
