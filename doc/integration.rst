@@ -185,8 +185,8 @@ Clocks and timing budgets
 arrival at the block's port registers, so you balance your tree to give
 your registers at the interface the clock that much after it reaches the
 block's pin. The arrivals below were measured by ``make clock-insertion``
-on the routed top of ``final.def`` 2151bb8c41ee, with its parasitics, one
-corner a session. Each is midway between the early and late arrival, and
+on the routed top of ``final.def`` 82a0af283274 (commit ``f7fc410``), with
+its parasitics, one corner a session. Each is midway between the early and late arrival, and
 the range gives the means of the early and of the late arrivals.
 
 .. list-table::
@@ -200,37 +200,37 @@ the range gives the means of the early and of the late arrivals.
    * - ``clk``
      - SS
      - 167
-     - 526.5
-     - 489.4 to 563.7
+     - 525.3
+     - 488.5 to 562.1
    * - ``clk``
      - TT
      - 167
-     - 388.4
-     - 361.8 to 415.1
+     - 387.0
+     - 360.5 to 413.4
    * - ``clk``
      - FF
      - 167
-     - 310.0
-     - 289.3 to 330.6
+     - 308.1
+     - 287.6 to 328.5
    * - ``pclk``
      - SS
      - 83
-     - 158.8
-     - 147.1 to 170.4
+     - 155.5
+     - 143.8 to 167.2
    * - ``pclk``
      - TT
      - 83
-     - 119.0
-     - 110.5 to 127.4
+     - 117.3
+     - 108.8 to 125.7
    * - ``pclk``
      - FF
      - 83
-     - 96.9
-     - 90.3 to 103.6
+     - 96.5
+     - 89.8 to 103.3
 
 The block's own SDC counts its budgets from the register nearest the mean
-over all its registers of the clock. For ``clk`` that register lies 2.4 ps
-after the port registers' mean at SS, 0.3 ps before it at TT and 1.8 ps
+over all its registers of the clock. For ``clk`` that register lies 1.4 ps
+after the port registers' mean at SS, 0.8 ps before it at TT and 1.8 ps
 before it at FF. For ``pclk`` the two agree within 0.1 ps.
 
 .. list-table::
@@ -258,7 +258,7 @@ Timing the block from its views
 ``make handoff-readback`` times one ``imd3cal`` from its LEF and Liberty in
 a wrapper, with the budgets above, and compares each port group with the
 routed top at SS and FF. On the layout above every group agreed within
-1.82 ps (the run record Hand-off views read back). Four things follow for
+2.47 ps (the run record Hand-off views read back). Four things follow for
 your own timing:
 
 - The views' clock-to-output arcs are nominal. Derate them with your own
@@ -266,13 +266,14 @@ your own timing:
   hold the block's 5% derates, so set no check derate on the block.
 - The routed top's own report of its ports takes a credit for the clock
   trunk that its reference register shares with the port registers, up to
-  61 ps on the coefficient port at SS. Your registers share no part of that
-  trunk, so expect the views' figures. The tightest are the observation
-  input at SS (9.0 ps of setup) and at FF (5.4 ps of hold), and the
-  transmit tap at FF (8.7 ps of hold).
+  18 ps on the coefficient port and the APB outputs at SS. Your registers
+  share no part of that trunk, so expect the views' figures. The tightest
+  are the observation input at SS (12.5 ps of setup) and at FF (5.8 ps of
+  hold), and the transmit input at FF (7.6 ps of hold).
 - These hold figures assume the budget's driver, a BUFx2, at each input.
-  With an ideal edge at the pins, the flow's own FF view session read
-  −2.7 ps of hold into ``u_writer.obs_data_q[2]``. Drive the stream inputs
+  With an ideal edge at the pins, the flow's own FF view session of an
+  earlier layout (``final.def`` 2151bb8c41ee) read −2.7 ps of hold into
+  ``u_writer.obs_data_q[2]``. Drive the stream inputs
   from a register, whose clock-to-output covers that.
 - The scan ports and both resets carry bounds in the functional SDC that
   ignore clock latency. The views fold the block's insertion into their

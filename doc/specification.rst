@@ -568,8 +568,9 @@ top and takes no budget.
 
 The slack columns come from ``make crossing-slack`` on the routed bank
 (``final.def`` 7096256ed14a) and the routed top (``final.def``
-2151bb8c41ee). The bank side is the bank's routed timing with its own SDC,
-so it is the slack within the bank's 271 ps. The top side is the routed top
+82a0af283274), both from the flow at commit ``f7fc410``. The bank side
+is the bank's routed timing with its own SDC, so it is the slack within the
+bank's 271 ps. The top side is the routed top
 timed with the banks' timing views, the worst of the six banks, so it is the
 slack of the whole crossing. Setup is at SS and hold at FF. The run record
 Bank crossing slack gives the worst path of each.
@@ -590,85 +591,85 @@ Bank crossing slack gives the worst path of each.
      - the writer's spine stage in the middle to all six banks
      - 33.6
      - 16.9
-     - 9.8
-     - 58.2
+     - 11.9
+     - 59.7
    * - ``rd_valid``, ``rd_clear``, ``rd_ref_addr``, ``rd_obs_addr``,
        ``rd_rot``, ``rd_half``
      - 407 / 271
      - the read sequencer in the middle to all six banks
      - 41.0
      - 21.6
-     - 35.3
-     - 69.5
+     - 26.7
+     - 60.4
    * - ``cfg_valid``, ``cfg_addr``, ``cfg_data``
      - 407 / 271
      - the configuration broadcast in the middle to all six banks
      - 46.0
      - 15.7
-     - 72.3
-     - 68.7
+     - 8.8
+     - 70.5
    * - ``acc_sel``
      - 407 / 271
      - the update in the middle to all six banks
      - 55.5
      - 19.1
-     - 112.6
-     - 88.5
+     - 113.5
+     - 81.7
    * - ``rst_n``
      - 407 / 271
      - the last of the equal reset stages to each bank
      - 53.8
      - 24.1
-     - 168.7
-     - 51.8
+     - 211.3
+     - 51.0
    * - ``obs_data``, ``obs_valid``
      - 407 / 271
      - each bank to the crossbar's input register, about 190 um from the
        farthest bank (edges 2 to 3)
      - 51.6
      - 33.1
-     - 132.8
-     - 48.9
+     - 129.0
+     - 39.5
    * - ``xb_data``, ``xb_valid``
      - 407 / 271
      - the crossbar's output register to each bank, as far (edges 4 to 5)
      - 36.3
      - 23.8
-     - 24.6
-     - 87.2
+     - 30.9
+     - 97.7
    * - ``acc_out``
      - 407 / 271
      - each bank to the adder tree in the middle
      - 36.9
      - 34.1
-     - 45.0
-     - 48.1
+     - 42.3
+     - 12.9
    * - ``tap_out``
      - 407 / 271
      - a hop of about 50 um to the neighbour's ``tap_in``, and bank 5 to
        the top's ring registers
      - 55.7
      - 34.6
-     - 178.9
-     - 46.9
+     - 171.8
+     - 48.9
    * - ``tap_in``
      - 407 / 271
      - the neighbour's ``tap_out``, and the ring registers to bank 0
      - 37.2
      - 20.4
-     - 178.9
-     - 68.5
+     - 171.8
+     - 67.1
    * - ``scan_out``
      - 407 / 271
      - the next bank's ``scan_in``, and bank 5 to the top's first chain flop
      - 63.0
      - 41.4
-     - 47.8
-     - 62.7
+     - 50.9
+     - 25.0
    * - ``scan_in``
      - 407 / 271
      - the previous bank's ``scan_out``, and the port to bank 0
      - 42.2
      - 10.0
-     - 47.8
-     - 103.0
+     - 50.9
+     - 102.3

@@ -5,9 +5,10 @@ Every bank port is registered at its pin, and the bank's SDC gives the top
 407 ps of each crossing and the bank 271 ps. This record measures how much
 of that each side left, for each group of bank ports, with
 ``make crossing-slack crossing-slack-selftest`` on 2 threads. The layouts
-were copies of the routed bank (``final.def`` 7096256ed14a) and of the
-routed top (``final.def`` 2151bb8c41ee), each with its parasitics extracted
-for the corner.
+were the flow's own build at commit ``f7fc410`` of the routed bank
+(``final.def`` 7096256ed14a) and of the routed top (``final.def``
+82a0af283274, with hold repair only at the ends that miss the margin), each
+with its parasitics extracted for the corner.
 
 How it is measured
 ------------------
@@ -41,90 +42,97 @@ Results
      - in
      - 33.6
      - 16.9
-     - 9.8
-     - 58.2
+     - 11.9
+     - 59.7
    * - ``rd``
      - in
      - 41.0
      - 21.6
-     - 35.3
-     - 69.5
+     - 26.7
+     - 60.4
    * - ``cfg``
      - in
      - 46.0
      - 15.7
-     - 72.3
-     - 68.7
+     - 8.8
+     - 70.5
    * - ``acc_sel``
      - in
      - 55.5
      - 19.1
-     - 112.6
-     - 88.5
+     - 113.5
+     - 81.7
    * - ``rst_n``
      - in
      - 53.8
      - 24.1
-     - 168.7
-     - 51.8
+     - 211.3
+     - 51.0
    * - ``obs``
      - out
      - 51.6
      - 33.1
-     - 132.8
-     - 48.9
+     - 129.0
+     - 39.5
    * - ``xb``
      - in
      - 36.3
      - 23.8
-     - 24.6
-     - 87.2
+     - 30.9
+     - 97.7
    * - ``acc_out``
      - out
      - 36.9
      - 34.1
-     - 45.0
-     - 48.1
+     - 42.3
+     - 12.9
    * - ``tap_out``
      - out
      - 55.7
      - 34.6
-     - 178.9
-     - 46.9
+     - 171.8
+     - 48.9
    * - ``tap_in``
      - in
      - 37.2
      - 20.4
-     - 178.9
-     - 68.5
+     - 171.8
+     - 67.1
    * - ``scan_out``
      - out
      - 63.0
      - 41.4
-     - 47.8
-     - 62.7
+     - 50.9
+     - 25.0
    * - ``scan_in``
      - in
      - 42.2
      - 10.0
-     - 47.8
-     - 103.0
+     - 50.9
+     - 102.3
 
 All 48 figures are positive::
 
    FIGURE crossing_worst_bank_setup_ps 33.61
    FIGURE crossing_worst_bank_hold_ps 10.00
-   FIGURE crossing_worst_top_setup_ps 9.76
-   FIGURE crossing_worst_top_hold_ps 46.94
+   FIGURE crossing_worst_top_setup_ps 8.78
+   FIGURE crossing_worst_top_hold_ps 12.91
    crossing: 48 passed, 0 failed
 
-The tightest crossing is the capture write bus into a bank of the east
-column: ``u_writer.wr_ref[44]`` to ``u_bank3/wr_ref[44]`` has 9.8 ps at SS.
-The crossbar's output to ``u_bank5/xb_data[62]``, in the west column,
-follows with 24.6 ps. Both start in the middle of the spine and end at a
-bank of an end column. The bank's own side has at least
-33.6 ps of setup in every group, so the 271 ps that it keeps for a
-register, a buffer and its pin wire are not all needed.
+The tightest crossing is the configuration bus into a bank of the east
+column: ``u_config.cfg_data[23]`` to ``u_bank3/cfg_data[23]`` has 8.8 ps at
+SS. The capture write bus to ``u_bank5/wr_obs[2]``, in the west column,
+follows with 11.9 ps. Both start in the spine and end at a bank of an end
+column. The bank's own side has at least 33.6 ps of setup in every group,
+so the 271 ps that it keeps for a register, a buffer and its pin wire are
+not all needed.
+
+Top-side hold at FF is smallest on the accumulator outputs, 12.9 ps from
+``u_bank3/acc_out[45]`` into ``u_update.in_q[3][9]``. On the earlier top
+(``final.def`` 2151bb8c41ee), whose hold repair padded ends that already
+met the margin, the top side's worst hold was 46.9 ps and its worst setup
+9.8 ps; the repair that pads only missing ends (``runs/imd3cal_hold.rst``)
+left every group above the 6 ps margin.
 
 The ring links ``tap_out`` to ``tap_in`` and the scan links between banks
 join two banks directly, so their top-side setup figure is the same path

@@ -4,11 +4,13 @@ Hand-off views read back
 The chip places ``imd3cal`` from its abstract LEF and its Liberty views
 alone, so each port group's slack from those views must match the slack of
 the routed top that they were written from. This record covers
-``make handoff-readback handoff-readback-selftest`` on 2 threads, run on a
-copy of the routed top (``final.def`` 2151bb8c41ee, after the scan restitch
-and the grid change) and of the routed bank (``final.def`` 7096256ed14a),
-with the views and the per-corner parasitics that the flow writes from
-them.
+``make handoff-readback handoff-readback-selftest`` on 2 threads, run on the
+flow's own build of the final layouts at commit ``f7fc410``: the routed top
+(``final.def`` 82a0af283274, with hold repair only at the ends that miss the
+margin) and the routed bank (``final.def`` 7096256ed14a), with the views and
+the per-corner parasitics that the flow writes from them. An earlier run on
+the top before that hold change (``final.def`` 2151bb8c41ee) agreed within
+1.82 ps.
 
 How it is measured
 ------------------
@@ -50,8 +52,9 @@ Results
 
 The threshold is 3 ps. The wrapper's clock driver loads only the block's
 ``clk`` pin, where the routed top's driver loads the routed ``clk`` net and
-the first trunk buffer. That moves the clock edge at the block by 1.4 to
-1.8 ps at SS, and the views' table interpolation adds up to 1 ps.
+the first trunk buffer. In the run on the earlier top that moved the clock
+edge at the block by 1.4 to 1.8 ps at SS, and the views' table
+interpolation added up to 1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -66,161 +69,165 @@ the first trunk buffer. That moves the clock edge at the block by 1.4 to
    * - ``tx``
      - SS
      - setup
-     - 22.51
-     - 22.06
+     - 48.16
+     - 47.58
      - 0.00
-     - +0.45
+     - +0.58
    * - ``tx``
      - SS
      - hold
-     - 37.90
-     - 38.78
-     - 0.00
-     - −0.88
-   * - ``tx``
-     - FF
-     - setup
-     - 184.45
-     - 183.96
-     - 0.00
-     - +0.49
-   * - ``tx``
-     - FF
-     - hold
-     - 8.71
-     - 9.60
-     - 0.00
-     - −0.89
-   * - ``obs``
-     - SS
-     - setup
-     - 9.02
-     - 8.57
-     - 0.00
-     - +0.45
-   * - ``obs``
-     - SS
-     - hold
-     - 22.55
-     - 23.47
-     - 0.00
-     - −0.92
-   * - ``obs``
-     - FF
-     - setup
-     - 154.88
-     - 154.38
-     - 0.00
-     - +0.50
-   * - ``obs``
-     - FF
-     - hold
-     - 5.38
-     - 6.14
-     - 0.00
-     - −0.76
-   * - ``coef``
-     - SS
-     - setup
-     - 82.41
-     - 145.59
-     - 61.43
-     - −1.75
-   * - ``coef``
-     - SS
-     - hold
-     - 78.07
-     - 138.79
-     - 61.43
-     - +0.71
-   * - ``coef``
-     - FF
-     - setup
-     - 236.26
-     - 247.86
-     - 10.14
-     - −1.46
-   * - ``coef``
-     - FF
-     - hold
-     - 32.71
-     - 42.32
-     - 10.14
-     - +0.53
-   * - ``apb_in``
-     - SS
-     - setup
-     - 2,228.16
-     - 2,229.04
-     - 0.00
-     - −0.88
-   * - ``apb_in``
-     - SS
-     - hold
-     - 62.84
-     - 63.74
+     - 34.22
+     - 35.12
      - 0.00
      - −0.90
+   * - ``tx``
+     - FF
+     - setup
+     - 196.35
+     - 195.79
+     - 0.00
+     - +0.56
+   * - ``tx``
+     - FF
+     - hold
+     - 7.60
+     - 8.46
+     - 0.00
+     - −0.86
+   * - ``obs``
+     - SS
+     - setup
+     - 12.49
+     - 11.80
+     - 0.00
+     - +0.69
+   * - ``obs``
+     - SS
+     - hold
+     - 21.73
+     - 22.73
+     - 0.00
+     - −1.00
+   * - ``obs``
+     - FF
+     - setup
+     - 149.78
+     - 149.15
+     - 0.00
+     - +0.63
+   * - ``obs``
+     - FF
+     - hold
+     - 5.84
+     - 6.77
+     - 0.00
+     - −0.93
+   * - ``coef``
+     - SS
+     - setup
+     - 82.63
+     - 102.30
+     - 17.75
+     - −1.92
+   * - ``coef``
+     - SS
+     - hold
+     - 79.31
+     - 96.33
+     - 17.75
+     - +0.73
+   * - ``coef``
+     - FF
+     - setup
+     - 237.06
+     - 248.82
+     - 10.12
+     - −1.64
+   * - ``coef``
+     - FF
+     - hold
+     - 33.85
+     - 43.35
+     - 10.11
+     - +0.61
+   * - ``apb_in``
+     - SS
+     - setup
+     - 2,236.66
+     - 2,238.37
+     - 0.00
+     - −1.71
+   * - ``apb_in``
+     - SS
+     - hold
+     - 65.91
+     - 65.97
+     - 0.00
+     - −0.06
    * - ``apb_in``
      - FF
      - setup
-     - 2,358.61
-     - 2,359.92
+     - 2,362.11
+     - 2,364.58
      - 0.00
-     - −1.31
+     - −2.47
    * - ``apb_in``
      - FF
      - hold
-     - 27.03
-     - 27.90
+     - 27.70
+     - 27.61
      - 0.00
-     - −0.87
+     - +0.09
    * - ``apb_out``
      - SS
      - setup
-     - 2,104.14
-     - 2,123.72
-     - 17.99
-     - −1.59
+     - 2,102.90
+     - 2,122.10
+     - 18.10
+     - −1.10
    * - ``apb_out``
      - SS
      - hold
-     - 216.23
-     - 233.38
-     - 17.99
-     - +0.84
+     - 205.61
+     - 223.38
+     - 18.09
+     - +0.32
    * - ``apb_out``
      - FF
      - setup
-     - 2,304.33
-     - 2,316.47
-     - 10.32
-     - −1.82
+     - 2,306.35
+     - 2,320.47
+     - 13.36
+     - −0.76
    * - ``apb_out``
      - FF
      - hold
-     - 97.43
-     - 106.84
-     - 10.32
-     - +0.91
+     - 95.59
+     - 105.68
+     - 10.41
+     - +0.32
 
 The difference is the views' slack less the routed slack without its
-credit. All 20 comparisons passed, the largest difference being 1.82 ps::
+credit. All 20 comparisons passed, the largest difference being 2.47 ps
+(``apb_in`` setup at FF)::
 
    readback: 20 passed, 0 failed
 
-The credit is large on the coefficient port at SS (61 ps), where the
-register that the budgets count from, ``u_registers.thresholds[15]``, sits
-on the same clock branch as the port registers. The chip sees the port
-with the views' slack, 82.4 ps, not with the routed top's 145.6 ps.
+The credit is largest on the coefficient port and the APB outputs at SS
+(17.8 and 18.1 ps), whose registers share part of their clock path with the
+register that the budgets count from. The chip sees the coefficient port
+with the views' slack, 82.6 ps, not with the routed top's 102.3 ps. On the
+earlier top the coefficient port's credit was 61.4 ps, because its
+reference register, ``u_registers.thresholds[15]``, sat on the port
+registers' own branch.
 
 The sides also differ in where the budgets start. The views side clocks the
-chip's registers when the routed top clocks its reference register, 528.9 ps
+chip's registers when the routed top clocks its reference register, 526.7 ps
 after the clock edge at the pin at SS. The mean over the 167 port registers
-of ``clk`` is 526.5 ps, so a chip tree balanced to the port registers gives
-the inputs 2.4 ps more setup and 2.4 ps less hold than the table. At FF the
-reference lies 1.8 ps before the port registers' mean, and for ``pclk`` the
-two agree within 0.1 ps.
+of ``clk`` is 525.3 ps, so a chip tree balanced to the port registers gives
+the inputs 1.4 ps more setup and 1.4 ps less hold than the table. At TT the
+reference lies 0.8 ps and at FF 1.8 ps before the port registers' mean, and
+for ``pclk`` the two agree within 0.1 ps (``make clock-insertion``).
 
 Groups not compared
 -------------------
@@ -238,17 +245,17 @@ comparison lists them without a verdict:
      - Views, setup at SS (ps)
      - Routed, setup at SS (ps)
    * - ``rst_n``
-     - 839.31
-     - 361.50
+     - 962.84
+     - 485.39
    * - ``presetn``
-     - 4,951.90
-     - 4,820.33
+     - 4,938.76
+     - 4,807.04
    * - ``scan_in``
-     - 776.05
-     - 490.85
+     - 766.48
+     - 482.44
    * - ``scan_out``
-     - −372.87
-     - 180.99
+     - −339.48
+     - 210.24
 
 None of these ports carries a clocked budget in the functional mode: the
 resets are asynchronous, and the scan ports are held or ignored while
@@ -264,12 +271,9 @@ back in place of the real view. The comparison failed on that group alone,
 as it must::
 
    shift_arc: 4 rising_edge tables of coef_addr[4] moved by +20 ps into build/handoff/selftest/imd3cal_SS.lib
-   readback: FAIL coef setup at SS: the views are 14.80 ps pessimistic, beyond 3 ps
+   readback: FAIL coef setup at SS: the views are 19.91 ps pessimistic, beyond 3 ps
    readback: 9 passed, 1 failed
    handoff-readback-selftest: PASS (the shifted view failed on coef setup at SS)
-
-The shifted bit became the worst of the group, 14.8 ps below the group's
-unshifted worst bit.
 
 Not checked
 -----------
@@ -279,5 +283,4 @@ Not checked
   only, and the shift budgets of 2.5 ns leave margins of hundreds of ps.
 - The abstract was read and linked, and each port found its pin, but its
   geometry was not compared with the GDS here.
-- The figures come from the copies named above. The flow's own build is to
-  be read back again on the final layout with ``make handoff-readback``.
+- Only the final layouts named above and the earlier top were read back.
