@@ -150,17 +150,19 @@ bumps at these centres, or feed the straps at least as densely.
 
 The static drop is shared between the levels. The specification gives each
 bank 1.0% of the supply and the top 2.0%. Sign-off's drop analysis, fed at
-these 440 points, read 1.80% on VDD (12.6 mV, at ``u_bank3``) and 1.57% on
-VSS at the top, in its run on the top's layout of commit ``17e7c7e``, and
-0.30% (2.1 mV) in the bank's whole run. A bank's cells therefore see at
-most 2.1% below the supply at your bumps.
+these 440 points, read 1.01% on VDD (7.09 mV, at a clock buffer in the
+spine) and 0.72% on VSS (5.01 mV) at the top, and 0.30% on VDD (2.1 mV) and
+0.21% on VSS in the bank, in the whole runs of both levels on the layouts
+of commit ``f7fc410``. A bank's cells therefore see at most 1.31% below the
+supply at your bumps.
 
 The power figures below are standard-cell power of the top and its six
 banks in the testbench's two windows, with the 24 SRAMs left out, from
 ``make power`` on the netlists and parasitics of both levels' whole
-sign-off runs (the run record Idle-to-full power ratio). Sign-off's own
-power of the top, SRAMs included, was 113.8 mW at TT on the workload, of
-which 93.9 mW is the six banks.
+sign-off runs at commit ``f7fc410`` (the run record Idle-to-full power
+ratio). Sign-off's own power on the workload at TT was 20.1 mW for the
+top's own cells and 15.7 mW for each bank, SRAMs included, 114.0 mW in
+all.
 
 .. list-table::
    :header-rows: 1
@@ -170,12 +172,18 @@ which 93.9 mW is the six banks.
      - Standard-cell power (mW)
    * - Idle, engine disabled, streams running
      - SS 0.63 V 100 C
-     - 8.23
+     - 8.48
    * - Sustained, back-to-back iterations
      - SS 0.63 V 100 C
-     - 70.09
+     - 70.38
+   * - Idle, engine disabled, streams running
+     - TT
+     - 7.95
+   * - Sustained, back-to-back iterations
+     - TT
+     - 85.49
 
-Idle power is 11.74% of sustained power at SS and 9.08% at TT.
+Idle power is 12.05% of sustained power at SS and 9.30% at TT.
 
 Clocks and timing budgets
 -------------------------

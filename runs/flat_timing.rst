@@ -323,3 +323,41 @@ every mode and corner::
    shift  SS        1920.5      25.1       2050.8        78.4      4328.4       25.1
    shift  FF        2211.2       7.5       2252.6        46.9      4626.8        7.5
    flat timing: PASS
+
+Final layouts with hold repair at missing ends only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top was rebuilt at commit ``ddc323b`` with hold repair only at the ends
+that miss the margin (``runs/imd3cal_hold.rst``), bank ``final.def``
+7096256ed14a and top ``final.def`` 82a0af283274. ``make flat-timing`` ran
+twice on these layouts at commit ``f7fc410``, with each level's own derates
+as above.
+
+In the sign-off make, on the netlists and parasitics of both levels' whole
+sign-off runs (``build/signoff/*/layout/final.v`` and
+``parasitics/CORNER.spef``), it passed in every mode and corner, and the
+probe found the SRAM derates in all six banks (0 misses)::
+
+   mode   corner  setup ps   hold ps  cross setup  cross hold  bank setup  bank hold
+   func   SS          10.4      16.0         20.5        16.0        10.4       25.3
+   func   FF         145.4       6.8        316.3        13.6       306.1        7.7
+   shift  SS        1957.5      16.0       2013.1        16.0      2013.1       25.3
+   shift  FF        2213.2       6.8       2251.5        13.6      2251.5        7.7
+   flat timing: PASS
+
+With the check's own extraction of both ``final.def`` (``build/checks/layout``,
+run from the flow's build without sign-off's outputs), it passed too, with
+less setup inside the banks::
+
+   mode   corner  setup ps   hold ps  cross setup  cross hold  bank setup  bank hold
+   func   SS           6.4      15.1          8.0        15.1         6.4       25.1
+   func   FF         141.5       7.1        313.9        12.8       304.8        7.5
+   shift  SS        1935.7      15.1       2015.3        15.1      2015.3       25.1
+   shift  FF        2203.2       7.1       2252.5        12.8      2252.5        7.5
+   flat timing: PASS
+
+The worst hold at FF, 6.8 ps with sign-off's parasitics, keeps the 6 ps
+margin. The two extractions differ by 4 ps on the worst setup path inside
+a bank; the cause was not traced. No session found a loaded driver
+without parasitics: the 470 drivers without them in the sign-off
+extraction and the 464 in the own one drive no load.

@@ -214,3 +214,18 @@ simulated, because no one-lane netlist exists. For it, the check pairs each
 sample with the read of its own half and skips the other read of the same
 word. The simulation has no cell delays, so the count says nothing of
 timing, which the flat timing run covers.
+
+Final layouts with hold repair at missing ends only
+---------------------------------------------------
+
+``make latency`` ran again at commit ``f7fc410`` on the rebuilt top
+(``final.def`` 82a0af283274, with 1,119 hold cells against 6,658) and the
+same bank (``final.def`` 7096256ed14a), once from the flow's build and once
+in the sign-off make. Both passed with six cycles from every bank at all 64
+lags; the flow build's run printed::
+
+   latency check: bank 0: 65146 samples at 64 lags to the lanes of banks [0, 1, 2, 3, 4, 5], latency in cycles and count {6: 65146}
+   latency check: bank 5: 65251 samples at 64 lags to the lanes of banks [0, 1, 2, 3, 4, 5], latency in cycles and count {6: 65251}
+   FIGURE obs_read_latency_lags 64
+   FIGURE obs_read_latency_cycles 6
+   latency check: PASS, 6 cycles from every bank at 64 lags, bound 7

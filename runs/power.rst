@@ -173,3 +173,48 @@ same, and the ratio passed at both corners::
 
 The ratio fell from 13.85% to 11.74% at SS, because the top no longer has
 SLVT cells, whose leakage dominated its idle power.
+
+Top with hold repair at missing ends only
+-----------------------------------------
+
+The top was rebuilt at commit ``ddc323b`` with hold repair only at the ends
+that miss the margin and with its chains stitched clock branch by clock
+branch (``runs/imd3cal_hold.rst``), which took its hold cells from 6,658 to
+1,119. ``make power`` then ran in the sign-off make at commit ``f7fc410``,
+on the netlists and parasitics of both levels' whole sign-off runs (the
+bank's ``final.def`` 7096256ed14a, the top's 82a0af283274). The windows were
+the same, and the ratio passed at both corners::
+
+   FIGURE power_cells_idle_SS_mw 8.48057
+   FIGURE power_cells_busy_SS_mw 70.3751
+   FIGURE power_cells_idle_TT_mw 7.95275
+   FIGURE power_cells_busy_TT_mw 85.4899
+   FIGURE power_idle_ratio_pct_SS 12.051
+   FIGURE power_idle_ratio_pct_TT 9.303
+   power: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Idle at SS (mW)
+     - Sustained at SS (mW)
+     - SS ratio
+     - TT ratio
+   * - 6,658 hold cells (commit ``3d559af``)
+     - 8.23
+     - 70.09
+     - 11.74%
+     - 9.08%
+   * - 1,119 hold cells (commit ``ddc323b``)
+     - 8.48
+     - 70.38
+     - 12.05%
+     - 9.30%
+
+The ratio rose by 0.31 points at SS and keeps 2.95 points to the limit.
+Fewer hold cells did not lower the idle power: idle cell power rose by
+0.25 mW and sustained by 0.29 mW. The two runs' reports were not compared
+group by group, so the cause of the rise is not known; the top's tree and
+its cells' threshold mix both changed with the rebuild (the threshold
+flavour record gives the top's LVT share).

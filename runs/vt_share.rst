@@ -96,3 +96,17 @@ of both levels then passed::
    top_final                   53392   32231   21161       0    39.6     0.0
    bank_final                  43785   22518   21267       0    48.6     0.0
    vt share: PASS, every SLVT share at most 25%
+
+Top with hold repair at missing ends only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top rebuilt at commit ``ddc323b`` (``runs/imd3cal_hold.rst``) has 5,463
+fewer cells than the one above: 10,078 fewer RVT cells and 4,615 more LVT
+ones, so its LVT share rose from 39.6% to 53.8% while SLVT stays at none. ``make vt-share`` in the sign-off make at commit
+``f7fc410``, on the netlists of both levels' whole sign-off runs, passed::
+
+   bank_final                  43785   22518   21267       0    48.6     0.0
+   top_final                   47929   22153   25776       0    53.8     0.0
+   bank_synth                  40344   23577   16767       0    41.6     0.0
+   top_synth                   39412   27973   11439       0    29.0     0.0
+   vt share: PASS, every SLVT share at most 25%
