@@ -150,11 +150,12 @@ bumps at these centres, or feed the straps at least as densely.
 
 The static drop is shared between the levels. The specification gives each
 bank 1.0% of the supply and the top 2.0%. Sign-off's drop analysis, fed at
-these 440 points, read 1.01% on VDD (7.09 mV, at a clock buffer in the
-spine) and 0.72% on VSS (5.01 mV) at the top, and 0.30% on VDD (2.1 mV) and
-0.21% on VSS in the bank, in the whole runs of both levels on the layouts
-of commit ``f7fc410``. A bank's cells therefore see at most 1.31% below the
-supply at your bumps.
+these 440 points, read 1.79% on VDD (12.6 mV, at ``u_bank3``) and 1.56% on
+VSS (10.9 mV, at ``u_bank0``) at the top, with each bank drawing its own
+run's power, and 0.30% on VDD (2.1 mV) and 0.21% on VSS in the bank, in the
+release run of both levels at commit ``49a29e4``. A bank's cells therefore
+see at most 2.1% below the supply at your bumps. A top run that did not
+yet have the banks' own power read 1.01% on VDD.
 
 The power figures below are standard-cell power of the top and its six
 banks in the testbench's two windows, with the 24 SRAMs left out, from

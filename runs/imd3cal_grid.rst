@@ -61,3 +61,13 @@ Not checked
 
 - The deck ran on 236 of the die's 1,176 windows, as sign-off draws them,
   in both runs.
+
+Release run
+-----------
+
+The release run at commit ``49a29e4`` ran the bank's whole sign-off before
+the top's, so the top's drop analysis drew each bank's own run's power,
+which the runs above lacked. It passed drc (no judged marker) and grid, and
+ir read 1.79% on VDD (12.6 mV at ``u_bank3``) and 1.56% on VSS (10.9 mV at
+``u_bank0``), within the top's 2.0% (``runs/signoff_imd3cal.rst``). The
+strapped grid's drop without the banks' power is the 1.02% above.

@@ -17,3 +17,23 @@ cal_bank,setup_slack_ns,0.019594
 cal_bank,synth_cells,40344
 cal_bank,timed_endpoints,27160
 cal_bank,wire_length_um,233227
+imd3cal,bench_busy_end_ns,13814.1
+imd3cal,bench_busy_start_ns,6357.47
+imd3cal,bench_idle_end_ns,3785.81
+imd3cal,bench_idle_start_ns,734.813
+imd3cal,bench_iteration_cycles,3666
+imd3cal,bench_lanes_per_bank,2
+imd3cal,cell_area_um2,7593.51
+imd3cal,core_area_um2,113077
+imd3cal,die_area_um2,113077
+imd3cal,excepted_endpoints,376
+imd3cal,exceptions,22
+imd3cal,hold_slack_ns,0.002166
+imd3cal,iteration_cycles_beyond_correlation,3154
+imd3cal,max_delays_ns,5.678
+imd3cal,period_ns,0.678
+imd3cal,power_mw,114.011
+imd3cal,setup_slack_ns,0.017025
+imd3cal,synth_cells,39412
+imd3cal,timed_endpoints,32918
+imd3cal,wire_length_um,610353

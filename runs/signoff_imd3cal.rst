@@ -99,3 +99,58 @@ The report's lines of the whole run::
            error run: runs/signoff.csv has no row for imd3cal: run once with --record, and commit it
    figures: bench_idle_start_ns=734.81 bench_idle_end_ns=3785.8 bench_busy_start_ns=6357.5 bench_busy_end_ns=13814 bench_iteration_cycles=3666 bench_lanes_per_bank=2 synth_cells=39412 die_area_um2=1.1308e+05 core_area_um2=1.1308e+05 cell_area_um2=7898.5 wire_length_um=6.0646e+05 power_mw=113.79 period_ns=0.678 setup_slack_ns=0.002103 hold_slack_ns=0.007696 timed_endpoints=32918 exceptions=22 excepted_endpoints=376 max_delays_ns=5.678 iteration_cycles_beyond_correlation=3154
    SIGNOFF FAIL imd3cal (not signed off): 24 passed; failed: equiv, rtl, structure, crossings, drc, record; not applicable: frozen, antenna, rebuilt, faults
+
+Release run
+-----------
+
+``make signoff THREADS=8`` from a clean clone at commit ``49a29e4`` rebuilt
+both levels from the RTL (bank ``final.def`` 7096256ed14a, top ``final.def``
+82a0af283274) and ran the bank's whole sign-off, then the top's beside the
+own scripts, each on 8 threads and with ``--record``. It took 56 minutes,
+and every own script passed. Both levels are signed off::
+
+   SIGNOFF PASS cal_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 26 s
+   PASS  structure    7 of 7 items passed, 29 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    8 of 8 items passed, 82 s
+   PASS  placement    4 of 4 items passed, 84 s
+   PASS  design       14 of 14 items passed, 108 s
+   PASS  grid         7 of 7 items passed, 141 s
+   PASS  equiv        6 of 6 items passed, 192 s
+   PASS  bench        15 of 15 items passed, 308 s
+   PASS  macros       7 of 7 items passed, 316 s
+   PASS  parasitics   3 of 3 items passed, 323 s
+   PASS  electrical   13 of 13 items passed, 331 s
+   PASS  slack        36 of 36 items passed, 335 s
+   PASS  corners      11 of 11 items passed, 339 s
+   PASS  rtl          6 of 6 items passed, 478 s
+   PASS  coverage     3 of 3 items passed, 482 s
+   PASS  lvs          7 of 7 items passed, 522 s
+   PASS  power        4 of 4 items passed, 594 s
+   PASS  routing      6 of 6 items passed, 668 s
+   PASS  clocks       16 of 16 items passed, 717 s
+   PASS  constrained  19 of 19 items passed, 717 s
+   PASS  exceptions   3 of 3 items passed, 718 s
+   PASS  sdc          21 of 21 items passed, 718 s
+   PASS  ir           2 of 2 items passed, 737 s
+   PASS  gatesim      22 of 22 items passed, 837 s
+   PASS  mutants      2 of 2 items passed, 1580 s
+   PASS  drc          3 of 3 items passed, 1865 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS imd3cal: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's figures: setup +17.0 ps at SS (``obs_valid`` into
+``u_writer.obs_data_q[46]``), hold +2.2 ps at FF (``obs_data[17]`` into
+``u_writer.obs_data_q[17]``, with the budget's minimum input delay of 0),
+static drop 1.79% on VDD (12.6 mV at ``u_bank3``) and 1.56% on VSS with
+each bank drawing its own run's power, against 1.01% and 0.72% in the run
+at ``f7fc410`` that ran beside the bank's and so had no bank power, die 113,077 um², and no judged
+DRC marker. ``runs/signoff.csv`` holds the recorded rows of both levels from
+this run.
