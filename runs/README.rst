@@ -1,8 +1,10 @@
 Runs
 ====
 
-This table lists the runs that decided something, newest last at each level.
-Slacks are at SS for setup and at FF for hold, in ps. The record named in the
+This table lists the runs that decided something, in the order in which they
+were run.
+Slacks are at SS for setup and at FF for hold, in ps. A run that measured
+something else gives its result in the stage column. The record named in the
 last column gives the paths, the cause and the fix.
 
 .. list-table::
@@ -99,6 +101,33 @@ last column gives the paths, the cause and the fix.
      - 106 (M5.W.3)
      - 113,077 die
      - ``signoff_imd3cal.rst``
+   * - top
+     - M5 and M6 straps in the grid (``7cd4153``)
+     -
+     -
+     -
+     -
+     - 0 (106 before)
+     - 113,077 die
+     - ``imd3cal_grid.rst``
+   * - top
+     - chains start after ``u_bank5`` (``7cd4153``)
+     -
+     -
+     -
+     -
+     -
+     - 113,077 die
+     - ``imd3cal_scan_equiv.rst``
+   * - top
+     - hold cells only at missing ends (``ddc323b``)
+     - +8.4 (flow)
+     - 0
+     - +7.0 (flow)
+     - 0
+     - 0
+     - 47,929 cells
+     - ``imd3cal_hold.rst``
    * - both
      - equivalence
      -
@@ -153,6 +182,51 @@ last column gives the paths, the cause and the fix.
      -
      -
      - ``vt_share.rst``
+   * - bank
+     - release 1.0 whole sign-off, PASS (``49a29e4``)
+     - +19.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 14,834 die
+     - ``signoff_cal_bank.rst``
+   * - top
+     - release 1.0 whole sign-off, PASS (``49a29e4``)
+     - +17.0
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 113,077 die
+     - ``signoff_imd3cal.rst``
+   * - both
+     - flat timing, final layouts, own extraction (``f7fc410``)
+     - +6.4
+     - 0
+     - +7.1
+     -
+     -
+     -
+     - ``flat_timing.rst``
+   * - both
+     - observation latency at 64 lags, final layouts (``f7fc410``): 6 cycles from every bank
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``latency.rst``
+   * - both
+     - idle-to-full power, final layouts (``f7fc410``): 12.05% at SS, 9.30% at TT
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power.rst``
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 level, written by ``signoff run --record``.
