@@ -6,6 +6,12 @@ ports, its registers, and the outcome wherever two requests can meet on one
 register or resource. The arithmetic that produces the coefficients is given
 in the specification.
 
+This description is of release 1.1, which adds the saturation status.
+Items that release 1.1 adds are marked "(1.1)". In release 1.0 they are
+absent: ``ID`` bits 7:4 read 0, an access to 0x030 completes with
+``apb_pslverr``, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` have bits 1:0 only.
+The ports are the same in both releases.
+
 Ports
 -----
 
@@ -263,8 +269,9 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x1D3C_0n06
-     - 31:16 0x1D3C; 11:8 ``LANES`` (n); 3:0 banks, 6
+     - 0x1D3C_0n16
+     - 31:16 0x1D3C; 11:8 ``LANES`` (n); 7:4 register map revision, 1
+       (1.1); 3:0 banks, 6
    * - 0x004
      - ``CTRL``
      - RW
@@ -284,7 +291,7 @@ Registers
      - W1C
      - 0
      - 0 ``DONE`` (a set was committed); 1 ``ABANDON`` (a capture was
-       abandoned)
+       abandoned); 2 ``SATURATE`` (a committed set was clipped, 1.1)
    * - 0x010
      - ``IRQ_ENABLE``
      - RW
@@ -326,6 +333,11 @@ Registers
      - RO
      - 0
      - 5:0 lag of the last correlation
+   * - 0x030
+     - ``SATURATED`` (1.1)
+     - W1C
+     - 0
+     - 16:0 bit k set when a committed set clipped coefficient k
    * - 0x040 + 4(k−1)
      - ``THRESH1`` to ``THRESH7``
      - RW
@@ -337,13 +349,41 @@ Registers
      - 0x0000_4000 for k = 0, else 0
      - 15:0 I, 31:16 Q, signed
 
+Saturation status (1.1)
+-----------------------
+
+The update limits both parts of every new coefficient to 16 bits, so a set
+that reached a rail looks the same as a converged one. A step size too large
+for the observation path's gain shows up here.
+
+Each update forms a 17-bit mask whose bit k is set when it clipped the I or
+the Q part of coefficient k (the specification defines a clip exactly). At
+the edge at which the set is committed, the edge that also counts
+``ITERATIONS`` and sets ``IRQ_STATUS.DONE``, the mask is ORed into
+``SATURATED``, and ``IRQ_STATUS.SATURATE`` is set if the mask has any bit
+set. Nothing else sets either register. Whether a ``CTRL.ENABLE`` clear near
+the end of an update aborts the iteration is decided as for the coefficients
+(see Iteration), and the status follows that decision.
+
+A bit stays set until software writes 1 to it, so ``SATURATED`` holds the OR
+of the masks of every commit since its bits were last cleared. A commit that
+clips nothing leaves both registers as they are. The two registers are cleared independently, so ``SATURATE`` can be
+clear while ``SATURATED`` still holds bits, and the other way round.
+
+``SATURATED`` is read in one cycle, so a read returns the bits either before
+or after a commit and never a part of its mask. To avoid losing a clip that
+a commit adds between your read and your clear, write back the value that
+you read rather than all ones. A write to a coefficient never changes either
+register, so after you rewrite a clipped coefficient its bit stays set until
+you clear it.
+
 Interrupt
 ---------
 
 ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and
-``IRQ_ENABLE``. The status is held in the ``clk`` domain, and ``irq`` follows
-it through a synchronizer and an output register in the ``pclk`` domain,
-within four ``pclk`` cycles.
+``IRQ_ENABLE``, bit 2 included (1.1). The status is held in the ``clk``
+domain, and ``irq`` follows it through a synchronizer and an output register
+in the ``pclk`` domain, within four ``pclk`` cycles.
 
 Resets
 ------
@@ -395,6 +435,32 @@ Order of requests that meet
      - Used from the next correlation on.
    * - ``IRQ_STATUS`` bit cleared in the cycle that sets it
      - The bit stays set.
+   * - ``SATURATED`` written with 1s in the cycle of a commit (1.1)
+     - The bits of that commit's mask stay set, and every other bit written
+       with 1 in an enabled byte is cleared. ``SATURATE`` follows the rule
+       above. A write and a commit in different cycles take effect in the
+       order of their cycles.
+   * - Commit whose set clipped nothing (1.1)
+     - ``SATURATED`` and ``SATURATE`` keep the bits of earlier commits.
+   * - ``CTRL.ENABLE`` cleared before the commit (1.1)
+     - The iteration is aborted. ``IRQ_STATUS.DONE``, ``SATURATED`` and
+       ``SATURATE`` stay as they were, even where the update had already
+       clipped.
+   * - ``CTRL.ENABLE`` cleared in the cycle of a commit (1.1)
+     - The set counts as committed, so its mask is ORed into ``SATURATED``
+       and ``SATURATE`` is set if the mask is not empty.
+   * - APB coefficient write (1.1)
+     - Neither ``SATURATED`` nor ``SATURATE`` changes, whether or not the
+       coefficient's bit is set.
+   * - ``rst_n`` asserted in mid-update or at a commit (1.1)
+     - The reset wins. The iteration is lost, and ``SATURATED``,
+       ``SATURATE`` and ``IRQ_ENABLE.SATURATE`` read 0 after the reset.
+       The lost iteration's clips are never recorded.
+   * - ``presetn`` asserted in mid-update (1.1)
+     - The update and its commit go on, and the commit sets the status as
+       usual. ``irq`` is low while ``presetn`` is asserted and follows the
+       status again after the release. A ``SATURATED`` or ``IRQ_STATUS``
+       write that was crossing may or may not take effect.
    * - APB access while ``rst_n`` is asserted
      - ``apb_pslverr`` at once, no effect.
    * - Stream words while ``rst_n`` is asserted

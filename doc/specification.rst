@@ -15,6 +15,25 @@ What software and the neighbouring blocks see at the ports and registers is
 given in the interface description. This document gives the arithmetic, the
 partition and its ports, the pipeline, clocking, floorplan and budgets.
 
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Content
+   * - 1.0
+     - the engine as described here, without the items marked (1.1)
+   * - 1.1
+     - saturation status: the clip mask of every committed set, the
+       ``SATURATED`` register, ``IRQ_STATUS.SATURATE`` with its enable, and
+       revision 1 in ``ID`` bits 7:4
+
+Release 1.1 changes only the top's update and register units. The bank
+partition, its views and the top's ports are those of release 1.0, and
+release 1.1 is made as a functional ECO on the released top.
+
 Levels and sizing
 -----------------
 
@@ -138,6 +157,22 @@ correlation, and μ0 and μ are the step sizes sampled then. The gain moves
 with its correlation and each cubic coefficient against its correlation
 rotated back by the gain, so the loop converges whatever the observation
 path's phase.
+
+Clip mask (1.1)
+~~~~~~~~~~~~~~~
+
+A part of a new coefficient is clipped when the argument of its ``sat_16``
+above, computed exactly, lies outside −32,768 to 32,767. A result that lands
+exactly on −32,768 or 32,767 is not a clip. Bit k of the set's clip mask
+(k = 0 to 16) is 1 when the I or the Q part of coefficient k is clipped, so
+bit 0 belongs to G.
+
+The reference model returns the mask of each set beside the set, from the
+same arguments of ``sat_16`` that give the set. The expected ``SATURATED``
+is the OR of the masks of every committed set since the last core reset,
+less the bits that software has cleared since, and ``IRQ_STATUS.SATURATE``
+is expected set after any commit with a mask other than 0. A set that is not
+committed (an aborted iteration) contributes nothing.
 
 Lag search
 ~~~~~~~~~~
@@ -264,6 +299,14 @@ Each bank returns the sum of its lanes for that index on ``acc_out``, and
 the top adds the six banks in a pipelined tree. One complex multiplier forms
 ``conj(G)·R_k`` a coefficient a cycle. The new set is committed in one cycle,
 so an APB read never sees a partial set.
+
+The comparison that saturates each part also gives its clip flag (1.1).
+The flags of coefficient k are registered into bit k of a 17-bit mask at the
+same edge as the coefficient's new value, so the mask is complete at the edge
+that completes coefficient 16. The mask is cleared when the update starts.
+The commit, one cycle later, ORs the mask into ``SATURATED`` and sets
+``IRQ_STATUS.SATURATE`` if the mask is not 0. An update whose iteration is
+aborted leaves the mask unused, and the next update clears it.
 
 Iteration
 ~~~~~~~~~
