@@ -71,3 +71,40 @@ which the runs above lacked. It passed drc (no judged marker) and grid, and
 ir read 1.79% on VDD (12.6 mV at ``u_bank3``) and 1.56% on VSS (10.9 mV at
 ``u_bank0``), within the top's 2.0% (``runs/signoff_imd3cal.rst``). The
 strapped grid's drop without the banks' power is the 1.02% above.
+
+Bank power given in the configuration
+-------------------------------------
+
+The top's configuration now gives each ``cal_bank`` instance the power of the
+bank's own release run (15.6559 mW, ``power.macro_mw``), so the top's drop no
+longer depends on whether the bank's run was made first in the same build.
+``signoff run signoff/imd3cal.toml --only ir -j 2`` ran on the released top
+(``final.def`` 82a0af283274) in a build in which the bank's sign-off had not
+run::
+
+   PASS  ir           2 of 2 items passed, 458 s
+   drop/VDD  1.7946 % (at most 2), 12.6 mV at u_bank3 (347.13, 58.773)
+   drop/VSS  1.5586 % (at most 2), 10.9 mV at u_bank0 (64.638, 215.433)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bank power
+     - VDD
+     - VSS
+   * - Top alone, before (``f7fc410``)
+     - none
+     - 1.01%
+     - 0.72%
+   * - After the bank's run (release 1.0, ``49a29e4``)
+     - the bank's run, found in the build
+     - 1.79%
+     - 1.56%
+   * - Top alone, with ``power.macro_mw`` (``4a5c474``)
+     - 15.6559 mW from the configuration
+     - 1.79%
+     - 1.56%
+
+The value is the bank's ``power_mw`` in ``runs/signoff.csv`` and must be
+taken again whenever the bank's layout or workload changes.
