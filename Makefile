@@ -19,6 +19,7 @@ include tests/power/power.mk
 include tests/vt_share/vt_share.mk
 include tests/handoff/handoff.mk
 include tests/hold_classes/hold_classes.mk
+include tests/mutants/mutants.mk
 
 .PHONY: all test signoff clean ci-flow ci-floorplan handoff
 

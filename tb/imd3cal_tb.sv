@@ -2915,6 +2915,18 @@ module imd3cal_tb;
     end
   endfunction
 
+  // Rules of the gate windows, counted by the checkers bound to each bank and
+  // to the top, which report once a run has ended
+  localparam int WINDOW_CHECKERS = 7;
+
+  event run_end;
+  int windows_reported = 0;
+
+  function automatic void window_report(input string name, input int judged_open, input int judged_closed);
+    windows_reported++;
+    note($sformatf("%s: %0d enables judged open, %0d judged closed", name, judged_open, judged_closed));
+  endfunction
+
   // Open a window of clk cycles between falling edges, then require a report
   // from every gate.
   task automatic gate_check_window(input bit shift, input int cycles);
@@ -3006,6 +3018,11 @@ module imd3cal_tb;
     start_bench();
     run_test(test_name);
     wait_clk(50);
+    -> run_end;
+    wait_clk(1);
+    if (test_name == "scan_shift" && windows_reported != WINDOW_CHECKERS)
+      fail($sformatf("bench: %0d of %0d gate window checkers reported (gated_clock_check.sv not bound)",
+                     windows_reported, WINDOW_CHECKERS));
     if (errors == 0) begin
       note($sformatf("%0d captures, %0d commits, %0d bursts, %0d abandons checked", captures_done, commits_seen,
                      bursts_seen, abandons_seen));

@@ -3,6 +3,8 @@
 ROOT := $(abspath ../..)
 BUILD ?= $(ROOT)/build/bank_rtl/tests
 PYTHON ?= python3
+# file list of the bank and the bench, with paths from the list's own folder
+FILES ?= $(CURDIR)/files.f
 
 include $(ROOT)/tools/tools.mk
 
@@ -19,12 +21,12 @@ bank = $(word 2,$(subst -, ,$(1)))
 lag = $(word 3,$(subst -, ,$(1)))
 define_for = $(if $(filter 1,$(call lanes,$(1))),$(call sim_defines,IMD3CAL_ONE_LANE))
 
-$(BUILD)/%.pass: bank_tb.sv bank_vectors.py files.f $(wildcard $(ROOT)/rtl/*.sv) $(ROOT)/model/imd3cal_model.py
+$(BUILD)/%.pass: bank_tb.sv bank_vectors.py $(FILES) $(wildcard $(ROOT)/rtl/*.sv) $(ROOT)/model/imd3cal_model.py
 	@mkdir -p $(BUILD)/$*
 	@echo "bank test $*: $(call lanes,$*) lane(s), bank $(call bank,$*), lag $(call lag,$*)"
 	$(PYTHON) bank_vectors.py --lanes $(call lanes,$*) --bank $(call bank,$*) --lag $(call lag,$*) \
 	    --out $(BUILD)/$* > $(BUILD)/$*/expected.txt
-	cd $(BUILD)/$* && $(SIM_RUN) $(call sim_list_relative,$(CURDIR)/files.f) $(call define_for,$*) $(call sim_top,bank_tb) \
+	cd $(BUILD)/$* && $(SIM_RUN) $(call sim_list_relative,$(FILES)) $(call define_for,$*) $(call sim_top,bank_tb) \
 	    +vectors=$(BUILD)/$* > sim.log 2>&1 || { tail -n 20 sim.log; exit 1; }
 	@tail -n 1 $(BUILD)/$*/sim.log | grep -qx "BENCH PASS" || { tail -n 20 $(BUILD)/$*/sim.log; exit 1; }
 	@touch $@

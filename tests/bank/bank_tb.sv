@@ -56,6 +56,7 @@ module bank_tb;
   int errors = 0;
   int edge_count = 0;
   int start_edge = -1000000;
+  int read_stop = 0;
   int taps_seen = 0;
   bit checking = 1'b0;
   logic [27:0] ring [4];
@@ -76,7 +77,7 @@ module bank_tb;
 
     // the xb_data pin register loads read cycle c at edge E + 6
     c = edge_count + 1 - 6 - start_edge;
-    if (c >= 0 && c < cycles) begin
+    if (c >= 0 && c < read_stop) begin
       xb_data <= xb_words[c][63:0];
       xb_valid <= xb_words[c][65:64];
     end else begin
@@ -86,7 +87,7 @@ module bank_tb;
 
     // obs_data holds read cycle c from edge E + 3
     c = edge_count - 3 - start_edge;
-    if (c >= 0 && c < cycles) begin
+    if (c >= 0 && c < read_stop) begin
       if ({obs_valid, obs_data} !== obs_expected[c])
         fail($sformatf("obs cycle %0d: %h %h, expected %h", c, obs_valid, obs_data, obs_expected[c]));
     end else if (checking && obs_valid !== 2'b00) begin
@@ -115,6 +116,15 @@ module bank_tb;
       tap_in <= model_tap;
   end
 
+  // Drive changing words on the configuration bus whenever cfg_valid is low,
+  // which the bank must ignore.
+  always @(negedge clk) begin
+    if (cfg_valid !== 1'b1) begin
+      cfg_addr <= 3'(edge_count * 5 + 3);
+      cfg_data <= 32'(edge_count) * 32'h9E37_79B9 ^ 32'h5A5A_C3C3;
+    end
+  end
+
   task automatic check_idle_outputs(input string when);
     if (obs_data !== '0 || obs_valid !== '0 || tap_out !== '0 || acc_out !== '0 || scan_out !== '0)
       fail($sformatf("outputs not zero %s: %h %b %h %h %h", when, obs_data, obs_valid, tap_out, acc_out, scan_out));
@@ -128,6 +138,7 @@ module bank_tb;
     rd_clear = 1'b0;
     taps_seen = 0;
     start_edge = edge_count + 1;
+    read_stop = cycles;
     for (int c = 0; c < cycles; c++) begin
       rd_valid = 1'b1;
       rd_ref_addr = reads[c][8:0];
@@ -161,6 +172,60 @@ module bank_tb;
       end
     end
     $display("bank_tb: correlation %0d read out, %0d mismatches so far", pass, errors);
+  endtask
+
+  task automatic load_config();
+    for (int k = 0; k < 8; k++) begin
+      cfg_valid = 1'b1;
+      cfg_addr = 3'(k);
+      cfg_data = cfg_words[k];
+      @(negedge clk);
+    end
+    cfg_valid = 1'b0;
+    repeat (4) @(negedge clk);
+  endtask
+
+  // Stop a correlation with a short bank reset. The specification needs
+  // both inner gates open for two edges with the reset at the bank's
+  // registers, which a pin low for 3 cycles gives, and 4 keeps one to spare.
+  localparam int SHORT_RESET = 4;
+
+  task automatic reset_in_correlation(input int count);
+    $display("bank_tb: %0d-cycle reset after %0d read cycles", SHORT_RESET, count);
+    @(negedge clk);
+    rd_clear = 1'b1;
+    @(negedge clk);
+    rd_clear = 1'b0;
+    taps_seen = 0;
+    start_edge = edge_count + 1;
+    read_stop = count;
+    for (int c = 0; c < count; c++) begin
+      rd_valid = 1'b1;
+      rd_ref_addr = reads[c][8:0];
+      rd_obs_addr = reads[c][19:10];
+      rd_half = reads[c][20];
+      @(negedge clk);
+    end
+    rd_valid = 1'b0;
+    rd_ref_addr = '0;
+    rd_obs_addr = '0;
+    rd_half = 1'b0;
+
+    // drop the reads still in flight, which the reset loses
+    checking = 1'b0;
+    read_stop = 0;
+    rst_n = 1'b0;
+    repeat (SHORT_RESET) @(negedge clk);
+    rst_n = 1'b1;
+
+    // every output idle from the release on, with no tap left in a lane
+    @(negedge clk);
+    checking = 1'b1;
+    repeat (40) begin
+      check_idle_outputs("after a reset in a correlation");
+      @(negedge clk);
+    end
+    load_config();
   endtask
 
   initial begin
@@ -235,17 +300,14 @@ module bank_tb;
       fail("gates open after the writes");
 
     // thresholds and gain
-    for (int k = 0; k < 8; k++) begin
-      cfg_valid = 1'b1;
-      cfg_addr = 3'(k);
-      cfg_data = cfg_words[k];
-      @(negedge clk);
-    end
-    cfg_valid = 1'b0;
-    repeat (4) @(negedge clk);
+    load_config();
 
     correlate(1);
     correlate(2);
+
+    // a correlation cut short by a bank reset, then a whole one
+    reset_in_correlation(cycles / 3);
+    correlate(3);
 
     if (errors == 0)
       $display("BENCH PASS");

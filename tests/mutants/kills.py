@@ -1,0 +1,173 @@
+#!/usr/bin/env python3
+"""Show that each surviving mutant fails a run of the bench or the bank unit test."""
+
+import argparse
+import pathlib
+import shlex
+import subprocess
+import sys
+import time
+
+import apply
+
+ROOT = pathlib.Path(__file__).resolve().parents[2]
+RUNS = ["workload", "lag_sweep_apply", "core_reset_traffic", "core_reset_pulse", "apb_reset_traffic",
+        "capture_abandon", "segments_fullscale_saturation", "abort_enable", "apb_registers_irq",
+        "phase_convergence", "model_case_replay", "scan_shift"]
+BANK_CASES = ["2-3-37", "2-0-13", "2-5-0", "2-1-63", "2-2-6", "2-4-23"]
+
+# mutant: the run that must fail, and a part of its first mismatch
+BENCH = {
+    "bank3_lane_gate": ("workload", "u_bank0.u_bank_gate_window: lane gate open with no read"),
+    "bank7_lane_test_pin": ("scan_shift", "u_bank0.u_lane_gate.u_icg.u_gated_clock_check gave 0 gated edges"),
+    "top21_lane_test_pin": ("scan_shift", "u_bank2.u_lane_gate.u_icg.u_gated_clock_check gave 0 gated edges"),
+    "top90_hold_bit2": ("workload", "root gate open"),
+    "bank103_sram_gate": ("workload", "u_bank0.u_bank_gate_window: SRAM gate open with no write"),
+    "check_lag_gate_open": ("workload", "lag search gate open with no bank activity"),
+    "check_corr_gate_open": ("workload", "correlation gate open"),
+    "check_lag_gate_late": ("workload", "cycles after the last activity"),
+    "check_root_late": ("workload", "root gate closed at a word on its pins"),
+    "check_root_reset": ("workload", "root gate closed in reset"),
+    "check_lane_reset": ("workload", "u_bank0.u_bank_gate_window: inner gates not forced open"),
+}
+
+BANK = {
+    "bank2_obs_bit0": "obs cycle",
+    "bank5_gain_valid": "R0:",
+    "bank94_lane_reset": "outputs not zero after a reset in a correlation",
+    "bank95_threshold_valid": "tap_out",
+    "bank110_gain_always": "R0:",
+}
+
+
+def first_mismatch(log):
+    for line in pathlib.Path(log).read_text(errors="replace").splitlines():
+        if "MISMATCH" in line:
+            return line
+    return ""
+
+
+def verdict(log):
+    lines = [line for line in pathlib.Path(log).read_text(errors="replace").splitlines()
+             if not line.startswith("- ")]
+    return lines[-1] if lines else ""
+
+
+def bench_kills(args, names):
+    failed = 0
+    for name in names:
+        run, expected = BENCH.get(name, (None, None))
+        start = time.monotonic()
+        work = args.out / name
+        if name == "released":
+            work.mkdir(parents=True, exist_ok=True)
+            listing = ROOT / "tb" / "imd3cal_tb.f"
+        else:
+            apply.apply(name, work)
+            listing = work / "imd3cal_tb.f"
+        build = args.bench_out / name
+        build.mkdir(parents=True, exist_ok=True)
+        command = (shlex.split(args.builder) + shlex.split(args.build_flags)
+                   + ["-f", str(listing), str(ROOT / "tb" / "gated_clock_check.sv"), "--top", "imd3cal_tb",
+                      "-Mdir", str(build / "obj"), "-o", "imd3cal_tb"])
+        with open(build / "build.log", "w") as out:
+            if subprocess.run(command, cwd=ROOT, stdout=out, stderr=subprocess.STDOUT).returncode != 0:
+                print(f"{name}: FAIL (the bench does not build, see {build / 'build.log'})", flush=True)
+                failed += 1
+                continue
+
+        # every run, so that the table shows all that catch the mutant
+        caught = []
+        for each in RUNS if run is None else [run] + [r for r in RUNS if r != run]:
+            log = build / f"{each}.log"
+            with open(log, "w") as out:
+                subprocess.run([str(build / "obj" / "imd3cal_tb"), *shlex.split(args.run_flags), f"+test={each}",
+                                f"+period_ns={args.period}"], cwd=ROOT, stdout=out, stderr=subprocess.STDOUT,
+                               timeout=300)
+            if verdict(log) != "BENCH PASS":
+                caught.append(each)
+        seconds = time.monotonic() - start
+        if name == "released":
+            if caught:
+                print(f"released RTL: FAIL ({', '.join(caught)} fail without a mutant)", flush=True)
+                failed += 1
+            else:
+                print(f"released RTL: every run passes ({seconds:.0f} s)", flush=True)
+            continue
+        mismatch = first_mismatch(build / f"{run}.log")
+        if run in caught and expected in mismatch:
+            print(f"{name}: killed by {run} ({seconds:.0f} s), also failing: {', '.join(caught[1:]) or 'none'}",
+                  flush=True)
+            print(f"  {mismatch.strip()[:160]}", flush=True)
+        else:
+            print(f"{name}: FAIL (expected {run} to fail with '{expected}', failing runs: "
+                  f"{', '.join(caught) or 'none'})", flush=True)
+            failed += 1
+    return failed
+
+
+def bank_kills(args, names):
+    failed = 0
+    for name in names:
+        start = time.monotonic()
+        work = args.out / name
+        apply.apply(name, work)
+        build = work / "bank"
+        command = ["make", "--no-print-directory", "-k", "-C", str(ROOT / "tests" / "bank"), f"BUILD={build}",
+                   f"FILES={work / 'bank_files.f'}", f"CASES={' '.join(BANK_CASES)}", f"-j{args.threads}"]
+        with open(work / "bank.log", "w") as out:
+            subprocess.run(command, stdout=out, stderr=subprocess.STDOUT)
+        caught = []
+        mismatch = ""
+        for case in BANK_CASES:
+            log = build / case / "sim.log"
+            if not log.is_file():
+                print(f"{name}: FAIL (case {case} did not run, see {work / 'bank.log'})", flush=True)
+                failed += 1
+                break
+            if verdict(log) != "BENCH PASS":
+                caught.append(case)
+                mismatch = mismatch or first_mismatch(log)
+        else:
+            seconds = time.monotonic() - start
+            if caught and BANK[name] in mismatch:
+                print(f"{name}: killed by {len(caught)} of {len(BANK_CASES)} bank cases ({seconds:.0f} s)", flush=True)
+                print(f"  {mismatch.strip()[:160]}", flush=True)
+            else:
+                print(f"{name}: FAIL (expected a mismatch '{BANK[name]}', failing cases: "
+                      f"{', '.join(caught) or 'none'})", flush=True)
+                failed += 1
+    return failed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level", choices=["bench", "bank"])
+    parser.add_argument("names", nargs="*", help="mutants to run, all of the level by default")
+    parser.add_argument("--out", type=pathlib.Path, required=True, help="folder of the RTL copies")
+    parser.add_argument("--bench-out", type=pathlib.Path, help="folder of the bench builds")
+    parser.add_argument("--builder", help="command that builds the bench")
+    parser.add_argument("--build-flags", default="")
+    parser.add_argument("--run-flags", default="")
+    parser.add_argument("--period", default="0.678")
+    parser.add_argument("--threads", type=int, default=3)
+    args = parser.parse_args()
+    args.out = args.out.resolve()
+
+    if args.level == "bench":
+        if not args.builder or not args.bench_out:
+            parser.error("bench needs --builder and --bench-out")
+        args.bench_out = args.bench_out.resolve()
+        names = args.names or ["released"] + list(BENCH)
+        failed = bench_kills(args, names)
+        total = len(names)
+    else:
+        names = args.names or list(BANK)
+        failed = bank_kills(args, names)
+        total = len(names)
+    print(f"{total - failed} passed, {failed} failed", flush=True)
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
