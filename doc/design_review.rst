@@ -4,10 +4,10 @@ Design review
 The plan was reviewed before design work, from the requirements and the plan
 alone. Each finding below was worked as a concrete case through the plan,
 and the plan was changed as its fix says. A second reading of the plan added
-findings R2-1 to R2-5, and a review of the first full pass through sign-off
-added R3-1 to R3-5. Every finding has a test or a run that covers it. The
-last column names it, and the runs table in ``runs/`` gives its latest
-result.
+findings R2-1 to R2-5, a review of the first full pass through sign-off
+added R3-1 to R3-5, and a review of release 1.0 added R4-1 to R4-5. Every
+finding has a test or a run that covers it. The last column names it, and
+the runs table in ``runs/`` gives its latest result.
 
 Findings
 --------
@@ -240,6 +240,43 @@ Findings
        The die area is a goal of the locked limits (113,000 to 113,100 um²).
      - The figure ``die_area_um2`` of the top's whole sign-off run
        (``runs/signoff.csv``).
+   * - R4-1
+     - Ten mutants survive the sign-off bench of release 1.0, which judges
+       the top's ports alone. No rule judged a gate's enable outside scan
+       shift, so bank 0's lane gate left open through every capture passed
+       every run. The bank unit test held the configuration bus still and
+       reset the bank only at its start, so a gain or threshold loaded
+       without ``cfg_valid`` and a lane's valid pipe without its reset
+       passed. Bit 2 of ``cube_lo_i`` held at 0 reaches no port.
+     - minor
+     - Window checkers bound to every bank and to the top judge each gate's
+       enable against its specified window in every cycle of every run. The
+       bank unit test drives the configuration bus while ``cfg_valid`` is
+       low and cuts a correlation short with a bank reset. The change that
+       no port shows is proved equal to the released bank by the
+       equivalence tool. The RTL is unchanged.
+     - ``make sim`` (``scan_shift`` requires all 7 window checkers),
+       ``make -C tests/bank``, ``make mutants`` with its proof and the
+       proof's self-test (``runs/mutants.rst``; ``tb/README.rst``,
+       Surviving mutants).
+   * - R4-2
+     - The runs table stopped at the top's grid run with 106 M5.W.3
+       markers, before the runs that decided the release.
+     - minor
+     - Rows for the strapped grid, the chains after the last bank, the
+       hold-cell change, both levels' release sign-off, flat timing,
+       latency at 64 lags and idle power.
+     - ``runs/README.rst``.
+   * - R4-3
+     - The top's static drop counted the banks' power only when the bank's
+       whole run had run first in the same build. Run alone, the top read
+       1.01% on VDD with no bank current and nothing said so.
+     - minor
+     - The top's configuration gives each bank the power of the bank's
+       release run as ``power.macro_mw``, with a comment naming that run.
+     - ``signoff run signoff/imd3cal.toml --only ir`` in a build with no
+       bank run: 1.79% on VDD and 1.56% on VSS, as after the bank's run
+       (``runs/imd3cal_grid.rst``).
 
 Checked and sound
 -----------------
