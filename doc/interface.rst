@@ -225,8 +225,11 @@ in use first, and the capture waits for the end of that burst.
 
 Clearing ``CTRL.ENABLE`` aborts the iteration at once if its set is not yet
 committed: no coefficient changes and nothing is written. Once the set is
-committed, its 17 writes complete before the clear takes effect. A commit and
-an enable clear in the same ``clk`` cycle count as a committed set.
+committed, its 17 writes complete before the clear takes effect. The set
+counts as committed when the clear reaches the controller in the cycle in
+which the update reports its last coefficient or in the commit's own cycle,
+so a clear that lands up to two ``clk`` cycles before the commit is too late
+to abort it.
 
 APB
 ---
