@@ -13,7 +13,7 @@ POWER_BENCH := tb/imd3cal_ref_pkg.sv tb/imd3cal_tb.sv
 POWER_BENCH_ARGS := +test=workload +period_ns=$(POWER_PERIOD)
 POWER_WINDOWS := idle_start_ns idle_end_ns busy_start_ns busy_end_ns
 
-.PHONY: power power-selftest
+.PHONY: power power-selftest power-groups power-groups-selftest
 
 # $(call power_window_ps,FIGURE): a window time of the bench's log in ps
 power_window_ps = $(shell awk '$$1 == "FIGURE" && $$2 == "$(1)" { printf "%d", $$3 * 1000 + 0.5 }' $(POWER_BUILD)/windows.log)
@@ -47,13 +47,17 @@ $(POWER_BUILD)/activity.vcd: $(POWER_BUILD)/windows.log tests/power/power_dump.s
 	@grep "^power dump:" $(POWER_BUILD)/dump.log
 	@test -s $@ || { echo "power: no dump written"; exit 1; }
 
+# $(call power_inputs,WINDOW,CORNER,BEGIN_PS,END_PS[,TOP_NETLIST,BANK_NETLIST])
+power_inputs = POWER_CORNER=$(2) POWER_WINDOW=$(1) \
+    POWER_BEGIN_PS=$(strip $(3)) POWER_END_PS=$(strip $(4)) POWER_VCD=$(POWER_BUILD)/activity.vcd POWER_SDC=$(POWER_SDC) \
+    POWER_TOP_NETLIST=$(or $(strip $(5)),$(CHECKS_TOP_NETLIST)) POWER_BANK_NETLIST=$(or $(strip $(6)),$(CHECKS_BANK_NETLIST)) \
+    POWER_TOP_SPEF=$(call checks_spef,imd3cal,$(2)) POWER_BANK_SPEF=$(call checks_spef,cal_bank,$(2)) \
+    POWER_THREADS=$(CHECKS_THREADS)
+
 # $(call power_session,WINDOW,CORNER,BEGIN_PS,END_PS,NAME)
 define power_session
-$(call run_layout,tests/power/power.tcl,$(POWER_BUILD)/$(5).log,POWER_CORNER=$(2) POWER_WINDOW=$(1) \
-    POWER_BEGIN_PS=$(strip $(3)) POWER_END_PS=$(strip $(4)) POWER_VCD=$(POWER_BUILD)/activity.vcd POWER_SDC=$(POWER_SDC) \
-    POWER_TOP_NETLIST=$(CHECKS_TOP_NETLIST) POWER_BANK_NETLIST=$(CHECKS_BANK_NETLIST) \
-    POWER_TOP_SPEF=$(call checks_spef,imd3cal,$(2)) POWER_BANK_SPEF=$(call checks_spef,cal_bank,$(2)) \
-    POWER_REPORT=$(POWER_BUILD)/$(5).json POWER_THREADS=$(CHECKS_THREADS))
+$(call run_layout,tests/power/power.tcl,$(POWER_BUILD)/$(5).log,$(call power_inputs,$(1),$(2),$(3),$(4)) \
+    POWER_REPORT=$(POWER_BUILD)/$(5).json)
 endef
 
 power_window = $(word 1,$(subst -, ,$(1)))
@@ -87,3 +91,73 @@ power-selftest: $(POWER_BUILD)/busy-SS.json
 	elif grep -q "FAIL, idle power is" $(POWER_BUILD)/selftest/summary.txt; then \
 	    grep "FAIL, idle power is" $(POWER_BUILD)/selftest/summary.txt; echo "$@: PASS (the wrong window failed on its ratio)"; \
 	else cat $(POWER_BUILD)/selftest/summary.txt; echo "$@: FAIL (the run failed for another reason)"; exit 1; fi
+
+# Power by cell group on the same dump: hold cells, clock tree, registers,
+# SRAMs and the rest, at both levels. Set POWER_GROUPS_BEFORE to another
+# layout's group folder to print each group's change from it.
+POWER_GROUPS_BUILD ?= $(BUILD)/checks/power_groups
+POWER_GROUPS_NAME ?= layout
+POWER_GROUPS_BEFORE ?=
+POWER_GROUPS_BEFORE_NAME ?= before
+POWER_GROUPS_TOP_NETLIST ?= $(CHECKS_TOP_NETLIST)
+POWER_GROUPS_BANK_NETLIST ?= $(CHECKS_BANK_NETLIST)
+
+$(POWER_GROUPS_BUILD)/layouts.sum: $(POWER_BUILD)/activity.vcd
+	@mkdir -p $(dir $@)
+	sha256sum $(CHECKS_BANK_DEF) $(CHECKS_TOP_DEF) > $@
+
+# Report each window at each corner by group in a session of its own
+$(POWER_GROUPS_BUILD)/%.groups: PNR_THREADS = $(CHECKS_THREADS)
+$(POWER_GROUPS_BUILD)/%.groups: $(POWER_BUILD)/activity.vcd $(POWER_GROUPS_BUILD)/layouts.sum \
+    tests/power/power_groups.tcl tests/power/power.tcl $(POWER_SDC)
+	@echo "power groups: $(call power_window,$*) window at $(call power_corner,$*)"
+	$(call run_layout,tests/power/power_groups.tcl,$@.log,\
+	    $(call power_inputs,$(call power_window,$*),$(call power_corner,$*),\
+	    $(call power_window_ps,$(call power_window,$*)_start_ns),$(call power_window_ps,$(call power_window,$*)_end_ns),\
+	    $(POWER_GROUPS_TOP_NETLIST),$(POWER_GROUPS_BANK_NETLIST)) POWER_REPORT=$@.json POWER_GROUPS_REPORT=$@)
+
+power_groups_summary = python3 tests/power/power_groups.py --sessions "$(POWER_SESSIONS)"
+
+power-groups: $(POWER_SESSIONS:%=$(POWER_GROUPS_BUILD)/%.groups)
+	$(power_groups_summary) --layout $(POWER_GROUPS_NAME)=$(POWER_GROUPS_BUILD) \
+	    $(if $(POWER_GROUPS_BEFORE),--before $(POWER_GROUPS_BEFORE_NAME)=$(POWER_GROUPS_BEFORE)) \
+	    | tee $(POWER_GROUPS_BUILD)/summary.txt; exit $${PIPESTATUS[0]}
+
+# Rename the hold cells of both netlists, so that the hold group is empty
+# and the session must stop on it. Give one flop of the top a master with no
+# timing view, which no group takes. Then add a stray line to a copy of the
+# group reports, which the summary must refuse.
+POWER_GROUPS_SELFTEST := $(POWER_GROUPS_BUILD)/selftest
+
+# $(call power_groups_selftest_session,TOP_NETLIST,BANK_NETLIST,NAME,EXPECTED)
+define power_groups_selftest_session
+@if $(MAKE) --no-print-directory POWER_GROUPS_BUILD=$(POWER_GROUPS_SELFTEST)/$(3) \
+        POWER_GROUPS_TOP_NETLIST=$(1) POWER_GROUPS_BANK_NETLIST=$(2) \
+        $(POWER_GROUPS_SELFTEST)/$(3)/idle-SS.groups > $(POWER_GROUPS_SELFTEST)/$(3).txt 2>&1; then \
+    echo "power-groups-selftest: FAIL ($(3) passed)"; exit 1; \
+elif grep -q "$(4)" $(POWER_GROUPS_SELFTEST)/$(3)/idle-SS.groups.log; then \
+    grep -m 1 "$(4)" $(POWER_GROUPS_SELFTEST)/$(3)/idle-SS.groups.log; \
+    echo "power-groups-selftest: $(3) failed as it must"; \
+else tail -n 20 $(POWER_GROUPS_SELFTEST)/$(3).txt; echo "power-groups-selftest: FAIL ($(3) failed for another reason)"; exit 1; fi
+endef
+
+power-groups-selftest: $(POWER_SESSIONS:%=$(POWER_GROUPS_BUILD)/%.groups)
+	@echo "$@: both netlists with their hold cells renamed"
+	@mkdir -p $(POWER_GROUPS_SELFTEST)/stray
+	sed -E 's/\<hold([0-9]+)\>/renamed\1/g' $(CHECKS_TOP_NETLIST) > $(POWER_GROUPS_SELFTEST)/imd3cal.v
+	sed -E 's/\<hold([0-9]+)\>/renamed\1/g' $(CHECKS_BANK_NETLIST) > $(POWER_GROUPS_SELFTEST)/cal_bank.v
+	@! grep -qE '\<hold[0-9]+\>' $(POWER_GROUPS_SELFTEST)/imd3cal.v $(POWER_GROUPS_SELFTEST)/cal_bank.v
+	$(call power_groups_selftest_session,$(POWER_GROUPS_SELFTEST)/imd3cal.v,$(POWER_GROUPS_SELFTEST)/cal_bank.v,renamed,no instance in group hold)
+	@echo "$@: one flop of the top without a timing view"
+	sed -E '0,/^ *SDFHx1_ASAP7_75t_R /s//  SDFHx1_ASAP7_75t_X /' $(CHECKS_TOP_NETLIST) > $(POWER_GROUPS_SELFTEST)/unknown_flop.v
+	@grep -q '^  SDFHx1_ASAP7_75t_X ' $(POWER_GROUPS_SELFTEST)/unknown_flop.v
+	$(call power_groups_selftest_session,$(POWER_GROUPS_SELFTEST)/unknown_flop.v,$(CHECKS_BANK_NETLIST),unknown_flop,instances not classified)
+	@echo "$@: a stray line in a copy of the group reports"
+	@cp $(POWER_GROUPS_BUILD)/layouts.sum $(foreach session,$(POWER_SESSIONS),$(POWER_GROUPS_BUILD)/$(session).groups*) \
+	    $(POWER_GROUPS_SELFTEST)/stray/
+	@echo "clock_tree top 1 0 0 0" >> $(POWER_GROUPS_SELFTEST)/stray/idle-SS.groups
+	@if $(power_groups_summary) --layout stray=$(POWER_GROUPS_SELFTEST)/stray > $(POWER_GROUPS_SELFTEST)/stray.txt; then \
+	    cat $(POWER_GROUPS_SELFTEST)/stray.txt; echo "$@: FAIL (the stray line passed)"; exit 1; \
+	elif grep -q "unparsed line: clock_tree top 1 0 0 0" $(POWER_GROUPS_SELFTEST)/stray.txt; then \
+	    grep "unparsed line" $(POWER_GROUPS_SELFTEST)/stray.txt; echo "$@: PASS"; \
+	else cat $(POWER_GROUPS_SELFTEST)/stray.txt; echo "$@: FAIL (the summary failed for another reason)"; exit 1; fi
