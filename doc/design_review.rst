@@ -277,6 +277,18 @@ Findings
      - ``signoff run signoff/imd3cal.toml --only ir`` in a build with no
        bank run: 1.79% on VDD and 1.56% on VSS, as after the bank's run
        (``runs/imd3cal_grid.rst``).
+   * - R4-4
+     - The top's hold change removed 5,654 hold cells, yet the idle ratio at
+       SS rose from 11.81% to 12.04%, and the records could not say why.
+     - minor
+     - None in the design. The power of each cell group on the tops before
+       and after the change puts the rise in the clock tree of the top's
+       ungated branch, built with 142 buffers against 110 on the placement
+       that the branch-by-branch stitch gave (+0.21 points). The hold cells
+       alone lowered the ratio by 0.03 points. Bounding that branch's leaf
+       clusters could recover up to about 0.2 points and was not tried.
+     - ``make power-groups`` and ``make power-groups-selftest``
+       (``runs/power_groups.rst``).
 
 Checked and sound
 -----------------

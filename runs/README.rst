@@ -227,6 +227,24 @@ last column gives the paths, the cause and the fix.
      -
      -
      - ``power.rst``
+   * - top
+     - idle power by cell group, before and after the hold change: 11.81% and 12.04% at SS, the rise in the ungated branch's clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power_groups.rst``
+   * - top
+     - drop alone with the banks' power from the configuration (``4a5c474``): 1.79% VDD, 1.56% VSS
+     -
+     -
+     -
+     -
+     -
+     - 113,077 die
+     - ``imd3cal_grid.rst``
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 level, written by ``signoff run --record``.

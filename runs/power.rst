@@ -214,7 +214,9 @@ the same, and the ratio passed at both corners::
 
 The ratio rose by 0.31 points at SS and keeps 2.95 points to the limit.
 Fewer hold cells did not lower the idle power: idle cell power rose by
-0.25 mW and sustained by 0.29 mW. The two runs' reports were not compared
-group by group, so the cause of the rise is not known; the top's tree and
-its cells' threshold mix both changed with the rebuild (the threshold
-flavour record gives the top's LVT share).
+0.25 mW and sustained by 0.29 mW. The power of each cell group was later
+compared on the tops just before and after the hold change
+(``runs/power_groups.rst``). The rise comes from the clock tree of the top's
+ungated branch, built with 142 buffers against 110 on the placement that the
+branch-by-branch stitch gave, which adds about 0.17 mW to both windows. The
+hold cells alone lowered the ratio by 0.03 points.
