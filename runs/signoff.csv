@@ -12,7 +12,7 @@ cal_bank,excepted_endpoints,0
 cal_bank,exceptions,4
 cal_bank,hold_slack_ns,0.007666
 cal_bank,period_ns,0.678
-cal_bank,power_mw,15.6559
+cal_bank,power_mw,15.6556
 cal_bank,setup_slack_ns,0.019594
 cal_bank,synth_cells,40344
 cal_bank,timed_endpoints,27160
@@ -32,7 +32,7 @@ imd3cal,hold_slack_ns,0.002166
 imd3cal,iteration_cycles_beyond_correlation,3154
 imd3cal,max_delays_ns,5.678
 imd3cal,period_ns,0.678
-imd3cal,power_mw,114.011
+imd3cal,power_mw,114.01
 imd3cal,setup_slack_ns,0.017025
 imd3cal,synth_cells,39412
 imd3cal,timed_endpoints,32918

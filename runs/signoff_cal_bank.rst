@@ -72,3 +72,17 @@ The report's lines::
    N/A   record       18 figures were written to runs/signoff.csv, not compared
    figures: bench_idle_start_ns=734.81 bench_idle_end_ns=3785.8 bench_busy_start_ns=6357.5 bench_busy_end_ns=13814 bench_iteration_cycles=3666 bench_lanes_per_bank=2 synth_cells=40344 die_area_um2=14834 core_area_um2=14312 cell_area_um2=6434.4 wire_length_um=2.3323e+05 power_mw=15.656 period_ns=0.678 setup_slack_ns=0.019594 hold_slack_ns=0.007666 timed_endpoints=27160 exceptions=4 excepted_endpoints=0
    SIGNOFF PASS cal_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Release 1.0.1 run
+-----------------
+
+``make signoff THREADS=8`` ran from a clean clone at commit ``ae2e703`` and
+took 57 minutes. It rebuilt both levels from the RTL to the same layouts as
+release 1.0 (bank ``final.def`` 7096256ed14a, top 82a0af283274) and
+recorded both runs in ``runs/signoff.csv``.
+The bank's run said SIGNOFF PASS with 26 checks passed. Its figures match
+release 1.0's to the last digit, but for the bank's power (15.6556 mW
+against 15.6559 mW), because the bank's layout and RTL did not change.
+The lock was not compared in the run, because the clone had no
+specification folder beside it; ``signoff run signoff/cal_bank.toml --only
+lock`` in the same clone then passed with 2 of 2 items.

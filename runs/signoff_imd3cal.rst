@@ -154,3 +154,19 @@ each bank drawing its own run's power, against 1.01% and 0.72% in the run
 at ``f7fc410`` that ran beside the bank's and so had no bank power, die 113,077 um², and no judged
 DRC marker. ``runs/signoff.csv`` holds the recorded rows of both levels from
 this run.
+
+Release 1.0.1 run
+-----------------
+
+``make signoff THREADS=8`` ran from a clean clone at commit ``ae2e703`` and
+took 57 minutes. It rebuilt both levels from the RTL to the same layouts as
+release 1.0 (bank ``final.def`` 7096256ed14a, top 82a0af283274) and
+recorded both runs in ``runs/signoff.csv``.
+The top's run said SIGNOFF PASS with 28 checks passed: setup +17.0 ps at
+SS, hold +2.2 ps at FF, static drop 1.79% on VDD and 1.56% on VSS with the
+banks' power now taken from the configuration, and no judged DRC marker in
+the run's 236 windows (``runs/drc_coverage.rst`` gives four more draws).
+The lock was not compared in the run, because the clone had no
+specification folder beside it; ``signoff run signoff/imd3cal.toml --only
+lock`` in the same clone then passed with 2 of 2 items. Every own script in
+the same make passed, the new ``make mutants`` included.
