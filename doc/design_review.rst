@@ -289,6 +289,16 @@ Findings
        clusters could recover up to about 0.2 points and was not tried.
      - ``make power-groups`` and ``make power-groups-selftest``
        (``runs/power_groups.rst``).
+   * - R4-5
+     - The README's DRC row read as if the whole merged GDS were clean,
+       while the sign-off command runs the deck on a sample of windows
+       (236 of the top's 1,176 and 36 of the bank's 156).
+     - minor
+     - The README gives the windows that each level's runs covered, and
+       four further draws on the released top widen its coverage.
+     - ``signoff run signoff/imd3cal.toml --only drc --seed N`` for N = 1
+       to 4: no judged marker in any, 514 distinct windows with the release
+       run's draw (``runs/drc_coverage.rst``).
 
 Checked and sound
 -----------------

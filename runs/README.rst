@@ -245,6 +245,42 @@ last column gives the paths, the cause and the fix.
      -
      - 113,077 die
      - ``imd3cal_grid.rst``
+   * - both
+     - answers to the surviving mutants: 10 of 10 answered by own runs or a proof
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``mutants.rst``
+   * - top
+     - four more DRC draws on the released GDS: 514 of 1,176 windows with the release run's
+     -
+     -
+     -
+     -
+     - 0
+     - 113,077 die
+     - ``drc_coverage.rst``
+   * - bank
+     - release 1.0.1 whole sign-off, PASS (``ae2e703``)
+     - +19.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 14,834 die
+     - ``signoff_cal_bank.rst``
+   * - top
+     - release 1.0.1 whole sign-off, PASS (``ae2e703``)
+     - +17.0
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 113,077 die
+     - ``signoff_imd3cal.rst``
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 level, written by ``signoff run --record``.
