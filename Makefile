@@ -19,6 +19,8 @@ include tests/power/power.mk
 include tests/vt_share/vt_share.mk
 include tests/handoff/handoff.mk
 include tests/hold_classes/hold_classes.mk
+include flow/imd3cal_eco/eco.mk
+include tests/eco/eco_checks.mk
 include tests/mutants/mutants.mk
 
 .PHONY: all test signoff clean ci-flow ci-floorplan handoff

@@ -1,6 +1,7 @@
 # Cell models for gate-level simulation
 
-ifndef CHECKS_CELLS
+ifndef CHECKS_CELLS_INCLUDED
+CHECKS_CELLS_INCLUDED := 1
 CHECKS_CELLS := $(BUILD)/checks/cells/asap7_cells.v
 CHECKS_PLATFORM ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 CHECKS_CELL_LIBERTY := $(sort $(foreach flavour,RVT LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
