@@ -310,3 +310,86 @@ the lag search's history and counter widths, the iteration tail, the SRAM
 read stage, the one-stage rotation, the 190 um crossings, the port budgets
 and the 60% split, the IR split between the levels, and the cell estimates
 against the sign-off capacity.
+
+Release 1.1
+-----------
+
+The plan's section on release 1.1, the saturation status made as a
+functional ECO on the released top, was reviewed the same way from the
+requirements, the plan and the released specification. These findings
+were worked through it, and the plan was changed as each fix says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 26 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - ECO-1
+     - The cells to add cannot come from a full resynthesis. A new synthesis
+       renames every cell of the rebuilt update and register units, so the
+       difference from the released netlist is thousands of cells, and
+       goals taken from it would pass an ECO that placed the whole update
+       again.
+     - serious
+     - The patched top is synthesized only as the reference for
+       equivalence. The new logic alone is synthesized as a small patch
+       (``eco/saturation_patch.sv``) and joined to the released database by
+       register name, and the goals come from its cell count.
+     - The ECO record's cells added, moved and rerouted against the goals of
+       ``signoff/imd3cal_eco.toml`` (``runs/imd3cal_eco.rst``). Open:
+       ``nets_rerouted`` misses its goal.
+   * - ECO-2
+     - The shipped netlist must be the one proved. A patch that joins mask
+       bit 16 to the decode of index 15 passes a proof of the resynthesized
+       netlist, which is never placed.
+     - serious
+     - The netlist written after the ECO's routing and scan is proved equal
+       to the patched RTL with ``scan_en`` and ``test_mode`` at 0, in CI
+       and in sign-off.
+     - Sign-off's ``equiv`` and ``rtl`` on the ECO's configuration, and
+       ``make equiv-eco``. The bench run ``saturation_status`` clips
+       coefficient 16 alone, and a copy of the RTL with bit 16 loaded at
+       index 15 fails it. Open: the own proof has not yet decided, and it
+       is not yet in CI.
+   * - ECO-3
+     - An upsized driver or a legalizer pass moves a released cell or takes
+       a filler that no new cell replaced, and the frozen check then fails
+       on a step that the plan calls for.
+     - serious
+     - New cells go into free sites only, no legalizer runs over released
+       cells, and released cells keep place and orientation with only a
+       change of type allowed. The stage writes the fillers that it takes
+       out, and its own comparison with the released DEF holds every
+       removed filler to that list.
+     - Sign-off's ``frozen`` on the ECO's configuration with ``cells_moved``
+       at 0 (passed, ``runs/imd3cal_eco.rst``). The check does not count
+       fillers, and a run that named the removed fillers under ``except``
+       failed on names that match no change, so the list stays in the
+       stage's own report.
+   * - ECO-4
+     - A mask replaced at every commit loses clips. A coefficient that
+       hovers at a rail clips at one commit and not at the next, so a
+       handler that reads later finds ``SATURATE`` set and the mask empty.
+     - serious
+     - ``SATURATED`` is W1C, and the masks of all commits since the last
+       clear add up.
+     - Bench run ``saturation_status``: a clip at one commit, a commit
+       without one, then the read. A copy of the RTL whose mask replaces
+       ``SATURATED`` fails it.
+   * - ECO-5
+     - With automatic apply off, software rewrites a clipped coefficient and
+       applies it, and the mask still names it.
+     - minor
+     - None beyond ECO-4, because software clears the bits that it has
+       handled. The interface says so.
+     - Bench run ``saturation_status``: the same sequence with an APB
+       coefficient write between, and the mask unchanged by it.
+
+The review also found sound an enable clear before or at the commit, a
+core or APB reset in mid-update, a W1C in the cycle that sets the bit, the
+address 0x030, ``ID`` bits 7:4 and ``IRQ_ENABLE`` bit 2. The timing of the
+extra load on the saturation comparison was left to the ECO's routed timing.
