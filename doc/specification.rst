@@ -34,6 +34,24 @@ Release 1.1 changes only the top's update and register units. The bank
 partition, its views and the top's ports are those of release 1.0, and
 release 1.1 is made as a functional ECO on the released top.
 
+The released RTL, constraints and flow stay as they are, so ``make
+handoff`` still builds release 1.0.1. The RTL, model and testbench changes
+are one patch, ``eco/saturation.patch``, that make applies to a copy of the
+sources. The patched top is synthesized again only as the reference for
+equivalence. The new logic alone (the clip flags, the mask, the new
+register and status bits, and the terms that join the read data, the
+refusal and the interrupt) is a small module, ``eco/saturation_patch.sv``,
+whose ports stand for the released registers that it joins. A module of its
+own is used rather than cones cut from the reference netlist, because a new
+synthesis renames every net of the units, while the released registers
+keep their names. The ECO stage synthesizes that module with the released
+settings, joins it to the released routed database by register name, puts
+its cells into free sites beside their loads, stitches its flops into the
+nearest ``clk`` chain and routes the touched nets incrementally. No
+released cell moves. The stage's goals on cells added, cells moved and nets
+routed again come from the patch's cell count, fixed before its first
+layout run.
+
 Levels and sizing
 -----------------
 
