@@ -41,7 +41,8 @@ clean:
 # Every level to GDS, then the sign-off command and the own scripts. The
 # bank's whole run comes first, because the top's check of its levels needs
 # the bank's own verdict on the same GDS. The top's run then goes side by
-# side with the own scripts. Each run records its figures in
+# side with the own scripts, and the release 1.1 ECO's run side by side with
+# its own scripts after that. Each run records its figures in
 # runs/signoff.csv, which is committed after the run. Set SIGNOFF_RECORD
 # empty to compare with the file instead.
 SIGNOFF_RECORD ?= --record
@@ -49,7 +50,7 @@ SIGNOFF_THREADS ?= $(THREADS)
 
 signoff: handoff
 	@mkdir -p $(BUILD)
-	@echo "signoff: cal_bank, then imd3cal beside the own scripts, on $(SIGNOFF_THREADS) threads; logs in $(BUILD)/signoff_*.log and $(BUILD)/own_checks.log"
+	@echo "signoff: cal_bank, then imd3cal beside the own scripts, then the release 1.1 ECO beside its own scripts, on $(SIGNOFF_THREADS) threads; logs in $(BUILD)/signoff_*.log, $(BUILD)/own_checks.log and $(BUILD)/eco_checks.log"
 	@rc=0; \
 	signoff run signoff/cal_bank.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_cal_bank.log 2>&1 || rc=1; \
 	cat $(BUILD)/signoff_cal_bank.log; \
@@ -57,4 +58,12 @@ signoff: handoff
 	$(MAKE) --no-print-directory flat-timing latency power vt-share scan-bank scan-top floorplan-check ci-equiv mutants > $(BUILD)/own_checks.log 2>&1 || rc=1; \
 	wait $$top || rc=1; \
 	cat $(BUILD)/own_checks.log $(BUILD)/signoff_imd3cal.log; \
+	if $(MAKE) --no-print-directory eco-handoff > $(BUILD)/eco_handoff.log 2>&1; then \
+	    signoff run signoff/imd3cal_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_imd3cal_eco.log 2>&1 & eco=$$!; \
+	    $(MAKE) --no-print-directory eco-checks equiv-eco > $(BUILD)/eco_checks.log 2>&1 || rc=1; \
+	    wait $$eco || rc=1; \
+	    cat $(BUILD)/eco_checks.log $(BUILD)/signoff_imd3cal_eco.log; \
+	else \
+	    tail -n 40 $(BUILD)/eco_handoff.log; echo "signoff: the release 1.1 ECO did not build"; rc=1; \
+	fi; \
 	exit $$rc
