@@ -5,14 +5,14 @@
 join_clock clk_update u_update.coef_new\[0\]
 join_clock clk_registers u_registers.ack_err
 
-# u_update
-join_input base_i_n u_update.base_i QN 16
-join_input base_q_n u_update.base_q QN 16
-join_input step_i_n u_update.step_i QN 19
-join_input step_q_n u_update.step_q QN 19
-join_input half_i_n u_update.half_i QN
-join_input half_q_n u_update.half_q QN
-join_input add_step_n u_update.add_step QN
+# u_update. The saturation's four clip comparisons are joined where the
+# released top forms them. Where a function is on two nets, the one that
+# settles earlier at SS is taken (_12283_ rather than net4517, _12549_ rather
+# than _12495_), and each net's driver is named.
+join_net clip_high_i_n _12283_ remap18783
+join_net clip_low_i _12294_ remap16854
+join_net clip_high_q _12498_ remap11235
+join_net clip_low_q_n _12549_ remap11238
 join_input stage_valid_n u_update.stage_valid\[6\] QN
 join_input stage_idx_n u_update.stage_idx\[6\] QN 5
 

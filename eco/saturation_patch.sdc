@@ -10,5 +10,12 @@ set_clock_uncertainty 20 [get_clocks clk]
 set data_inputs [get_ports -regexp {.*_n(\[[0-9]+\])?}]
 set_input_delay 170 -clock clk $data_inputs
 set_input_delay 540 -clock clk [get_ports *_d_old*]
+
+# The released clip comparisons reach their nets 450 ps after the launching
+# clock at SS in the routed top (u_update.add_step through remap11235), so the
+# mask's OR must stay a gate or two deep.
+set_input_delay 470 -clock clk [get_ports {clip_high_i_n clip_low_i clip_high_q clip_low_q_n}]
+
+# Outputs
 set_output_delay 50 -clock clk [all_outputs]
 set_load 2 [all_outputs]

@@ -1,21 +1,17 @@
 // Saturation status patch for the released top
 
-// The released netlist names registers but not nets, so each input is a
-// released register's QN and each output the new D of a released flop.
-// The controller's and the register unit's decodes are rebuilt from their
-// registers.
+// Each input is a released register's QN or a released comparison net, and
+// each output the new D of a released flop. The controller's and the
+// register unit's decodes are rebuilt from their registers.
 module saturation_patch (
   input  logic        clk_update,
   input  logic        clk_registers,
 
-  // u_update
-  input  logic [15:0] base_i_n,
-  input  logic [15:0] base_q_n,
-  input  logic [18:0] step_i_n,
-  input  logic [18:0] step_q_n,
-  input  logic        half_i_n,
-  input  logic        half_q_n,
-  input  logic        add_step_n,
+  // u_update, the clip comparisons of the saturation as routed
+  input  logic        clip_high_i_n,
+  input  logic        clip_low_i,
+  input  logic        clip_high_q,
+  input  logic        clip_low_q_n,
   input  logic        stage_valid_n,
   input  logic [4:0]  stage_idx_n,
 
@@ -87,13 +83,7 @@ module saturation_patch (
   saturation_update u_update (
     .clk       (clk_update),
     .start     (update_start),
-    .base_i    (~base_i_n),
-    .base_q    (~base_q_n),
-    .step_i    (~step_i_n),
-    .step_q    (~step_q_n),
-    .half_i    (~half_i_n),
-    .half_q    (~half_q_n),
-    .add_step  (~add_step_n),
+    .clip      (!clip_high_i_n || clip_low_i || clip_high_q || !clip_low_q_n),
     .valid     (~stage_valid_n),
     .index     (~stage_idx_n),
     .sat_mask  (sat_mask)
@@ -131,43 +121,13 @@ endmodule
 
 // Clip mask of the update
 module saturation_update (
-  input  logic               clk,
-  input  logic               start,
-  input  logic [15:0]        base_i,
-  input  logic [15:0]        base_q,
-  input  logic [18:0]        step_i,
-  input  logic [18:0]        step_q,
-  input  logic               half_i,
-  input  logic               half_q,
-  input  logic               add_step,
-  input  logic               valid,
-  input  logic [4:0]         index,
-  output logic [16:0]        sat_mask
+  input  logic        clk,
+  input  logic        start,
+  input  logic        clip,
+  input  logic        valid,
+  input  logic [4:0]  index,
+  output logic [16:0] sat_mask
 );
-
-  logic clip_add;
-  logic clip_subtract;
-  logic clip;
-
-  // A part clips when bits 20:15 of its 21-bit sum differ. They are the sum
-  // of the operands' top bits and the carry out of bit 14, so both results
-  // of the top are formed beside the low adder and its carry picks one. A
-  // subtraction adds the inverted step with the inverted half as carry in.
-  // Both sums are formed and add_step picks the flag last, since it is
-  // late at the end of a wide net.
-  function automatic logic clipped(input logic [15:0] base, input logic [18:0] operand, input logic carry_in);
-    logic [15:0] low;
-    logic [5:0]  high_0;
-    logic [5:0]  high_1;
-    low = {1'b0, base[14:0]} + {1'b0, operand[14:0]} + 16'(carry_in);
-    high_0 = {6{base[15]}} + {{2{operand[18]}}, operand[18:15]};
-    high_1 = high_0 + 6'd1;
-    return low[15] ? !(high_1 == '0 || high_1 == '1) : !(high_0 == '0 || high_0 == '1);
-  endfunction
-
-  assign clip_add = clipped(base_i, step_i, half_i) || clipped(base_q, step_q, half_q);
-  assign clip_subtract = clipped(base_i, ~step_i, !half_i) || clipped(base_q, ~step_q, !half_q);
-  assign clip = add_step ? clip_add : clip_subtract;
 
   always_ff @(posedge clk) begin
     if (start) begin

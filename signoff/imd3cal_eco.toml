@@ -18,10 +18,12 @@ gds = "build/imd3cal_eco/final.gds"
 start = "build/imd3cal/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# Goals of the ECO, fixed from the patch before its first layout run. The
-# patch synthesizes to 431 cells (37 flops) with 412 nets of its own. Its
-# 179 data inputs tap released register outputs, and its 19 outputs take
-# over the D pins of released flops, whose old D nets become its inputs.
+# Goals of the ECO, fixed from the first patch before its first layout run
+# and kept since. That patch synthesized to 431 cells (37 flops) with 412
+# nets of its own. Its 179 data inputs tapped released register outputs,
+# and its 19 outputs take over the D pins of released flops, whose old D
+# nets become its inputs. The current patch is smaller (see the ECO's run
+# record).
 # Cells added: the patch and at most as many again for the buffers and
 # hold cells that joining it to registers up to 200 um apart takes.
 [[goal]]

@@ -27,7 +27,7 @@ ECO_ENV = IMD3CAL_BUILD=$(abspath $(ECO_OUT)) IMD3CAL_BANK_LEF=$(abspath $(TOP_B
 ECO_FINAL := $(ECO_OUT)/final.def $(ECO_OUT)/final.odb $(ECO_OUT)/final.v $(ECO_OUT)/final.spef
 ECO_CORNER_SPEF := $(foreach corner,$(VIEW_CORNERS),$(ECO_OUT)/views/imd3cal_$(corner).spef)
 
-.PHONY: eco-src eco-ref eco-patch eco eco-handoff equiv-eco eco-force
+.PHONY: eco-src eco-ref eco-patch eco eco-handoff equiv-eco equiv-eco-selftest eco-force
 
 eco-src: $(ECO_SRC)/applied
 eco-ref: $(ECO_REF)
@@ -135,3 +135,12 @@ equiv-eco: $(ECO_SRC)/applied
 	@mkdir -p $(BUILD)/equiv
 	@if [ ! -f $(ECO_OUT)/final.v ]; then echo "$@: FAIL (no $(ECO_OUT)/final.v; run make eco)"; exit 1; fi
 	@$(EQUIV_ECO) --name eco_final --netlist $(ECO_OUT)/final.v --scan && echo "$@: PASS" || { echo "$@: FAIL"; exit 1; }
+
+# Change one gate of the ECO's final netlist; the proof must find it
+equiv-eco-selftest: $(ECO_SRC)/applied
+	@mkdir -p $(BUILD)/equiv
+	@if [ ! -f $(ECO_OUT)/final.v ]; then echo "$@: FAIL (no $(ECO_OUT)/final.v; run make eco)"; exit 1; fi
+	@$(EQUIV_ECO) --name eco_selftest --netlist $(ECO_OUT)/final.v --scan --break-one-gate; rc=$$?; \
+	if [ $$rc = 1 ] && grep -qx "verdict NOT-EQUIVALENT" $(BUILD)/equiv/eco_selftest/result.txt; \
+	then echo "$@: PASS (the changed netlist was found not equivalent)"; \
+	else echo "$@: FAIL (exit $$rc, where 1 for not equivalent was expected)"; exit 1; fi

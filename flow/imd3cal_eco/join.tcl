@@ -27,6 +27,7 @@ set inputs [dict create]
 set outputs [dict create]
 set olds [dict create]
 set clocks [dict create]
+set released_nets [dict create]
 
 proc port_bits {port width} {
     if {$width eq ""} { return [list $port] }
@@ -50,6 +51,10 @@ proc join_output {port register pin old {width ""}} {
 
 proc join_clock {port register} {
     dict set ::clocks $port $register
+}
+
+proc join_net {port net driver} {
+    dict set ::released_nets $port [list $net $driver]
 }
 
 source $::env(ECO_JOINS)
@@ -80,12 +85,13 @@ set port_names [dict create]
 foreach port $patch_ports {
     lassign $port bit kind
     dict set port_names $bit $kind
-    if {$kind eq "input" && ![dict exists $inputs $bit] && ![dict exists $olds $bit] && ![dict exists $clocks $bit]} {
+    if {$kind eq "input" && ![dict exists $inputs $bit] && ![dict exists $olds $bit] && ![dict exists $clocks $bit]
+        && ![dict exists $released_nets $bit]} {
         error "join: patch input $bit has no join"
     }
     if {$kind eq "output" && ![dict exists $outputs $bit]} { error "join: patch output $bit has no join" }
 }
-foreach bit [concat [dict keys $inputs] [dict keys $olds] [dict keys $clocks] [dict keys $outputs]] {
+foreach bit [concat [dict keys $inputs] [dict keys $olds] [dict keys $clocks] [dict keys $outputs] [dict keys $released_nets]] {
     if {![dict exists $port_names $bit]} { error "join: $bit is no port of $patch_module" }
 }
 if {[llength $patch_assigns]} { error "join: the patch netlist has [llength $patch_assigns] assigns" }
@@ -115,6 +121,19 @@ dict for {bit join} $outputs {
 }
 dict for {bit join} $inputs {
     dict set anchors $bit [eco::centre [register [lindex $join 0]]]
+}
+
+# Find each joined combinational net by name and stop if another cell drives
+# it, since net names change with every layout of the released top
+dict for {bit join} $released_nets {
+    lassign $join name driver
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "join: no released net $name" }
+    set drivers [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; [$iterm getInst] getName }]
+    if {$drivers ne [list $driver]} { error "join: net $name is driven by {$drivers}, not $driver" }
+    dict set port_nets $bit $net
+    dict set touched $name 1
+    dict set anchors $bit [eco::centre [$block findInst $driver]]
 }
 
 # Make the patch cells, with every flop as its scan twin
