@@ -340,8 +340,8 @@ were worked through it, and the plan was changed as each fix says.
        (``eco/saturation_patch.sv``) and joined to the released database by
        register name, and the goals come from its cell count.
      - The ECO record's cells added, moved and rerouted against the goals of
-       ``signoff/imd3cal_eco.toml`` (``runs/imd3cal_eco.rst``). Open:
-       ``nets_rerouted`` misses its goal.
+       ``signoff/imd3cal_eco.toml`` (``runs/imd3cal_eco.rst``): 279, 0 and
+       868 against at most 862, 0 and 1,171.
    * - ECO-2
      - The shipped netlist must be the one proved. A patch that joins mask
        bit 16 to the decode of index 15 passes a proof of the resynthesized
@@ -353,8 +353,9 @@ were worked through it, and the plan was changed as each fix says.
      - Sign-off's ``equiv`` and ``rtl`` on the ECO's configuration, and
        ``make equiv-eco``. The bench run ``saturation_status`` clips
        coefficient 16 alone, and a copy of the RTL with bit 16 loaded at
-       index 15 fails it. Open: the own proof has not yet decided, and it
-       is not yet in CI.
+       index 15 fails it. Sign-off's ``equiv`` and ``rtl`` pass on the ECO's
+       final netlist. Open: the own proof has not yet decided, and it is
+       not yet in CI.
    * - ECO-3
      - An upsized driver or a legalizer pass moves a released cell or takes
        a filler that no new cell replaced, and the frozen check then fails
