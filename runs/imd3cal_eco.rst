@@ -274,3 +274,37 @@ What failed or was not checked
   tried.
 - The bench, coverage, mutants, DRC, LVS, IR drop and the whole sign-off
   run were not run on the ECO top.
+
+First whole run of the ECO's configuration
+------------------------------------------
+
+``signoff run signoff/imd3cal_eco.toml -j 8 --out build/so_eco_whole`` ran
+at commit ``6a1162a`` on the ECO layout of the closing run, beside the
+bank's whole run in the same build, without ``--record``. It said SIGNOFF
+FAIL with 25 checks passed, among them frozen, equiv, rtl, slack (setup
++9.6 ps at SS, hold +2.5 ps at FF), routing, lvs, drc (no judged marker in
+236 windows), grid, ir, power, clocks, crossings, levels and goals (8 of 8:
+279 cells added, 0 moved, 868 nets routed again). These failed, all on the
+bench's set-up rather than on the layout::
+
+   FAIL  design       13 of 14 items passed
+           fail bench/runs: 13 runs (at most 12)
+   FAIL  bench        16 of 17 items passed
+           fail run/test=model_case_replay: BENCH FAIL ...
+   ERROR record       runs/signoff.csv has no row for imd3cal_eco
+
+The sign-off bench runs from the project's root, where ``tests/cases``
+holds only the released cases, so ``model_case_replay`` did not find the
+patch's ``clip_mask`` case (``$readmem file not found``) and failed. The
+same cause failed coverage, mutants and the gate-level runs of that case.
+The configuration also lists the 11 released runs and the 2 new ones, one
+more than the command takes. Both are for the next change: the patched
+bench must take its case folder from a plusarg, and the two new runs must
+fit the twelve, for example as one run.
+
+``make eco-checks`` ran beside it on the same layout. Flat timing passed
+(setup +4.7 ps at SS, hold +6.8 ps at FF), latency 6 cycles from every bank
+at 64 lags, scan shift of the top, idle ratio 12.10% at SS and 9.39% at TT,
+threshold shares and the floorplan check. The four-state run failed on the
+``ID`` read (0x1D3C_0216 against 0x1D3C_0206), because the check still runs
+the released four-state bench rather than the patched one.
