@@ -22,6 +22,7 @@ EXIT_TIMEOUT = 7
 
 PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+REGISTER_KIND = re.compile(r"^(\s*[A-Za-z_]\w*\s+)(\\\S+?)\$_[A-Z0-9_]*_ (\s*\()", re.M)
 
 
 class SetupError(Exception):
@@ -113,6 +114,11 @@ def break_one_gate(text):
     return text[:match.start()] + changed + text[match.end():], match.group(4)
 
 
+def base_register_names(text):
+    """Drop the cell kind that synthesis appends to each register's name."""
+    return REGISTER_KIND.subn(r"\1\2 \3", text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--name", required=True, help="name of the check and of its folder")
@@ -122,6 +128,9 @@ def main():
     parser.add_argument("--rtl", nargs="+", required=True, help="RTL files, the package first")
     parser.add_argument("--define", action="append", default=[])
     parser.add_argument("--netlist", help="netlist to check")
+    parser.add_argument("--golden-netlist", help="netlist that stands as the reference, with --rtl giving its boxes")
+    parser.add_argument("--base-names", action="store_true",
+                        help="pair registers by their names without the cell kind that synthesis appends")
     parser.add_argument("--odb", help="layout database whose netlist is checked")
     parser.add_argument("--flavours", default="RVT LVT SLVT")
     parser.add_argument("--macro", action="append", default=[], help="macro whose Liberty view is read")
@@ -205,6 +214,9 @@ def check(args, name, folder):
         if count == 0:
             raise SetupError(f"no block pin .{args.tie_block_scan} in the netlist")
         say(name, f"{count} block connections of {args.tie_block_scan} tied to zero in the netlist copy")
+    if args.base_names:
+        text, count = base_register_names(text)
+        say(name, f"{count} register names taken without their cell kind in the netlist copy")
     netlist.write_text(text)
 
     # Note the physical-only cells, which have no function
@@ -229,7 +241,19 @@ def check(args, name, folder):
     if args.scan:
         command += ["--remove-port", args.scan_out]
     command += [os.path.abspath(path) for path in args.rtl]
-    say(name, f"reference of {args.top} from {len(args.rtl)} RTL files")
+    if args.golden_netlist:
+        if not os.path.isfile(args.golden_netlist):
+            raise SetupError(f"golden netlist {args.golden_netlist} is missing")
+        golden = inputs / "golden.v"
+        golden_text = pathlib.Path(args.golden_netlist).read_text()
+        if args.base_names:
+            golden_text, count = base_register_names(golden_text)
+            say(name, f"{count} register names taken without their cell kind in the golden netlist copy")
+        golden.write_text(golden_text)
+        command.append(str(golden))
+        say(name, f"reference of {args.top} from the netlist {args.golden_netlist} (sha256 {digest(args.golden_netlist)})")
+    else:
+        say(name, f"reference of {args.top} from {len(args.rtl)} RTL files")
     code = run(command, folder / "ref.log", timeout=900)
     if code != 0 or not (inputs / "ref.v").is_file():
         raise SetupError(f"reference not written (exit {code}), see {folder / 'ref.log'}")
