@@ -67,8 +67,8 @@ Each Liberty view is written in a session with only its corner loaded, from
 the functional SDC without its driving cells, so that the fast view carries
 the fast clock-to-output. The kit has one set of extraction rules, so the
 three parasitics files of a level are extracted alike and differ in their
-names only. The Liberty's area is the block's cell area, 63,068.6 um² in
-the SS view, not its outline, which the LEF gives. The SDC files are the
+names only. The Liberty's area is the block's cell area, 62,711.1 um² in
+the SS view of release 1.0.1, not its outline, which the LEF gives. The SDC files are the
 blocks' own. They count every port budget
 from the mean clock arrival in the routed block, through the sign-off
 command's helper, and you need them only to time a block alone.
@@ -383,3 +383,204 @@ the first stage of a synchronizer.
 Every scan flop of the kit has only an inverting output, so a bit inverts
 at each flop along a chain. The chain lists of both levels give the order
 of the flops.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the saturation status (the interface description,
+Saturation status) as a functional ECO on the routed top of release 1.0.1.
+The bank is not rebuilt, and the top keeps its outline, pins, pin order and
+power grid, so you can keep the placement and the routing that you made
+around release 1.0.1. The top's timing views, netlist, parasitics and GDS
+change, and you must take them together from the 1.1 build. Release 1.1 is
+not yet signed off (the README, Release 1.1).
+
+Views of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+``make`` builds the views of both releases. The ECO starts from the routed
+top of release 1.0.1, which ``make handoff`` builds, and ``make
+eco-handoff`` then builds the ECO top and writes its abstract, its timing
+views and its constraints (``make eco-views``), one corner a session, in
+the same way as the released views. The bank's views are the files of
+release 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Make target
+     - Path
+     - Against release 1.0.1
+   * - GDS, merged with the banks' and the cells' layouts
+     - ``eco-handoff``
+     - ``build/imd3cal_eco/final.gds``
+     - changed
+   * - Abstract LEF
+     - ``eco-views``
+     - ``build/imd3cal_eco/views/imd3cal.lef``
+     - identical
+   * - Liberty, one file a corner
+     - ``eco-views``
+     - ``build/imd3cal_eco/views/imd3cal_{SS,TT,FF}.lib``
+     - changed
+   * - Routed netlist
+     - ``eco-handoff``
+     - ``build/imd3cal_eco/final.v``
+     - changed
+   * - Parasitics, one file a corner
+     - ``eco-handoff``
+     - ``build/imd3cal_eco/views/imd3cal_{SS,TT,FF}.spef``
+     - changed
+   * - Constraints, one file a mode
+     - ``eco-views``
+     - ``build/imd3cal_eco/views/imd3cal_{func,shift}.sdc``
+     - identical
+   * - Scan chain list
+     - ``eco``
+     - ``build/imd3cal_eco/scan_chains.txt``
+     - changed
+   * - Every bank view
+     - ``bank-handoff``
+     - ``build/cal_bank/``
+     - identical, not rebuilt
+
+``make eco-views-compare`` compares each of these top views with release
+1.0.1's and writes ``build/imd3cal_eco/views/compare.rpt``. It fails if a
+view is missing or cannot be read. The figures in this section come from
+that target at commit ``778b0fc``, on the ECO layout of ``final.def``
+5b7543c380aa against the released ``final.def`` 82a0af283274 (the run
+record Release 1.1 hand-off views).
+
+The abstract is identical in its size, in every pin's direction, use,
+layer and shapes, and in its obstructions. The Liberty views keep the same
+282 pins with the same capacitances and the same 541 timing arcs, but every
+arc has moved a little, because the new flops load the ``clk`` tree. The
+cell area in the views grows from 62,711.1 to 62,747.5 um².
+
+Timing changes
+~~~~~~~~~~~~~~
+
+The table gives, for each corner, the arc that changed most and the
+functional port arc that changed most. A positive change is a later
+clock-to-output or a larger constraint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Arc that changed most
+     - 1.0.1 (ps)
+     - 1.1 (ps)
+     - Functional port arc that changed most
+     - Change (ps)
+   * - SS
+     - ``scan_out[1]`` clock-to-output from ``clk``
+     - 1,082.61
+     - 1,096.44
+     - ``coef_data[26]`` clock-to-output
+     - +2.16
+   * - TT
+     - ``clk`` minimum pulse width
+     - 133.83
+     - 145.53
+     - ``coef_data[26]`` clock-to-output
+     - +1.53
+   * - FF
+     - ``clk`` minimum pulse width
+     - 110.55
+     - 122.82
+     - ``coef_addr[1]`` clock-to-output
+     - +1.08
+
+The ``clk`` side of the block is about 1 to 2 ps later than in release
+1.0.1. The clock-to-output of the coefficient port and the hold
+constraints of the stream inputs grow by that much, and the setup
+constraints of the stream inputs shrink by the same. At FF the worst hold
+constraint of ``obs_data`` rises by 0.90 ps and that of ``tx_data`` by
+1.13 ps, so expect the hold margins that the read-back of release 1.0.1
+gave for these inputs (5.8 and 7.6 ps) to be about 1 ps smaller. The
+release 1.1 views have not been read back. The APB arcs move by at most
+1.60 ps and ``irq`` by 0.22 ps. The minimum ``clk`` period in the SS
+view rises from 669.56 to 673.31 ps, still below the 678 ps period.
+
+The largest changes are on ``scan_out``. The last flop of chain 1 now
+shares its clock leaf net with ten of the new flops, so its clock arrives
+later and with a slower edge. These arcs matter only in the shift mode,
+with its 2.5 ns budgets.
+
+Scan chains in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO adds 37 scan flops to the top's ``clk`` chains 1, 2, 5 and 6, each
+stitched into the nearest chain. The bank chains and chain 8 are unchanged.
+The lengths below are counted from the chain list of the released top
+(``make top-place``) and from that of the ECO (``make eco``), both of the
+layouts named above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops in each bank
+     - Top flops, 1.0.1
+     - Top flops, 1.1
+     - Shift length, 1.0.1
+     - Shift length, 1.1
+   * - 0
+     - 812
+     - 902
+     - 902
+     - 5,774
+     - 5,774
+   * - 1
+     - 821
+     - 902
+     - 911
+     - 5,828
+     - 5,837
+   * - 2
+     - 821
+     - 903
+     - 914
+     - 5,829
+     - 5,840
+   * - 3
+     - 821
+     - 902
+     - 902
+     - 5,828
+     - 5,828
+   * - 4
+     - 820
+     - 902
+     - 902
+     - 5,822
+     - 5,822
+   * - 5
+     - 821
+     - 903
+     - 907
+     - 5,829
+     - 5,833
+   * - 6
+     - 821
+     - 902
+     - 915
+     - 5,828
+     - 5,841
+   * - 7
+     - 821
+     - 903
+     - 903
+     - 5,829
+     - 5,829
+   * - 8
+     -
+     - 95
+     - 95
+     - 95
+     - 95
+
+Your patterns must follow the 1.1 chain list, since a chain's order changes
+where new flops join it.
