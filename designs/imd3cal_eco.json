@@ -76,9 +76,8 @@
       "+test=abort_enable",
       "+test=apb_registers_irq",
       "+test=phase_convergence",
-      "+test=model_case_replay",
-      "+test=saturation_status",
-      "+test=saturation_races"
+      "+test=model_case_replay +case_dir=build/eco/src/tests/cases",
+      "+test=saturation"
     ],
     "timescale": "1ns/1ps"
   },

@@ -27,13 +27,13 @@ ECO_ENV = IMD3CAL_BUILD=$(abspath $(ECO_OUT)) IMD3CAL_BANK_LEF=$(abspath $(TOP_B
 ECO_FINAL := $(ECO_OUT)/final.def $(ECO_OUT)/final.odb $(ECO_OUT)/final.v $(ECO_OUT)/final.spef
 ECO_CORNER_SPEF := $(foreach corner,$(VIEW_CORNERS),$(ECO_OUT)/views/imd3cal_$(corner).spef)
 
-.PHONY: eco-src eco-ref eco-patch eco eco-handoff equiv-eco equiv-eco-selftest eco-force
+.PHONY: eco-src eco-ref eco-patch eco eco-handoff eco-sim equiv-eco equiv-eco-selftest eco-force
 
 eco-src: $(ECO_SRC)/applied
 eco-ref: $(ECO_REF)
 eco-patch: $(ECO_PATCH_CELLS)
 eco: $(ECO_OUT)/final.def $(ECO_OUT)/eco_changes.rpt
-eco-handoff: $(ECO_OUT)/final.gds $(ECO_FINAL) $(ECO_CORNER_SPEF) $(ECO_REF)
+eco-handoff: $(ECO_OUT)/final.gds $(ECO_FINAL) $(ECO_CORNER_SPEF) $(ECO_REF) eco-views
 
 # Copy the released sources and apply the patch. Any hunk that does not
 # apply exactly, even at an offset, stops the stage.
@@ -47,11 +47,19 @@ $(ECO_SRC)/applied: $(ECO_PATCH) $(shell git ls-files $(ECO_SOURCES) 2>/dev/null
 	@grep "^patching file" $(ECO_BUILD)/patch.log
 	@touch $@
 
+# Run every run of the patched bench from the patched copy, with its own
+# list of runs
+eco-sim: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk sim BUILD=$(abspath $(ECO_BUILD))/sim \
+	    SIM_VERILATE='$(SIM_VERILATE)' VERILATOR='$(VERILATOR)' THREADS=$(THREADS)
+
 # Synthesize the patched top with the released settings, as the reference
 # netlist for equivalence alone
 $(ECO_BUILD)/ref.sum: eco-force $(ECO_SRC)/applied
 	$(call top_checksum,$@,$(ECO_RTL) $(TOP_SDC) tools/synth.tcl flow/common/asap7.tcl $(TOP_BANK_LIB))
 
+# Its inner stages guide the proof of the ECO's final netlist
+$(ECO_REF): export SYNTH_STAGES = $(abspath $(EQUIV_STAGES)/imd3cal_eco)
 $(ECO_REF): $(ECO_BUILD)/ref.sum
 	$(call run_synth,imd3cal,$(ECO_RTL),flow/constraints/imd3cal_func.sdc,$(ECO_BUILD)/ref,$(TOP_BANK_LIB) $(TOP_PLATFORM)/lib/NLDM/fakeram_256x64.lib,cal_bank,)
 
@@ -124,23 +132,35 @@ $(ECO_OUT)/final.gds: $(ECO_OUT)/final.def flow/common/merge_gds.py
 	@grep "^merge_gds: $(abspath $@)" $(ECO_OUT)/gds.log
 
 # Prove the ECO's final netlist, after routing and scan, equal to the
-# patched RTL in functional mode (scan_en and test_mode at 0). The hints are
-# those of the released synthesis, since all but the patch is the released
-# netlist.
+# patched RTL in functional mode (scan_en and test_mode at 0), in two steps.
+# The patched RTL is proved equal to its own synthesis, guided by that
+# synthesis's inner stages, and that netlist to the final one register by
+# register. Registers are paired by name without the cell kind that synthesis
+# appends, since the patch's own synthesis gives its 19 flops in u_registers
+# another kind than the whole top's does.
 EQUIV_ECO_JOB := tools/equiv/top_eco.job
-EQUIV_ECO = $(EQUIV_DRIVER) --template $(EQUIV_ECO_JOB) --top imd3cal --rtl $(ECO_RTL) \
-    --flavours '$(EQUIV_TOP_VT)' --blackbox cal_bank --stages $(EQUIV_STAGES)/imd3cal
+EQUIV_ECO_BOXES := $(filter-out $(ECO_SRC)/rtl/imd3cal.sv,$(ECO_RTL))
+EQUIV_ECO_REF = $(EQUIV_DRIVER) --template $(EQUIV_TOP_JOB) --top imd3cal --rtl $(ECO_RTL) \
+    --flavours '$(EQUIV_TOP_VT)' --blackbox cal_bank --stages $(EQUIV_STAGES)/imd3cal_eco
+EQUIV_ECO_FINAL = $(EQUIV_DRIVER) --template $(EQUIV_ECO_JOB) --top imd3cal --rtl $(EQUIV_ECO_BOXES) \
+    --golden-netlist $(ECO_REF) --base-names --flavours '$(EQUIV_TOP_VT)' --blackbox cal_bank
 
-equiv-eco: $(ECO_SRC)/applied
+equiv-eco: $(ECO_SRC)/applied $(ECO_REF)
 	@mkdir -p $(BUILD)/equiv
 	@if [ ! -f $(ECO_OUT)/final.v ]; then echo "$@: FAIL (no $(ECO_OUT)/final.v; run make eco)"; exit 1; fi
-	@$(EQUIV_ECO) --name eco_final --netlist $(ECO_OUT)/final.v --scan && echo "$@: PASS" || { echo "$@: FAIL"; exit 1; }
+	@rc=0; \
+	$(EQUIV_ECO_REF) --name eco_ref --netlist $(ECO_REF) || rc=1; \
+	$(EQUIV_ECO_FINAL) --name eco_final --netlist $(ECO_OUT)/final.v --scan || rc=1; \
+	if [ $$rc = 0 ]; then echo "$@: PASS"; else echo "$@: FAIL"; fi; \
+	exit $$rc
 
-# Change one gate of the ECO's final netlist; the proof must find it
-equiv-eco-selftest: $(ECO_SRC)/applied
+# Change one gate of the ECO's final netlist; the second step must find it
+equiv-eco-selftest: $(ECO_SRC)/applied $(ECO_REF)
 	@mkdir -p $(BUILD)/equiv
 	@if [ ! -f $(ECO_OUT)/final.v ]; then echo "$@: FAIL (no $(ECO_OUT)/final.v; run make eco)"; exit 1; fi
-	@$(EQUIV_ECO) --name eco_selftest --netlist $(ECO_OUT)/final.v --scan --break-one-gate; rc=$$?; \
+	@$(EQUIV_ECO_FINAL) --name eco_selftest --netlist $(ECO_OUT)/final.v --scan --break-one-gate; rc=$$?; \
 	if [ $$rc = 1 ] && grep -qx "verdict NOT-EQUIVALENT" $(BUILD)/equiv/eco_selftest/result.txt; \
 	then echo "$@: PASS (the changed netlist was found not equivalent)"; \
 	else echo "$@: FAIL (exit $$rc, where 1 for not equivalent was expected)"; exit 1; fi
+
+include $(ECO_FLOW)/views.mk

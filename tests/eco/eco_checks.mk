@@ -30,7 +30,7 @@ eco_check_vt-share = vt-share VT_SHARE_BUILD=$(ECO_CHECKS_BUILD)/vt_share \
     bank_synth:cal_bank:$(BUILD)/cal_bank/1_synth.v patch_synth:saturation_patch:$(ECO_PATCH_NETLIST)'
 eco_check_floorplan = eco-checks-floorplan
 eco_check_four-state = four-state FOUR_STATE_BUILD=$(ECO_CHECKS_BUILD)/four_state FOUR_STATE_RTL='$(ECO_RTL)' \
-    EQUIV_THREADS=$(ECO_CHECKS_THREADS)
+    FOUR_STATE_FILES=$(abspath $(ECO_SRC))/tests/four_state/files.f EQUIV_THREADS=$(ECO_CHECKS_THREADS)
 
 .PHONY: eco-checks eco-checks-sources eco-checks-floorplan eco-checks-selftest
 
@@ -73,7 +73,7 @@ eco-check-power eco-check-four-state: eco-checks-sources
 
 eco-checks-sources:
 	@test -f $(ECO_SRC)/applied || { echo "eco-checks: no patched sources in $(ECO_SRC), run make eco-src first"; exit 1; }
-	@newer=$$(find $(ECO_PATCH) rtl tb -type f -newer $(ECO_SRC)/applied | head -n 3); \
+	@newer=$$(find $(ECO_PATCH) rtl tb tests/four_state -type f -newer $(ECO_SRC)/applied | head -n 3); \
 	if [ -n "$$newer" ]; then echo "eco-checks: $(ECO_SRC) is older than" $$newer", run make eco-src first"; exit 1; fi
 
 # Floorplan and bump sources of the ECO top. The released floorplan check's

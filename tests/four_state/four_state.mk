@@ -3,13 +3,14 @@
 FOUR_STATE_BUILD := $(BUILD)/four_state
 FOUR_STATE_RTL := rtl/imd3cal_pkg.sv $(filter-out rtl/imd3cal_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FOUR_STATE_COPY := $(FOUR_STATE_BUILD)/selftest/rtl
+FOUR_STATE_FILES ?= $(ROOT)/tests/four_state/files.f
 
 .PHONY: four-state four-state-selftest
 
 # $(call four_state_run,FOLDER,RTL_FILES,DEFINES)
 define four_state_run
 @mkdir -p $(1)
-@cd $(1) && $(call four_state_sim,$(abspath $(2)),$(3),$(ROOT)/tests/four_state/files.f,four_state_tb) \
+@cd $(1) && $(call four_state_sim,$(abspath $(2)),$(3),$(FOUR_STATE_FILES),four_state_tb) \
     > sim.log 2>&1; echo $$? > exit.txt
 @grep -h "^four_state:" $(1)/sim.log || true
 endef
