@@ -25,7 +25,7 @@ include tests/mutants/mutants.mk
 
 .PHONY: all test signoff clean ci-flow ci-floorplan handoff
 
-all: handoff
+all: handoff eco-handoff
 
 handoff: bank-handoff top-place
 
@@ -48,7 +48,7 @@ clean:
 SIGNOFF_RECORD ?= --record
 SIGNOFF_THREADS ?= $(THREADS)
 
-signoff: handoff
+signoff: handoff eco-handoff
 	@mkdir -p $(BUILD)
 	@echo "signoff: cal_bank, then imd3cal beside the own scripts, then the release 1.1 ECO beside its own scripts, on $(SIGNOFF_THREADS) threads; logs in $(BUILD)/signoff_*.log, $(BUILD)/own_checks.log and $(BUILD)/eco_checks.log"
 	@rc=0; \
