@@ -60,7 +60,7 @@ signoff: handoff eco-handoff
 	cat $(BUILD)/own_checks.log $(BUILD)/signoff_imd3cal.log; \
 	if $(MAKE) --no-print-directory eco-handoff > $(BUILD)/eco_handoff.log 2>&1; then \
 	    signoff run signoff/imd3cal_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_imd3cal_eco.log 2>&1 & eco=$$!; \
-	    $(MAKE) --no-print-directory eco-checks equiv-eco > $(BUILD)/eco_checks.log 2>&1 || rc=1; \
+	    $(MAKE) --no-print-directory eco-checks equiv-eco eco-mutants > $(BUILD)/eco_checks.log 2>&1 || rc=1; \
 	    wait $$eco || rc=1; \
 	    cat $(BUILD)/eco_checks.log $(BUILD)/signoff_imd3cal_eco.log; \
 	else \

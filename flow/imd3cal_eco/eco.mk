@@ -27,7 +27,7 @@ ECO_ENV = IMD3CAL_BUILD=$(abspath $(ECO_OUT)) IMD3CAL_BANK_LEF=$(abspath $(TOP_B
 ECO_FINAL := $(ECO_OUT)/final.def $(ECO_OUT)/final.odb $(ECO_OUT)/final.v $(ECO_OUT)/final.spef
 ECO_CORNER_SPEF := $(foreach corner,$(VIEW_CORNERS),$(ECO_OUT)/views/imd3cal_$(corner).spef)
 
-.PHONY: eco-src eco-ref eco-patch eco eco-handoff eco-sim equiv-eco equiv-eco-selftest eco-force
+.PHONY: eco-src eco-ref eco-patch eco eco-handoff eco-sim eco-mutants equiv-eco equiv-eco-selftest eco-force
 
 eco-src: $(ECO_SRC)/applied
 eco-ref: $(ECO_REF)
@@ -52,6 +52,14 @@ $(ECO_SRC)/applied: $(ECO_PATCH) $(shell git ls-files $(ECO_SOURCES) 2>/dev/null
 eco-sim: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory -C $(ECO_SRC) -f tb/bench.mk sim BUILD=$(abspath $(ECO_BUILD))/sim \
 	    SIM_VERILATE='$(SIM_VERILATE)' VERILATOR='$(VERILATOR)' THREADS=$(THREADS)
+
+# Answers to the mutants that survive the sign-off bench, run on the patched
+# copy, whose scripts take the sources beside them
+eco-mutants: $(ECO_SRC)/applied
+	@mkdir -p $(ECO_BUILD)/mutants $(ECO_BUILD)/bench_mut
+	python3 $(ECO_SRC)/tests/mutants/kills.py bench --out $(abspath $(ECO_BUILD))/mutants \
+	    --bench-out $(abspath $(ECO_BUILD))/bench_mut --builder '$(SIM_VERILATE)' --build-flags '$(BENCH_BUILD_FLAGS)' \
+	    --run-flags '$(BENCH_RUN_FLAGS)' --period $(BENCH_PERIOD)
 
 # Synthesize the patched top with the released settings, as the reference
 # netlist for equivalence alone
