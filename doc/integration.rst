@@ -393,7 +393,7 @@ The bank is not rebuilt, and the top keeps its outline, pins, pin order and
 power grid, so you can keep the placement and the routing that you made
 around release 1.0.1. The top's timing views, netlist, parasitics and GDS
 change, and you must take them together from the 1.1 build. Release 1.1 is
-not yet signed off (the README, Release 1.1).
+signed off at commit ``ccbe57e`` (the README, Release 1.1).
 
 Views of release 1.1
 ~~~~~~~~~~~~~~~~~~~~
@@ -448,7 +448,8 @@ release 1.0.1.
 ``make eco-views-compare`` compares each of these top views with release
 1.0.1's and writes ``build/imd3cal_eco/views/compare.rpt``. It fails if a
 view is missing or cannot be read. The figures in this section come from
-that target at commit ``778b0fc``, on the ECO layout of ``final.def``
+that target at commit ``778b0fc``, and the release run at ``ccbe57e``
+built the same views and the same report, on the ECO layout of ``final.def``
 5b7543c380aa against the released ``final.def`` 82a0af283274 (the run
 record Release 1.1 hand-off views).
 
@@ -498,10 +499,13 @@ The ``clk`` side of the block is about 1 to 2 ps later than in release
 constraints of the stream inputs grow by that much, and the setup
 constraints of the stream inputs shrink by the same. At FF the worst hold
 constraint of ``obs_data`` rises by 0.90 ps and that of ``tx_data`` by
-1.13 ps, so expect the hold margins that the read-back of release 1.0.1
-gave for these inputs (5.8 and 7.6 ps) to be about 1 ps smaller. The
-release 1.1 views have not been read back. The APB arcs move by at most
-1.60 ps and ``irq`` by 0.22 ps. The minimum ``clk`` period in the SS
+1.13 ps. ``make eco-readback`` reads the 1.1 views back into a wrapper
+and times them at the port budgets, as for release 1.0.1. All 20
+comparisons passed, and the views agreed with the routed ECO top within
+2.47 ps. The smallest hold margins are those of ``obs_data`` (5.92 ps) and
+``tx_data`` (7.44 ps) at FF, against 5.84 and 7.60 ps in the read-back of
+release 1.0.1. The APB arcs move by at most 1.60 ps and ``irq`` by
+0.22 ps. The minimum ``clk`` period in the SS
 view rises from 669.56 to 673.31 ps, still below the 678 ps period.
 
 The largest changes are on ``scan_out``. The last flop of chain 1 now

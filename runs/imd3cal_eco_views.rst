@@ -9,7 +9,8 @@ in the spine. Everything below was run on the sources of commit
 picture script that this record comes with, on the ECO layout of the
 closing run (``final.def`` 5b7543c380aa) and the released top of release
 1.0.1 (``final.def`` 82a0af283274). The ECO rules were not yet included
-from the ECO's make file, so they were given to make on its command line::
+from the ECO's make file then, so they were given to make on its command
+line (they are now, and ``make eco-handoff`` builds the views)::
 
    make -f Makefile -f flow/imd3cal_eco/views.mk eco-views PNR_THREADS=4
    make -f Makefile -f flow/imd3cal_eco/views.mk eco-views-compare PNR_THREADS=4
@@ -175,3 +176,25 @@ What was not checked
 - The picture marks the 279 new cells only. The 13 released cells that the
   ECO resized are drawn as released cells.
 - Release 1.1 is not signed off, and nothing here changes that.
+
+Read-back
+---------
+
+``make handoff-readback HANDOFF_TOP=build/imd3cal_eco
+HANDOFF_BUILD=build/handoff_eco`` at commit ``3e6d8f3``, which ``make
+eco-readback`` now runs, read the 1.1 views back into a wrapper and timed each port group
+at its budget at SS and FF, as ``make handoff-readback`` does for release
+1.0.1 (``runs/handoff_readback.rst``). All 20 comparisons passed, and the
+largest difference from the routed ECO top was 2.47 ps (``apb_in`` setup
+at FF), as in release 1.0.1. From ``build/handoff_eco/results/readback.txt``::
+
+   group     corner  check  views    routed   credit  difference  verdict
+   tx        FF      hold   7.44     8.31     0.00    -0.87       pass
+   obs       SS      setup  11.78    11.08    0.00    0.70        pass
+   obs       FF      hold   5.92     6.84     0.00    -0.92       pass
+   coef      SS      setup  82.27    102.05   17.85   -1.93       pass
+   apb_in    FF      setup  2362.09  2364.56  0.00    -2.47       pass
+   readback: 20 passed, 0 failed
+
+The release run at ``ccbe57e`` rebuilt the views with the same checksums,
+and its ``eco-views-compare`` wrote the same report.

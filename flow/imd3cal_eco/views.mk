@@ -5,7 +5,7 @@ ECO_VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/imd3cal_$(corner)
 ECO_MODE_SDC := $(ECO_VIEWS)/imd3cal_func.sdc $(ECO_VIEWS)/imd3cal_shift.sdc
 ECO_PICTURE := runs/imd3cal_eco_spine.png
 
-.PHONY: eco-views eco-views-compare eco-picture eco-views-force
+.PHONY: eco-views eco-views-compare eco-readback eco-picture eco-views-force
 
 eco-views: $(ECO_VIEWS)/imd3cal.lef $(ECO_VIEW_LIBS) $(ECO_MODE_SDC)
 eco-picture: $(ECO_PICTURE)
@@ -39,6 +39,10 @@ $(ECO_VIEWS)/imd3cal_shift.sdc: flow/constraints/imd3cal_shift.sdc
 eco-views-compare: eco-views
 	@rm -f $(ECO_VIEWS)/compare.rpt
 	python3 $(ECO_FLOW)/compare_views.py --released $(TOP_BUILD) --eco $(ECO_OUT) --report $(ECO_VIEWS)/compare.rpt
+
+# Read the 1.1 views back at the port budgets, as the released ones
+eco-readback: eco-views
+	$(MAKE) --no-print-directory handoff-readback HANDOFF_TOP=$(ECO_OUT) HANDOFF_BUILD=$(BUILD)/handoff_eco
 
 # Draw the spine's centre with the new cells over the released ones, then
 # rewrite it with a palette to keep it small. The selection is drawn only in
