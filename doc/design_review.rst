@@ -351,11 +351,14 @@ were worked through it, and the plan was changed as each fix says.
        to the patched RTL with ``scan_en`` and ``test_mode`` at 0, in CI
        and in sign-off.
      - Sign-off's ``equiv`` and ``rtl`` on the ECO's configuration, and
-       ``make equiv-eco``. The bench run ``saturation_status`` clips
-       coefficient 16 alone, and a copy of the RTL with bit 16 loaded at
-       index 15 fails it. Sign-off's ``equiv`` and ``rtl`` pass on the ECO's
-       final netlist. Open: the own proof has not yet decided, and it is
-       not yet in CI.
+       ``make equiv-eco`` in CI and beside sign-off. The own proof takes two
+       steps: the patched RTL against its resynthesis, then that netlist
+       against the ECO's final netlist register by register with
+       ``scan_en`` and ``test_mode`` at 0; each decides in seconds, and
+       ``make equiv-eco-selftest`` finds a netlist with one gate changed
+       not equivalent (``runs/imd3cal_eco.rst``). The status part of bench
+       run ``saturation`` clips coefficient 16 alone, and a copy of the RTL
+       with bit 16 loaded at index 15 fails it.
    * - ECO-3
      - An upsized driver or a legalizer pass moves a released cell or takes
        a filler that no new cell replaced, and the frozen check then fails
@@ -378,17 +381,17 @@ were worked through it, and the plan was changed as each fix says.
      - serious
      - ``SATURATED`` is W1C, and the masks of all commits since the last
        clear add up.
-     - Bench run ``saturation_status``: a clip at one commit, a commit
-       without one, then the read. A copy of the RTL whose mask replaces
-       ``SATURATED`` fails it.
+     - Bench run ``saturation`` (its status part): a clip at one commit, a
+       commit without one, then the read. A copy of the RTL whose mask
+       replaces ``SATURATED`` fails it.
    * - ECO-5
      - With automatic apply off, software rewrites a clipped coefficient and
        applies it, and the mask still names it.
      - minor
      - None beyond ECO-4, because software clears the bits that it has
        handled. The interface says so.
-     - Bench run ``saturation_status``: the same sequence with an APB
-       coefficient write between, and the mask unchanged by it.
+     - Bench run ``saturation`` (its status part): the same sequence with
+       an APB coefficient write between, and the mask unchanged by it.
 
 The review also found sound an enable clear before or at the commit, a
 core or APB reset in mid-update, a W1C in the cycle that sets the bit, the

@@ -281,6 +281,87 @@ last column gives the paths, the cause and the fix.
      - 0
      - 113,077 die
      - ``signoff_imd3cal.rst``
+   * - top
+     - release 1.1 ECO, first run: 431-cell patch, 690 cells added, 2,515 nets rerouted
+     - +6.9
+     - 0
+     - +7.1
+     - 0
+     -
+     - 113,077 die
+     - ``imd3cal_eco.rst``
+   * - top
+     - release 1.1 ECO, run A: 389-cell patch forming the clip flags again
+     - −32.6
+     - −655
+     - +7.1
+     - 0
+     -
+     - 113,077 die
+     - ``imd3cal_eco.rst``
+   * - top
+     - release 1.1 ECO, closing run: 231-cell patch on the released clip nets, 279 added, 0 moved, 868 rerouted
+     - +4.7
+     - 0
+     - +6.8
+     - 0
+     -
+     - 113,077 die
+     - ``imd3cal_eco.rst``
+   * - top
+     - release 1.1 first whole sign-off: 25 passed, failed on the bench's case folder and run count
+     - +9.6
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 113,077 die
+     - ``imd3cal_eco.rst``
+   * - top
+     - release 1.1 hand-off views: LEF identical, arcs within 2.2 ps on functional ports, read-back within 2.47 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``imd3cal_eco_views.rst``
+   * - top
+     - release 1.1 own proof of the final netlist in two steps: equivalent in 4 and 3 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``imd3cal_eco.rst``
+   * - bank
+     - release 1.1 run, bank whole sign-off, PASS (``ccbe57e``)
+     - +19.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 14,834 die
+     - ``signoff_imd3cal_eco.rst``
+   * - top
+     - release 1.1 run, release 1.0.1 top whole sign-off, PASS (``ccbe57e``)
+     - +17.0
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 113,077 die
+     - ``signoff_imd3cal_eco.rst``
+   * - top
+     - release 1.1 run, ECO whole sign-off, PASS (``ccbe57e``)
+     - +9.6
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 113,077 die
+     - ``signoff_imd3cal_eco.rst``
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 level, written by ``signoff run --record``.

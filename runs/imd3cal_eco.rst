@@ -4,35 +4,42 @@ Release 1.1 ECO of the top
 Release 1.1 adds the saturation status to the released routed top as a
 functional ECO. The stage joins a small patch netlist to the released
 database, places it in free sites, stitches its flops into the ``clk``
-chains and routes the touched nets incrementally. The current figures come
-from one ``make eco eco-handoff`` run on the released top of release 1.0.1
-(``build/imd3cal/final.odb``), called the closing run below, followed by
-``signoff run signoff/imd3cal_eco.toml --only
-frozen,equiv,rtl,slack,goals,routing,electrical -j 4 --out
-build/so_eco_close``. Figures of the two earlier runs are kept for
-comparison.
+chains and routes the touched nets incrementally. The figures of the
+closing run come from ``make eco eco-handoff`` on the released top of
+release 1.0.1 (``build/imd3cal/final.odb``), whose layout
+(``final.def`` 5b7543c380aa) the release run at commit ``ccbe57e`` built
+again bit for bit and signed off (``runs/signoff_imd3cal_eco.rst``).
+Figures of the two earlier runs are kept for comparison.
 
 Running the stage
 -----------------
 
-Build the released top first with ``make handoff``, since the ECO reads it
-and never asks the released flow to run. Then::
+``make`` builds release 1.0.1 and then release 1.1 (``make handoff
+eco-handoff``). The ECO's own targets are::
 
    make eco-src eco-ref eco-patch
    make eco eco-handoff
+   make eco-sim eco-mutants
    make equiv-eco equiv-eco-selftest
+   make eco-checks eco-readback
 
 ``eco-src`` applies ``eco/saturation.patch`` to a copy of the released
 sources in ``build/eco/src`` and stops on any hunk that needs an offset or
 fuzz. ``eco-ref`` synthesizes the patched top as the reference for
-equivalence. ``eco-patch`` synthesizes ``eco/saturation_patch.sv`` alone.
-``eco`` runs the stages ``1_join``, ``2_repair``, ``3_route`` and ``final``
-in ``build/imd3cal_eco`` and compares the result with the released DEF cell
-by cell (``eco_changes.rpt``). Each stage saves its database and reruns only
-when the checksum of its inputs changes. ``equiv-eco`` proves the final
-netlist against the patched RTL, and ``equiv-eco-selftest`` runs the same
-proof on a copy of the netlist with one gate changed, which must be found
-not equivalent. Neither passes yet (see the last section).
+equivalence, with its inner stages kept as the proof's hints.
+``eco-patch`` synthesizes ``eco/saturation_patch.sv`` alone. ``eco`` runs
+the stages ``1_join``, ``2_repair``, ``3_route`` and ``final`` in
+``build/imd3cal_eco`` and compares the result with the released DEF cell
+by cell (``eco_changes.rpt``). Each stage saves its database and reruns
+only when the checksum of its inputs changes. ``eco-handoff`` adds the
+GDS, the parasitics of each corner and the views (``eco-views``,
+``runs/imd3cal_eco_views.rst``). ``eco-sim`` runs all 13 runs of the
+patched bench from the patched copy, and ``eco-mutants`` the answers to the
+surviving mutants there. ``equiv-eco`` proves the final netlist against
+the patched RTL (below), and ``equiv-eco-selftest`` runs the second step
+of that proof on a copy of the netlist with one gate changed, which must be
+found not equivalent. ``eco-checks`` runs the own layout checks on the ECO
+top. CI runs all but ``eco-checks`` and ``eco-readback``.
 
 The patch
 ---------
@@ -203,7 +210,7 @@ out. ``goals`` ended in error: its three ECO goals passed (``cells_added``
 most 1,171), but the three goals that the configuration takes from the
 released limits (``bench_iteration_cycles``, ``bench_lanes_per_bank`` and
 ``die_area_um2``) had no figure, because the bench and size checks were
-not in the run.
+not in the run. The release run had them and passed all eight goals.
 
 ``make scan-top SCAN_TOP_DB=build/imd3cal_eco/final.odb
 SCAN_TOP=build/eco/scan_top`` traced and shifted all nine chains of the
@@ -217,94 +224,158 @@ rule that set the goals, it would give 462 for ``cells_added``, which
 231), which 868 does not meet. The closing run meets the goals as set, not
 the tighter figures that the smaller patch would give.
 
-What failed or was not checked
-------------------------------
+Equivalence of the final netlist
+--------------------------------
 
-- ``make equiv-eco`` still gives no answer, so the project's own proof of
-  the ECO's netlist is open. These jobs were tried, each in its own folder
-  under ``build/equiv``:
+``make equiv-eco`` proves the routed netlist of the ECO, after scan, equal
+to the patched RTL with ``scan_en`` and ``test_mode`` at 0, in two steps:
 
-  .. list-table::
-     :header-rows: 1
+#. The patched RTL against its own synthesis (``build/eco/ref/imd3cal.v``),
+   with the inner stages of that synthesis as hints, as the released top's
+   synthesis is proved (``eco_ref``, 4 to 6 s).
+#. That netlist against the ECO's final netlist, register by register
+   (``eco_final``, 3 s). Registers pair by their names with the cell kind
+   that synthesis appends left off, because the patch's own synthesis
+   gives the 19 flops of ``SATURATED``, its enable and its status bit the
+   kinds ``$_SDFF_PP0_`` and ``$_SDFFE_PP0P_``, where the whole top's gives
+   ``$_DFF_P_`` and ``$_DFFE_PP_``. All 7,351 registers pair.
 
-     * - Job
-       - Netlist
-       - Budget (s)
-       - Result
-     * - Released ``equiv-top`` job (``eco_released_place``)
-       - released ``final.odb``
-       - 600
-       - no answer, search share used at 423 s
-     * - Released job (``eco_topjob``)
-       - ECO ``final.odb``
-       - 1,200
-       - no answer after 503 s
-     * - Registers paired one to one (``eco_paired``)
-       - ECO ``final.v``
-       - 300
-       - no answer at once, 13,910 registers without partner
-     * - ECO job, box definitions added to every hint stage (``eco_boxes``)
-       - ECO ``final.v``
-       - 600
-       - no answer, search share used at 483 s
-     * - As above, ``rst_n`` and ``presetn`` held as reset for 8 cycles (``eco_reset``)
-       - ECO ``final.v``
-       - 300
-       - no answer, search share used at 287 s
+Together they prove the final netlist equal to the patched RTL. The self
+test changed instance ``_43005_`` from NAND2x1 to AND2x2, and the second
+step found the difference at ``u_controller.state[0]`` (exit 1).
 
-  The first job has the same netlist, reference, hints and job as the
-  ``top_place`` check that passes in CI in 17 s, apart from the budget.
-  The only difference seen between the logs is that here no stage of the
-  hints was read, since each stage instantiates ``cal_bank``, which only
-  the reference's box file defines. With the box definitions added the
-  stages were read, but the search still found no relation between the
-  registers. The paired job fails because the reference's word registers
-  carry no RTL names. Sign-off's ``equiv`` and ``rtl`` checks are the
-  proofs of the ECO's netlist that passed.
-- ``make equiv-eco-selftest EQUIV_BUDGET=420`` failed: with instance
-  ``_43005_`` changed from NAND2x1 to AND2x2, the proof gave no answer
-  (exit 2, search share used at 346 s) where exit 1 was expected. The
-  self test can pass only once ``equiv-eco`` decides.
-- The ``goals`` check was not run beside ``bench`` and ``size``, so its
-  three released goals are unmet for want of figures.
+Before, a single proof of the final netlist against the patched RTL gave
+no answer in every form tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Netlist
+     - Budget (s)
+     - Result
+   * - Released ``equiv-top`` job (``eco_released_place``)
+     - released ``final.odb``
+     - 600
+     - no answer, search share used at 423 s
+   * - Released job (``eco_topjob``)
+     - ECO ``final.odb``
+     - 1,200
+     - no answer after 503 s
+   * - Registers paired one to one against the RTL (``eco_paired``)
+     - ECO ``final.v``
+     - 300
+     - no answer at once, 13,910 registers without partner
+   * - ECO job, box definitions added to every hint stage (``eco_boxes``)
+     - ECO ``final.v``
+     - 600
+     - no answer, search share used at 483 s
+   * - As above, ``rst_n`` and ``presetn`` held as reset for 8 cycles (``eco_reset``)
+     - ECO ``final.v``
+     - 300
+     - no answer, search share used at 287 s
+   * - Released job with ``scan_en`` alone held (``test_mode`` free)
+     - ECO ``final.v``
+     - 600
+     - no answer, search share used at 443 s
+   * - ECO job with the stages of the patched top's synthesis as hints
+     - ECO ``final.v``
+     - 900
+     - no answer after 417 s
+   * - As above, the 19 registers renamed to the whole top's kinds
+     - copy of ECO ``final.v``
+     - 600
+     - stopped after 10 minutes without an answer
+
+The hints of a synthesis lead from its RTL to its own netlist. The
+released top's stages do not start from the patched RTL, and those of the
+patched top's synthesis do not end at the ECO's netlist, whose cells are
+the released synthesis's with the patch joined. The first released job
+gave no answer where ``make equiv-top`` with the same netlist passes in
+20 s; the difference between the two was not traced.
+
+Bench and mutants
+-----------------
+
+The sign-off command runs the bench from the project's root and takes at
+most 12 runs. The patched bench therefore reads its case files from the
+folder that ``+case_dir=`` names (the patched copy's
+``build/eco/src/tests/cases``), and the two new runs are one,
+``saturation``, whose race part now also judges ``irq`` with
+``IRQ_ENABLE`` at 0x4 left by the status part. The patched bench passes
+all 13 runs of ``make eco-sim`` (39 to 42 s). The released RTL failed the
+two new runs when they were still apart; the merged run was not tried on
+it.
+
+Sign-off's mutant check on the patched bench caught 28 of 30 (19 of 20 in
+control). Its three survivors are those of release 1.0.1, in files that
+the patch leaves as they are: ``make eco-mutants`` kills numbers 21 and 90
+with the patched bench, and number 28 is answered by the bank's proof
+(``runs/mutants.rst``).
+
+Release run
+-----------
+
+``make signoff THREADS=8`` from a clean clone at commit ``ccbe57e`` built
+the ECO again, with the same ``final.def`` (5b7543c380aa) as the closing
+run, and said SIGNOFF PASS for the ECO's configuration with 30 checks
+passed, beside SIGNOFF PASS for the bank and for the released top
+(``runs/signoff_imd3cal_eco.rst``). The own scripts on the ECO's layout
+passed in the same ``make``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Release 1.1
+   * - Setup at SS, sign-off (ps)
+     - +17.0
+     - +9.6
+   * - Hold at FF, sign-off (ps)
+     - +2.2
+     - +2.5
+   * - Flat timing, setup at SS (ps)
+     - +6.4
+     - +4.7
+   * - Flat timing, hold at FF (ps)
+     - +7.1
+     - +6.8
+   * - Worst setup through the new logic, SS, flow (ps)
+     -
+     - +5.1 (``sel_lag_used`` to ``ack_rdata[5]``)
+   * - Worst hold through the new logic, FF, flow (ps)
+     -
+     - +16.8 (``u_config.index[2]`` to ``saturated[1]``, scan in)
+   * - Hold cells added
+     -
+     - 1
+   * - Idle ratio at SS, TT (%)
+     - 12.04, 9.32
+     - 12.09, 9.38
+   * - Latency at 64 lags (cycles)
+     - 6
+     - 6
+   * - Synthesized cells, buffers and ties aside (sign-off ``size``)
+     - 39,007
+     - 40,207 (the resynthesized reference, not the layout)
+   * - Static drop, VDD and VSS (%)
+     - 1.79, 1.56
+     - 1.79, 1.56
+   * - Power on the workload, TT (mW)
+     - 114.0
+     - 114.1
+
+What was not checked
+--------------------
+
 - The closing patch's ``nets_rerouted`` of 868 meets the goal of 1,171 but
   not the 702 that the goal's own rule gives for a 231-cell patch. The
   special-net method (held nets made special wires in a scratch session
   from the DEF, the changed nets routed, their wiring spliced back) was not
   tried.
-- The bench, coverage, mutants, DRC, LVS, IR drop and the whole sign-off
-  run were not run on the ECO top.
-
-First whole run of the ECO's configuration
-------------------------------------------
-
-``signoff run signoff/imd3cal_eco.toml -j 8 --out build/so_eco_whole`` ran
-at commit ``6a1162a`` on the ECO layout of the closing run, beside the
-bank's whole run in the same build, without ``--record``. It said SIGNOFF
-FAIL with 25 checks passed, among them frozen, equiv, rtl, slack (setup
-+9.6 ps at SS, hold +2.5 ps at FF), routing, lvs, drc (no judged marker in
-236 windows), grid, ir, power, clocks, crossings, levels and goals (8 of 8:
-279 cells added, 0 moved, 868 nets routed again). These failed, all on the
-bench's set-up rather than on the layout::
-
-   FAIL  design       13 of 14 items passed
-           fail bench/runs: 13 runs (at most 12)
-   FAIL  bench        16 of 17 items passed
-           fail run/test=model_case_replay: BENCH FAIL ...
-   ERROR record       runs/signoff.csv has no row for imd3cal_eco
-
-The sign-off bench runs from the project's root, where ``tests/cases``
-holds only the released cases, so ``model_case_replay`` did not find the
-patch's ``clip_mask`` case (``$readmem file not found``) and failed. The
-same cause failed coverage, mutants and the gate-level runs of that case.
-The configuration also lists the 11 released runs and the 2 new ones, one
-more than the command takes. Both are for the next change: the patched
-bench must take its case folder from a plusarg, and the two new runs must
-fit the twelve, for example as one run.
-
-``make eco-checks`` ran beside it on the same layout. Flat timing passed
-(setup +4.7 ps at SS, hold +6.8 ps at FF), latency 6 cycles from every bank
-at 64 lags, scan shift of the top, idle ratio 12.10% at SS and 9.39% at TT,
-threshold shares and the floorplan check. The four-state run failed on the
-``ID`` read (0x1D3C_0216 against 0x1D3C_0206), because the check still runs
-the released four-state bench rather than the patched one.
+- The DRC deck ran on 236 of the 1,176 windows of the ECO top, the release
+  run's own draw, and no other seed was drawn on it.
+- The 13 released cells that the repair resized are not marked in the
+  picture of the spine (``runs/imd3cal_eco_spine.png``), which shows the
+  279 new cells.
