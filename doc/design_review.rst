@@ -373,7 +373,9 @@ were worked through it, and the plan was changed as each fix says.
        at 0 (passed, ``runs/imd3cal_eco.rst``). The check does not count
        fillers, and a run that named the removed fillers under ``except``
        failed on names that match no change, so the list stays in the
-       stage's own report.
+       stage's own report, whose comparison ``make eco-compare-selftest``
+       sees failing on a filler left off, and ``signoff/pending`` holds the
+       item as a ``tool:`` row.
    * - ECO-4
      - A mask replaced at every commit loses clips. A coefficient that
        hovers at a rail clips at one commit and not at the next, so a

@@ -369,6 +369,17 @@ passed in the same ``make``:
 What was not checked
 --------------------
 
+- The configuration does not name under ``[frozen] except`` the 1,389
+  fillers that new and resized cells replaced. With them listed, signoff
+  1.6d fails ``frozen`` (``1389 frozen.except names that match no
+  change``, ``--only frozen`` at commit ``560ca7c``), since its check does
+  not count fillers. ``signoff/pending`` holds the item as a ``tool:`` row,
+  and the stage's own comparison holds every removed filler to its list
+  (``eco_changes.rpt``: 1,389 removed, none off the list); ``make
+  eco-compare-selftest`` leaves one filler off the list and sees the
+  comparison fail. With the row in place, ``frozen`` passes with a note
+  that nothing fails under it.
+
 - The closing patch's ``nets_rerouted`` of 868 meets the goal of 1,171 but
   not the 702 that the goal's own rule gives for a 231-cell patch. The
   special-net method (held nets made special wires in a scratch session

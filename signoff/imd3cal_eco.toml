@@ -11,9 +11,10 @@ gds = "build/imd3cal_eco/final.gds"
 
 # The released routed top, as its DEF, is the start. Released cells keep
 # their place and orientation; only a change of type is allowed. The check
-# does not judge filler cells, so the fillers that new and resized cells
-# replaced need no entry under except: a run that listed them failed on
-# names that match no change.
+# does not count filler cells, and it fails a list of the fillers that new
+# and resized cells replaced under except, as names that match no change.
+# The list stays in the stage's own comparison (eco_changes.rpt), and
+# signoff/pending holds the item.
 [frozen]
 start = "build/imd3cal/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]

@@ -27,7 +27,7 @@ ECO_ENV = IMD3CAL_BUILD=$(abspath $(ECO_OUT)) IMD3CAL_BANK_LEF=$(abspath $(TOP_B
 ECO_FINAL := $(ECO_OUT)/final.def $(ECO_OUT)/final.odb $(ECO_OUT)/final.v $(ECO_OUT)/final.spef
 ECO_CORNER_SPEF := $(foreach corner,$(VIEW_CORNERS),$(ECO_OUT)/views/imd3cal_$(corner).spef)
 
-.PHONY: eco-src eco-ref eco-patch eco eco-handoff eco-sim eco-mutants equiv-eco equiv-eco-selftest eco-force
+.PHONY: eco-src eco-ref eco-patch eco eco-handoff eco-sim eco-mutants equiv-eco equiv-eco-selftest eco-compare-selftest eco-force
 
 eco-src: $(ECO_SRC)/applied
 eco-ref: $(ECO_REF)
@@ -125,6 +125,17 @@ $(ECO_OUT)/eco_changes.rpt: $(ECO_OUT)/final.def $(ECO_FLOW)/compare_layout.py
 	python3 $(ECO_FLOW)/compare_layout.py --start $(TOP_BUILD)/final.def --final $(ECO_OUT)/final.def \
 	    --fillers $(ECO_OUT)/3_route_fillers.txt --report $@.part
 	@mv $@.part $@
+
+# Leave one removed filler off the list; the comparison must fail on it
+eco-compare-selftest: $(ECO_OUT)/final.def $(ECO_FLOW)/compare_layout.py
+	@mkdir -p $(ECO_BUILD)/compare_selftest
+	tail -n +2 $(ECO_OUT)/3_route_fillers.txt > $(ECO_BUILD)/compare_selftest/fillers.txt
+	@if python3 $(ECO_FLOW)/compare_layout.py --start $(TOP_BUILD)/final.def --final $(ECO_OUT)/final.def \
+	    --fillers $(ECO_BUILD)/compare_selftest/fillers.txt --report $(ECO_BUILD)/compare_selftest/eco_changes.rpt; \
+	then echo "$@: FAIL (a filler off the list passed)"; exit 1; \
+	elif grep -qx "fillers removed and not listed 1" $(ECO_BUILD)/compare_selftest/eco_changes.rpt; \
+	then echo "$@: PASS (the filler off the list was found)"; \
+	else echo "$@: FAIL (the comparison failed for another reason)"; exit 1; fi
 
 # Parasitics of each sign-off corner, a session each
 $(ECO_OUT)/views/imd3cal_%.spef: $(ECO_OUT)/final.def $(TOP_FLOW)/corner_spef.tcl
