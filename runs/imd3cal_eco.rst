@@ -304,8 +304,9 @@ folder that ``+case_dir=`` names (the patched copy's
 ``saturation``, whose race part now also judges ``irq`` with
 ``IRQ_ENABLE`` at 0x4 left by the status part. The patched bench passes
 all 13 runs of ``make eco-sim`` (39 to 42 s). The released RTL failed the
-two new runs when they were still apart; the merged run was not tried on
-it.
+two new runs when they were still apart, and it fails the merged run at
+its first read (``MISMATCH ID read 1d3c0206 after the core reset``, the
+patched bench built by hand against the released RTL).
 
 Sign-off's mutant check on the patched bench caught 28 of 30 (19 of 20 in
 control). Its three survivors are those of release 1.0.1, in files that
