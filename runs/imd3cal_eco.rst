@@ -20,7 +20,7 @@ eco-handoff``). The ECO's own targets are::
    make eco-src eco-ref eco-patch
    make eco eco-handoff
    make eco-sim eco-mutants
-   make equiv-eco equiv-eco-selftest
+   make equiv-eco equiv-eco-selftest eco-compare-selftest
    make eco-checks eco-readback
 
 ``eco-src`` applies ``eco/saturation.patch`` to a copy of the released
@@ -38,8 +38,10 @@ patched bench from the patched copy, and ``eco-mutants`` the answers to the
 surviving mutants there. ``equiv-eco`` proves the final netlist against
 the patched RTL (below), and ``equiv-eco-selftest`` runs the second step
 of that proof on a copy of the netlist with one gate changed, which must be
-found not equivalent. ``eco-checks`` runs the own layout checks on the ECO
-top. CI runs all but ``eco-checks`` and ``eco-readback``.
+found not equivalent. ``eco-compare-selftest`` leaves one removed filler
+off the stage's list and must see the comparison fail. ``eco-checks`` runs
+the own layout checks on the ECO top. CI runs all but ``eco-checks`` and
+``eco-readback``.
 
 The patch
 ---------
