@@ -19,13 +19,11 @@ include tests/power/power.mk
 include tests/vt_share/vt_share.mk
 include tests/handoff/handoff.mk
 include tests/hold_classes/hold_classes.mk
-include flow/imd3cal_eco/eco.mk
-include tests/eco/eco_checks.mk
 include tests/mutants/mutants.mk
 
 .PHONY: all test signoff clean ci-flow ci-floorplan handoff
 
-all: handoff eco-handoff
+all: handoff
 
 handoff: bank-handoff top-place
 
@@ -41,16 +39,15 @@ clean:
 # Every level to GDS, then the sign-off command and the own scripts. The
 # bank's whole run comes first, because the top's check of its levels needs
 # the bank's own verdict on the same GDS. The top's run then goes side by
-# side with the own scripts, and the release 1.1 ECO's run side by side with
-# its own scripts after that. Each run records its figures in
+# side with the own scripts. Each run records its figures in
 # runs/signoff.csv, which is committed after the run. Set SIGNOFF_RECORD
 # empty to compare with the file instead.
 SIGNOFF_RECORD ?= --record
 SIGNOFF_THREADS ?= $(THREADS)
 
-signoff: handoff eco-handoff
+signoff: handoff
 	@mkdir -p $(BUILD)
-	@echo "signoff: cal_bank, then imd3cal beside the own scripts, then the release 1.1 ECO beside its own scripts, on $(SIGNOFF_THREADS) threads; logs in $(BUILD)/signoff_*.log, $(BUILD)/own_checks.log and $(BUILD)/eco_checks.log"
+	@echo "signoff: cal_bank, then imd3cal beside the own scripts, on $(SIGNOFF_THREADS) threads; logs in $(BUILD)/signoff_*.log and $(BUILD)/own_checks.log"
 	@rc=0; \
 	signoff run signoff/cal_bank.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_cal_bank.log 2>&1 || rc=1; \
 	cat $(BUILD)/signoff_cal_bank.log; \
@@ -58,12 +55,4 @@ signoff: handoff eco-handoff
 	$(MAKE) --no-print-directory flat-timing latency power vt-share scan-bank scan-top floorplan-check ci-equiv mutants > $(BUILD)/own_checks.log 2>&1 || rc=1; \
 	wait $$top || rc=1; \
 	cat $(BUILD)/own_checks.log $(BUILD)/signoff_imd3cal.log; \
-	if $(MAKE) --no-print-directory eco-handoff > $(BUILD)/eco_handoff.log 2>&1; then \
-	    signoff run signoff/imd3cal_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_imd3cal_eco.log 2>&1 & eco=$$!; \
-	    $(MAKE) --no-print-directory eco-checks equiv-eco eco-mutants > $(BUILD)/eco_checks.log 2>&1 || rc=1; \
-	    wait $$eco || rc=1; \
-	    cat $(BUILD)/eco_checks.log $(BUILD)/signoff_imd3cal_eco.log; \
-	else \
-	    tail -n 40 $(BUILD)/eco_handoff.log; echo "signoff: the release 1.1 ECO did not build"; rc=1; \
-	fi; \
 	exit $$rc

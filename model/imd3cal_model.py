@@ -314,18 +314,38 @@ def lag_search(tx_words, obs_words):
 
 # LMS update
 
-def update(coefs, sums, mu0, mu):
-    """New set of 17 (I, Q) pairs from the set and R_0..R_16 sampled for the correlation."""
+def update_arguments(coefs, sums, mu0, mu):
+    """Arguments of sat_16 for both parts of every new coefficient, before the saturation."""
     gain_i, gain_q = (int(v) for v in coefs[0])
     r0_i, r0_q = (int(v) for v in sums[0])
-    new = [(sat(gain_i + rnd(r0_i, mu0), COEF_BITS), sat(gain_q + rnd(r0_q, mu0), COEF_BITS))]
+    arguments = [(gain_i + rnd(r0_i, mu0), gain_q + rnd(r0_q, mu0))]
     for k in range(1, COEFS):
         r_i, r_q = (int(v) for v in sums[k])
         p_i = gain_i * r_i + gain_q * r_q
         p_q = gain_i * r_q - gain_q * r_i
         c_i, c_q = (int(v) for v in coefs[k])
-        new.append((sat(c_i - rnd(p_i, mu), COEF_BITS), sat(c_q - rnd(p_q, mu), COEF_BITS)))
-    return new
+        arguments.append((c_i - rnd(p_i, mu), c_q - rnd(p_q, mu)))
+    return arguments
+
+
+def clipped(value):
+    return sat(value, COEF_BITS) != value
+
+
+def update_with_mask(coefs, sums, mu0, mu):
+    """New set and its clip mask, whose bit k is set when either part of coefficient k clipped."""
+    arguments = update_arguments(coefs, sums, mu0, mu)
+    new = [(sat(i, COEF_BITS), sat(q, COEF_BITS)) for i, q in arguments]
+    mask = 0
+    for k, (i, q) in enumerate(arguments):
+        if clipped(i) or clipped(q):
+            mask |= 1 << k
+    return new, mask
+
+
+def update(coefs, sums, mu0, mu):
+    """New set of 17 (I, Q) pairs from the set and R_0..R_16 sampled for the correlation."""
+    return update_with_mask(coefs, sums, mu0, mu)[0]
 
 
 # Whole iteration
@@ -356,6 +376,7 @@ class IterationResult:
     lag_used: int
     sums: list = field(default_factory=list)
     coefs: list = field(default_factory=list)
+    clip_mask: int = 0
 
     @property
     def lag_result(self):
@@ -379,6 +400,41 @@ def run_iteration(tx_words, obs_words, regs, view="samples", lanes=2):
     else:
         sums = correlate_partition(tx_words, obs_words, lag_used, coefs[0], thresholds, lanes).total
 
-    new = update(coefs, sums, regs.mu0, regs.mu)
+    new, mask = update_with_mask(coefs, sums, regs.mu0, regs.mu)
     return IterationResult(best, magnitude, from_search, lag_used,
-                           [tuple(int(v) for v in row) for row in sums], new)
+                           [tuple(int(v) for v in row) for row in sums], new, mask)
+
+
+# Saturation status
+
+SATURATED_BITS = (1 << COEFS) - 1
+IRQ_DONE = 0x1
+IRQ_ABANDON = 0x2
+IRQ_SATURATE = 0x4
+
+
+@dataclass
+class SaturationStatus:
+    """SATURATED and the IRQ_STATUS bits that a commit sets, as software reads them."""
+    saturated: int = 0
+    irq_status: int = 0
+
+    def commit(self, mask):
+        self.saturated |= mask & SATURATED_BITS
+        self.irq_status |= IRQ_DONE
+        if mask & SATURATED_BITS:
+            self.irq_status |= IRQ_SATURATE
+
+    def clear_saturated(self, data, strobes=0xF):
+        self.saturated &= ~(data & byte_mask(strobes))
+
+    def clear_irq(self, data, strobes=0xF):
+        self.irq_status &= ~(data & byte_mask(strobes) & 0x7)
+
+    def reset(self):
+        self.saturated = 0
+        self.irq_status = 0
+
+
+def byte_mask(strobes):
+    return sum(0xFF << (8 * b) for b in range(4) if strobes >> b & 1)

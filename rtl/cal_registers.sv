@@ -23,6 +23,7 @@ module cal_registers
 
   input  logic         commit,
   input  logic [543:0] coef_new,
+  input  logic [16:0]  sat_mask,
   input  logic         abandon,
   input  logic         lag_result_valid,
   input  logic [5:0]   best_lag,
@@ -46,6 +47,8 @@ module cal_registers
 );
 
   localparam logic [31:0] ID_VALUE = {16'h1D3C, 4'h0, 4'(LANES), 4'h0, 4'(BANKS)};
+  localparam logic [31:0] ID_REVISION = 32'h0000_0010;
+  localparam logic [9:0] REG_SATURATED = 10'h00C;
 
   typedef enum logic [1:0] {
     WAIT_LOW,
@@ -78,6 +81,7 @@ module cal_registers
   logic        sel_lag_used;
   logic [6:0]  sel_thresh;
   logic [16:0] sel_coef;
+  logic        sel_saturated;
   logic        sel_any;
   logic        apply_write;
 
@@ -85,6 +89,7 @@ module cal_registers
   logic        refused;
   logic        write_ok;
   logic [31:0] read_word;
+  logic [31:0] status_word;
   logic [31:0] strb_mask;
 
   logic [1:0]  irq_status;
@@ -95,6 +100,10 @@ module cal_registers
   logic [5:0]  used_lag;
   logic [31:0] iterations;
   logic [15:0] abandons;
+  logic [16:0] saturated;
+  logic [16:0] saturated_clear;
+  logic        saturated_status;
+  logic        saturated_enable;
 
   // Bring the request across
   sync_2ff u_req_sync (
@@ -166,6 +175,7 @@ module cal_registers
       for (int k = 0; k < COEFS; k++) begin
         sel_coef[k] <= addr == REG_COEF0 + 10'(k);
       end
+      sel_saturated <= addr == REG_SATURATED;
       apply_write <= addr == REG_CTRL && write && strb[1] && wdata[8];
       for (int b = 0; b < 4; b++) begin
         strb_mask[b*8 +: 8] <= {8{write && strb[b]}};
@@ -230,7 +240,31 @@ module cal_registers
       if (write_ok && sel_irq_enable && strb_mask[0]) begin
         irq_enable <= wdata[1:0];
       end
-      irq_level <= |(irq_status & irq_enable);
+      irq_level <= |(irq_status & irq_enable) || (saturated_status && saturated_enable);
+    end
+  end
+
+  // Clear SATURATED on its own decode, apart from the released refusal, so
+  // that the control registers keep their released next state
+  assign saturated_clear = (execute && write && sel_saturated) ? wdata[16:0] & strb_mask[16:0] : '0;
+
+  // Saturation status, where a commit's clips win over a clear in the same cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saturated <= '0;
+      saturated_status <= 1'b0;
+      saturated_enable <= 1'b0;
+    end else begin
+      saturated <= (saturated & ~saturated_clear) | ({17{commit}} & sat_mask);
+      if (write_ok && sel_irq_status && strb_mask[0] && wdata[2]) begin
+        saturated_status <= 1'b0;
+      end
+      if (commit && |sat_mask) begin
+        saturated_status <= 1'b1;
+      end
+      if (write_ok && sel_irq_enable && strb_mask[0]) begin
+        saturated_enable <= wdata[2];
+      end
     end
   end
 
@@ -330,14 +364,22 @@ module cal_registers
     end
   end
 
+  // Read the saturation status and the revision beside the released word
+  always_comb begin
+    status_word = {32{sel_id}} & ID_REVISION;
+    status_word |= {32{sel_irq_status}} & {29'd0, saturated_status, 2'd0};
+    status_word |= {32{sel_irq_enable}} & {29'd0, saturated_enable, 2'd0};
+    status_word |= {32{sel_saturated}} & {15'd0, saturated};
+  end
+
   // Hold the answer for the pclk side
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_rdata <= '0;
       ack_err <= 1'b0;
     end else if (execute) begin
-      ack_rdata <= (write || refused) ? 32'd0 : read_word;
-      ack_err <= refused;
+      ack_rdata <= ((write || refused) ? 32'd0 : read_word) | ({32{!write && !(apply_write && busy)}} & status_word);
+      ack_err <= refused && !sel_saturated;
     end
   end
 

@@ -108,6 +108,7 @@ module imd3cal
   logic             update_busy;
   logic             update_done;
   logic [543:0]     coef_new;
+  logic [16:0]      sat_mask;
 
   // Bank buses
   logic [BANKS-1:0] wr_en;
@@ -214,6 +215,7 @@ module imd3cal
     .capture_active   (capture_active),
     .commit           (commit),
     .coef_new         (coef_new),
+    .sat_mask         (sat_mask),
     .abandon          (capture_abandon),
     .lag_result_valid (lag_result_valid),
     .best_lag         (best_lag),
@@ -374,7 +376,8 @@ module imd3cal
     .acc_out  (acc_out),
     .busy     (update_busy),
     .done     (update_done),
-    .coef_new (coef_new)
+    .coef_new (coef_new),
+    .sat_mask (sat_mask)
   );
 
   coef_port u_coef_port (

@@ -11,7 +11,8 @@ module lms_update (
   input  logic [431:0] acc_out,
   output logic         busy,
   output logic         done,
-  output logic [543:0] coef_new
+  output logic [543:0] coef_new,
+  output logic [16:0]  sat_mask
 );
 
   localparam int BANKS = 6;
@@ -66,6 +67,12 @@ module lms_update (
   logic signed [15:0] base_q;
   logic signed [20:0] next_i;
   logic signed [20:0] next_q;
+  logic        clip_high_i;
+  logic        clip_low_i;
+  logic        clip_high_q;
+  logic        clip_low_q;
+  logic [15:0] sat_i;
+  logic [15:0] sat_q;
 
   // Step acc_sel through the 17 sums
   always_ff @(posedge clk) begin
@@ -234,21 +241,34 @@ module lms_update (
     end
   end
 
-  function automatic logic signed [15:0] sat16(input logic signed [20:0] value);
-    if (value > 21'sd32767) begin
-      return 16'sh7fff;
-    end else if (value < -21'sd32768) begin
-      return 16'sh8000;
-    end
-    return value[15:0];
-  endfunction
+  // Saturate, sharing each comparison with the clip flags
+  assign clip_high_i = next_i > 21'sd32767;
+  assign clip_low_i = next_i < -21'sd32768;
+  assign clip_high_q = next_q > 21'sd32767;
+  assign clip_low_q = next_q < -21'sd32768;
+  assign sat_i = clip_high_i ? 16'h7fff : clip_low_i ? 16'h8000 : next_i[15:0];
+  assign sat_q = clip_high_q ? 16'h7fff : clip_low_q ? 16'h8000 : next_q[15:0];
 
   always_ff @(posedge clk) begin
     if (stage_valid[6]) begin
       for (int k = 0; k < COEFS; k++) begin
         if (stage_idx[6] == 5'(k)) begin
-          coef_new[k*32 +: 16] <= sat16(next_i);
-          coef_new[k*32 + 16 +: 16] <= sat16(next_q);
+          coef_new[k*32 +: 16] <= sat_i;
+          coef_new[k*32 + 16 +: 16] <= sat_q;
+        end
+      end
+    end
+  end
+
+  // Register each coefficient's clip flag beside its value. The mask has no
+  // reset because the update start clears it before a commit can take it.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      sat_mask <= '0;
+    end else if (stage_valid[6]) begin
+      for (int k = 0; k < COEFS; k++) begin
+        if (stage_idx[6] == 5'(k)) begin
+          sat_mask[k] <= clip_high_i || clip_low_i || clip_high_q || clip_low_q;
         end
       end
     end

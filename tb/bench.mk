@@ -12,9 +12,9 @@ BENCH_THREADS ?= 3
 # one name a run, each given to the bench as +test=NAME
 BENCH_RUNS := workload lag_sweep_apply core_reset_traffic core_reset_pulse apb_reset_traffic \
   capture_abandon segments_fullscale_saturation abort_enable apb_registers_irq phase_convergence \
-  model_case_replay scan_shift
+  model_case_replay scan_shift saturation
 BENCH_SHORT_RUNS := workload lag_sweep_apply core_reset_pulse capture_abandon segments_fullscale_saturation \
-  abort_enable model_case_replay scan_shift
+  abort_enable model_case_replay scan_shift saturation
 
 # Verilator's own build and run options, which the simulator's Verilator
 # build also takes

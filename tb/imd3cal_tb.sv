@@ -19,6 +19,7 @@ module imd3cal_tb;
   localparam logic [11:0] ADDR_ITERATIONS = 12'h024;
   localparam logic [11:0] ADDR_ABANDONS = 12'h028;
   localparam logic [11:0] ADDR_LAG_USED = 12'h02C;
+  localparam logic [11:0] ADDR_SATURATED = 12'h030;
   localparam logic [11:0] ADDR_THRESH1 = 12'h040;
   localparam logic [11:0] ADDR_COEF0 = 12'h080;
 
@@ -33,6 +34,8 @@ module imd3cal_tb;
   localparam int CAPTURING = 3;
   localparam int DONE = 0;
   localparam int ABANDON = 1;
+  localparam int SATURATE = 2;
+  localparam logic [16:0] ALL_COEFS = '1;
 
   // expected outcome of an access
   localparam int OK = 0;
@@ -47,6 +50,7 @@ module imd3cal_tb;
   localparam int STIM_PEAKS = 3;
   localparam int STIM_REPLAY = 4;
   localparam int STIM_BOUNDARY = 5;
+  localparam int STIM_CONST = 6;
   localparam int OBS_LOOP = 0;
   localparam int OBS_MIRROR = 1;
   localparam int OBS_RANDOM = 2;
@@ -224,7 +228,7 @@ module imd3cal_tb;
   int read_cycles = 512;
 
   logic [2:0] m_ctrl;
-  logic [1:0] m_irq_enable;
+  logic [2:0] m_irq_enable;
   logic [5:0] m_lag;
   logic [14:0] m_lag_floor;
   logic [13:0] m_step;
@@ -234,13 +238,15 @@ module imd3cal_tb;
   logic [15:0] m_abandons;
   logic [31:0] m_lag_result;
   logic [5:0] m_lag_used;
-  logic [1:0] m_irq_status;
+  logic [2:0] m_irq_status;
+  logic [16:0] m_saturated;
 
   // values that the last commit replaced, for reads near it
   logic [31:0] prev_set [COEFS];
   logic [31:0] prev_iterations;
   logic [31:0] prev_lag_result;
   logic [5:0] prev_lag_used;
+  logic [16:0] prev_saturated;
   longint commit_cycle = -1000;
   logic [15:0] prev_abandons;
   longint abandon_cycle = -1000;
@@ -253,8 +259,8 @@ module imd3cal_tb;
   // last change of each status and interrupt bit, as a window of cycles
   longint status_lo [4];
   longint status_hi [4];
-  longint irq_lo [2];
-  longint irq_hi [2];
+  longint irq_lo [3];
+  longint irq_hi [3];
   real irq_settle_ns;
 
   // ------------------------------------------------------------------
@@ -269,6 +275,8 @@ module imd3cal_tb;
   int word_count;
   bit post_auto_apply;
   bit post_open;
+  bit post_racing;
+  bit race_enable_clear = 0;
   longint enable_hold_until = 0;
 
   // iteration spacing with both valids held high
@@ -286,6 +294,7 @@ module imd3cal_tb;
   logic [31:0] exp_set [COEFS];
   logic [31:0] exp_lag_result;
   logic [5:0] exp_lag_used;
+  logic [16:0] exp_clip_mask;
   real exp_error_db;
   int sat_high_gain = 0;
   int sat_low_gain = 0;
@@ -346,7 +355,7 @@ module imd3cal_tb;
   function automatic bit mapped(input logic [11:0] addr);
     logic [9:0] word;
     word = addr[11:2];
-    if (word <= 10'h00B)
+    if (word <= 10'h00C)
       return 1;
     if (word >= 10'h010 && word <= 10'h016)
       return 1;
@@ -400,6 +409,9 @@ module imd3cal_tb;
     m_lag_result = '0;
     m_lag_used = '0;
     m_irq_status = '0;
+    m_saturated = '0;
+    prev_saturated = '0;
+    post_racing = 0;
     for (int k = 0; k < COEFS; k++)
       prev_set[k] = m_set[k];
     prev_iterations = '0;
@@ -418,7 +430,7 @@ module imd3cal_tb;
       status_lo[b] = -1000;
       status_hi[b] = -1000;
     end
-    for (int b = 0; b < 2; b++) begin
+    for (int b = 0; b < 3; b++) begin
       irq_lo[b] = -1000;
       irq_hi[b] = -1000;
     end
@@ -554,9 +566,11 @@ module imd3cal_tb;
       error_power = 1.0;
     exp_error_db = 10.0 * $log10(error_power / (reference_power > 1.0 ? reference_power : 1.0));
 
-    // update
+    // update, with a clip wherever sat() changes its argument
+    exp_clip_mask = '0;
     value_i = gi + rnd(sum_i[0], snap_step[5:0]);
     value_q = gq + rnd(sum_q[0], snap_step[5:0]);
+    exp_clip_mask[0] = (sat(value_i, 16) != value_i) || (sat(value_q, 16) != value_q);
     if (value_i > 32767 || value_q > 32767)
       sat_high_gain++;
     if (value_i < -32768 || value_q < -32768)
@@ -573,6 +587,7 @@ module imd3cal_tb;
         sat_high_cubic++;
       if (value_i < -32768 || value_q < -32768)
         sat_low_cubic++;
+      exp_clip_mask[k] = (sat(value_i, 16) != value_i) || (sat(value_q, 16) != value_q);
       exp_set[k] = pack(sat(value_i, 16), sat(value_q, 16));
     end
   endfunction
@@ -595,6 +610,8 @@ module imd3cal_tb;
   longint obs_gain_i = 16384;
   longint obs_gain_q = 0;
   logic [23:0] dac_thresh [7];
+  longint const_i = 0;
+  longint const_q = 0;
 
   real fir [TAPS];
   real white_i [TAPS];
@@ -714,6 +731,10 @@ module imd3cal_tb;
           xi = (pick[0]) ? -32768 : 32767;
           xq = (pick[1]) ? -32768 : 32767;
         end
+      end
+      STIM_CONST: begin
+        xi = const_i;
+        xq = const_q;
       end
       STIM_BOUNDARY: begin
         pick = int'(next_stim() % longint'(2 * edge_count));
@@ -899,6 +920,13 @@ module imd3cal_tb;
     prev_iterations = m_iterations;
     prev_lag_result = m_lag_result;
     prev_lag_used = m_lag_used;
+    prev_saturated = m_saturated;
+    m_saturated = m_saturated | exp_clip_mask;
+    if (exp_clip_mask != 0) begin
+      if (!m_irq_status[SATURATE])
+        irq_change(SATURATE, lo, hi);
+      m_irq_status[SATURATE] = 1;
+    end
     m_iterations = m_iterations + 1;
     m_lag_result = exp_lag_result;
     m_lag_used = exp_lag_used;
@@ -920,6 +948,7 @@ module imd3cal_tb;
     burst_commit = 0;
     if (tstate == T_POST && post_auto_apply) begin
       burst_offset = cyc - capture_end_cycle;
+      post_racing = 0;
       model_commit(cyc - 10, cyc);
       burst_commit = 1;
       found = 1;
@@ -1086,6 +1115,7 @@ module imd3cal_tb;
     post_deadline = word0_cycle + 3172 + read_cycles - 1;
     post_auto_apply = m_ctrl[1];
     post_open = 1;
+    post_racing = 0;
     tstate = T_POST;
     status_change(4'b1000, cyc, cyc);
     note($sformatf("capture %0d complete: word 0 at cycle %0d, best lag %0d magnitude %0d, lag used %0d, error %0.1f dB",
@@ -1139,8 +1169,19 @@ module imd3cal_tb;
           tstate = m_ctrl[0] ? T_HOLD : T_OFF;
           status_change(4'b0011, capture_end_cycle, cyc);
         end else if (post_auto_apply && !burst_active && cyc > post_deadline - COEFS + 1) begin
-          fail($sformatf("no coefficient burst by cycle %0d for the capture from cycle %0d", cyc, word0_cycle));
-          tstate = T_OFF;
+          if (post_racing) begin
+            // the enable clear came first, so the iteration was aborted
+            tstate = T_OFF;
+            post_open = 0;
+            post_racing = 0;
+            lag_regs_open = 1;
+            open_lag_result = exp_lag_result;
+            open_lag_used = exp_lag_used;
+            status_change(4'b1111, capture_end_cycle, cyc);
+          end else begin
+            fail($sformatf("no coefficient burst by cycle %0d for the capture from cycle %0d", cyc, word0_cycle));
+            tstate = T_OFF;
+          end
         end
       end
       default: ;
@@ -1288,13 +1329,18 @@ module imd3cal_tb;
   end
 
   bit irq_write_inflight = 0;
+  bit race_w1c = 0;
+  // an IRQ_STATUS clear raced against a commit, until a read settles the model
+  bit race_irq_unsettled = 0;
 
   function automatic bit irq_uncertain();
-    if (irq_write_inflight)
+    if (irq_write_inflight || race_irq_unsettled)
       return 1;
     if (tstate == T_POST && m_irq_enable[DONE] && !m_irq_status[DONE])
       return 1;
     if (post_open && m_irq_enable[DONE] && !m_irq_status[DONE])
+      return 1;
+    if (post_open && m_irq_enable[SATURATE] && !m_irq_status[SATURATE] && exp_clip_mask != 0)
       return 1;
     return 0;
   endfunction
@@ -1346,6 +1392,9 @@ module imd3cal_tb;
               lag_regs_open = 1;
               open_lag_result = exp_lag_result;
               open_lag_used = exp_lag_used;
+            end else if (race_enable_clear && post_auto_apply) begin
+              // either outcome, told apart by the burst
+              post_racing = 1;
             end else begin
               fail($sformatf("bench timing: ENABLE cleared at cycle %0d, too near the commit of the capture from cycle %0d",
                              stop, word0_cycle));
@@ -1373,18 +1422,24 @@ module imd3cal_tb;
             apply_deadline = stop + 8;
         end
       end
+    end else if ((word == 10'h003 || word == 10'h00C) && race_w1c) begin
+      // the test reads the outcome of a clear that races a commit
     end else if (word == 10'h003) begin
       if (strb[0]) begin
-        for (int b = 0; b < 2; b++)
+        for (int b = 0; b < 3; b++)
           if (data[b] && m_irq_status[b]) begin
             m_irq_status[b] = 0;
             irq_change(b, start, stop);
           end
       end
     end else if (word == 10'h004) begin
-      value = merge({30'h0, m_irq_enable}, data, strb);
-      m_irq_enable = value[1:0];
+      value = merge({29'h0, m_irq_enable}, data, strb);
+      m_irq_enable = value[2:0];
       push_irq_settle(21.0 + 2.0 * clk_period);
+    end else if (word == 10'h00C) begin
+      value = merge(32'h0, data, strb);
+      m_saturated = m_saturated & ~value[16:0];
+      prev_saturated = prev_saturated & ~value[16:0];
     end else if (word == 10'h005) begin
       value = merge({26'h0, m_lag}, data, strb);
       m_lag = value[5:0];
@@ -1416,7 +1471,7 @@ module imd3cal_tb;
     mask = 32'hFFFF_FFFF;
     near_commit = (tstate == T_POST) || (start <= commit_cycle + 10);
     case (word)
-      10'h000: want = {16'h1D3C, 4'h0, 4'(lanes), 4'h0, 4'h6};
+      10'h000: want = {16'h1D3C, 4'h0, 4'(lanes), 4'h1, 4'h6};
       10'h001: want = {29'h0, m_ctrl};
       10'h002: begin
         want = {28'h0, status_now()};
@@ -1433,14 +1488,16 @@ module imd3cal_tb;
           mask[SENDING] = 0;
       end
       10'h003: begin
-        want = {30'h0, m_irq_status};
-        for (int b = 0; b < 2; b++)
+        want = {29'h0, m_irq_status};
+        for (int b = 0; b < 3; b++)
           if (!((irq_hi[b] + 10 < start) || (irq_lo[b] - 10 > stop)))
             mask[b] = 0;
         if (post_open && !m_irq_status[DONE])
           mask[DONE] = 0;
+        if (post_open && !m_irq_status[SATURATE] && exp_clip_mask != 0)
+          mask[SATURATE] = 0;
       end
-      10'h004: want = {30'h0, m_irq_enable};
+      10'h004: want = {29'h0, m_irq_enable};
       10'h005: want = {26'h0, m_lag};
       10'h006: want = {17'h0, m_lag_floor};
       10'h007: begin
@@ -1456,6 +1513,10 @@ module imd3cal_tb;
         want = {16'h0, m_abandons};
         other = (start <= abandon_cycle + 10) ? {16'h0, prev_abandons} : want;
       end
+      10'h00C: begin
+        want = {15'h0, m_saturated};
+        other = (tstate == T_POST) ? {15'h0, m_saturated | exp_clip_mask} : (near_commit ? {15'h0, prev_saturated} : want);
+      end
       10'h00B: begin
         want = {26'h0, m_lag_used};
         other = (tstate == T_POST) ? {26'h0, exp_lag_used} : (lag_regs_open ? {26'h0, open_lag_used} : (near_commit ? {26'h0, prev_lag_used} : want));
@@ -1469,7 +1530,8 @@ module imd3cal_tb;
         end
       end
     endcase
-    if (word != 10'h007 && word != 10'h009 && word != 10'h00A && word != 10'h00B && !(word >= 10'h020 && word <= 10'h030))
+    if (word != 10'h007 && word != 10'h009 && word != 10'h00A && word != 10'h00B && word != 10'h00C
+        && !(word >= 10'h020 && word <= 10'h030))
       other = want;
   endfunction
 
@@ -1489,6 +1551,7 @@ module imd3cal_tb;
       10'h009: return "ITERATIONS";
       10'h00A: return "ABANDONS";
       10'h00B: return "LAG_USED";
+      10'h00C: return "SATURATED";
       default: begin
         if (word >= 10'h010 && word <= 10'h016)
           return $sformatf("THRESH%0d", word - 10'h010 + 1);
@@ -1668,7 +1731,7 @@ module imd3cal_tb;
   endtask
 
   task automatic check_all_regs();
-    for (int a = 0; a <= 'h2C; a += 4)
+    for (int a = 0; a <= 'h30; a += 4)
       check_reg(12'(a));
     for (int k = 0; k < 7; k++)
       check_reg(ADDR_THRESH1 + 12'(4 * k));
@@ -1737,7 +1800,7 @@ module imd3cal_tb;
     limit = rst_release_ns + 66.0 * clk_period + 25.0 + 20.0;
     do begin
       apb_transfer(0, ADDR_ID, 32'h0, 4'h0, 0, 0, data, err, aborted);
-      if (!err && (data[31:12] != 20'h1D3C0 || data[7:0] != 8'h06 || (data[11:8] != 4'd1 && data[11:8] != 4'd2)))
+      if (!err && (data[31:12] != 20'h1D3C0 || data[7:0] != 8'h16 || (data[11:8] != 4'd1 && data[11:8] != 4'd2)))
         fail($sformatf("ID read %h after the core reset", data));
       if (!err)
         id_lanes = int'(data[11:8]);
@@ -2461,6 +2524,8 @@ module imd3cal_tb;
       fail($sformatf("bench: saturation not reached (gain %0d/%0d, cubic %0d/%0d)", sat_high_gain, sat_low_gain,
                      sat_high_cubic, sat_low_cubic));
     check_coefs();
+    check_reg(ADDR_SATURATED);
+    check_reg(ADDR_IRQ_STATUS);
 
     // rounding at the extremes of the step fields
     wait_words(200);
@@ -2507,6 +2572,7 @@ module imd3cal_tb;
     end
     if (sat_high_gain + sat_low_gain + sat_high_cubic + sat_low_cubic != saturations)
       fail("bench: a coefficient saturated at the rounding steps");
+    check_reg(ADDR_SATURATED);
     note($sformatf("cubic rounding steps: %0d sample pairs, gains %0d and %0d", edge_count, gains[0], gains[1]));
   endtask
 
@@ -2591,7 +2657,7 @@ module imd3cal_tb;
   task automatic test_apb();
     logic [31:0] data;
     int bursts;
-    logic [11:0] unmapped [9] = '{12'h030, 12'h03C, 12'h05C, 12'h060, 12'h07C, 12'h0C4, 12'h100, 12'h800, 12'hFFC};
+    logic [11:0] unmapped [9] = '{12'h034, 12'h03C, 12'h05C, 12'h060, 12'h07C, 12'h0C4, 12'h100, 12'h800, 12'hFFC};
 
     check_reset_values();
 
@@ -2615,6 +2681,7 @@ module imd3cal_tb;
     reg_write(ADDR_ABANDONS, 32'hFFFF_FFFF);
     reg_write(ADDR_LAG_USED, 32'hFFFF_FFFF);
     reg_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFF);
+    reg_write(ADDR_SATURATED, 32'hFFFF_FFFF);
 
     // unused bits read as zero
     reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFC);
@@ -2814,11 +2881,15 @@ module imd3cal_tb;
   logic [31:0] case_coef [COEFS];
   logic [63:0] case_status [8];
 
+  // Folder of the case files, from the project root; +case_dir=FOLDER
+  // names another, such as that of a patched copy of the sources.
+  string case_dir = "tests/cases";
+
   task automatic replay_case(input string name);
     string stem;
     longint c;
     logic [31:0] data;
-    stem = {"tests/cases/", name};
+    stem = {case_dir, "/", name};
     for (int k = 0; k < 64; k++)
       case_regs[k] = '1;
     for (int k = 0; k < 8; k++)
@@ -2879,6 +2950,417 @@ module imd3cal_tb;
   task automatic test_replay();
     replay_case("lag37_auto");
     replay_case("lag23_floor");
+    replay_case("clip_mask");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Saturation status
+
+  function automatic logic [31:0] rail_word(input int part, input int sign);
+    longint value;
+    value = (sign > 0) ? 32767 : -32768;
+    return (part == 0) ? pack(value, 0) : pack(0, value);
+  endfunction
+
+  // Constant samples in the segment of the coefficient, and an observation
+  // gain that moves one part of it towards the rail of the sign, or away.
+  task automatic clip_stimulus(input int index, input int part, input int sign, input bit away);
+    int toward;
+    toward = away ? -sign : sign;
+    stim_kind = STIM_CONST;
+    obs_kind = OBS_GAIN;
+    obs_lag = 0;
+    const_q = 0;
+    if (index == 0) begin
+      // G moves by about 7,500 with samples of 400 and mu0 = 15
+      const_i = 400 * 16;
+      obs_gain_i = (part == 0) ? sign * 28000 + toward * 4096 : 0;
+      obs_gain_q = (part == 1) ? sign * 28000 + toward * 4096 : 0;
+    end else begin
+      // with G = 0.5 and mu = 37 a cubic coefficient moves by 50 to 200
+      const_i = (index == 8 || index == 16) ? 2000 * 16 : 1500 * 16;
+      obs_gain_i = (part == 0) ? 8192 - toward * 4096 : 8192;
+      obs_gain_q = (part == 1) ? -toward * 4096 : 0;
+    end
+  endtask
+
+  // a set whose next update clips one part of one coefficient alone
+  task automatic clip_program(input int index, input int part, input int sign);
+    longint gain [2];
+    gain[0] = (index == 0) ? 0 : 8192;
+    gain[1] = 0;
+    if (index == 0)
+      gain[part] = sign * 28000;
+    clip_stimulus(index, part, sign, 0);
+    reg_write(ADDR_LAG, 32'h0);
+    program_thresholds(19);
+    program_step(index == 0 ? 14'h3F0F : 14'h253F);
+    reg_write(ADDR_COEF0, pack(gain[0], gain[1]));
+    for (int k = 1; k < COEFS; k++)
+      reg_write(ADDR_COEF0 + 12'(4 * k), (k == index) ? rail_word(part, sign) : 32'h0);
+  endtask
+
+  function automatic void expect_clip_mask(input logic [16:0] mask, input string what);
+    if (exp_clip_mask != mask)
+      fail($sformatf("bench: %s gave clip mask %05h, planned %05h", what, exp_clip_mask, mask));
+  endfunction
+
+  task automatic expect_irq(input bit level, input string what);
+    repeat (6) @(posedge pclk);
+    if (irq !== level)
+      fail($sformatf("irq %b %s (IRQ_STATUS %b, IRQ_ENABLE %b)", irq, what, m_irq_status, m_irq_enable));
+  endtask
+
+  // one commit that clips the given part alone, held without automatic apply
+  task automatic clip_trial(input int index, input int part, input int sign);
+    string what;
+    what = $sformatf("coefficient %0d %s %s", index, part == 0 ? "I" : "Q", sign > 0 ? "high" : "low");
+    clip_program(index, part, sign);
+    enable(0);
+    wait_state(T_HOLD, 8000 + read_cycles, what);
+    wait_clk(20);
+    expect_clip_mask(17'(1) << index, what);
+    check_reg(ADDR_SATURATED);
+    check_reg(ADDR_IRQ_STATUS);
+    check_reg(ADDR_COEF0 + 12'(4 * index));
+    expect_irq(1, $sformatf("after a clip of %s with SATURATE enabled", what));
+    disable_engine();
+    note($sformatf("clip of %s checked, SATURATED %05h", what, m_saturated));
+  endtask
+
+  task automatic clear_status();
+    reg_write(ADDR_SATURATED, 32'h1_FFFF);
+    reg_write(ADDR_IRQ_STATUS, 32'h7);
+    check_reg(ADDR_SATURATED);
+  endtask
+
+  // wait for the update of the capture under way, then until cycles before its first write
+  task automatic wait_update(input int lead);
+    wait_state(T_POST, 8000, "the correlation");
+    while (cyc < capture_end_cycle + burst_offset - lead)
+      @(posedge clk);
+  endtask
+
+  // single clips, masks that add up, strobes, aborts and resets
+  task automatic test_saturation();
+    int indices [3] = '{0, 5, 16};
+    logic [31:0] data;
+    int iterations;
+    streams(1);
+    check_reg(ADDR_ID);
+    check_reg(ADDR_SATURATED);
+    reg_write(ADDR_IRQ_ENABLE, 32'h4);
+
+    // each part of G, c_5 and c_16 beyond each rail alone, the bits adding up
+    foreach (indices[i])
+      for (int part = 0; part < 2; part++)
+        for (int sign = 1; sign >= -1; sign -= 2)
+          clip_trial(indices[i], part, sign);
+    if (m_saturated != 17'h1_0021)
+      fail($sformatf("bench: SATURATED model %05h after the single clips", m_saturated));
+
+    // IRQ_ENABLE bit 2 alone routes SATURATE to irq
+    reg_write(ADDR_IRQ_ENABLE, 32'h3);
+    reg_write(ADDR_IRQ_STATUS, 32'h3);
+    expect_irq(0, "with SATURATE set and not enabled");
+    reg_write(ADDR_IRQ_ENABLE, 32'h4);
+    expect_irq(1, "with SATURATE set and enabled");
+    reg_write(ADDR_IRQ_STATUS, 32'h4);
+    expect_irq(0, "after SATURATE was cleared");
+    check_reg(ADDR_IRQ_STATUS);
+
+    // W1C in enabled bytes only
+    reg_write(ADDR_SATURATED, 32'hFFFF_FFFF, 4'b1010);
+    check_reg(ADDR_SATURATED);
+    reg_write(ADDR_SATURATED, 32'h0001_0000, 4'b0100);
+    check_reg(ADDR_SATURATED);
+    reg_write(ADDR_SATURATED, 32'h0000_00DE, 4'b0001);
+    check_reg(ADDR_SATURATED);
+    reg_write(ADDR_SATURATED, 32'h0000_0021, 4'b0001);
+    check_reg(ADDR_SATURATED);
+    note("strobed clears checked");
+
+    // a clip at one commit, then a commit without one, read afterwards
+    clear_status();
+    clip_program(16, 0, 1);
+    enable(CTRL_AUTO_APPLY);
+    wait_commits(1);
+    expect_clip_mask(17'h1_0000, "the first of two commits");
+    clip_stimulus(16, 0, 1, 1);
+    wait_commits(1);
+    expect_clip_mask(17'h0, "the second of two commits");
+    disable_engine();
+    wait_burst_end();
+    check_reg(ADDR_SATURATED);
+    check_reg(ADDR_IRQ_STATUS);
+    check_reg(ADDR_ITERATIONS);
+    note("a clip followed by a clean commit checked");
+
+    // the same with a coefficient write between the two commits
+    clip_program(5, 1, -1);
+    enable(0);
+    wait_state(T_HOLD, 8000 + read_cycles, "the commit before the coefficient write");
+    wait_clk(20);
+    expect_clip_mask(17'h0_0020, "the commit before the coefficient write");
+    disable_engine();
+    reg_write(ADDR_COEF0 + 20, 32'h0);
+    check_reg(ADDR_SATURATED);
+    check_reg(ADDR_IRQ_STATUS);
+    reg_write(ADDR_COEF0 + 20, rail_word(1, -1));
+    clip_stimulus(5, 1, -1, 1);
+    enable(0);
+    wait_state(T_HOLD, 8000 + read_cycles, "the commit after the coefficient write");
+    wait_clk(20);
+    expect_clip_mask(17'h0, "the commit after the coefficient write");
+    check_reg(ADDR_SATURATED);
+    check_reg(ADDR_IRQ_STATUS);
+    disable_engine();
+    note("a coefficient write between two commits checked");
+
+    // enable cleared before the commit of a clipping update
+    clear_status();
+    clip_program(0, 0, 1);
+    iterations = commits_seen;
+    enable(CTRL_AUTO_APPLY);
+    wait_state(T_POST, 8000, "the correlation");
+    wait_clk(10);
+    expect_clip_mask(17'h0_0001, "the aborted iteration");
+    disable_engine();
+    wait_clk(1500);
+    if (commits_seen != iterations)
+      fail("bench: the aborted iteration committed");
+    check_reg(ADDR_SATURATED);
+    check_reg(ADDR_IRQ_STATUS);
+    check_reg(ADDR_ITERATIONS);
+    expect_irq(0, "after an aborted clipping iteration");
+    note("abort before the commit checked");
+
+    // rst_n in the update of a clipping set, then an access in the first pclk cycle after
+    clip_program(16, 1, 1);
+    enable(CTRL_AUTO_APPLY);
+    wait_commits(1);
+    check_reg(ADDR_SATURATED);
+    wait_update(15);
+    expect_clip_mask(17'h1_0000, "the update cut by rst_n");
+    iterations = commits_seen;
+    core_reset_assert();
+    wait_clk(30);
+    apb_edge();
+    core_reset_release();
+    reg_read(ADDR_SATURATED, data, EITHER);
+    wait_bridge_ready();
+    if (commits_seen != iterations)
+      fail("the update cut by rst_n was committed");
+    check_reset_values();
+    note("rst_n in mid-update checked");
+
+    // presetn in the update: the commit goes on and the first access reads it
+    reg_write(ADDR_IRQ_ENABLE, 32'h4);
+    clip_program(16, 0, -1);
+    enable(CTRL_AUTO_APPLY);
+    wait_commits(1);
+    clear_status();
+    wait_update(15);
+    expect_clip_mask(17'h1_0000, "the update under presetn");
+    apb_reset_assert();
+    wait_commits(1);
+    repeat (4) apb_edge();
+    apb_reset_release();
+    reg_read(ADDR_SATURATED, data);
+    disable_engine();
+    wait_burst_end();
+    check_reg(ADDR_SATURATED);
+    check_reg(ADDR_IRQ_STATUS);
+    expect_irq(1, "after presetn with SATURATE set and enabled");
+    note("presetn in mid-update checked");
+  endtask
+
+  // Writes that race a commit. The phase of clk against pclk repeats every
+  // race_period clk cycles, so a write issued at the same place in that
+  // period crosses in the same number of cycles. Moving word 0 by one cycle
+  // then moves the commit by one cycle against the write.
+  localparam int RACE_NONE = 0;
+  localparam int RACE_ENABLE = 1;
+  localparam int RACE_SATURATED = 2;
+  localparam int RACE_IRQ = 3;
+  localparam int RACE_WORD0 = 100;
+  localparam int RACE_FIRST = -1;
+  localparam int RACE_LAST = 9;
+
+  int race_period;
+
+  // one clipping iteration with word 0 and the write at set places of a period;
+  // late is 1 where the write acted after the commit
+  task automatic race_trial(input int kind, input int word0, input int write_at, output bit late);
+    longint frame;
+    logic [31:0] data;
+    logic [16:0] prior;
+    logic [16:0] early_value;
+    logic [16:0] late_value;
+    logic [2:0] irq_before;
+    int iterations;
+    frame = ((cyc + 300) / race_period + 1) * race_period;
+    streams(0);
+    valids_at(frame + word0, 1, 1);
+    wait_state(T_POST, 8000, "the race capture");
+    streams(0);
+    expect_clip_mask(17'h1_0000, "the race iteration");
+    iterations = commits_seen;
+    prior = m_saturated;
+    irq_before = m_irq_status;
+    late = 0;
+    while (cyc < frame + write_at)
+      @(posedge clk);
+
+    case (kind)
+      RACE_ENABLE: begin
+        // the update may reach its deadline before the access ends
+        post_racing = (tstate == T_POST);
+        race_enable_clear = 1;
+        write_ctrl(CTRL_AUTO_APPLY);
+        race_enable_clear = 0;
+      end
+      RACE_SATURATED: begin
+        race_w1c = 1;
+        reg_write(ADDR_SATURATED, 32'h1_0000);
+        race_w1c = 0;
+      end
+      RACE_IRQ: begin
+        race_w1c = 1;
+        race_irq_unsettled = 1;
+        reg_write(ADDR_IRQ_STATUS, 32'h5);
+        race_w1c = 0;
+      end
+      default: ;
+    endcase
+    wait_burst_end();
+    wait_clk(20);
+
+    case (kind)
+      RACE_ENABLE: begin
+        late = (commits_seen != iterations);
+        check_reg(ADDR_ITERATIONS);
+        check_reg(ADDR_SATURATED);
+        check_reg(ADDR_IRQ_STATUS);
+        enable(CTRL_AUTO_APPLY);
+      end
+      RACE_SATURATED: begin
+        reg_read(ADDR_SATURATED, data, OK, 0, 0);
+        early_value = prior | 17'h1_0000;
+        late_value = prior & ~17'h1_0000;
+        if (data[16:0] == late_value)
+          late = 1;
+        else if (data[16:0] != early_value)
+          fail($sformatf("SATURATED %05h after a clear of bit 16 around its commit, expected %05h or %05h", data,
+                         early_value, late_value));
+        m_saturated = data[16:0];
+        prev_saturated = data[16:0];
+      end
+      RACE_IRQ: begin
+        reg_read(ADDR_IRQ_STATUS, data, OK, 0, 0);
+        if (data[ABANDON] != irq_before[ABANDON] || data[DONE] != data[SATURATE])
+          fail($sformatf("IRQ_STATUS %b after a clear of DONE and SATURATE around their commit", data[2:0]));
+        late = !data[DONE];
+        m_irq_status = data[2:0];
+        race_irq_unsettled = 0;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // first place in the period at which a write of the kind acts after the commit
+  task automatic race_search(input int kind, output int place);
+    int low;
+    int high;
+    int middle;
+    bit late;
+    low = RACE_WORD0 + CAPTURE_WORDS - 1;
+    high = RACE_WORD0 + CAPTURE_WORDS - 1 + int'(burst_offset) + 20;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      race_trial(kind, RACE_WORD0, middle, late);
+      if (late)
+        high = middle;
+      else
+        low = middle;
+    end
+    place = high;
+  endtask
+
+  // outcomes over the moves of word 0 must change once, from late to early
+  function automatic int race_edge(input bit late [RACE_LAST - RACE_FIRST + 1], input string what);
+    int edge_move;
+    edge_move = RACE_FIRST - 1;
+    for (int j = RACE_FIRST; j <= RACE_LAST; j++) begin
+      if (late[j - RACE_FIRST] && edge_move != j - 1)
+        fail($sformatf("%s: word 0 moved by %0d acted late after an early outcome at a smaller move", what, j));
+      if (late[j - RACE_FIRST])
+        edge_move = j;
+    end
+    if (edge_move <= RACE_FIRST || edge_move >= RACE_LAST)
+      fail($sformatf("bench: %s did not change outcome over the sweep (last late move %0d)", what, edge_move));
+    return edge_move;
+  endfunction
+
+  task automatic test_saturation_races();
+    longint clk_ps;
+    longint a;
+    longint b;
+    longint t;
+    int place;
+    int edge_enable;
+    int edge_clear;
+    bit late;
+    bit committed [RACE_LAST - RACE_FIRST + 1];
+    bit saturated_late [RACE_LAST - RACE_FIRST + 1];
+    bit irq_late [RACE_LAST - RACE_FIRST + 1];
+
+    // clk cycles in which the phase against the 5 ns pclk repeats
+    clk_ps = longint'(clk_period * 1000.0 + 0.5);
+    a = clk_ps;
+    b = 5000;
+    while (b != 0) begin
+      t = a % b;
+      a = b;
+      b = t;
+    end
+    race_period = int'(5000 / a);
+    if (race_period > 5000) begin
+      fail($sformatf("bench: clk and pclk phases repeat only every %0d cycles", race_period));
+      return;
+    end
+    note($sformatf("phases repeat every %0d clk cycles", race_period));
+
+    // first iteration sets bit 16 and gives the offset of the burst
+    clip_program(16, 0, 1);
+    enable(CTRL_AUTO_APPLY);
+    race_trial(RACE_NONE, RACE_WORD0, 0, late);
+    check_reg(ADDR_SATURATED);
+
+    // enable cleared around the commit: a burst, ITERATIONS, SATURATED and SATURATE agree
+    race_search(RACE_ENABLE, place);
+    note($sformatf("an enable clear started at cycle %0d of the period is the first to count as committed", place));
+    for (int j = RACE_FIRST; j <= RACE_LAST; j++)
+      race_trial(RACE_ENABLE, RACE_WORD0 + j, place, committed[j - RACE_FIRST]);
+    edge_enable = race_edge(committed, "enable clears");
+    note($sformatf("enable clears commit up to a word 0 moved by %0d", edge_enable));
+
+    // clears of SATURATED and IRQ_STATUS around the commit, at the same phases
+    race_search(RACE_SATURATED, place);
+    note($sformatf("a SATURATED clear started at cycle %0d of the period is the first to act after the commit", place));
+    for (int j = RACE_FIRST; j <= RACE_LAST; j++) begin
+      race_trial(RACE_SATURATED, RACE_WORD0 + j, place, saturated_late[j - RACE_FIRST]);
+      race_trial(RACE_IRQ, RACE_WORD0 + j, place, irq_late[j - RACE_FIRST]);
+      if (saturated_late[j - RACE_FIRST] != irq_late[j - RACE_FIRST])
+        fail($sformatf("word 0 moved by %0d: the SATURATED and IRQ_STATUS clears of one phase fell on different sides of the commit", j));
+    end
+    edge_clear = race_edge(saturated_late, "SATURATED clears");
+    note($sformatf("clears act after the commit up to a word 0 moved by %0d and leave the bits set from %0d on",
+                   edge_clear, edge_clear + 1));
+    disable_engine();
+    wait_burst_end();
+    check_reg(ADDR_SATURATED);
+    check_reg(ADDR_IRQ_STATUS);
   endtask
 
   // ------------------------------------------------------------------
@@ -2990,6 +3472,10 @@ module imd3cal_tb;
       "phase_convergence": test_phase();
       "model_case_replay": test_replay();
       "scan_shift": test_scan_shift();
+      "saturation": begin
+        test_saturation();
+        test_saturation_races();
+      end
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3007,6 +3493,7 @@ module imd3cal_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     void'($value$plusargs("watchdog_ns=%f", watchdog_ns));
+    void'($value$plusargs("case_dir=%s", case_dir));
     begin
       int seed;
       if ($value$plusargs("seed=%d", seed)) begin

@@ -223,6 +223,106 @@ def update_matches_hand_values():
     print("    rounding, saturation and a zero step match")
 
 
+# Clip mask
+
+def rail_mask(coefs, sums, mu0, mu):
+    """A wrong mask that also flags a result on the rail, for the tests to reject."""
+    new = model.update(coefs, sums, mu0, mu)
+    return sum(1 << k for k, pair in enumerate(new) if any(v in (32767, -32768) for v in pair))
+
+
+@test
+def clip_mask_marks_each_part_and_sign():
+    # G, coefficient 8 and coefficient 16, each part beyond each rail by one
+    base = [(1000, -1000)] + [(0, 0)] * 16
+    sums = [(0, 0)] * model.COEFS
+    for index in (0, 8, 16):
+        for part in (0, 1):
+            for sign in (1, -1):
+                coefs = [list(pair) for pair in base]
+                target = [0, 0]
+                target[part] = 32768 if sign > 0 else -32769
+                if index == 0:
+                    # gain: G + R_0 with mu0 = 0
+                    sums = [(0, 0)] * model.COEFS
+                    sums[0] = tuple(t - c for t, c in zip(target, coefs[0]))
+                    mu0, mu = 0, 63
+                else:
+                    # cubic: c - conj(G)·R with G = 1 and mu = 0
+                    coefs[0] = [1, 0]
+                    sums = [(0, 0)] * model.COEFS
+                    sums[index] = tuple(-t for t in target)
+                    mu0, mu = 63, 0
+                new, mask = model.update_with_mask(coefs, sums, mu0, mu)
+                check(mask == 1 << index, f"coefficient {index} part {part} sign {sign}: mask {mask:05x}")
+                check(new[index][part] == (32767 if sign > 0 else -32768), f"coefficient {index}: {new[index]}")
+    print("    G, c_8 and c_16 set their own bit alone for I and Q at both rails")
+
+
+@test
+def clip_mask_leaves_rail_values():
+    # arguments of exactly 32767 and -32768 are results, not clips
+    coefs = [(32767, -32768)] + [(32767, -32768)] * 16
+    sums = [(0, 0)] * model.COEFS
+    new, mask = model.update_with_mask(coefs, sums, 63, 63)
+    check(new == coefs and mask == 0, f"rail values gave mask {mask:05x}")
+    check(rail_mask(coefs, sums, 63, 63) == model.SATURATED_BITS, "the wrong mask was not told apart")
+
+    # one step beyond in the update's own rounding: rnd(-3, 1) = -1
+    coefs = [(32767, 0)] + [(0, 0)] * 16
+    sums = [(3, 0)] + [(0, 0)] * 16
+    check(model.update_with_mask(coefs, sums, 1, 63)[1] == 0x00001, "G + rnd(3, 1) = 32769 not a clip")
+    sums = [(-3, 0)] + [(0, 0)] * 16
+    check(model.update_with_mask(coefs, sums, 1, 63)[1] == 0, "G + rnd(-3, 1) = 32766 a clip")
+    print("    results on the rail give no bit, one LSB beyond gives one")
+
+
+@test
+def iteration_returns_clip_mask():
+    problems = []
+    case = make_cases.CASES[-1]
+    paths = {kind: make_cases.CASES_DIR / f"{case.name}_{kind}.hex" for kind in ("tx", "obs", "regs", "status")}
+    tx = [int(line, 16) for line in make_cases.read_lines(paths["tx"])]
+    obs = [int(line, 16) for line in make_cases.read_lines(paths["obs"])]
+    writes = [(int(line[:8], 16), int(line[8:], 16)) for line in make_cases.read_lines(paths["regs"])]
+    regs = make_cases.registers_from_writes(writes)
+    result = model.run_iteration(tx, obs, regs)
+
+    # the placed parts: on or inside the rail at 1, 4; beyond at 5, 8, 15, 16; G with mu0 = 0
+    check(result.clip_mask == 0x18121, f"clip mask {result.clip_mask:05x}")
+    for lanes in (1, 2):
+        partition = model.run_iteration(tx, obs, regs, view="partition", lanes=lanes)
+        if partition.clip_mask != result.clip_mask:
+            problems.append(f"{lanes} lane(s): mask {partition.clip_mask:05x}")
+    check(not problems, ", ".join(problems))
+    coefs = model.coef_words_to_pairs(regs.coefs)
+    wrong = rail_mask(coefs, result.sums, regs.mu0, regs.mu)
+    check(wrong != result.clip_mask, "the case does not tell a rail value from a clip")
+    print(f"    case {case.name}: mask {result.clip_mask:05x} in both views, a rail-value mask gives {wrong:05x}")
+
+
+@test
+def saturated_masks_add_up():
+    flags = model.SaturationStatus()
+    flags.commit(0x00101)
+    flags.commit(0)
+    check((flags.saturated, flags.irq_status) == (0x00101, 0x5), f"after a clean commit {flags}")
+
+    # a coefficient write is no commit; a clear takes only the enabled bytes
+    flags.commit(0x10000)
+    flags.clear_saturated(0x1FFFF, strobes=0b0010)
+    check(flags.saturated == 0x10001, f"after a byte-1 clear {flags.saturated:05x}")
+    flags.clear_irq(0x4)
+    flags.commit(0)
+    check(flags.irq_status == 0x1, f"SATURATE set by a clean commit: {flags.irq_status:x}")
+    flags.clear_saturated(0x10001)
+    check(flags.saturated == 0, "clear left bits")
+    flags.commit(0x1)
+    flags.reset()
+    check((flags.saturated, flags.irq_status) == (0, 0), "core reset left status")
+    print("    masks add up over clean commits, clears honour the strobes")
+
+
 # Whole iteration
 
 @test
