@@ -29,28 +29,16 @@ Releases
      - saturation status: the clip mask of every committed set, the
        ``SATURATED`` register, ``IRQ_STATUS.SATURATE`` with its enable, and
        revision 1 in ``ID`` bits 7:4
+   * - 1.2 (in progress)
+     - the function of 1.1, implemented again from the sources for lower
+       sustained power
 
 Release 1.1 changes only the top's update and register units. The bank
-partition, its views and the top's ports are those of release 1.0, and
-release 1.1 is made as a functional ECO on the released top.
-
-The released RTL, constraints and flow stay as they are, so ``make
-handoff`` still builds release 1.0.1. The RTL, model and testbench changes
-are one patch, ``eco/saturation.patch``, that make applies to a copy of the
-sources. The patched top is synthesized again only as the reference for
-equivalence. The new logic alone (the clip flags, the mask, the new
-register and status bits, and the terms that join the read data, the
-refusal and the interrupt) is a small module, ``eco/saturation_patch.sv``,
-whose ports stand for the released registers that it joins. A module of its
-own is used rather than cones cut from the reference netlist, because a new
-synthesis renames every net of the units, while the released registers
-keep their names. The ECO stage synthesizes that module with the released
-settings, joins it to the released routed database by register name, puts
-its cells into free sites beside their loads, stitches its flops into the
-nearest ``clk`` chain and routes the touched nets incrementally. No
-released cell moves. The stage's goals on cells added, cells moved and nets
-routed again come from the patch's cell count, fixed before its first
-layout run.
+partition, its views and the top's ports are those of release 1.0. Release
+1.1 was made as a functional ECO on the released top (commit ``ccbe57e``).
+Its function is now part of the sources themselves, and both levels are
+implemented again from them for release 1.2, which keeps release 1.1's
+function and register map exactly and lowers the sustained power.
 
 Levels and sizing
 -----------------
@@ -574,8 +562,14 @@ facing the lanes in the middle. The farthest bank's ``obs_`` bits lie about
 190 um from the crossbar, which sets the one-cycle hops at edges 3 and 5.
 
 Banks route on M1 to M6 and the top on M1 to M7, and M8 and M9 carry only
-chip power. Each bank starts at 62% utilization, taken as standard-cell and
-macro area over core area on the scan-inserted netlist at the floorplan. Its
+chip power. The bank's die is fixed at 129.276 × 114.750 um, its core at
+127.116 × 112.590 um. It was sized for 62% utilization, taken as
+standard-cell and macro area over core area on the scan-inserted netlist at
+the floorplan, and that utilization must stay within 1.5 points of 62%, so
+the scan-inserted cell area must stay between about 5,850 and 6,280 um²
+beside the SRAMs' 2,809 um². The size is not derived from the cell area
+again, because one row more or less would move the spine below 45 um or the
+die off its area goal. Its
 grid has M1 and M2 rails, M5 straps that also reach the SRAMs' M4 supply pins,
 and M6 straps that are its supply pins. The top joins them with M7 straps and
 feeds M7 from M8 and M9, with bump sources on M9. The outline is derived from

@@ -14,24 +14,24 @@ read_sdc $::env(BANK_SDC)
 set_asap7_wires
 set block [ord::get_db_block]
 
-# Size the core from the scan-inserted netlist
-lassign [scan_inserted_area $block] cell_area macro_area
-set core_area [expr {($cell_area + $macro_area) / $bank_utilization}]
-set d $bank_width_over_height
-set core_height [expr {(-$d + sqrt($d * $d + 4.0 * $core_area)) / 2.0}]
-set core_height [expr {ceil($core_height / $bank_row_height) * $bank_row_height}]
-set core_width [expr {ceil(($core_height + $d) / $bank_site_width) * $bank_site_width}]
+# Take the released die and check the scan-inserted area against it
+lassign $bank_die_size die_width die_height
 set m $bank_core_margin
-set die_width [expr {$core_width + 2 * $m}]
-set die_height [expr {$core_height + 2 * $m}]
+set core_width [expr {$die_width - 2 * $m}]
+set core_height [expr {$die_height - 2 * $m}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $m $m [expr {$m + $core_width}] [expr {$m + $core_height}]]
+lassign [scan_inserted_area $block] cell_area macro_area
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 make_asap7_tracks
 stage_note [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height]
-stage_note [format "utilization %.3f, width over height %.3f um" \
-    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$die_width - $die_height}]]
+stage_note [format "utilization %.3f, band %.3f to %.3f" $utilization \
+    [expr {$bank_utilization - $bank_utilization_tolerance}] [expr {$bank_utilization + $bank_utilization_tolerance}]]
+if {abs($utilization - $bank_utilization) > $bank_utilization_tolerance} {
+    error "floorplan: utilization $utilization is outside the band around $bank_utilization"
+}
 
 # Swap the plain flops for scan flops
 set scan_enable [[[$block findBTerm scan_en] getNet] getName]

@@ -11,9 +11,12 @@ if {[info exists ::env(BANK_VT)] && $::env(BANK_VT) ne ""} {
 set bank_threads 4
 
 # floorplan
-set bank_utilization 0.62
-set bank_width_over_height 14.5
+# The die is the released bank's. Sized from the cell area instead, one row
+# more or less would move the spine below its width or the die off its goal.
+set bank_die_size {129.276 114.750}
 set bank_core_margin 1.08
+set bank_utilization 0.62
+set bank_utilization_tolerance 0.015
 set bank_site_width 0.054
 set bank_row_height 0.27
 set bank_tap_distance 25
