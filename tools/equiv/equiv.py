@@ -2,6 +2,7 @@
 """Equivalence of one netlist against the RTL with eqcheck."""
 
 import argparse
+import gzip
 import hashlib
 import json
 import os
@@ -19,10 +20,13 @@ ROOT = HERE.parent.parent
 # driver's own exit codes, above those of eqcheck (0 to 5)
 EXIT_SETUP = 6
 EXIT_TIMEOUT = 7
+EXIT_UNGUIDED = 8
 
 PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 REGISTER_KIND = re.compile(r"^(\s*[A-Za-z_]\w*\s+)(\\\S+?)\$_[A-Z0-9_]*_ (\s*\()", re.M)
+BOX_MODULE = re.compile(r"(?:\(\*[^)]*\*\)\s*)?\bmodule\s+([A-Za-z_][\w$]*)\b.*?\bendmodule\b", re.S)
+LADDER_LEFT_OUT = "ladder left out"
 
 
 class SetupError(Exception):
@@ -117,6 +121,50 @@ def break_one_gate(text):
 def base_register_names(text):
     """Drop the cell kind that synthesis appends to each register's name."""
     return REGISTER_KIND.subn(r"\1\2 \3", text)
+
+
+def stage_files(stages):
+    """Netlists that the ladder and the hint file name, in the stages folder."""
+    names = []
+    for listing, key in (("ladder.txt", "stage"), ("hints.lec", "middle")):
+        path = stages / listing
+        if not path.is_file():
+            raise SetupError(f"no {listing} among the synthesis stages")
+        for line in path.read_text().splitlines():
+            words = line.split()
+            if len(words) >= 3 and words[0] == key and words[2] not in names:
+                names.append(words[2])
+    if not names:
+        raise SetupError(f"ladder.txt in {stages} names no stage")
+    return [stages / name for name in names]
+
+
+def define_boxes(stages, boxes_text):
+    """Add the box modules to each stage that instantiates them undefined.
+
+    Synthesis writes the stages with the boxes as bare instances, and the
+    checker leaves out any stage that holds an undefined module."""
+    boxes = {match.group(1): match.group(0) for match in BOX_MODULE.finditer(boxes_text)}
+    if not boxes:
+        raise SetupError("the reference's box file defines no module")
+    changed = 0
+    for path in stage_files(stages):
+        if not path.is_file():
+            raise SetupError(f"stage {path.name} named in the ladder is missing")
+        packed = path.suffix == ".gz"
+        text = gzip.decompress(path.read_bytes()).decode() if packed else path.read_text()
+        missing = [name for name in boxes
+                   if re.search(r"^\s*" + re.escape(name) + r"\s", text, re.M)
+                   and not re.search(r"^\s*module\s+" + re.escape(name) + r"\b", text, re.M)]
+        if not missing:
+            continue
+        text += "\n" + "\n".join(boxes[name] for name in missing) + "\n"
+        if packed:
+            path.write_bytes(gzip.compress(text.encode()))
+        else:
+            path.write_text(text)
+        changed += 1
+    return sorted(boxes), changed
 
 
 def main():
@@ -277,10 +325,15 @@ def check(args, name, folder):
 
     # Copy the synthesis stages as hints
     hints = "[]"
-    if args.stages and os.path.isdir(args.stages) and os.listdir(args.stages):
+    if args.stages:
+        if not (os.path.isdir(args.stages) and os.listdir(args.stages)):
+            raise SetupError(f"no synthesis stages in {args.stages}; synthesize again to write them")
         shutil.copytree(args.stages, inputs / "stages")
         hints = "['in/stages']"
         say(name, f"hints from {args.stages}")
+        if args.blackbox:
+            boxes, changed = define_boxes(inputs / "stages", (inputs / "ref.v.boxes").read_text())
+            say(name, f"box {', '.join(boxes)} defined in {changed} stages of the hints")
     else:
         say(name, "no synthesis stages, proof without hints")
 
@@ -311,18 +364,28 @@ def check(args, name, folder):
                timeout=args.budget + 300)
     seconds = time.monotonic() - began
     report = folder / "report.json"
-    verdict, why = "none", "no report written"
+    verdict, why, guide = "none", "no report written", ""
     if report.is_file():
         data = json.loads(report.read_text())
         verdict = data.get("verdict", "none")
         why = data.get("why") or data.get("claim") or ""
+        guide = " ".join(str(data.get("hints") or "").split())
     lines = (folder / "eqcheck.log").read_text().splitlines() if (folder / "eqcheck.log").is_file() else []
     closing = next((line.split("] ", 3)[-1] for line in reversed(lines) if "Verdict:" in line), "")
+    if args.stages:
+        say(name, f"hints: {guide[:240] or 'the report says nothing of them'}")
 
     with open(folder / "result.txt", "w") as out:
         out.write(f"check {name}\nnetlist {source}\nsha256 {digest(source)}\n")
-        out.write(f"exit {code}\nverdict {verdict}\nseconds {seconds:.1f}\n{closing}\n")
+        out.write(f"exit {code}\nverdict {verdict}\nseconds {seconds:.1f}\nhints {guide or 'none'}\n{closing}\n")
 
+    # Refuse a pass whose search ran without its ladder, since such a search
+    # may or may not end within the budget on another run
+    unguided = args.stages and (not guide or LADDER_LEFT_OUT in guide)
+    if code == 0 and verdict == "EQUIVALENT" and unguided:
+        say(name, f"{closing}")
+        say(name, f"FAIL (equivalent, but the checker did not read the synthesis stages, {seconds:.0f} s proof)")
+        return EXIT_UNGUIDED
     if code == 0 and verdict == "EQUIVALENT":
         say(name, f"{closing}")
         say(name, f"PASS (equivalent, {seconds:.0f} s proof, {time.monotonic() - start:.0f} s in all)")
