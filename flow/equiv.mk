@@ -21,7 +21,7 @@ EQUIV_BANK = $(EQUIV_DRIVER) --template $(EQUIV_BANK_JOB) --top cal_bank --rtl $
 EQUIV_TOP = $(EQUIV_DRIVER) --template $(EQUIV_TOP_JOB) --top imd3cal --rtl $(TOP_RTL) \
     --flavours '$(EQUIV_TOP_VT)' --blackbox cal_bank --stages $(EQUIV_STAGES)/imd3cal
 
-.PHONY: equiv-bank equiv-top equiv-selftest ci-equiv
+.PHONY: equiv-bank equiv-top equiv-selftest equiv-top-selftest ci-equiv
 
 # Bring netlists up to date through the flow, or print the failure
 # $(call equiv_flow,NAME,FILES)
@@ -60,10 +60,19 @@ equiv-selftest:
 	then echo "$@: PASS (the changed netlist was found not equivalent)"; \
 	else echo "$@: FAIL (exit $$rc, where 1 for not equivalent was expected)"; exit 1; fi
 
+# Change one gate of the top's final netlist; the check must find it
+equiv-top-selftest:
+	@mkdir -p $(BUILD)/equiv
+	@$(call equiv_flow,selftest_top,$(EQUIV_TOP_FLOW)) || exit 1; \
+	$(EQUIV_TOP) --name selftest_top --odb $(EQUIV_TOP_PLACED) --scan --break-one-gate; rc=$$?; \
+	if [ $$rc = 1 ] && grep -qx "verdict NOT-EQUIVALENT" $(BUILD)/equiv/selftest_top/result.txt; \
+	then echo "$@: PASS (the changed netlist was found not equivalent)"; \
+	else echo "$@: FAIL (exit $$rc, where 1 for not equivalent was expected)"; exit 1; fi
+
 # Every check of this file and its self tests, all run whatever fails
 ci-equiv:
 	@rc=0; \
-	for target in equiv-bank equiv-top equiv-selftest four-state four-state-selftest; do \
+	for target in equiv-bank equiv-top equiv-selftest equiv-top-selftest four-state four-state-selftest; do \
 	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || rc=1; \
 	done; \
 	exit $$rc
