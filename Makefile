@@ -11,6 +11,7 @@ include flow/cal_bank/cal_bank.mk
 include flow/imd3cal/imd3cal.mk
 include flow/corner_views.mk
 include tb/bench.mk
+include tests/bench/bench_selftest.mk
 include flow/equiv.mk
 include tests/scan/scan.mk
 include tests/flat_timing/flat_timing.mk

@@ -24,11 +24,12 @@ BENCH_RUN_FLAGS ?= +verilator+quiet
 
 .PHONY: sim sim-one-lane sim-verilator
 
-# $(call bench_build,BUILDER,FOLDER,DEFINES)
+# $(call bench_build,BUILDER,FOLDER,DEFINES[,SOURCES]), where SOURCES
+# replaces the bench's file list and its checkers
 define bench_build
 @mkdir -p $(2)
 @echo "bench: building in $(2)"
-$(1) $(BENCH_BUILD_FLAGS) $(3) -f $(BENCH_LIST) $(BENCH_CHECKERS) --top $(BENCH_TOP) -Mdir $(2)/obj -o $(BENCH_TOP) \
+$(1) $(BENCH_BUILD_FLAGS) $(3) $(or $(4),-f $(BENCH_LIST) $(BENCH_CHECKERS)) --top $(BENCH_TOP) -Mdir $(2)/obj -o $(BENCH_TOP) \
   > $(2)/build.log 2>&1 || { tail -n 30 $(2)/build.log; exit 1; }
 endef
 

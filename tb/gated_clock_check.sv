@@ -10,6 +10,11 @@ module gated_clock_check (
   int gated_edges = 0;
   int enabled_edges = 0;
 
+  // Announce the checker at time 0, so that the bench knows every gate that
+  // must report
+  initial
+    imd3cal_tb.gate_checker_bound($sformatf("%m"));
+
   // Count in the bench's window. The enable is read before the edge updates
   // it, which is the value that the gate's latch holds.
   always @(posedge clk)
@@ -52,13 +57,70 @@ module gated_clock_check (
 
 endmodule
 
-// Bind to the gate cell rather than its wrapper, so that the same checker
-// also finds the gates of a synthesized netlist.
-bind ICGx2_ASAP7_75t_R gated_clock_check u_gated_clock_check (
-  .clk    (CLK),
-  .enable (ENA),
-  .gclk   (GCLK)
-);
+// Mark every clock_gate wrapper, so that a wrapper whose cell has no checker
+// still counts as a gate that must report. A flat netlist keeps no wrapper.
+module gate_wrapper_mark;
+
+  initial
+    imd3cal_tb.gate_wrapper_bound($sformatf("%m"));
+
+endmodule
+
+bind clock_gate gate_wrapper_mark u_gate_wrapper_mark ();
+
+// Bind to the gate cells rather than the wrapper, so that the checkers also
+// find the gates of a synthesized or routed netlist. Every size and threshold
+// flavour of the kit's gate is listed, because the flow may resize a gate or
+// change its flavour. A bind to a cell that the build does not hold binds
+// nothing.
+
+// RVT
+bind ICGx1_ASAP7_75t_R gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx2_ASAP7_75t_R gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx2p67DC_ASAP7_75t_R gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx3_ASAP7_75t_R gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx4_ASAP7_75t_R gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx4DC_ASAP7_75t_R gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx5_ASAP7_75t_R gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx5p33DC_ASAP7_75t_R gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx6p67DC_ASAP7_75t_R gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx8DC_ASAP7_75t_R gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+
+// LVT
+bind ICGx1_ASAP7_75t_L gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx2_ASAP7_75t_L gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx2p67DC_ASAP7_75t_L gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx3_ASAP7_75t_L gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx4_ASAP7_75t_L gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx4DC_ASAP7_75t_L gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx5_ASAP7_75t_L gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx5p33DC_ASAP7_75t_L gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx6p67DC_ASAP7_75t_L gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx8DC_ASAP7_75t_L gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+
+// SLVT
+bind ICGx1_ASAP7_75t_SL gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx2_ASAP7_75t_SL gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx2p67DC_ASAP7_75t_SL gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx3_ASAP7_75t_SL gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx4_ASAP7_75t_SL gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx4DC_ASAP7_75t_SL gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx5_ASAP7_75t_SL gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx5p33DC_ASAP7_75t_SL gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx6p67DC_ASAP7_75t_SL gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx8DC_ASAP7_75t_SL gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+
+// SRAM
+bind ICGx1_ASAP7_75t_SRAM gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx2_ASAP7_75t_SRAM gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx2p67DC_ASAP7_75t_SRAM gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx3_ASAP7_75t_SRAM gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx4_ASAP7_75t_SRAM gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx4DC_ASAP7_75t_SRAM gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx5_ASAP7_75t_SRAM gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx5p33DC_ASAP7_75t_SRAM gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx6p67DC_ASAP7_75t_SRAM gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+bind ICGx8DC_ASAP7_75t_SRAM gated_clock_check u_gated_clock_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
 
 // Open windows of the two gates inside a bank, judged from the bank's pins on
 // the bank clock. The pins and the enable flops are read at the falling edge,

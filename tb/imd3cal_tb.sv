@@ -326,6 +326,8 @@ module imd3cal_tb;
   bit burst_commit;
   longint burst_first;
   longint burst_offset = 0;
+  longint phase_word0 = -1;
+  longint phase_first_write = -1;
   bit apply_met_word0 = 0;
   bit keep_valids = 0;
   logic [31:0] burst_set [COEFS];
@@ -952,6 +954,8 @@ module imd3cal_tb;
       model_commit(cyc - 10, cyc);
       burst_commit = 1;
       found = 1;
+      if (word0_cycle == phase_word0)
+        phase_first_write = cyc;
       for (int k = 0; k < COEFS; k++)
         burst_set[k] = m_set[k];
       tstate = T_OFF;
@@ -2030,6 +2034,33 @@ module imd3cal_tb;
         fail($sformatf("DAC datapath holds %h for coefficient %0d, set in use %h", dac_set[k], k, m_set[k]));
   endtask
 
+  // Print the phase boundaries of the iteration from busy_start_ns. Only word
+  // 0 and the first write are seen at the ports, so the two inner boundaries
+  // follow from the specification's capture and read cycle counts.
+  function automatic void phase_markers();
+    real correlation_start_ns;
+    real update_start_ns;
+    real update_end_ns;
+    longint tail;
+    if (phase_first_write < 0) begin
+      fail($sformatf("bench: no set written for the capture from cycle %0d, so no phase markers", phase_word0));
+      return;
+    end
+    correlation_start_ns = busy_start_ns + real'(CAPTURE_WORDS) * clk_period;
+    update_start_ns = correlation_start_ns + real'(read_cycles) * clk_period;
+    update_end_ns = busy_start_ns + real'(phase_first_write - phase_word0 - 1) * clk_period;
+    tail = phase_first_write - phase_word0 - 1 - longint'(CAPTURE_WORDS) - longint'(read_cycles);
+    $display("FIGURE capture_start_ns %0.3f", busy_start_ns);
+    $display("FIGURE correlation_start_ns %0.3f", correlation_start_ns);
+    $display("FIGURE update_start_ns %0.3f", update_start_ns);
+    $display("FIGURE update_end_ns %0.3f", update_end_ns);
+    note($sformatf("phases of the capture from cycle %0d: %0d capture, %0d read and %0d further cycles to its first write",
+                   phase_word0, CAPTURE_WORDS, read_cycles, tail));
+    if (tail <= 0)
+      fail($sformatf("bench: the first write came %0d cycles before the end of the reads, phase markers out of order",
+                     -tail));
+  endfunction
+
   // sustained iterations with an idle window before them
   task automatic test_workload();
     program_thresholds(17);
@@ -2053,6 +2084,8 @@ module imd3cal_tb;
     wait_commits(1);
     wait_next_capture(busy_start_ns);
     $display("FIGURE busy_start_ns %0.3f", busy_start_ns);
+    phase_word0 = word0_cycle;
+    phase_first_write = -1;
     wait_words(200);
     check_reg(ADDR_STATUS);
     check_reg(ADDR_ITERATIONS);
@@ -2065,6 +2098,7 @@ module imd3cal_tb;
     wait_commits(3);
     wait_next_capture(busy_end_ns);
     $display("FIGURE busy_end_ns %0.3f", busy_end_ns);
+    phase_markers();
 
     if (m_lag_used != 6'(obs_lag))
       fail($sformatf("automatic lag gave %0d, observation lag is %0d", m_lag_used, obs_lag));
@@ -2882,7 +2916,7 @@ module imd3cal_tb;
   logic [63:0] case_status [8];
 
   // Folder of the case files, from the project root; +case_dir=FOLDER
-  // names another, such as that of a patched copy of the sources.
+  // names another, such as that of a copy of the sources.
   string case_dir = "tests/cases";
 
   task automatic replay_case(input string name);
@@ -3366,22 +3400,44 @@ module imd3cal_tb;
   // ------------------------------------------------------------------
   // Gated clocks, counted by the checker bound to every clock gate
 
-  // six bank roots, the lag and correlation gates, and two gates in each bank
-  localparam int GATED_CLOCKS = 20;
   localparam real SHIFT_PERIOD = 5.0;
 
   bit gate_window = 0;
   bit gate_window_shift = 0;
   int window_edges = 0;
-  int gates_reported = 0;
+
+  // Reports of each checker in the window, by its name, and the clock_gate
+  // wrappers. Both announce themselves at time 0, so the bench counts the
+  // gates instead of fixing their number.
+  int gate_reports [string];
+  bit gate_wrappers [string];
 
   always @(posedge clk)
     if (gate_window)
       window_edges++;
 
+  function automatic void gate_checker_bound(input string name);
+    gate_reports[name] = 0;
+  endfunction
+
+  // Keep the wrapper's own scope, the mark's path without its last name
+  function automatic void gate_wrapper_bound(input string name);
+    int last;
+    last = name.len() - 1;
+    while (last > 0 && name[last] != ".")
+      last--;
+    gate_wrappers[name.substr(0, last - 1)] = 1;
+  endfunction
+
+  function automatic bit inside_scope(input string name, input string scope);
+    if (name.len() <= scope.len() + 1)
+      return 0;
+    return name.substr(0, scope.len()) == {scope, "."};
+  endfunction
+
   function automatic void gate_report(input string name, input int clk_edges, input int gated_edges,
                                       input int enabled_edges);
-    gates_reported++;
+    gate_reports[name] = gate_reports.exists(name) ? gate_reports[name] + 1 : 1;
     if (trace)
       note($sformatf("%s: %0d clock edges, %0d gated edges, enable high at %0d", name, clk_edges, gated_edges,
                      enabled_edges));
@@ -3409,23 +3465,56 @@ module imd3cal_tb;
     note($sformatf("%s: %0d enables judged open, %0d judged closed", name, judged_open, judged_closed));
   endfunction
 
+  // Require one report from every announced checker, and a checker inside
+  // every wrapper. A wrapper without one counts as a gate that did not
+  // report. No gate at all fails too, because the design gates every bank.
+  function automatic void judge_gate_reports(input string mode);
+    int known;
+    int reported;
+    bit checked;
+    string missing;
+    known = 0;
+    reported = 0;
+    missing = "";
+    foreach (gate_reports[name]) begin
+      known++;
+      if (gate_reports[name] == 1)
+        reported++;
+      else if (missing == "")
+        missing = $sformatf("%s sent %0d reports", name, gate_reports[name]);
+    end
+    foreach (gate_wrappers[wrapper]) begin
+      checked = 0;
+      foreach (gate_reports[name])
+        if (inside_scope(name, wrapper))
+          checked = 1;
+      if (!checked) begin
+        known++;
+        if (missing == "")
+          missing = $sformatf("clock_gate wrapper %s holds no checker", wrapper);
+      end
+    end
+    if (known == 0)
+      missing = "no checker bound and no clock_gate wrapper marked";
+    note($sformatf("%0d of %0d gated clocks reported on %0d %s cycles (%0d checkers, %0d clock_gate wrappers)",
+                   reported, known, window_edges, mode, gate_reports.num(), gate_wrappers.num()));
+    if (known == 0 || reported != known)
+      fail($sformatf("bench: %0d of %0d gated clocks reported (%s)", reported, known, missing));
+  endfunction
+
   // Open a window of clk cycles between falling edges, then require a report
   // from every gate.
   task automatic gate_check_window(input bit shift, input int cycles);
-    string mode;
     @(negedge clk);
     window_edges = 0;
-    gates_reported = 0;
+    foreach (gate_reports[name])
+      gate_reports[name] = 0;
     gate_window_shift = shift;
     gate_window = 1;
     repeat (cycles) @(negedge clk);
     gate_window = 0;
     @(negedge clk);
-    mode = shift ? "scan shift" : "idle";
-    note($sformatf("%0d gated clocks reported on %0d %s cycles", gates_reported, window_edges, mode));
-    if (gates_reported != GATED_CLOCKS)
-      fail($sformatf("bench: %0d of %0d gated clocks reported (gated_clock_check.sv not bound)", gates_reported,
-                     GATED_CLOCKS));
+    judge_gate_reports(shift ? "scan shift" : "idle");
   endtask
 
   // every gated clock still while idle, and running with clk in scan shift
