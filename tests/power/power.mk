@@ -13,7 +13,7 @@ POWER_BENCH := tb/imd3cal_ref_pkg.sv tb/imd3cal_tb.sv
 POWER_BENCH_ARGS := +test=workload +period_ns=$(POWER_PERIOD)
 POWER_WINDOWS := idle_start_ns idle_end_ns busy_start_ns busy_end_ns
 
-.PHONY: power power-selftest power-groups power-groups-selftest
+.PHONY: power power-selftest power-groups power-groups-selftest power-split power-split-selftest
 
 # $(call power_window_ps,FIGURE): a window time of the bench's log in ps
 power_window_ps = $(shell awk '$$1 == "FIGURE" && $$2 == "$(1)" { printf "%d", $$3 * 1000 + 0.5 }' $(POWER_BUILD)/windows.log)
@@ -161,3 +161,114 @@ power-groups-selftest: $(POWER_SESSIONS:%=$(POWER_GROUPS_BUILD)/%.groups)
 	elif grep -q "unparsed line: clock_tree top 1 0 0 0" $(POWER_GROUPS_SELFTEST)/stray.txt; then \
 	    grep "unparsed line" $(POWER_GROUPS_SELFTEST)/stray.txt; echo "$@: PASS"; \
 	else cat $(POWER_GROUPS_SELFTEST)/stray.txt; echo "$@: FAIL (the summary failed for another reason)"; exit 1; fi
+
+# Power by unit and by phase of the iteration, on the same dump. The bench
+# marks the phases of the first iteration of the sustained window, and the
+# coefficient burst runs from the commit to the next word 0. Give
+# POWER_SPLIT_BUILD a folder of its own for each layout set.
+POWER_SPLIT_BUILD ?= $(BUILD)/checks/power_split
+POWER_SPLIT_CORNERS ?= SS TT
+POWER_SPLIT_TOLERANCE_PCT ?= 2
+POWER_SPLIT_SELFTEST := $(POWER_SPLIT_BUILD)/selftest
+power_split_windows := idle busy capture correlation update burst
+power_split_sessions := $(foreach corner,$(POWER_SPLIT_CORNERS),$(foreach window,$(power_split_windows),$(window)-$(corner)))
+
+# First and last figure of each window
+power_split_from_idle := idle_start_ns
+power_split_to_idle := idle_end_ns
+power_split_from_busy := busy_start_ns
+power_split_to_busy := busy_end_ns
+power_split_from_capture := capture_start_ns
+power_split_to_capture := correlation_start_ns
+power_split_from_correlation := correlation_start_ns
+power_split_to_correlation := update_start_ns
+power_split_from_update := update_start_ns
+power_split_to_update := update_end_ns
+power_split_from_burst := update_end_ns
+
+# $(call power_split_next_word0_ps): word 0 of the iteration after the marked one
+power_split_next_word0_ps = $(shell awk '$$1 == "FIGURE" && $$2 == "capture_start_ns" { start = $$3 } \
+    $$1 == "FIGURE" && $$2 == "iteration_cycles" { cycles = $$3 } \
+    END { if (start != "" && cycles != "") printf "%d", (start + cycles * $(POWER_PERIOD)) * 1000 + 0.5 }' $(POWER_BUILD)/windows.log)
+power_split_begin_ps = $(call power_window_ps,$(power_split_from_$(1)))
+power_split_end_ps = $(if $(power_split_to_$(1)),$(call power_window_ps,$(power_split_to_$(1))),$(power_split_next_word0_ps))
+
+$(POWER_SPLIT_BUILD)/layouts.sum: $(POWER_BUILD)/activity.vcd
+	@mkdir -p $(dir $@)
+	sha256sum $(CHECKS_BANK_DEF) $(CHECKS_TOP_DEF) > $@
+
+# Write the connectivity of both levels once
+$(POWER_SPLIT_BUILD)/netlist.txt: PNR_THREADS = $(CHECKS_THREADS)
+$(POWER_SPLIT_BUILD)/netlist.txt: $(CHECKS_TOP_NETLIST) $(CHECKS_BANK_NETLIST) tests/power/power_netlist.tcl
+	@mkdir -p $(dir $@)
+	@echo "power split: connectivity of $(CHECKS_TOP_NETLIST) and $(CHECKS_BANK_NETLIST)"
+	$(call run_layout,tests/power/power_netlist.tcl,$@.log,POWER_TOP_NETLIST=$(CHECKS_TOP_NETLIST) \
+	    POWER_BANK_NETLIST=$(CHECKS_BANK_NETLIST) POWER_NETLIST_OUT=$@)
+
+# List every cell's power in each window at each corner, in a session of its own
+$(POWER_SPLIT_BUILD)/%.groups: PNR_THREADS = $(CHECKS_THREADS)
+$(POWER_SPLIT_BUILD)/%.groups: $(POWER_BUILD)/activity.vcd $(POWER_SPLIT_BUILD)/layouts.sum \
+    tests/power/power_groups.tcl tests/power/power.tcl $(POWER_SDC)
+	@echo "power split: $(call power_window,$*) window at $(call power_corner,$*)"
+	$(call run_layout,tests/power/power_groups.tcl,$@.log,\
+	    $(call power_inputs,$(call power_window,$*),$(call power_corner,$*),\
+	    $(call power_split_begin_ps,$(call power_window,$*)),$(call power_split_end_ps,$(call power_window,$*))) \
+	    POWER_REPORT=$@.json POWER_GROUPS_REPORT=$@)
+
+# $(call power_split_summary,SESSIONS_FOLDER,NETLIST)
+power_split_summary = python3 tests/power/power_split.py --netlist $(2) --top-netlist $(CHECKS_TOP_NETLIST) --sessions $(1) \
+    --windows $(POWER_BUILD)/windows.log --corners "$(POWER_SPLIT_CORNERS)" --period-ns $(POWER_PERIOD) \
+    --tolerance-pct $(POWER_SPLIT_TOLERANCE_PCT) --limit-pct $(POWER_LIMIT_PCT) --judged $(POWER_JUDGED) --layouts $(POWER_SPLIT_BUILD)/layouts.sum \
+    $(foreach session,$(POWER_SESSIONS),--baseline $(call power_corner,$(session)):$(call power_window,$(session)):$(POWER_BUILD)/$(session).json:$(POWER_BUILD)/$(session).log)
+
+power_split_inputs := $(POWER_SESSIONS:%=$(POWER_BUILD)/%.json) $(power_split_sessions:%=$(POWER_SPLIT_BUILD)/%.groups) \
+    $(POWER_SPLIT_BUILD)/netlist.txt
+
+power-split: $(power_split_inputs)
+	$(call power_split_summary,$(POWER_SPLIT_BUILD),$(POWER_SPLIT_BUILD)/netlist.txt) | tee $(POWER_SPLIT_BUILD)/summary.txt; \
+	    exit $${PIPESTATUS[0]}
+
+# $(call power_split_case,NAME,SESSIONS_FOLDER,NETLIST,EXPECTED): the summary must fail with EXPECTED
+define power_split_case
+@if $(call power_split_summary,$(2),$(3)) > $(POWER_SPLIT_SELFTEST)/$(1).txt 2>&1; then \
+    tail -n 5 $(POWER_SPLIT_SELFTEST)/$(1).txt; echo "power-split-selftest: FAIL ($(1) passed)"; exit 1; \
+elif grep -q "$(4)" $(POWER_SPLIT_SELFTEST)/$(1).txt; then \
+    grep -m 1 "$(4)" $(POWER_SPLIT_SELFTEST)/$(1).txt; echo "power-split-selftest: $(1) failed as it must"; \
+else tail -n 5 $(POWER_SPLIT_SELFTEST)/$(1).txt; echo "power-split-selftest: FAIL ($(1) failed for another reason)"; exit 1; fi
+endef
+
+# $(call power_split_links,FOLDER): a folder that links every session's files
+define power_split_links
+@mkdir -p $(1)
+@for file in $(foreach session,$(power_split_sessions),$(POWER_SPLIT_BUILD)/$(session).groups*); do \
+    ln -sf $$(readlink -f $$file) $(1)/; done
+endef
+
+# Give one register of the capture writer a name that no unit takes, in a
+# copy of the connectivity and of the first listing. Add 1 mW to one cell
+# of a copy of a listing, so that the units no longer give the window's
+# figure. Start a copy of the capture phase one cycle late.
+power-split-selftest: $(power_split_inputs)
+	@rm -rf $(POWER_SPLIT_SELFTEST)
+	@mkdir -p $(POWER_SPLIT_SELFTEST)/renamed
+	@echo "power-split-selftest: a register with no unit's name"
+	@name=$$(awk '$$1 == "inst" && index($$2, "u_writer.") == 1 { print $$2; exit }' $(POWER_SPLIT_BUILD)/netlist.txt); \
+	test -n "$$name" || { echo "power-split-selftest: FAIL (no register of the capture writer)"; exit 1; }; \
+	awk -v name="$$name" '$$1 == "inst" && $$2 == name { $$2 = "stray_register" } 1' $(POWER_SPLIT_BUILD)/netlist.txt \
+	    > $(POWER_SPLIT_SELFTEST)/renamed/netlist.txt; \
+	awk -v name="$$name" '$$1 == name { $$1 = "stray_register" } 1' $(POWER_SPLIT_BUILD)/busy-$(firstword $(POWER_SPLIT_CORNERS)).groups.cells \
+	    > $(POWER_SPLIT_SELFTEST)/renamed/busy-$(firstword $(POWER_SPLIT_CORNERS)).groups.cells; \
+	test $$(grep -c " stray_register " $(POWER_SPLIT_SELFTEST)/renamed/netlist.txt) = 1 \
+	    || { echo "power-split-selftest: FAIL (the copy was not renamed)"; exit 1; }
+	$(call power_split_case,renamed,$(POWER_SPLIT_SELFTEST)/renamed,$(POWER_SPLIT_SELFTEST)/renamed/netlist.txt,cells that no rule takes: 1)
+	@echo "power-split-selftest: 1 mW more in one cell of the idle window"
+	$(call power_split_links,$(POWER_SPLIT_SELFTEST)/scaled)
+	@first=$(POWER_SPLIT_SELFTEST)/scaled/idle-$(firstword $(POWER_SPLIT_CORNERS)).groups.cells; \
+	rm $$first; awk 'NR == 1 { $$5 = $$5 + 1e-3 } 1' $(POWER_SPLIT_BUILD)/idle-$(firstword $(POWER_SPLIT_CORNERS)).groups.cells > $$first
+	$(call power_split_case,scaled,$(POWER_SPLIT_SELFTEST)/scaled,$(POWER_SPLIT_BUILD)/netlist.txt,the units add up to)
+	@echo "power-split-selftest: the capture phase one cycle late"
+	$(call power_split_links,$(POWER_SPLIT_SELFTEST)/shifted)
+	@first=$(POWER_SPLIT_SELFTEST)/shifted/capture-$(firstword $(POWER_SPLIT_CORNERS)).groups; \
+	rm $$first; awk 'NR == 1 { $$6 = $$6 + $(POWER_PERIOD) * 1000 } 1' $(POWER_SPLIT_BUILD)/capture-$(firstword $(POWER_SPLIT_CORNERS)).groups > $$first
+	$(call power_split_case,shifted,$(POWER_SPLIT_SELFTEST)/shifted,$(POWER_SPLIT_BUILD)/netlist.txt,the capture phase starts at)
+	@echo "power-split-selftest: PASS"
