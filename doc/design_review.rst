@@ -318,6 +318,9 @@ The plan's section on release 1.1, the saturation status made as a
 functional ECO on the released top, was reviewed the same way from the
 requirements, the plan and the released specification. These findings
 were worked through it, and the plan was changed as each fix says.
+The ECO stage and the files that these rows name are in commit
+``ccbe57e``. The main line has since taken release 1.1's function into its
+sources.
 
 .. list-table::
    :header-rows: 1
@@ -399,3 +402,87 @@ The review also found sound an enable clear before or at the commit, a
 core or APB reset in mid-update, a W1C in the cycle that sets the bit, the
 address 0x030, ``ID`` bits 7:4 and ``IRQ_ENABLE`` bit 2. The timing of the
 extra load on the saturation comparison was left to the ECO's routed timing.
+
+Release 1.2
+-----------
+
+The plan's section on release 1.2, power recovery as a new implementation
+of both levels from the RTL, was reviewed the same way before its first
+step. R5-1 comes from the release 1.1 sign-off run. Rows marked open are
+covered only once release 1.2's measures are implemented.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 26 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P-1
+     - The bench required exactly 20 gate reports, so with 192 segment gates
+       its scan-shift run would end with 212 of 20 at both lane counts, and
+       a locked bench cannot be mended.
+     - serious
+     - Before the lock, the bench counts the gates instead of fixing their
+       number. Every gate checker and every ``clock_gate`` wrapper
+       announces itself, and each window requires one report from every
+       checker and a checker inside every wrapper. The checker is bound to
+       every clock-gate cell of the kit.
+     - ``make bench-selftest`` (in CI): the run fails with the checker
+       unbound, with one checker silent and with a wrapper that holds none,
+       and passes with a resized gate. ``make bench-gate-cells`` holds the
+       binds to the kit's Liberty. The bench passes every run at both lane
+       counts (``tb/README.rst``, Gate count). Open: the scan-shift run on
+       the locked bench with release 1.2's new gates.
+   * - P-2
+     - A segment gate whose enable is decoded from the segment and the valid
+       alone never opens for the clear, which comes one cycle before the
+       first valid term, so the segments keep the previous iteration's sums.
+     - serious
+     - Each segment gate's enable includes the clear.
+     - Open: the bench's back-to-back ``workload`` run and the bank's own
+       test reading every segment as zero after a clear, once the segment
+       gates exist.
+   * - P-3
+     - The bank floorplan sized its core from the cell area at 62%, so
+       20 um² more cells added a row, the spine fell below 45 um and the
+       die left its goal.
+     - serious
+     - The bank's die is taken as released (129.276 × 114.750 um), and the
+       floorplan stops if the utilization leaves 62% ± 1.5 points.
+     - The floorplan check and sign-off's goals on the base layouts
+       (``runs/base_1_2.rst``): 61.9%, the released die, and a bank layout
+       that repeats the released one. Open: the same on the 1.2 layouts.
+   * - P-4
+     - A threshold swap that keeps 5 ps of setup in the bank's own view
+       gives about −4 ps flat, because the bank's worst path reads about
+       10 ps worse in the flat run.
+     - serious
+     - Each level's swap keeps a setup floor no smaller than its measured
+       gap to the flat run, and flat timing is run before a swap is kept.
+     - Open: flat timing on the 1.2 layouts. The base's own and flat
+       figures are in ``runs/base_1_2.rst``.
+   * - P-5
+     - With idle power at about 8.6 mW, the 15% idle ratio fails once the
+       sustained power falls below about 57.5 mW, and the plan's only idle
+       measure was the threshold swap.
+     - minor
+     - The idle ratio is checked before each measure is kept, and the
+       ungated branch is the first idle measure.
+     - Open: the idle ratio on the 1.2 layouts. Release 1.1's and the
+       base's idle and sustained power, split by unit and by phase, are in
+       ``runs/power_split.rst``.
+   * - R5-1
+     - The top's proof of its routed netlist ended undecided after 532 s
+       in a release run and again alone, while other runs decided in
+       20 s. No stage of the top's synthesis defines the bank box, so the
+       checker left every hint out and searched unguided.
+     - serious
+     - The proof's driver defines the box in every stage that it gives the
+       checker, and refuses a pass reached without the stages.
+     - ``make equiv-top`` in CI and in ``make signoff``, and three runs in
+       a row beside the base's sign-off run (``runs/equiv_top_hints.rst``);
+       ``make equiv-top-selftest`` finds a netlist with one gate changed
+       not equivalent.

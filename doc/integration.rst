@@ -6,6 +6,10 @@ once for each transmit channel. It contains six copies of the hardened bank
 partition ``cal_bank``. You instantiate ``imd3cal`` with no parameters, and
 every view of it is built by ``make handoff`` from this repository.
 
+Take the views of a release from the release's own commit: release 1.1 from
+``ccbe57e`` and release 1.0.1 from ``ae2e703`` (the README, Releases). The
+main line holds release 1.2 in progress, whose views are not released.
+
 Views
 -----
 
@@ -398,12 +402,13 @@ signed off at commit ``ccbe57e`` (the README, Release 1.1).
 Views of release 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
-``make`` builds the views of both releases. The ECO starts from the routed
-top of release 1.0.1, which ``make handoff`` builds, and ``make
-eco-handoff`` then builds the ECO top and writes its abstract, its timing
-views and its constraints (``make eco-views``), one corner a session, in
-the same way as the released views. The bank's views are the files of
-release 1.0.1.
+At commit ``ccbe57e``, ``make`` builds the views of both releases. The ECO
+starts from the routed top of release 1.0.1, which ``make handoff`` builds,
+and ``make eco-handoff`` then builds the ECO top and writes its abstract,
+its timing views and its constraints (``make eco-views``), one corner a
+session, in the same way as the released views. The bank's views are the
+files of release 1.0.1. The targets and paths below are those of that
+commit.
 
 .. list-table::
    :header-rows: 1

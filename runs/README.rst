@@ -362,6 +362,51 @@ last column gives the paths, the cause and the fix.
      - 0
      - 113,077 die
      - ``signoff_imd3cal_eco.rst``
+   * - both
+     - release 1.1 layouts (``ccbe57e``), power by unit and phase: sustained 71.29 mW, idle 8.62 mW at SS (12.09%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power_split.rst``
+   * - top
+     - proof of the routed netlist with the box defined in its stages: decided in 9 to 12 s in four runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``equiv_top_hints.rst``
+   * - bank
+     - release 1.2 base, bank whole sign-off, PASS (``f47ac1a``); layout the released one
+     - +19.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 14,834 die
+     - ``base_1_2.rst``
+   * - top
+     - release 1.2 base, top whole sign-off, PASS (``f47ac1a``)
+     - +10.7
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 113,077 die
+     - ``base_1_2.rst``
+   * - both
+     - release 1.2 base, power by unit and phase: sustained 70.90 mW, idle 8.30 mW at SS (11.71%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power_split.rst``
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 level, written by ``signoff run --record``.

@@ -861,6 +861,212 @@ Twelve of the 64 ``xb_data`` bits of each bank have no load in the bank,
 because the lanes round to 12 bits. The crossbar's registers and the spine's
 repeaters still drive them. Their power was not measured apart.
 
+Folded base
+-----------
+
+The base that release 1.2 starts from holds release 1.1's function in its
+sources and was implemented again from them at commit ``f47ac1a`` (the
+bank's ``final.def`` 7096256ed14a, the released bank again, and the top's
+``final.def`` 83538c5f5617; ``runs/base_1_2.rst``). It was measured with
+the same scripts, bench and variables into a folder of its own, and its
+self checks passed in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Idle (mW)
+     - Sustained (mW)
+     - Idle over sustained
+   * - SS 0.63 V 100 C
+     - 8.301
+     - 70.902
+     - 11.707%
+   * - TT
+     - 7.796
+     - 86.258
+     - 9.038%
+
+The bank draws the same power to the last digit, as its layout is the
+released one. The top's units differ because the top was placed, clocked
+and routed again. Its sustained power at SS is 0.38 mW lower and its idle
+power 0.32 mW lower than release 1.1's, mostly in the ungated branch's tree
+(1.529 against 1.689 mW, with 126 tree cells against 154), the lag search
+and the top's hold cells (1,037 against 1,120). The correlation branch's
+tree draws 0.22 mW more. The three largest consumers stay the same: the
+lanes (17.631 mW), the bank trees (5.489 mW) and the lag search
+(5.247 mW). Release 1.2's targets remain set against release 1.1's
+figures above, not the base's.
+
+Power in mW by unit, SS, SRAMs apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Idle SS, 1.1
+     - Idle SS, base
+     - Sustained SS, 1.1
+     - Sustained SS, base
+     - Change
+   * - Capture path
+     - 2.146
+     - 2.114
+     - 3.007
+     - 2.978
+     - -0.029
+   * - Spine buses
+     - 0.083
+     - 0.080
+     - 2.880
+     - 2.859
+     - -0.021
+   * - Crossbar
+     - 0.015
+     - 0.016
+     - 1.568
+     - 1.629
+     - +0.061
+   * - Lag search
+     - 0.157
+     - 0.123
+     - 5.487
+     - 5.247
+     - -0.240
+   * - Update and coefficient port
+     - 0.344
+     - 0.328
+     - 4.082
+     - 4.035
+     - -0.046
+   * - Registers and APB bridge
+     - 1.600
+     - 1.595
+     - 1.606
+     - 1.593
+     - -0.013
+   * - Controller
+     - 0.242
+     - 0.246
+     - 0.264
+     - 0.267
+     - +0.002
+   * - Memory-tap ring
+     - 0.016
+     - 0.016
+     - 0.850
+     - 0.851
+     - +0.001
+   * - Write path
+     - 0.012
+     - 0.012
+     - 4.229
+     - 4.228
+     - -0.000
+   * - Read path
+     - 0.026
+     - 0.026
+     - 2.502
+     - 2.499
+     - -0.003
+   * - Lanes
+     - 1.130
+     - 1.130
+     - 17.631
+     - 17.631
+     - +0.000
+   * - Accumulators
+     - 0.384
+     - 0.384
+     - 5.137
+     - 5.137
+     - +0.000
+   * - Readout
+     - 0.070
+     - 0.070
+     - 2.387
+     - 2.388
+     - +0.001
+   * - Configuration and control
+     - 0.023
+     - 0.023
+     - 2.224
+     - 2.224
+     - +0.000
+   * - Hold cells, top
+     - 0.219
+     - 0.154
+     - 0.248
+     - 0.187
+     - -0.061
+   * - Hold cells, banks
+     - 0.024
+     - 0.024
+     - 3.149
+     - 3.149
+     - +0.000
+   * - Clock root and trunk
+     - 0.287
+     - 0.281
+     - 0.287
+     - 0.281
+     - -0.005
+   * - Clock, ungated branch
+     - 1.689
+     - 1.529
+     - 1.689
+     - 1.529
+     - -0.160
+   * - Clock, bank gates to pins
+     - 0.004
+     - 0.004
+     - 0.259
+     - 0.260
+     - +0.001
+   * - Clock, lag search branch
+     - 0.006
+     - 0.005
+     - 1.270
+     - 1.189
+     - -0.081
+   * - Clock, correlation branch
+     - 0.006
+     - 0.008
+     - 1.802
+     - 2.019
+     - +0.217
+   * - Clock, APB branch
+     - 0.024
+     - 0.018
+     - 0.024
+     - 0.018
+     - -0.006
+   * - Clock, bank tree
+     - 0.030
+     - 0.030
+     - 5.489
+     - 5.489
+     - +0.000
+   * - Clock, lane branch
+     - 0.079
+     - 0.079
+     - 2.987
+     - 2.987
+     - +0.000
+   * - Clock, write branch
+     - 0.003
+     - 0.003
+     - 0.227
+     - 0.227
+     - +0.000
+   * - Standard cells
+     - 8.621
+     - 8.301
+     - 71.286
+     - 70.902
+     - -0.384
+
+
 Self test
 ---------
 

@@ -1,10 +1,14 @@
 name,figure,value
 cal_bank,bench_busy_end_ns,13814.1
 cal_bank,bench_busy_start_ns,6357.47
+cal_bank,bench_capture_start_ns,6357.47
+cal_bank,bench_correlation_start_ns,8440.28
 cal_bank,bench_idle_end_ns,3785.81
 cal_bank,bench_idle_start_ns,734.813
 cal_bank,bench_iteration_cycles,3666
 cal_bank,bench_lanes_per_bank,2
+cal_bank,bench_update_end_ns,8830.81
+cal_bank,bench_update_start_ns,8787.42
 cal_bank,cell_area_um2,6434.39
 cal_bank,core_area_um2,14312
 cal_bank,die_area_um2,14834.4
@@ -19,24 +23,28 @@ cal_bank,timed_endpoints,27160
 cal_bank,wire_length_um,233227
 imd3cal,bench_busy_end_ns,13814.1
 imd3cal,bench_busy_start_ns,6357.47
+imd3cal,bench_capture_start_ns,6357.47
+imd3cal,bench_correlation_start_ns,8440.28
 imd3cal,bench_idle_end_ns,3785.81
 imd3cal,bench_idle_start_ns,734.813
 imd3cal,bench_iteration_cycles,3666
 imd3cal,bench_lanes_per_bank,2
-imd3cal,cell_area_um2,7593.51
+imd3cal,bench_update_end_ns,8830.81
+imd3cal,bench_update_start_ns,8787.42
+imd3cal,cell_area_um2,7554.51
 imd3cal,core_area_um2,113077
 imd3cal,die_area_um2,113077
 imd3cal,excepted_endpoints,376
 imd3cal,exceptions,22
-imd3cal,hold_slack_ns,0.002166
+imd3cal,hold_slack_ns,0.004718
 imd3cal,iteration_cycles_beyond_correlation,3154
 imd3cal,max_delays_ns,5.678
 imd3cal,period_ns,0.678
-imd3cal,power_mw,114.01
-imd3cal,setup_slack_ns,0.017025
-imd3cal,synth_cells,39412
-imd3cal,timed_endpoints,32918
-imd3cal,wire_length_um,610353
+imd3cal,power_mw,113.729
+imd3cal,setup_slack_ns,0.01065
+imd3cal,synth_cells,40554
+imd3cal,timed_endpoints,33066
+imd3cal,wire_length_um,618862
 imd3cal_eco,bench_busy_end_ns,13814.1
 imd3cal_eco,bench_busy_start_ns,6357.47
 imd3cal_eco,bench_idle_end_ns,3785.81
