@@ -8,7 +8,7 @@ module apb_bridge_tb;
 
 `include "top_harness.svh"
 
-  localparam logic [31:0] ID_VALUE = {16'h1D3C, 4'h0, 4'(LANES), 8'h06};
+  localparam logic [31:0] ID_VALUE = {16'h1D3C, 4'h0, 4'(LANES), 4'h1, 4'h6};
 
   logic [31:0] rdata;
   logic        err;
@@ -52,8 +52,9 @@ module apb_bridge_tb;
     apb_expect(12'h094, 32'h1200_0078);
 
     $display("apb_bridge_tb: errors and read-only registers");
-    apb_read(12'h030, rdata, 1'b1);
+    apb_read(12'h034, rdata, 1'b1);
     check(rdata === 32'd0, "unmapped read returned data");
+    apb_expect(12'h030, 32'd0);
     apb_write(12'h0C4, 32'hFFFF_FFFF, 4'hF, 1'b1);
     apb_write(12'h3FC, 32'hFFFF_FFFF, 4'hF, 1'b1);
     apb_write(12'h008, 32'hFFFF_FFFF);

@@ -16,6 +16,7 @@ module top_smoke_tb;
   logic [31:0] coefs [COEFS];
   logic [31:0] expected [4][COEFS];
   logic [31:0] lag_values [4];
+  logic [31:0] saturated [1];
   string       folder;
 
   // Stream source: junk words, or capture word vector_index
@@ -153,6 +154,7 @@ module top_smoke_tb;
     $readmemh({folder, "/expect2.hex"}, expected[2]);
     $readmemh({folder, "/expect3.hex"}, expected[3]);
     $readmemh({folder, "/lag.hex"}, lag_values);
+    $readmemh({folder, "/saturated.hex"}, saturated);
     if (tx_words[CAPTURE_WORDS-1] === 'x || expected[3][COEFS-1] === 'x) begin
       $fatal(1, "top_smoke_tb: vectors in %s are incomplete", folder);
     end
@@ -257,9 +259,12 @@ module top_smoke_tb;
     $display("top_smoke_tb: counts, results and interrupt");
     apb_expect(12'h024, 32'd4);
     apb_expect(12'h028, 32'd1);
-    apb_expect(12'h00C, 32'h0000_0003);
+    apb_expect(12'h030, saturated[0]);
+    apb_expect(12'h00C, saturated[0] != 0 ? 32'h0000_0007 : 32'h0000_0003);
     check(irq === 1'b1, "irq low with both status bits set and enabled");
-    apb_write(12'h00C, 32'h0000_0003);
+    apb_write(12'h00C, 32'h0000_0007);
+    apb_write(12'h030, 32'h0001_FFFF);
+    apb_expect(12'h030, 32'd0);
     repeat (4) @(posedge pclk);
     check(irq === 1'b0, "irq still high four pclk cycles after the status was cleared");
     for (int k = 1; k < 3; k++) begin

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Vectors for the top smoke run, from the reference model.
 
-Writes one capture, the settings that the testbench programs and the
-coefficient sets that three iterations on that capture must send.
+Writes one capture, the settings that the testbench programs, the
+coefficient sets that three iterations on that capture must send and the
+saturation mask that four commits gather.
 """
 
 import argparse
@@ -53,6 +54,9 @@ def main():
     second = m.run_iteration(tx_words, obs_words, regs, view="partition", lanes=args.lanes)
     regs.coefs = tuple(second.coef_words)
     third = m.run_iteration(tx_words, obs_words, regs, view="partition", lanes=args.lanes)
+    regs.coefs = tuple(third.coef_words)
+    fourth = m.run_iteration(tx_words, obs_words, regs, view="partition", lanes=args.lanes)
+    saturated = first.clip_mask | second.clip_mask | third.clip_mask | fourth.clip_mask
 
     write_hex(out / "tx.hex", tx_words, 16)
     write_hex(out / "obs.hex", obs_words, 16)
@@ -62,8 +66,10 @@ def main():
     write_hex(out / "expect2.hex", second.coef_words, 8)
     write_hex(out / "expect3.hex", third.coef_words, 8)
     write_hex(out / "lag.hex", [first.lag_result, first.lag_used, second.lag_result, second.lag_used], 8)
+    write_hex(out / "saturated.hex", [saturated], 8)
     print(f"lanes {args.lanes}: lag found {first.best_lag} (magnitude {first.magnitude}), used {first.lag_used}")
     print(f"lanes {args.lanes}: first set starts {first.coef_words[:3]}")
+    print(f"lanes {args.lanes}: clip masks of the four commits give SATURATED 0x{saturated:05x}")
 
 
 if __name__ == "__main__":
