@@ -110,6 +110,13 @@ The top's flow closed with +10.4 ps of setup at SS and +6.1 ps of hold at
 FF. The tree repair added 305 cells, the repair on global routes 981 and
 the routed repair 1,098. The router left no marker.
 
+A clean-clone CI run at commit ``8386664`` passed 17 of 17 steps in
+1,614 s, with the flow through routing at both levels, and built the same
+two layouts (``final.def`` 7096256ed14a and 83538c5f5617). The run before
+it, at ``3476015``, had failed the top control unit test, which still
+expected release 1.0's ``ID`` and a refused 0x030. That test now holds the
+top to release 1.1's register map.
+
 Not checked
 -----------
 
