@@ -48,17 +48,13 @@ module cal_bank
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      wr_en_q <= 1'b0;
       rd_valid_q <= 1'b0;
       rd_clear_q <= 1'b0;
-      xb_valid_q <= '0;
       tap_valid_q <= 1'b0;
       cfg_valid_q <= 1'b0;
     end else begin
-      wr_en_q <= wr_en;
       rd_valid_q <= rd_valid;
       rd_clear_q <= rd_clear;
-      xb_valid_q <= xb_valid;
       tap_valid_q <= tap_in[27];
       cfg_valid_q <= cfg_valid;
     end
@@ -81,18 +77,55 @@ module cal_bank
 
   always_ff @(posedge clk) begin
     bank_id_q <= bank_id;
-    wr_addr_q <= wr_addr;
-    wr_ref_q <= wr_ref;
-    wr_obs_q <= wr_obs;
     rd_ref_addr_q <= rd_ref_addr;
     rd_obs_addr_q <= rd_obs_addr;
     rd_rot_q <= rd_rot;
     rd_half_q <= rd_half;
-    xb_data_q <= xb_data;
     tap_data_q <= tap_in[26:0];
     acc_sel_q <= acc_sel;
     cfg_addr_q <= cfg_addr;
     cfg_data_q <= cfg_data;
+  end
+
+  // gate the register groups that hold for most of an iteration
+  logic test_enable;
+  logic write_pin_en;
+  logic write_pin_clk;
+  logic read_gate_en;
+  logic read_clk;
+  logic config_gate_en;
+  logic config_clk;
+  logic readout_gate_en;
+  logic readout_clk;
+  logic lanes_ending;
+  logic lanes_ending_q;
+
+  assign test_enable = scan_en | test_mode;
+
+  // The write pin registers load at the edge that takes a write from the
+  // pins, and clear wr_en_q at the edge after it. No earlier flop knows of
+  // the write, so the gate's enable comes from the pin itself and from
+  // wr_en_q, and is timed within the input budget.
+  assign write_pin_en = ~rst_q | wr_en | wr_en_q;
+
+  clock_gate u_write_pin_gate (
+    .clk         (clk),
+    .enable      (write_pin_en),
+    .test_enable (test_enable),
+    .gclk        (write_pin_clk)
+  );
+
+  always_ff @(posedge write_pin_clk) begin
+    if (!rst_q)
+      wr_en_q <= 1'b0;
+    else
+      wr_en_q <= wr_en;
+  end
+
+  always_ff @(posedge write_pin_clk) begin
+    wr_addr_q <= wr_addr;
+    wr_ref_q <= wr_ref;
+    wr_obs_q <= wr_obs;
   end
 
   // hold the configuration
@@ -101,7 +134,7 @@ module cal_bank
   logic [15:0] gain_q;
 
   bank_config u_config (
-    .clk        (clk),
+    .clk        (config_clk),
     .rst_n      (rst_q),
     .cfg_valid  (cfg_valid_q),
     .cfg_addr   (cfg_addr_q),
@@ -135,16 +168,54 @@ module cal_bank
     assign half_pipe = '0;
   end
 
-  // gate the clocks
-  logic test_enable;
+  // The read path and the crossbar pin registers work from the edge after a
+  // read at the pins until the read and clear pipelines have drained: the
+  // enable flop samples the rd_valid pin, so the gate passes the edge after
+  // the pin register takes a read, and then every pipeline stage holding
+  // one. An abort only stops the reads, and the pipelines drain the same way.
+  always_ff @(posedge clk) begin
+    read_gate_en <= ~rst_q | rd_valid | rd_valid_q | (|read_pipe);
+  end
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_gate_en),
+    .test_enable (test_enable),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (!rst_q)
+      xb_valid_q <= '0;
+    else
+      xb_valid_q <= xb_valid;
+  end
+
+  always_ff @(posedge read_clk) begin
+    xb_data_q <= xb_data;
+  end
+
+  // The configuration registers load from cfg_valid_q, one edge after the
+  // pin, so the enable flop samples the cfg_valid pin.
+  always_ff @(posedge clk) begin
+    config_gate_en <= ~rst_q | cfg_valid;
+  end
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_gate_en),
+    .test_enable (test_enable),
+    .gclk        (config_clk)
+  );
+
+  // gate the lane and SRAM clocks
   logic lane_gate_en;
   logic write_gate_en;
   logic lane_clk;
   logic mem_clk;
   logic read_next;
   logic [LANES-1:0] lane_busy;
-
-  assign test_enable = scan_en | test_mode;
+  logic [LANES-1:0] lane_busy_next;
 
   // Open the lane gate one edge before the lane input register loads, and
   // keep it open until every lane has drained.
@@ -187,7 +258,7 @@ module cal_bank
   logic [63:0] ref_data;
 
   bank_read u_read (
-    .clk         (clk),
+    .clk         (read_clk),
     .rst_n       (rst_q),
     .bank_id     (bank_id_q),
     .rd_valid    (rd_valid_q),
@@ -321,6 +392,7 @@ module cal_bank
       .align_valid (align_valid[h]),
       .acc         (lane_acc[h*17*72 +: 17*72]),
       .busy        (lane_busy[h]),
+      .busy_next   (lane_busy_next[h]),
       .clear_done  (lane_clear_done[h])
     );
   end
@@ -345,8 +417,27 @@ module cal_bank
       acc_ready <= 1'b1;
   end
 
+  // The readout takes index 0 at the two edges after the lanes' busy falls,
+  // and then follows acc_sel. Its pick register takes acc_sel_q one edge
+  // after the pin register and acc_out takes the sum one edge later, so the
+  // enable flop samples both the acc_sel pin and acc_sel_q. acc_sel_q and
+  // acc_ready stay on the bank clock, as they load from the pins.
+  assign lanes_ending = (|lane_busy) & ~(|lane_busy_next);
+
+  always_ff @(posedge clk) begin
+    lanes_ending_q <= lanes_ending;
+    readout_gate_en <= ~rst_q | lanes_ending | lanes_ending_q | (|acc_sel) | (|acc_sel_q);
+  end
+
+  clock_gate u_readout_gate (
+    .clk         (clk),
+    .enable      (readout_gate_en),
+    .test_enable (test_enable),
+    .gclk        (readout_clk)
+  );
+
   bank_readout u_readout (
-    .clk      (clk),
+    .clk      (readout_clk),
     .rst_n    (rst_q),
     .acc_sel  (acc_sel_q),
     .ready    (acc_ready),

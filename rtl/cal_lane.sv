@@ -29,6 +29,7 @@ module cal_lane #(
   output logic                align_valid,
   output logic [17*72-1:0]    acc,
   output logic                busy,
+  output logic                busy_next,
   output logic                clear_done
 );
 
@@ -93,6 +94,11 @@ module cal_lane #(
   end
 
   assign busy = |valid_pipe | |clear_pipe | term_en1 | clear1 | term_en2 | clear2;
+
+  // Busy as the next edge leaves it: low while the lane's last accumulator
+  // write is under way, so that the bank can open the readout for the two
+  // edges after busy falls.
+  assign busy_next = |valid_pipe[ALIGN:0] | in_valid | |clear_pipe | in_clear | term_en1 | clear1;
   assign clear_done = clear2;
 
   // register the lane inputs

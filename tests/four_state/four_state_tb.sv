@@ -112,6 +112,10 @@ module four_state_tb;
   `LOOK(dut.u_bank``b``.u_lane_gate.test_enable) \
   `LOOK(dut.u_bank``b``.u_write_gate.enable) \
   `LOOK(dut.u_bank``b``.u_write_gate.test_enable) \
+  `LOOK(dut.u_bank``b``.u_write_pin_gate.enable) \
+  `LOOK(dut.u_bank``b``.u_read_gate.enable) \
+  `LOOK(dut.u_bank``b``.u_config_gate.enable) \
+  `LOOK(dut.u_bank``b``.u_readout_gate.enable) \
   `LOOK(dut.u_gate_control.g_bank[b].u_gate.enable) \
   `LOOK(dut.u_gate_control.g_bank[b].u_gate.test_enable)
 
