@@ -9,6 +9,7 @@ module bank_gate_control
   input  logic             gates_open,
   input  logic             bank_request,
   input  logic             lag_request,
+  input  logic             corr_request,
   input  logic             corr_busy,
   output logic [BANKS-1:0] bank_clk,
   output logic             lag_clk,
@@ -16,7 +17,11 @@ module bank_gate_control
 );
 
   // Keep the banks clocked after the last request until their write, read
-  // and readout pipelines have drained to their idle values.
+  // and readout pipelines have drained to their idle values. The
+  // correlation branch (crossbar and update) is clocked from the read start
+  // to the end of the update, and in the core reset, and at no other time:
+  // nothing on it loads during the capture, an APB write or the
+  // coefficient burst.
   localparam int WAKE_HOLD = 24;
 
   logic [4:0]       hold_count;
@@ -47,7 +52,7 @@ module bank_gate_control
     end else begin
       wake <= bank_request || hold_count != 5'd0;
       lag_wake <= lag_request;
-      corr_wake <= bank_request || hold_count != 5'd0 || corr_busy;
+      corr_wake <= corr_request || corr_busy;
     end
   end
 

@@ -45,6 +45,7 @@ module cal_controller
 
   output logic        bank_request,
   output logic        lag_request,
+  output logic        corr_request,
   output logic        config_window,
 
   output logic        busy,
@@ -300,6 +301,7 @@ module cal_controller
   // Clock requests
   assign bank_request = capture_start || iteration_active;
   assign lag_request = capture_start || capturing || tree_pending;
+  assign corr_request = read_start || state == READ || state == DRAIN_WAIT || state == UPDATE;
   assign config_window = state == LAG;
 
   // Status

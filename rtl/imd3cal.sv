@@ -88,6 +88,7 @@ module imd3cal
   logic             sent;
   logic             bank_request;
   logic             lag_request;
+  logic             corr_request;
   logic             config_window;
   logic             busy;
   logic             apply_pending;
@@ -168,6 +169,7 @@ module imd3cal
     .gates_open   (gates_open),
     .bank_request (bank_request),
     .lag_request  (lag_request),
+    .corr_request (corr_request),
     .corr_busy    (update_busy),
     .bank_clk     (bank_clk),
     .lag_clk      (lag_clk),
@@ -281,6 +283,7 @@ module imd3cal
     .sent             (sent),
     .bank_request     (bank_request),
     .lag_request      (lag_request),
+    .corr_request     (corr_request),
     .config_window    (config_window),
     .busy             (busy),
     .apply_pending    (apply_pending),
