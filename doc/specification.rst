@@ -40,6 +40,27 @@ Its function is now part of the sources themselves, and both levels are
 implemented again from them for release 1.2, which keeps release 1.1's
 function and register map exactly and lowers the sustained power.
 
+Release 1.2 holds standard-cell power, SRAMs apart, to the limits below at
+SS 0.63 V 100 C. They are measured as the idle ratio is (Clock gating and
+idle power), and release 1.1's figures were measured in the same way on its
+own layouts. The power check fails when a limit is missed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - Release 1.1
+     - Release 1.2 limit
+   * - Sustained standard-cell power
+     - 71.286 mW
+     - at most 64.16 mW (90% of release 1.1's)
+   * - Idle standard-cell power
+     - 8.621 mW
+     - at most 8.621 mW
+   * - Idle over sustained
+     - 12.094%
+     - at most 15%
+
 Levels and sizing
 -----------------
 

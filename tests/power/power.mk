@@ -5,6 +5,8 @@ include tests/latency/cells.mk
 
 POWER_BUILD := $(BUILD)/checks/power
 POWER_LIMIT_PCT := 15
+POWER_MAX_BUSY_MW := 64.16
+POWER_MAX_IDLE_MW := 8.621
 POWER_JUDGED := SS
 POWER_SESSIONS := idle-SS busy-SS idle-TT busy-TT
 POWER_PERIOD := 0.678
@@ -72,6 +74,7 @@ $(POWER_BUILD)/%.json: $(POWER_BUILD)/activity.vcd tests/power/power.tcl $(POWER
 
 # $(call power_summary,SESSIONS), each session as WINDOW-CORNER or FOLDER/WINDOW-CORNER
 power_summary = python3 tests/power/power_summary.py --limit-pct $(POWER_LIMIT_PCT) --judged $(POWER_JUDGED) \
+    --max-busy-mw $(POWER_MAX_BUSY_MW) --max-idle-mw $(POWER_MAX_IDLE_MW) \
     $(foreach session,$(1),--session $(call power_corner,$(notdir $(session))):$(call power_window,$(notdir $(session))):$(POWER_BUILD)/$(session).json:$(POWER_BUILD)/$(session).log)
 
 power: $(POWER_SESSIONS:%=$(POWER_BUILD)/%.json)
@@ -79,18 +82,30 @@ power: $(POWER_SESSIONS:%=$(POWER_BUILD)/%.json)
 	@grep -h "^parasitics: \(estimated\|extracted\)" $(CHECKS_LAYOUTS)/*.log 2>/dev/null || true
 	$(call power_summary,$(POWER_SESSIONS)) --windows $(POWER_BUILD)/windows.log
 
-# Report the sustained window's activity as the idle window; the ratio is
-# then near 100% and the summary must fail on it
+# Report the sustained window's activity as the idle window: the ratio is
+# then near 100% and the idle figure far above its limit, and the summary
+# must fail on both. Then give the TT sustained report as SS's: TT draws
+# more than the SS limit, and the summary must fail on the sustained limit.
 power-selftest: PNR_THREADS = $(CHECKS_THREADS)
-power-selftest: $(POWER_BUILD)/busy-SS.json
+power-selftest: $(POWER_BUILD)/busy-SS.json $(POWER_BUILD)/idle-SS.json $(POWER_BUILD)/busy-TT.json
 	@echo "$@: the sustained window's activity reported as idle"
 	@mkdir -p $(POWER_BUILD)/selftest
 	$(call power_session,idle,SS,$(call power_window_ps,busy_start_ns),$(call power_window_ps,busy_end_ns),selftest/idle-SS)
 	@if $(call power_summary,selftest/idle-SS busy-SS) > $(POWER_BUILD)/selftest/summary.txt; then \
 	    cat $(POWER_BUILD)/selftest/summary.txt; echo "$@: FAIL (the wrong window passed)"; exit 1; \
-	elif grep -q "FAIL, idle power is" $(POWER_BUILD)/selftest/summary.txt; then \
-	    grep "FAIL, idle power is" $(POWER_BUILD)/selftest/summary.txt; echo "$@: PASS (the wrong window failed on its ratio)"; \
+	elif grep -q "FAIL, idle power is" $(POWER_BUILD)/selftest/summary.txt \
+	    && grep -q "FAIL, idle power is .* mW at SS, above the limit" $(POWER_BUILD)/selftest/summary.txt; then \
+	    grep "FAIL, idle power is" $(POWER_BUILD)/selftest/summary.txt; echo "$@: the wrong window failed on its ratio and the idle limit"; \
 	else cat $(POWER_BUILD)/selftest/summary.txt; echo "$@: FAIL (the run failed for another reason)"; exit 1; fi
+	@echo "$@: the TT sustained report given as SS's"
+	@if python3 tests/power/power_summary.py --limit-pct $(POWER_LIMIT_PCT) --judged SS \
+	    --max-busy-mw $(POWER_MAX_BUSY_MW) --max-idle-mw $(POWER_MAX_IDLE_MW) \
+	    --session SS:idle:$(POWER_BUILD)/idle-SS.json:$(POWER_BUILD)/idle-SS.log \
+	    --session SS:busy:$(POWER_BUILD)/busy-TT.json:$(POWER_BUILD)/busy-TT.log > $(POWER_BUILD)/selftest/sustained.txt; then \
+	    cat $(POWER_BUILD)/selftest/sustained.txt; echo "$@: FAIL (a sustained figure above the limit passed)"; exit 1; \
+	elif grep -q "FAIL, sustained power is .* above the limit" $(POWER_BUILD)/selftest/sustained.txt; then \
+	    grep "FAIL, sustained power is" $(POWER_BUILD)/selftest/sustained.txt; echo "$@: PASS (each bad input failed on its limit)"; \
+	else cat $(POWER_BUILD)/selftest/sustained.txt; echo "$@: FAIL (the run failed for another reason)"; exit 1; fi
 
 # Power by cell group on the same dump: hold cells, clock tree, registers,
 # SRAMs and the rest, at both levels. Set POWER_GROUPS_BEFORE to another

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Idle-to-full ratio of standard-cell power."""
+"""Standard-cell power while idle and sustained, and their ratio, against the limits."""
 
 import argparse
 import json
@@ -53,7 +53,9 @@ def main():
     parser.add_argument("--windows", help="bench log with the window figures, to print them")
     parser.add_argument("--session", action="append", required=True, metavar="CORNER:WINDOW:REPORT:LOG")
     parser.add_argument("--limit-pct", type=float, required=True)
-    parser.add_argument("--judged", required=True, help="corner whose ratio is held to the limit")
+    parser.add_argument("--judged", required=True, help="corner whose figures are held to the limits")
+    parser.add_argument("--max-busy-mw", type=float, required=True, help="sustained power limit at the judged corner")
+    parser.add_argument("--max-idle-mw", type=float, required=True, help="idle power limit at the judged corner")
     parser.add_argument("--least-annotated", type=float, default=0.95)
     args = parser.parse_args()
 
@@ -98,6 +100,18 @@ def main():
             print(f"power summary: FAIL, idle power is {ratio:.2f}% of sustained power at {corner}, "
                   f"above the limit of {args.limit_pct:g}%")
             failed = True
+
+    # Hold the judged corner's sustained and idle figures to their limits
+    for window, limit in (("busy", args.max_busy_mw), ("idle", args.max_idle_mw)):
+        if (args.judged, window) not in power:
+            continue
+        figure = power[(args.judged, window)] * 1e3
+        name = "sustained" if window == "busy" else "idle"
+        if figure > limit:
+            print(f"power summary: FAIL, {name} power is {figure:.3f} mW at {args.judged}, above the limit of {limit:g} mW")
+            failed = True
+        else:
+            print(f"power summary: {name} power {figure:.3f} mW at {args.judged}, limit {limit:g} mW")
     if args.judged not in corners:
         print(f"power summary: no session at the judged corner {args.judged}")
         failed = True
