@@ -38,6 +38,33 @@ module bank_tb;
 
   cal_bank dut (.*);
 
+  // SRAM accesses and gate windows at every edge
+  bank_monitor u_monitor (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .bank_id     (bank_id),
+    .wr_en       (wr_en),
+    .wr_addr     (wr_addr),
+    .wr_ref      (wr_ref),
+    .wr_obs      (wr_obs),
+    .rd_valid    (rd_valid),
+    .rd_ref_addr (rd_ref_addr),
+    .rd_obs_addr (rd_obs_addr),
+    .rd_rot      (rd_rot),
+    .cfg_valid   (cfg_valid),
+    .acc_sel     (acc_sel),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .lanes_busy  (|dut.lane_busy),
+    .ram_clk     ({dut.u_obs1.clk, dut.u_obs0.clk, dut.u_ref1.clk, dut.u_ref0.clk}),
+    .ram_ce      ({dut.u_obs1.ce, dut.u_obs0.ce, dut.u_ref1.ce, dut.u_ref0.ce}),
+    .ram_we      ({dut.u_obs1.we, dut.u_obs0.we, dut.u_ref1.we, dut.u_ref0.we}),
+    .ram_addr    ({dut.u_obs1.addr, dut.u_obs0.addr, dut.u_ref1.addr, dut.u_ref0.addr}),
+    .ram_wdata   ({dut.u_obs1.wdata, dut.u_obs0.wdata, dut.u_ref1.wdata, dut.u_ref0.wdata}),
+    .gate_clk    ({dut.u_readout_gate.gclk, dut.u_write_pin_gate.gclk, dut.u_read_gate.gclk,
+                   dut.u_config_gate.gclk, dut.u_write_gate.gclk, dut.u_lane_gate.gclk})
+  );
+
   // vectors from bank_vectors.py
   logic [63:0] ref_words [512];
   logic [63:0] obs_words [512];
@@ -64,10 +91,18 @@ module bank_tb;
   always @(posedge clk)
     edge_count <= edge_count + 1;
 
-  task automatic fail(input string what);
+  // Count failures by check, and show the first of each check even after
+  // the first 20, so that every failing check is named in the log.
+  int failures [string];
+
+  task automatic fail(input string what, input string check = "data");
     errors++;
-    if (errors <= 20)
-      $display("bank_tb: MISMATCH at edge %0d: %s", edge_count, what);
+    if (failures.exists(check))
+      failures[check]++;
+    else
+      failures[check] = 1;
+    if (errors <= 20 || failures[check] == 1)
+      $display("bank_tb: MISMATCH at edge %0d (%s): %s", edge_count, check, what);
   endtask
 
   // drive xb_data, follow tap_out and check obs_data between edges
@@ -130,68 +165,8 @@ module bank_tb;
       fail($sformatf("outputs not zero %s: %h %b %h %h %h", when, obs_data, obs_valid, tap_out, acc_out, scan_out));
   endtask
 
-  task automatic correlate(input int pass);
-    $display("bank_tb: correlation %0d, %0d read cycles", pass, cycles);
-    @(negedge clk);
-    rd_clear = 1'b1;
-    @(negedge clk);
-    rd_clear = 1'b0;
-    taps_seen = 0;
-    start_edge = edge_count + 1;
-    read_stop = cycles;
-    for (int c = 0; c < cycles; c++) begin
-      rd_valid = 1'b1;
-      rd_ref_addr = reads[c][8:0];
-      rd_obs_addr = reads[c][19:10];
-      rd_half = reads[c][20];
-      @(negedge clk);
-    end
-    rd_valid = 1'b0;
-    rd_ref_addr = '0;
-    rd_obs_addr = '0;
-    rd_half = 1'b0;
-
-    // drain the read path and the lanes
-    repeat (40) @(negedge clk);
-    if (taps_seen != cycles)
-      fail($sformatf("%0d tap_out samples, expected %0d", taps_seen, cycles));
-
-    // check that both inner gates have closed
-    if (dut.lane_gate_en !== 1'b0 || dut.write_gate_en !== 1'b0)
-      fail($sformatf("gates still open after the drain: lane %b, write %b", dut.lane_gate_en, dut.write_gate_en));
-
-    // read out one index a cycle, each two edges after its pin register
-    for (int k = 0; k < 21; k++) begin
-      acc_sel = (k < 19) ? 5'(k) : 5'd0;
-      @(negedge clk);
-      if (k >= 2 && k < 19) begin
-        if (acc_out !== acc_expected[k-2])
-          fail($sformatf("R%0d: %h, expected %h", k - 2, acc_out, acc_expected[k-2]));
-      end else if (k >= 19 && acc_out !== '0) begin
-        fail($sformatf("acc_sel %0d gives %h", k - 2, acc_out));
-      end
-    end
-    $display("bank_tb: correlation %0d read out, %0d mismatches so far", pass, errors);
-  endtask
-
-  task automatic load_config();
-    for (int k = 0; k < 8; k++) begin
-      cfg_valid = 1'b1;
-      cfg_addr = 3'(k);
-      cfg_data = cfg_words[k];
-      @(negedge clk);
-    end
-    cfg_valid = 1'b0;
-    repeat (4) @(negedge clk);
-  endtask
-
-  // Stop a correlation with a short bank reset. The specification needs
-  // both inner gates open for two edges with the reset at the bank's
-  // registers, which a pin low for 3 cycles gives, and 4 keeps one to spare.
-  localparam int SHORT_RESET = 4;
-
-  task automatic reset_in_correlation(input int count);
-    $display("bank_tb: %0d-cycle reset after %0d read cycles", SHORT_RESET, count);
+  // clear, then issue the first count read cycles of the schedule
+  task automatic issue_reads(input int count);
     @(negedge clk);
     rd_clear = 1'b1;
     @(negedge clk);
@@ -210,6 +185,99 @@ module bank_tb;
     rd_ref_addr = '0;
     rd_obs_addr = '0;
     rd_half = 1'b0;
+  endtask
+
+  // After the drain every gate stays shut, the outputs stay idle and
+  // acc_out holds what the readout took at the end of the lanes' work.
+  task automatic check_drained(input string when, input int edges);
+    int pulses_before [6];
+    logic [71:0] held;
+    pulses_before = u_monitor.gate_pulses;
+    held = acc_out;
+    repeat (edges) begin
+      @(negedge clk);
+      if (obs_data !== '0 || obs_valid !== '0 || tap_out !== '0 || scan_out !== '0)
+        fail($sformatf("outputs not idle %s: %h %b %h %h", when, obs_data, obs_valid, tap_out, scan_out), "drain");
+      if (acc_out !== held)
+        fail($sformatf("acc_out moves %s: %h, held %h", when, acc_out, held), "drain");
+    end
+    for (int g = 0; g < 6; g++) begin
+      if (u_monitor.gate_pulses[g] != pulses_before[g])
+        fail($sformatf("%s gate passed %0d edges %s", u_monitor.GATE_NAMES[g],
+                       u_monitor.gate_pulses[g] - pulses_before[g], when), "drain");
+    end
+  endtask
+
+  // Step acc_sel from 0 to last_index and back to 0 as the update does, one
+  // index a cycle. acc_sel has rested at 0 since the drain, so acc_out holds
+  // R0 from the start, and each sum follows two edges after its index.
+  task automatic read_out(input int pass, input int last_index);
+    for (int k = 0; k <= last_index + 2; k++) begin
+      int index;
+      acc_sel = (k <= last_index) ? 5'(k) : 5'd0;
+      @(negedge clk);
+      index = (k < 2) ? 0 : k - 2;
+      if (index < 17) begin
+        if (acc_out !== acc_expected[index])
+          fail($sformatf("R%0d: %h, expected %h%s", index, acc_out, acc_expected[index],
+                         (k < 2) ? ", with acc_sel at rest" : ""), "readout");
+      end else if (acc_out !== '0) begin
+        fail($sformatf("acc_sel %0d gives %h", index, acc_out), "readout");
+      end
+    end
+    $display("bank_tb: correlation %0d read out to index %0d, %0d mismatches so far", pass, last_index, errors);
+  endtask
+
+  task automatic correlate(input int pass, input int last_index);
+    $display("bank_tb: correlation %0d, %0d read cycles", pass, cycles);
+    issue_reads(cycles);
+
+    // drain the read path and the lanes
+    repeat (40) @(negedge clk);
+    if (taps_seen != cycles)
+      fail($sformatf("%0d tap_out samples, expected %0d", taps_seen, cycles));
+
+    // check that both inner gates have closed
+    if (dut.lane_gate_en !== 1'b0 || dut.write_gate_en !== 1'b0)
+      fail($sformatf("gates still open after the drain: lane %b, write %b", dut.lane_gate_en, dut.write_gate_en));
+    check_drained("after the drain", 8);
+
+    read_out(pass, last_index);
+  endtask
+
+  // Stop a correlation part-way as the read sequencer does at an abort: the
+  // reads stop, with no reset and no clear, and the pipelines drain alone.
+  task automatic stop_correlation(input int count);
+    $display("bank_tb: correlation stopped after %0d of %0d read cycles", count, cycles);
+    issue_reads(count);
+    repeat (40) @(negedge clk);
+    if (taps_seen != count)
+      fail($sformatf("%0d tap_out samples, expected %0d", taps_seen, count));
+    check_drained("after a stopped correlation", 16);
+  endtask
+
+  // The words may come in any order, so a reload sends the gain first.
+  task automatic load_config(input bit gain_first);
+    for (int k = 0; k < 8; k++) begin
+      int address;
+      address = gain_first ? (k + 7) % 8 : k;
+      cfg_valid = 1'b1;
+      cfg_addr = 3'(address);
+      cfg_data = cfg_words[address];
+      @(negedge clk);
+    end
+    cfg_valid = 1'b0;
+    repeat (4) @(negedge clk);
+  endtask
+
+  // Stop a correlation with a short bank reset. The specification needs
+  // both inner gates open for two edges with the reset at the bank's
+  // registers, which a pin low for 3 cycles gives, and 4 keeps one to spare.
+  localparam int SHORT_RESET = 4;
+
+  task automatic reset_in_correlation(input int count);
+    $display("bank_tb: %0d-cycle reset after %0d read cycles", SHORT_RESET, count);
+    issue_reads(count);
 
     // drop the reads still in flight, which the reset loses
     checking = 1'b0;
@@ -225,7 +293,7 @@ module bank_tb;
       check_idle_outputs("after a reset in a correlation");
       @(negedge clk);
     end
-    load_config();
+    load_config(1'b1);
   endtask
 
   initial begin
@@ -300,15 +368,25 @@ module bank_tb;
       fail("gates open after the writes");
 
     // thresholds and gain
-    load_config();
+    load_config(1'b0);
 
-    correlate(1);
-    correlate(2);
+    // The update steps acc_sel to 16 only. The last run goes on to 18, where
+    // indices beyond the accumulators read as 0.
+    correlate(1, 16);
+    correlate(2, 16);
+
+    // a correlation stopped part-way, then a whole one
+    stop_correlation(cycles * 2 / 5);
+    correlate(3, 16);
 
     // a correlation cut short by a bank reset, then a whole one
     reset_in_correlation(cycles / 3);
-    correlate(3);
+    correlate(4, 18);
 
+    // name every check that failed
+    u_monitor.report();
+    foreach (failures[check])
+      $display("bank_tb: check %s failed %0d times", check, failures[check]);
     if (errors == 0)
       $display("BENCH PASS");
     else

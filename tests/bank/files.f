@@ -9,4 +9,5 @@
 ../../rtl/lane_accumulators.sv
 ../../rtl/cal_lane.sv
 ../../rtl/cal_bank.sv
+bank_monitor.sv
 bank_tb.sv
