@@ -38,9 +38,15 @@ UNITS = (
     ("clock_lag", "clock, lag search branch", "top"),
     ("clock_corr", "clock, correlation branch", "top"),
     ("clock_apb", "clock, APB branch", "top"),
+    ("clock_storage", "clock, register storage branch", "top"),
+    ("clock_stage", "clock, writer stage branch", "top"),
     ("clock_bank", "clock, bank tree", "bank"),
     ("clock_lane", "clock, lane branch", "bank"),
     ("clock_write", "clock, write branch", "bank"),
+    ("clock_write_pin", "clock, write pin branch", "bank"),
+    ("clock_read", "clock, read branch", "bank"),
+    ("clock_config", "clock, configuration branch", "bank"),
+    ("clock_readout", "clock, readout branch", "bank"),
 )
 UNIT_LABELS = {key: label for key, label, _ in UNITS}
 
@@ -62,8 +68,8 @@ BANK_PATHS = (
     (r"(wr_en_q|wr_addr_q|wr_ref_q|wr_obs_q)[\[$]", "write_path"),
     (r"u_readout\.|(acc_sel_q|acc_ready)[\[$]", "readout"),
     (r"(tap_out|tap_data_q|tap_valid_q)[\[$]", "tap_ring"),
-    (r"u_config\.|u_lane_gate\.|u_write_gate\.|(cfg_valid_q|cfg_addr_q|cfg_data_q|bank_id_q|rst_q|lane_gate_en"
-     r"|write_gate_en)[\[$]", "bank_control"),
+    (r"u_config\.|u_(lane|write|write_pin|read|config|readout)_gate\.|(cfg_valid_q|cfg_addr_q|cfg_data_q|bank_id_q|rst_q"
+     r"|lane_gate_en|write_gate_en|read_gate_en|config_gate_en|readout_gate_en|lanes_ending_q)[\[$]", "bank_control"),
 )
 TOP_PATHS = tuple((re.compile(pattern), unit) for pattern, unit in TOP_PATHS)
 BANK_PATHS = tuple((re.compile(pattern), unit) for pattern, unit in BANK_PATHS)
@@ -76,8 +82,14 @@ GATE_BRANCHES = (
     (TOP, re.compile(r"u_gate_control\.g_bank\[\d\]\."), {"top": "clock_bank_top", "bank": "clock_bank"}),
     (TOP, re.compile(r"u_gate_control\.u_lag_gate\."), {"top": "clock_lag"}),
     (TOP, re.compile(r"u_gate_control\.u_corr_gate\."), {"top": "clock_corr"}),
+    (TOP, re.compile(r"u_registers\.u_storage_gate\."), {"top": "clock_storage"}),
+    (TOP, re.compile(r"u_writer\.u_stage_gate\."), {"top": "clock_stage"}),
     ("bank", re.compile(r"u_lane_gate\."), {"bank": "clock_lane"}),
     ("bank", re.compile(r"u_write_gate\."), {"bank": "clock_write"}),
+    ("bank", re.compile(r"u_write_pin_gate\."), {"bank": "clock_write_pin"}),
+    ("bank", re.compile(r"u_read_gate\."), {"bank": "clock_read"}),
+    ("bank", re.compile(r"u_config_gate\."), {"bank": "clock_config"}),
+    ("bank", re.compile(r"u_readout_gate\."), {"bank": "clock_readout"}),
 )
 CLOCK_PORTS = {"clk": ("clock_root", "clock_ungated"), "pclk": ("clock_apb", "clock_apb")}
 
