@@ -5,6 +5,7 @@ module cal_registers
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   input  logic         req,
   input  logic [9:0]   req_addr,
@@ -268,8 +269,24 @@ module cal_registers
     end
   end
 
+  // The settings and the coefficient set load only at an executed write and
+  // at a commit, so they sit behind a gate of their own, which the core
+  // reset opens too. Its enable comes from the access registers and the
+  // controller's state, and is timed.
+  logic storage_enable;
+  logic storage_clk;
+
+  assign storage_enable = ~rst_n | write_ok | commit;
+
+  clock_gate u_storage_gate (
+    .clk         (clk),
+    .enable      (storage_enable),
+    .test_enable (test_enable),
+    .gclk        (storage_clk)
+  );
+
   // Lag and step settings
-  always_ff @(posedge clk) begin
+  always_ff @(posedge storage_clk) begin
     if (!rst_n) begin
       lag <= '0;
       lag_floor <= 15'h0800;
@@ -293,7 +310,7 @@ module cal_registers
 
   // Segment thresholds
   for (genvar k = 0; k < 7; k++) begin : g_thresh
-    always_ff @(posedge clk) begin
+    always_ff @(posedge storage_clk) begin
       if (!rst_n) begin
         thresholds[k*24 +: 24] <= 24'((k + 1) << 20);
       end else if (write_ok && sel_thresh[k]) begin
@@ -304,7 +321,7 @@ module cal_registers
 
   // Coefficients, written whole at a commit
   for (genvar k = 0; k < COEFS; k++) begin : g_coef
-    always_ff @(posedge clk) begin
+    always_ff @(posedge storage_clk) begin
       if (!rst_n) begin
         coefs[k*32 +: 32] <= (k == 0) ? 32'h0000_4000 : 32'd0;
       end else if (commit) begin

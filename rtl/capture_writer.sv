@@ -5,6 +5,7 @@ module capture_writer
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
 
   input  logic             tx_valid,
   input  logic [63:0]      tx_data,
@@ -140,7 +141,22 @@ module capture_writer
     end
   end
 
-  // Take the first writer stage on the ungated clock
+  // The writer stages' data and the write bus load only while words move
+  // down the pipeline, so they sit behind a gate that a write or a valid
+  // stage opens, and the core reset too. Its enable is timed.
+  logic stage_enable;
+  logic stage_clk;
+
+  assign stage_enable = ~rst_n | write | s1_valid | s2_valid | s3_valid | (|wr_en);
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_enable),
+    .test_enable (test_enable),
+    .gclk        (stage_clk)
+  );
+
+  // Take the first writer stage's flags on the ungated clock
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
@@ -153,7 +169,7 @@ module capture_writer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (write) begin
       s1_bank <= write_bank;
       s1_word <= write_word;
@@ -184,7 +200,7 @@ module capture_writer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (s1_valid) begin
       s2_bank <= s1_bank;
       s2_word <= s1_word;
@@ -193,7 +209,7 @@ module capture_writer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (s2_valid) begin
       s3_bank <= s2_bank;
       s3_word <= s2_word;
@@ -203,7 +219,7 @@ module capture_writer
   end
 
   // Drive the write bus to the banks
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
       wr_en <= '0;
       wr_addr <= '0;

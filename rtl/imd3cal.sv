@@ -202,6 +202,7 @@ module imd3cal
   cal_registers u_registers (
     .clk              (clk),
     .rst_n            (run_rst_n),
+    .test_enable      (scan_en),
     .req              (req),
     .req_addr         (req_addr),
     .req_write        (req_write),
@@ -293,26 +294,27 @@ module imd3cal
 
   // Capture
   capture_writer u_writer (
-    .clk       (clk),
-    .rst_n     (run_rst_n),
-    .tx_valid  (tx_valid),
-    .tx_data   (tx_data),
-    .obs_valid (obs_valid),
-    .obs_data  (obs_data),
-    .arm       (arm),
-    .start     (capture_start),
-    .abandon   (capture_abandon),
-    .finish    (capture_finish),
-    .capturing (capturing),
-    .wr_en     (wr_en),
-    .wr_addr   (wr_addr),
-    .wr_ref    (wr_ref),
-    .wr_obs    (wr_obs),
-    .lag_clear (lag_clear),
-    .lag_valid (lag_word_valid),
-    .lag_last  (lag_last),
-    .lag_tx    (lag_tx),
-    .lag_obs   (lag_obs)
+    .clk         (clk),
+    .rst_n       (run_rst_n),
+    .test_enable (scan_en),
+    .tx_valid    (tx_valid),
+    .tx_data     (tx_data),
+    .obs_valid   (obs_valid),
+    .obs_data    (obs_data),
+    .arm         (arm),
+    .start       (capture_start),
+    .abandon     (capture_abandon),
+    .finish      (capture_finish),
+    .capturing   (capturing),
+    .wr_en       (wr_en),
+    .wr_addr     (wr_addr),
+    .wr_ref      (wr_ref),
+    .wr_obs      (wr_obs),
+    .lag_clear   (lag_clear),
+    .lag_valid   (lag_word_valid),
+    .lag_last    (lag_last),
+    .lag_tx      (lag_tx),
+    .lag_obs     (lag_obs)
   );
 
   lag_search u_lag_search (

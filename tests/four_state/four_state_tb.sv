@@ -129,6 +129,8 @@ module four_state_tb;
       `LOOK(dut.u_gate_control.u_lag_gate.test_enable)
       `LOOK(dut.u_gate_control.u_corr_gate.enable)
       `LOOK(dut.u_gate_control.u_corr_gate.test_enable)
+      `LOOK(dut.u_registers.u_storage_gate.enable)
+      `LOOK(dut.u_writer.u_stage_gate.enable)
       `LOOK_BANK(0)
       `LOOK_BANK(1)
       `LOOK_BANK(2)
