@@ -54,6 +54,14 @@ foreach crossing [lrange $crossings 0 9] { puts "no via: $crossing" }
 if {[llength $crossings]} { error "floorplan: [llength $crossings] strap crossings over SRAM supply pins have no via" }
 stage_note "every strap crossing over an SRAM supply pin has its via"
 
+# The write pin gate takes its enable from the wr_en pin within the input
+# budget, and the tree puts the gate near its root, where its clock comes
+# early. The LVT cell's shorter enable setup keeps that path in the budget.
+set pin_gate [$block findInst u_write_pin_gate.u_icg]
+if {$pin_gate eq "NULL"} { error "floorplan: no write pin gate" }
+$pin_gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+stage_note "write pin gate: [[$pin_gate getMaster] getName]"
+
 # Hold the clock gates through the repairs
 set gates {}
 foreach inst [$block getInsts] {
