@@ -245,6 +245,22 @@ module bank_tb;
     read_out(pass, last_index);
   endtask
 
+  // A correlation in scan capture mode, where test_mode forces every gate
+  // open. The configuration bus keeps changing with cfg_valid low, so a
+  // register that loads without its valid is seen here, where its gate no
+  // longer hides it.
+  task automatic correlate_test_mode(input int pass);
+    $display("bank_tb: correlation %0d with test_mode high", pass);
+    test_mode = 1'b1;
+    issue_reads(cycles);
+    repeat (40) @(negedge clk);
+    if (taps_seen != cycles)
+      fail($sformatf("%0d tap_out samples, expected %0d", taps_seen, cycles));
+    read_out(pass, 16);
+    test_mode = 1'b0;
+    repeat (4) @(negedge clk);
+  endtask
+
   // Stop a correlation part-way as the read sequencer does at an abort: the
   // reads stop, with no reset and no clear, and the pipelines drain alone.
   task automatic stop_correlation(input int count);
@@ -382,6 +398,9 @@ module bank_tb;
     // a correlation cut short by a bank reset, then a whole one
     reset_in_correlation(cycles / 3);
     correlate(4, 18);
+
+    // every gate forced open by test_mode
+    correlate_test_mode(5);
 
     // name every check that failed
     u_monitor.report();

@@ -21,7 +21,9 @@ def lane_select(lane):
              f"      .OWN_PREDECESSOR (LANES == 1),\n      .MUTANT (h == {lane})")]
 
 
-# Each edit is (file, line, text on that line, replacement of that text). A
+# Each edit is (file, line, text on that line, replacement of that text),
+# and may end with the text of a unique line above it, where the text alone
+# is not unique. A
 # change inside one bank instance is tied to it through bank_id, which the top
 # ties to a constant.
 MUTANTS = {
@@ -42,7 +44,7 @@ MUTANTS = {
     # bank: the lane gate's test pin held at 0, in bank 0
     "bank7_lane_test_pin": [
         ("cal_bank.sv", 164, ".test_enable (test_enable)",
-         ".test_enable (bank_id == 3'd0 ? 1'b0 : test_enable)"),
+         ".test_enable (bank_id == 3'd0 ? 1'b0 : test_enable)", "clock_gate u_lane_gate ("),
     ],
     # bank: lane 1's valid pipe loses its reset
     "bank94_lane_reset": LANE_PARAMETER + lane_select(1) + [
@@ -59,7 +61,7 @@ MUTANTS = {
     # top: the lane gate's test pin held at 0, in bank 2
     "top21_lane_test_pin": [
         ("cal_bank.sv", 164, ".test_enable (test_enable)",
-         ".test_enable (bank_id == 3'd2 ? 1'b0 : test_enable)"),
+         ".test_enable (bank_id == 3'd2 ? 1'b0 : test_enable)", "clock_gate u_lane_gate ("),
     ],
     # top: bit 2 of cube_lo_i stuck at 0 in lane 0
     "top28_cube_bit2": LANE_PARAMETER + lane_select(0) + [
@@ -111,11 +113,23 @@ def apply(name, out):
         shutil.rmtree(rtl)
     shutil.copytree(ROOT / "rtl", rtl)
     files = {}
-    for file, line, old, new in MUTANTS[name]:
+    for file, line, old, new, *anchor in MUTANTS[name]:
         lines = files.setdefault(file, (rtl / file).read_text().split("\n"))
+        # The line is that of the RTL the mutant was found in. Where the RTL
+        # has moved since, the edit goes to the one line that holds the text,
+        # or to the first that holds it below the anchor.
+        if lines[line - 1].count(old) != 1:
+            holding = [number for number, text in enumerate(lines, 1) if old in text]
+            if anchor:
+                above = [number for number, text in enumerate(lines, 1) if anchor[0] in text]
+                if len(above) != 1:
+                    raise SystemExit(f"{name}: {file} holds the anchor '{anchor[0]}' on {len(above)} lines")
+                holding = [number for number in holding if number > above[0]][:1]
+            if len(holding) != 1 or lines[holding[0] - 1].count(old) != 1:
+                raise SystemExit(f"{name}: {file} holds '{old}' on {len(holding)} lines, not once on line {line}")
+            print(f"{name}: {file}:{line} moved to line {holding[0]}")
+            line = holding[0]
         text = lines[line - 1]
-        if text.count(old) != 1:
-            raise SystemExit(f"{name}: {file}:{line} does not hold '{old}' once: '{text.strip()}'")
         lines[line - 1] = text.replace(old, new)
         print(f"{name}: {file}:{line}\n  - {text.strip()}\n  + {lines[line - 1].strip()}")
     for file, lines in files.items():

@@ -34,7 +34,7 @@ BENCH = {
 BANK = {
     "bank2_obs_bit0": "obs cycle",
     "bank5_gain_valid": "R0:",
-    "bank94_lane_reset": "outputs not zero after a reset in a correlation",
+    "bank94_lane_reset": "readout gate open 1000 edges or more after the lanes drained",
     "bank95_threshold_valid": "tap_out",
     "bank110_gain_always": "R0:",
 }
