@@ -468,14 +468,53 @@ the bank's pin register takes a value that the top launched at edge E − 1:
   edge E + 3 (read-address register at E + 1, SRAM at E + 2);
 - the ``xb_data`` pin register takes the crossbar's output at E + 6, and the
   lane input register holds the sample pair at E + 7;
-- the ``acc_out`` register holds the sum for ``acc_sel`` from edge E + 2;
+- the ``acc_out`` register holds the sum for ``acc_sel`` from edge E + 2
+  while the update steps it, and index 0 from the second edge after the
+  lanes have drained; after index 16 it holds that sum until the next
+  readout (1.2);
 - a configuration word takes effect at edge E + 1, and the top sends all eight
   at least four cycles before the first ``rd_valid``.
 
-Inside a bank the lanes sit behind one clock gate, opened while the read
-pipeline carries a valid flag or a clear, and the write path behind another,
-opened while writes arrive. Both are forced open while the bank's reset is
-asserted and in scan mode.
+Inside a bank, register groups that hold for most of an iteration sit
+behind gates of their own under the bank's root. Every gate is forced open
+while the bank's reset is asserted and in scan mode (``scan_en`` or
+``test_mode``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Open
+   * - ``u_lane_gate``
+     - the lanes
+     - while the read pipeline carries a valid flag or a clear, until the
+       lanes have drained
+   * - ``u_write_gate``
+     - the four SRAMs
+     - at each write and each read
+   * - ``u_write_pin_gate`` (1.2)
+     - the ``wr_`` pin registers
+     - at the edge that takes a write from the pins and the edge after it;
+       its enable is ``wr_en`` or the pin register's ``wr_en``, timed from
+       the pin within the input budget
+   * - ``u_read_gate`` (1.2)
+     - the read addressing, the observation output and the ``xb_`` pin
+       registers
+     - from the edge after a read at the pins until the read pipeline has
+       drained, after an abort too
+   * - ``u_config_gate`` (1.2)
+     - the configuration registers
+     - at the edge after a ``cfg_valid`` at the pins
+   * - ``u_readout_gate`` (1.2)
+     - the readout
+     - for the two edges after the lanes' busy falls, and while ``acc_sel``
+       or its pin register is not 0
+
+The pin registers of the read, tap and configuration buses, ``acc_sel``'s
+pin register, the reset register, the read and clear pipelines and every
+gate's enable flop stay on the bank's root, because they load in every cycle
+or on one-cycle events that no earlier flop in the bank knows of.
 
 Clocks, resets and modes
 ------------------------
@@ -538,10 +577,17 @@ costs, so a bank's clock runs for two cycles before its first write. A gate
 closes only after the bank's pipelines have drained to their idle values,
 and every root gate is open while the core reset or its stretch is under way.
 
-At the top, the stream input registers and the first writer stage sit on the
-ungated branch with valid enables, so word 0 is never lost. The lag search
-is gated off outside a capture but stays clocked until its decision is
-registered. Idle means no iteration under way, with only the root of the tree,
+At the top, the stream input registers and the first writer stage's flags
+sit on the ungated branch with valid enables, so word 0 is never lost. The
+lag search is gated off outside a capture but stays clocked until its
+decision is registered. The correlation branch (crossbar and update) is
+clocked from the read start to the end of the update and in the core reset,
+and at no other time (1.2); nothing on it loads during the capture, at an
+APB write or in the coefficient burst. Two groups on the ungated branch
+have gates of their own (1.2): the register file's settings and coefficient
+set, opened at an executed write, a commit and the core reset, and the
+capture writer's stage data and write bus, opened while a word moves down
+the writer's pipeline and in the core reset. Both are open in scan shift. Idle means no iteration under way, with only the root of the tree,
 the controller and the APB bridge clocked. Standard-cell power while idle is
 at most 15% of that during sustained iterations, measured on the final netlist
 from the testbench's two windows at SS 0.63 V 100 C and recorded at TT too.
