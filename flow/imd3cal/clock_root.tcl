@@ -44,9 +44,9 @@ proc driving_flop {iterm} {
 }
 
 # Build the root at the centre: trunk buffers from the clk pin, the root
-# buffer, a head buffer for each root gate and its enable flop, and one for
-# the free branch. Return a dict of branch to head buffer, the free branch
-# under the name clk_free.
+# buffer, a head buffer for each root gate and its enable flop, one for each
+# unit gate whose enable is timed, and one for the free branch. Return a
+# dict of branch to head buffer, the free branch under the name clk_free.
 proc build_clock_root {block centre_x centre_y trunk_count root_master head_master} {
     set port_net [[$block findBTerm clk] getNet]
     set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
@@ -73,8 +73,14 @@ proc build_clock_root {block centre_x centre_y trunk_count root_master head_mast
         set clock [$inst findITerm CLK]
         if {[$clock getNet] ne $root_net} continue
         set flop [driving_flop [$inst findITerm ENA]]
-        if {$flop eq ""} { error "build_clock_root: no enable flop in front of [$inst getName]" }
-        set pins [list $clock [$flop findITerm CLK]]
+        if {$flop ne ""} {
+            set pins [list $clock [$flop findITerm CLK]]
+        } elseif {![string match u_gate_control.* [$inst getName]]} {
+            # A unit's own gate with a timed enable gets a head alone
+            set pins [list $clock]
+        } else {
+            error "build_clock_root: no enable flop in front of [$inst getName]"
+        }
         set box [$inst getBBox]
         set head [buffer_loads $block $head_master clk_head_$index [um [$box xMin]] [um [$box yMin]] $root_net $pins]
         dict set heads [$inst getName] $head
