@@ -53,7 +53,7 @@ signoff: handoff
 	signoff run signoff/cal_bank.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_cal_bank.log 2>&1 || rc=1; \
 	cat $(BUILD)/signoff_cal_bank.log; \
 	signoff run signoff/imd3cal.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_imd3cal.log 2>&1 & top=$$!; \
-	$(MAKE) --no-print-directory flat-timing latency power vt-share scan-bank scan-top floorplan-check ci-equiv mutants > $(BUILD)/own_checks.log 2>&1 || rc=1; \
+	$(MAKE) --no-print-directory flat-timing latency power power-selftest vt-share scan-bank scan-top floorplan-check ci-equiv mutants > $(BUILD)/own_checks.log 2>&1 || rc=1; \
 	wait $$top || rc=1; \
 	cat $(BUILD)/own_checks.log $(BUILD)/signoff_imd3cal.log; \
 	exit $$rc

@@ -84,24 +84,23 @@ power: $(POWER_SESSIONS:%=$(POWER_BUILD)/%.json)
 
 # Report the sustained window's activity as the idle window: the ratio is
 # then near 100% and the idle figure far above its limit, and the summary
-# must fail on both. Then give the TT sustained report as SS's: TT draws
-# more than the SS limit, and the summary must fail on the sustained limit.
+# must fail on both. Then report the correlation phase alone as the
+# sustained window: it draws several times the sustained limit, and the
+# summary must fail on that limit.
 power-selftest: PNR_THREADS = $(CHECKS_THREADS)
-power-selftest: $(POWER_BUILD)/busy-SS.json $(POWER_BUILD)/idle-SS.json $(POWER_BUILD)/busy-TT.json
+power-selftest: $(POWER_BUILD)/busy-SS.json $(POWER_BUILD)/idle-SS.json
 	@echo "$@: the sustained window's activity reported as idle"
 	@mkdir -p $(POWER_BUILD)/selftest
 	$(call power_session,idle,SS,$(call power_window_ps,busy_start_ns),$(call power_window_ps,busy_end_ns),selftest/idle-SS)
 	@if $(call power_summary,selftest/idle-SS busy-SS) > $(POWER_BUILD)/selftest/summary.txt; then \
 	    cat $(POWER_BUILD)/selftest/summary.txt; echo "$@: FAIL (the wrong window passed)"; exit 1; \
-	elif grep -q "FAIL, idle power is" $(POWER_BUILD)/selftest/summary.txt \
+	elif grep -q "FAIL, idle power is .*% of sustained power" $(POWER_BUILD)/selftest/summary.txt \
 	    && grep -q "FAIL, idle power is .* mW at SS, above the limit" $(POWER_BUILD)/selftest/summary.txt; then \
 	    grep "FAIL, idle power is" $(POWER_BUILD)/selftest/summary.txt; echo "$@: the wrong window failed on its ratio and the idle limit"; \
 	else cat $(POWER_BUILD)/selftest/summary.txt; echo "$@: FAIL (the run failed for another reason)"; exit 1; fi
-	@echo "$@: the TT sustained report given as SS's"
-	@if python3 tests/power/power_summary.py --limit-pct $(POWER_LIMIT_PCT) --judged SS \
-	    --max-busy-mw $(POWER_MAX_BUSY_MW) --max-idle-mw $(POWER_MAX_IDLE_MW) \
-	    --session SS:idle:$(POWER_BUILD)/idle-SS.json:$(POWER_BUILD)/idle-SS.log \
-	    --session SS:busy:$(POWER_BUILD)/busy-TT.json:$(POWER_BUILD)/busy-TT.log > $(POWER_BUILD)/selftest/sustained.txt; then \
+	@echo "$@: the correlation phase reported as the sustained window"
+	$(call power_session,busy,SS,$(call power_window_ps,correlation_start_ns),$(call power_window_ps,update_start_ns),selftest/busy-SS)
+	@if $(call power_summary,idle-SS selftest/busy-SS) > $(POWER_BUILD)/selftest/sustained.txt; then \
 	    cat $(POWER_BUILD)/selftest/sustained.txt; echo "$@: FAIL (a sustained figure above the limit passed)"; exit 1; \
 	elif grep -q "FAIL, sustained power is .* above the limit" $(POWER_BUILD)/selftest/sustained.txt; then \
 	    grep "FAIL, sustained power is" $(POWER_BUILD)/selftest/sustained.txt; echo "$@: PASS (each bad input failed on its limit)"; \
