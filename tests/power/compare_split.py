@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-ROW = re.compile(r"^(?P<unit>\S.*?)\s{2,}(?P<cells>\d+)?\s*(?P<idle>-?[\d.]+)\s+(?P<idle_leak>-?[\d.]+)\s+"
+ROW = re.compile(r"^(?P<unit>\S.*?)\s{2,}(?:(?P<cells>\d+)\s+)?(?P<idle>-?[\d.]+)\s+(?P<idle_leak>-?[\d.]+)\s+"
                  r"(?P<busy>-?[\d.]+)\s+(?P<busy_leak>-?[\d.]+)(\s+(?P<share>[\d.]+)%)?$")
 TOTAL = "standard cells"
 
