@@ -54,6 +54,10 @@ MUTANTS = {
     "bank95_threshold_valid": [
         ("bank_config.sv", 19, "cfg_valid && cfg_addr == 3'(k)", "1'b1 && cfg_addr == 3'(k)"),
     ],
+    # bank: the read gate's enable held at 1 (release 1.2)
+    "bank101_read_gate_open": [
+        ("cal_bank.sv", 177, "~rst_q | rd_valid | rd_valid_q | (|read_pipe)", "1'b1"),
+    ],
     # bank: the gain loads on every cycle
     "bank110_gain_always": [
         ("bank_config.sv", 29, "cfg_valid && cfg_addr == 3'd7", "1'b1"),

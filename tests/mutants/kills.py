@@ -37,6 +37,7 @@ BANK = {
     "bank94_lane_reset": "readout gate open 1000 edges or more after the lanes drained",
     "bank95_threshold_valid": "tap_out",
     "bank110_gain_always": "R0:",
+    "bank101_read_gate_open": "read gate open",
 }
 
 
