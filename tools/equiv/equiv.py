@@ -109,13 +109,34 @@ def tie_block_scan_inputs(text, pin, width):
     return "".join(pieces), count
 
 
-def break_one_gate(text):
-    """Change the first two-input NAND into an AND with the same pins."""
-    match = re.search(r"^(\s*)NAND2x1_ASAP7_75t_(R|L|SL)(\s+)(\S+)", text, re.M)
-    if not match:
-        raise SetupError("no NAND2x1 gate to change")
+def break_one_gate(text, near=None):
+    """Change one two-input NAND into an AND with the same pins: the first of
+    the netlist, or with near, the first that drives the D pin of a register
+    whose name holds near.
+
+    A proof from reset finds a change only where some input sequence makes it
+    show at a port within its budget, which the first NAND of a large top
+    need not give."""
+    if near is None:
+        match = re.search(r"^(\s*)NAND2x1_ASAP7_75t_(R|L|SL)(\s+)(\S+)", text, re.M)
+        if not match:
+            raise SetupError("no NAND2x1 gate to change")
+    else:
+        data_nets = set()
+        for register in re.finditer(r"^\s*(?:SDF|DFF)\w+\s+(\S+)\s*\((.*?)\);", text, re.M | re.S):
+            data = re.search(r"\.D\(\s*([^)\s]+)\s*\)", register.group(2))
+            if data and near in register.group(1):
+                data_nets.add(data.group(1))
+        match = None
+        for candidate in re.finditer(r"^(\s*)NAND2x1_ASAP7_75t_(R|L|SL)(\s+)(\S+)(\s*\((.*?)\);)", text, re.M | re.S):
+            output = re.search(r"\.Y\(\s*([^)\s]+)\s*\)", candidate.group(6))
+            if output and output.group(1) in data_nets:
+                match = candidate
+                break
+        if not match:
+            raise SetupError(f"no NAND2x1 gate in front of a register of {near} to change")
     changed = f"{match.group(1)}AND2x2_ASAP7_75t_{match.group(2)}{match.group(3)}{match.group(4)}"
-    return text[:match.start()] + changed + text[match.end():], match.group(4)
+    return text[:match.start()] + changed + text[match.end(4):], match.group(4)
 
 
 def base_register_names(text):
@@ -190,6 +211,7 @@ def main():
     parser.add_argument("--tie-width", type=int, default=8, help="width of that pin")
     parser.add_argument("--stages", help="synthesis stages for the checker's hints")
     parser.add_argument("--break-one-gate", action="store_true", help="change one gate (self test)")
+    parser.add_argument("--break-near", help="change a gate in front of a register whose name holds this")
     parser.add_argument("--synth", default="gatesyn")
     parser.add_argument("--pnr", default="laypnr")
     parser.add_argument("--checker", default="eqcheck --config")
@@ -250,7 +272,7 @@ def check(args, name, folder):
 
     # Change one gate for the self test
     if args.break_one_gate:
-        text, instance = break_one_gate(text)
+        text, instance = break_one_gate(text, args.break_near)
         say(name, f"instance {instance} changed from NAND2x1 to AND2x2")
 
     # Take the scan outputs off a copy of the netlist
