@@ -64,7 +64,7 @@ equiv-selftest:
 equiv-top-selftest:
 	@mkdir -p $(BUILD)/equiv
 	@$(call equiv_flow,selftest_top,$(EQUIV_TOP_FLOW)) || exit 1; \
-	$(EQUIV_TOP) --name selftest_top --odb $(EQUIV_TOP_PLACED) --scan --break-one-gate; rc=$$?; \
+	$(EQUIV_TOP) --name selftest_top --odb $(EQUIV_TOP_PLACED) --scan --break-one-gate --break-near u_coef_port.pick_data; rc=$$?; \
 	if [ $$rc = 1 ] && grep -qx "verdict NOT-EQUIVALENT" $(BUILD)/equiv/selftest_top/result.txt; \
 	then echo "$@: PASS (the changed netlist was found not equivalent)"; \
 	else echo "$@: FAIL (exit $$rc, where 1 for not equivalent was expected)"; exit 1; fi
