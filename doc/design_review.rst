@@ -408,8 +408,11 @@ Release 1.2
 
 The plan's section on release 1.2, power recovery as a new implementation
 of both levels from the RTL, was reviewed the same way before its first
-step. R5-1 comes from the release 1.1 sign-off run. Rows marked open are
-covered only once release 1.2's measures are implemented.
+step, and its measures once more after the split of release 1.1's power
+(P-6 to P-9). R5-1 comes from the release 1.1 sign-off run. The release
+run of release 1.2 is the clean-clone ``make signoff THREADS=8`` at commit
+``168327b`` (the README, Release 1.2); the measures' figures are in
+``runs/power_1_2.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -433,18 +436,22 @@ covered only once release 1.2's measures are implemented.
      - ``make bench-selftest`` (in CI): the run fails with the checker
        unbound, with one checker silent and with a wrapper that holds none,
        and passes with a resized gate. ``make bench-gate-cells`` holds the
-       binds to the kit's Liberty. The bench passes every run at both lane
-       counts (``tb/README.rst``, Gate count). Open: the scan-shift run on
-       the locked bench with release 1.2's new gates.
+       binds to the kit's Liberty. The locked bench's ``scan_shift`` run
+       passes at both lane counts with release 1.2's 46 gates (six in each
+       bank, ten at the top) at RTL, in the release run's bench check and
+       in ``make bench-selftest`` in CI.
    * - P-2
      - A segment gate whose enable is decoded from the segment and the valid
        alone never opens for the clear, which comes one cycle before the
        first valid term, so the segments keep the previous iteration's sums.
      - serious
      - Each segment gate's enable includes the clear.
-     - Open: the bench's back-to-back ``workload`` run and the bank's own
-       test reading every segment as zero after a clear, once the segment
-       gates exist.
+     - No segment gate is in release 1.2: the segment gating trial, whose
+       enables included the clear and the bank's reset, passed the bank
+       test and every bench run at both lane counts, ``workload`` among
+       them, but was not kept (``runs/power_1_2.rst``, Segment gating).
+       The bank's own test reading each segment as zero after a clear was
+       not written, since no segment gate remains.
    * - P-3
      - The bank floorplan sized its core from the cell area at 62%, so
        20 um² more cells added a row, the spine fell below 45 um and the
@@ -454,7 +461,9 @@ covered only once release 1.2's measures are implemented.
        floorplan stops if the utilization leaves 62% ± 1.5 points.
      - The floorplan check and sign-off's goals on the base layouts
        (``runs/base_1_2.rst``): 61.9%, the released die, and a bank layout
-       that repeats the released one. Open: the same on the 1.2 layouts.
+       that repeats the released one. On the 1.2 layouts: 61.8% at the
+       released die, and the floorplan check and sign-off's goals pass in
+       the release run.
    * - P-4
      - A threshold swap that keeps 5 ps of setup in the bank's own view
        gives about −4 ps flat, because the bank's worst path reads about
@@ -462,8 +471,9 @@ covered only once release 1.2's measures are implemented.
      - serious
      - Each level's swap keeps a setup floor no smaller than its measured
        gap to the flat run, and flat timing is run before a swap is kept.
-     - Open: flat timing on the 1.2 layouts. The base's own and flat
-       figures are in ``runs/base_1_2.rst``.
+     - No threshold swap was taken in release 1.2, since the power limits
+       are met without it (``runs/power_1_2.rst``). Flat timing on the
+       1.2 layouts passes in the release run.
    * - P-5
      - With idle power at about 8.6 mW, the 15% idle ratio fails once the
        sustained power falls below about 57.5 mW, and the plan's only idle
@@ -471,9 +481,62 @@ covered only once release 1.2's measures are implemented.
      - minor
      - The idle ratio is checked before each measure is kept, and the
        ungated branch is the first idle measure.
-     - Open: the idle ratio on the 1.2 layouts. Release 1.1's and the
-       base's idle and sustained power, split by unit and by phase, are in
-       ``runs/power_split.rst``.
+     - The ratio was measured on the routed layouts of each measure
+       (``runs/power_1_2.rst``): 14.49% after the bank groups, 15.94%
+       after the correlation branch, and 11.75% at SS once the ungated
+       branch's two gates were added, which the release run's power check
+       holds to 15%.
+   * - P-6
+     - The readout gated to the update alone leaves ``acc_ready`` unset
+       after reset, updates c_0 from a stale sum and c_16 from R_15,
+       because the readout takes index 0 before the update steps
+       ``acc_sel`` and index 16 two edges after ``acc_sel_q`` returns to 0.
+     - serious
+     - ``acc_ready`` and ``acc_sel_q`` stay on the bank root. The readout
+       gate opens for the two edges after the lanes' busy falls (from the
+       lanes' busy as the next edge leaves it) and while ``acc_sel`` or
+       ``acc_sel_q`` is not 0, which takes ``acc_out`` one edge later.
+     - The bank test reads R_0 with ``acc_sel`` at rest and R_16 after
+       ``acc_sel`` returns to 0 in every correlation, at both lane counts,
+       and its self test fails a readout enable without its second edge.
+       The locked bench's first-set and workload checks pass at both lane
+       counts and in the release run.
+   * - P-7
+     - The pin registers, ``rst_q`` and the inner gates' enable flops
+       have no earlier flop to open a gate for them, and a read-path gate
+       that closes before the pipelines drain leaves the lane and SRAM
+       gates open.
+     - serious
+     - They stay on the bank root, except the write pin registers, whose
+       gate takes ``wr_en | wr_en_q`` from the pins and the bank's reset,
+       timed within the input budget (LVT gate, +7.2 ps at SS in the
+       bank's run and flat). The read gate's enable flop samples the
+       ``rd_valid`` pin, ``rd_valid_q`` and every read pipeline stage, so
+       it stays open until they drain, an abort included.
+     - The locked bench's ``workload``, ``capture_abandon``,
+       ``abort_enable`` and ``core_reset_traffic`` runs, and the bank test
+       with a correlation stopped part-way with no reset, after which
+       every gate closes and a whole correlation reads out right; its self
+       test fails a read gate without its pipeline terms.
+   * - P-8
+     - Correlation enable terms at APB coefficient writes and in the
+       coefficient burst open the branch long after the last bank
+       activity, in idle, which the locked bench fails.
+     - serious
+     - The correlation enable covers the read start, the READ, DRAIN_WAIT
+       and UPDATE states and the update's busy, and the core reset, and
+       nothing else.
+     - ``lag_sweep_apply`` and ``apb_registers_irq`` on the locked bench
+       pass at RTL at both lane counts and in the release run.
+   * - P-9
+     - The segment gates' stated enables leave out the bank's reset, and
+       their enable flops sit on two branches.
+     - minor
+     - In the segment trial every segment enable included ``~rst_n`` and
+       the gates were timed enables. No segment gate is in release 1.2.
+     - None in release 1.2. The trial passed the bank test and the bench
+       at both lane counts; sign-off's slack check was not run on it,
+       since its top missed setup (``runs/power_1_2.rst``).
    * - R5-1
      - The top's proof of its routed netlist ended undecided after 532 s
        in a release run and again alone, while other runs decided in
