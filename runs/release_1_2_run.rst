@@ -67,5 +67,7 @@ now changes the gate in front of a ``u_coef_port.pick_data`` register
 not equivalent at ``coef_data[26]`` in frame 107 (29 s), and the bank's
 self test still finds its change (24 s). ``make mutant-bank`` answers all
 six bank survivors of this run, survivor 101 (the read gate held open)
-among them. A second clean-clone ``make signoff`` at ``764fd4b`` was
+among them, and ``make mutants`` on the main line at ``764fd4b`` passes
+whole: 12 of 12 bench answers, 6 of 6 bank answers, the proof of
+``top28_cube_bit2`` and its self test. A second clean-clone ``make signoff`` at ``764fd4b`` was
 started and had not finished when this record was written.
