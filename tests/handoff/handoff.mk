@@ -1,4 +1,5 @@
-# Hand-off views read back, clock arrivals, bank crossings and pin table
+# Hand-off views read back, clock arrivals, bank crossings, pin table and
+# comparison with an earlier release
 
 HANDOFF_BUILD := $(BUILD)/handoff
 HANDOFF_RESULTS := $(HANDOFF_BUILD)/results
@@ -24,7 +25,7 @@ HANDOFF_TOP_ENV = IMD3CAL_THREADS=$(HANDOFF_THREADS) HANDOFF_TOP=$(abspath $(HAN
     $(HANDOFF_RESULTS)/$(session)_$(corner).sum $(HANDOFF_RESULTS)/$(session)_$(corner).txt))
 
 .PHONY: handoff-files handoff-readback handoff-readback-selftest clock-insertion crossing-slack \
-        crossing-slack-selftest pin-table handoff-force
+        crossing-slack-selftest pin-table views-compare views-compare-selftest handoff-force
 
 # The checks read the views as the flow left them and never rebuild them, so
 # no flow file is a prerequisite here. A stamp holds the checksum of each
@@ -138,3 +139,87 @@ crossing-slack-selftest: $(foreach corner,SS FF,$(HANDOFF_RESULTS)/bank_side_$(c
 # Write the pin order of each edge from the routed top for the integration notes
 pin-table:
 	python3 tests/handoff/pin_table.py $(HANDOFF_TOP)/final.def doc/integration_pins.rst
+
+# Compare each level's views and chain list with an earlier release's.
+# PREVIOUS_BANK and PREVIOUS_TOP name that release's build folders of the
+# bank and the top, each holding views/ and scan_chains.txt. As for the
+# checks above, no view is a prerequisite, so nothing is rebuilt. A level
+# fails on a file that cannot be read (exit 2, no report) and on any change
+# of a pin or of the pin order (exit 1). Other changes are reported only.
+# $(call views_compare,LEVEL,PREVIOUS,CURRENT,REPORT)
+views_compare = python3 tests/handoff/compare_views.py --level $(1) --previous $(2)/views --current $(3)/views \
+    --previous-chains $(2)/scan_chains.txt --current-chains $(3)/scan_chains.txt --report $(4)
+
+views-compare:
+	@test -n "$(PREVIOUS_BANK)" || { echo "views-compare: set PREVIOUS_BANK to the bank folder of an earlier release's build"; exit 1; }
+	@test -n "$(PREVIOUS_TOP)" || { echo "views-compare: set PREVIOUS_TOP to the top folder of an earlier release's build"; exit 1; }
+	@for folder in $(PREVIOUS_BANK) $(PREVIOUS_TOP) $(HANDOFF_BANK) $(HANDOFF_TOP); do \
+	    test -d $$folder/views || { echo "views-compare: $$folder/views is missing"; exit 1; }; \
+	    test -f $$folder/scan_chains.txt || { echo "views-compare: $$folder/scan_chains.txt is missing"; exit 1; }; \
+	done
+	@mkdir -p $(BUILD)
+	@rc=0; \
+	$(call views_compare,cal_bank,$(PREVIOUS_BANK),$(HANDOFF_BANK),$(BUILD)/views_compare_cal_bank.rpt) || rc=1; \
+	$(call views_compare,imd3cal,$(PREVIOUS_TOP),$(HANDOFF_TOP),$(BUILD)/views_compare_imd3cal.rpt) || rc=1; \
+	if [ $$rc -ne 0 ]; then echo "views-compare: FAIL"; exit 1; fi; \
+	echo "views-compare: PASS, reports in $(BUILD)/views_compare_cal_bank.rpt and $(BUILD)/views_compare_imd3cal.rpt"
+
+# Compare damaged copies of the top's own views with the views themselves.
+# The unchanged copy must pass, and each damaged one must fail with its own
+# exit code and message: two pins swapped on the north edge, one pin moved
+# along it by one M5 track (0.048 um, half the pin pitch), a timing corner
+# removed, and a statement that LEF does not know put into a pin.
+VIEWS_SELFTEST := $(BUILD)/views_compare_selftest
+VIEWS_SELFTEST_FILES := imd3cal.lef $(foreach corner,SS TT FF,imd3cal_$(corner).lib) imd3cal_func.sdc imd3cal_shift.sdc
+
+# $(call views_selftest_case,CASE,EXIT,PATTERN)
+define views_selftest_case
+@$(call views_compare,imd3cal,$(HANDOFF_TOP),$(VIEWS_SELFTEST)/$(1),$(VIEWS_SELFTEST)/$(1)/compare.rpt) \
+    > $(VIEWS_SELFTEST)/$(1)/compare.log 2>&1; rc=$$?; \
+if [ $$rc -ne $(2) ]; then cat $(VIEWS_SELFTEST)/$(1)/compare.log; \
+    echo "views-compare-selftest: FAIL $(1) ended with exit $$rc, not $(2)"; exit 1; fi; \
+if [ $(2) -eq 2 ] && [ -e $(VIEWS_SELFTEST)/$(1)/compare.rpt ]; then \
+    echo "views-compare-selftest: FAIL $(1) left a report"; exit 1; fi; \
+if ! cat $(VIEWS_SELFTEST)/$(1)/compare.log $(VIEWS_SELFTEST)/$(1)/compare.rpt 2>/dev/null | grep -F -- "$(3)"; then \
+    echo "views-compare-selftest: FAIL $(1) gave no line with '$(3)'"; exit 1; fi; \
+echo "views-compare-selftest: $(1) ended with exit $$rc as expected"
+endef
+
+views-compare-selftest:
+	@for name in $(VIEWS_SELFTEST_FILES); do test -s $(HANDOFF_TOP)/views/$$name || \
+	    { echo "views-compare-selftest: $(HANDOFF_TOP)/views/$$name is missing"; exit 1; }; done
+	@test -s $(HANDOFF_TOP)/scan_chains.txt || { echo "views-compare-selftest: $(HANDOFF_TOP)/scan_chains.txt is missing"; exit 1; }
+	@rm -rf $(VIEWS_SELFTEST)
+	@for case in copy swapped moved no_corner unknown; do \
+	    mkdir -p $(VIEWS_SELFTEST)/$$case/views && cp $(addprefix $(HANDOFF_TOP)/views/,$(VIEWS_SELFTEST_FILES)) $(VIEWS_SELFTEST)/$$case/views/ \
+	    && cp $(HANDOFF_TOP)/scan_chains.txt $(VIEWS_SELFTEST)/$$case/ || exit 1; \
+	done
+
+	@echo "views-compare-selftest: unchanged copy"
+	$(call views_selftest_case,copy,0,PASS (pins and pin order identical))
+
+	@echo "views-compare-selftest: apb_pready and apb_psel swapped"
+	@awk -v first=apb_pready -v second=apb_psel ' \
+	    NR == FNR { if ($$1 == "PIN") pin = $$2; if ($$1 == "RECT" && (pin == first || pin == second)) rect[pin] = $$0; next } \
+	    { if ($$1 == "PIN") pin = $$2; if ($$1 == "RECT" && pin == first) $$0 = rect[second]; \
+	      else if ($$1 == "RECT" && pin == second) $$0 = rect[first]; print }' \
+	    $(HANDOFF_TOP)/views/imd3cal.lef $(HANDOFF_TOP)/views/imd3cal.lef > $(VIEWS_SELFTEST)/swapped/views/imd3cal.lef
+	@! cmp -s $(HANDOFF_TOP)/views/imd3cal.lef $(VIEWS_SELFTEST)/swapped/views/imd3cal.lef || \
+	    { echo "views-compare-selftest: FAIL no pin was swapped"; exit 1; }
+	$(call views_selftest_case,swapped,1,north positions 49 to 50: apb_pready apb_psel now apb_psel apb_pready)
+
+	@echo "views-compare-selftest: irq moved by 0.048 um"
+	@awk '{ if ($$1 == "PIN") pin = $$2; if ($$1 == "RECT" && pin == "irq") { $$2 += 0.048; $$4 += 0.048 } print }' \
+	    $(HANDOFF_TOP)/views/imd3cal.lef > $(VIEWS_SELFTEST)/moved/views/imd3cal.lef
+	@! cmp -s $(HANDOFF_TOP)/views/imd3cal.lef $(VIEWS_SELFTEST)/moved/views/imd3cal.lef || \
+	    { echo "views-compare-selftest: FAIL no pin was moved"; exit 1; }
+	$(call views_selftest_case,moved,1,pin irq shapes differ)
+
+	@echo "views-compare-selftest: FF timing view removed"
+	@rm $(VIEWS_SELFTEST)/no_corner/views/imd3cal_FF.lib
+	$(call views_selftest_case,no_corner,2,imd3cal_FF.lib: missing)
+
+	@echo "views-compare-selftest: unknown statement in PIN irq"
+	@sed '/^  PIN irq$$/a\    SHAPE_WRONG ABUTMENT ;' $(HANDOFF_TOP)/views/imd3cal.lef > $(VIEWS_SELFTEST)/unknown/views/imd3cal.lef
+	$(call views_selftest_case,unknown,2,unparsed statement 'SHAPE_WRONG ABUTMENT' in PIN irq)
+	@echo "views-compare-selftest: PASS (5 of 5 cases as expected)"
