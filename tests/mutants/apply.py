@@ -62,6 +62,24 @@ MUTANTS = {
     "bank110_gain_always": [
         ("bank_config.sv", 29, "cfg_valid && cfg_addr == 3'd7", "1'b1"),
     ],
+    # top: the readout gate's delayed drain term held at 1, in bank 3 (release 1.2)
+    "top13_readout_drain_held": [
+        ("cal_bank.sv", 427, "lanes_ending_q <= lanes_ending;",
+         "lanes_ending_q <= (bank_id == 3'd3) ? 1'b1 : lanes_ending;"),
+    ],
+    # top: the configuration gate no longer opened by the reset, in bank 5
+    # (release 1.2)
+    "top101_config_gate_reset": [
+        ("cal_bank.sv", 201, "config_gate_en <= ~rst_q | cfg_valid;",
+         "config_gate_en <= ((bank_id == 3'd5) ? 1'b0 : ~rst_q) | cfg_valid;"),
+    ],
+    # top: the reset and drain terms of the readout gate inverted, in bank 5
+    # (release 1.2)
+    "top104_readout_terms_inverted": [
+        ("cal_bank.sv", 429, "~rst_q | lanes_ending | lanes_ending_q | (|acc_sel)",
+         "((bank_id == 3'd5) ? ~(~rst_q | lanes_ending | lanes_ending_q) : (~rst_q | lanes_ending | lanes_ending_q))"
+         " | (|acc_sel)"),
+    ],
     # top: the lane gate's test pin held at 0, in bank 2
     "top21_lane_test_pin": [
         ("cal_bank.sv", 164, ".test_enable (test_enable)",

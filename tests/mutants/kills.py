@@ -38,6 +38,9 @@ BANK = {
     "bank95_threshold_valid": "tap_out",
     "bank110_gain_always": "R0:",
     "bank101_read_gate_open": "read gate open",
+    "top13_readout_drain_held": "readout gate open",
+    "top101_config_gate_reset": "configuration gate closed in the bank's reset",
+    "top104_readout_terms_inverted": "readout gate",
 }
 
 
