@@ -411,7 +411,7 @@ of both levels from the RTL, was reviewed the same way before its first
 step, and its measures once more after the split of release 1.1's power
 (P-6 to P-9). R5-1 comes from the release 1.1 sign-off run. The release
 run of release 1.2 is the clean-clone ``make signoff THREADS=8`` at commit
-``168327b`` (the README, Release 1.2); the measures' figures are in
+``2d97826`` (``runs/release_1_2_run.rst``); the measures' figures are in
 ``runs/power_1_2.rst``.
 
 .. list-table::

@@ -6,9 +6,11 @@ once for each transmit channel. It contains six copies of the hardened bank
 partition ``cal_bank``. You instantiate ``imd3cal`` with no parameters, and
 every view of it is built by ``make handoff`` from this repository.
 
-Take the views of a release from the release's own commit: release 1.1 from
-``ccbe57e`` and release 1.0.1 from ``ae2e703`` (the README, Releases). The
-main line holds release 1.2 in progress, whose views are not released.
+Take the views of a release from the release's own commit: release 1.2 from
+``2d97826``, release 1.1 from ``ccbe57e`` and release 1.0.1 from
+``ae2e703`` (the README, Releases). The sections below give release
+1.0.1's figures, and the sections Release 1.1 and Release 1.2 at the end
+give what changed in each release.
 
 Views
 -----
@@ -593,3 +595,210 @@ layouts named above.
 
 Your patterns must follow the 1.1 chain list, since a chain's order changes
 where new flops join it.
+
+Release 1.2
+-----------
+
+Release 1.2 lowers the block's power with clock gates and keeps release
+1.1's function and register map. Both levels were built again from the
+RTL, so every view of both levels is new and you must take them together
+from the 1.2 build. The outline, the pins and their order, the
+obstructions, the power straps and both SDC files are those of release
+1.1, so you can keep the placement, routing and power connections that you
+made around release 1.1. Release 1.2 is signed off at commit ``2d97826``
+(the README, Release 1.2).
+
+Views of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+At commit ``2d97826``, ``make handoff`` builds the views at the paths of
+the table in Views. ``make views-compare`` compares each level's views and
+chain list with an earlier release's build, named by ``PREVIOUS_BANK`` and
+``PREVIOUS_TOP``, and fails on any change of a pin or of the pin order.
+Against release 1.1 (the release 1.0.1 bank and the release 1.1 top), on
+the layouts of the release run (bank ``final.def`` 0cc02e4318f4, top
+cd6151d1ee7a), it found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Bank
+     - Top
+   * - Abstract LEF
+     - identical
+     - identical
+   * - Liberty, SS, TT and FF
+     - changed, the same 488 pins and 948 arcs
+     - changed, the same 282 pins and 541 arcs
+   * - Cell area in the Liberty
+     - 9,186.3 to 9,129.1 um²
+     - 62,747.5 to 62,327.3 um²
+   * - Constraints, both modes
+     - identical
+     - identical
+   * - GDS, netlist, parasitics
+     - changed
+     - changed
+   * - Scan chain list
+     - changed
+     - changed
+
+Every Liberty arc moved. The largest moves lie at the far corners of the
+tables, where the block's new output drivers are stronger. At the budgets'
+driver and load, ``make handoff-readback`` read the 1.2 views back into a
+wrapper and timed them at the port budgets: all 20 compared groups agreed
+with the routed top within 1.92 ps. The smallest margins are the
+observation input's hold at FF (5.03 ps, against 5.92 ps in release 1.1),
+the transmit input's hold at FF (11.69 ps, against 7.44 ps) and the
+observation input's setup at SS (16.72 ps). The bank's views also name
+different ``scan_out`` pins as the same signal as nine ``tap_out`` pins,
+because the bank's chains now end on other flops.
+
+Clock arrivals in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's clock tree was built again around the new gates, so the arrivals
+at the port registers moved. Balance your tree to
+these figures, measured by ``make clock-insertion`` on the release run's
+layout, one corner a session. ``clk`` arrives about 32 ps later than in
+release 1.0.1 at SS, and ``pclk`` about 56 ps earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival, 1.2 (ps)
+     - Early to late, 1.2 (ps)
+     - Mean arrival, 1.0.1 (ps)
+   * - ``clk``
+     - SS
+     - 557.3
+     - 518.6 to 596.1
+     - 525.3
+   * - ``clk``
+     - TT
+     - 410.4
+     - 382.6 to 438.2
+     - 387.0
+   * - ``clk``
+     - FF
+     - 327.0
+     - 305.4 to 348.6
+     - 308.1
+   * - ``pclk``
+     - SS
+     - 99.2
+     - 90.8 to 107.5
+     - 155.5
+   * - ``pclk``
+     - TT
+     - 75.4
+     - 69.3 to 81.4
+     - 117.3
+   * - ``pclk``
+     - FF
+     - 62.2
+     - 57.5 to 66.9
+     - 96.5
+
+Power in release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Standard-cell power of the top and its six banks in the testbench's two
+windows, with the 24 SRAMs left out, from ``make power`` in the release
+run. Release 1.1's figures are from ``make power-split`` on its own
+layouts (``runs/power_split.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Corner
+     - Release 1.1 (mW)
+     - Release 1.2 (mW)
+   * - Idle, engine disabled, streams running
+     - SS 0.63 V 100 C
+     - 8.621
+     - 6.006
+   * - Sustained, back-to-back iterations
+     - SS 0.63 V 100 C
+     - 71.286
+     - 51.121
+   * - Idle, engine disabled, streams running
+     - TT
+     - 8.126
+     - 4.890
+   * - Sustained, back-to-back iterations
+     - TT
+     - 86.615
+     - 61.272
+
+The 24 SRAMs draw 30.24 mW sustained and 3.10 mW idle at SS in both
+releases. Sign-off's own power on the workload at TT, SRAMs included, was
+14.19 mW for each bank and 98.53 mW for the whole block (114.11 mW in
+release 1.1). The static drop that sign-off read at the top, fed at the
+bump points of the section Power with each bank drawing its own run's
+power, is 1.61% on VDD and 1.39% on VSS, and 0.30% and 0.21% in the bank,
+so a bank's cells see at most 1.91% below the supply at your bumps.
+
+Scan chains in release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chains keep their ports, clocks and order through the banks, but both
+levels were stitched again. Your patterns must follow the 1.2 chain lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops in each bank
+     - Top flops
+     - Shift length, 1.2
+     - Shift length, 1.1
+   * - 0
+     - 813
+     - 907
+     - 5,785
+     - 5,774
+   * - 1
+     - 821
+     - 907
+     - 5,833
+     - 5,837
+   * - 2
+     - 821
+     - 907
+     - 5,833
+     - 5,840
+   * - 3
+     - 822
+     - 907
+     - 5,839
+     - 5,828
+   * - 4
+     - 821
+     - 907
+     - 5,833
+     - 5,822
+   * - 5
+     - 821
+     - 907
+     - 5,833
+     - 5,833
+   * - 6
+     - 821
+     - 907
+     - 5,833
+     - 5,841
+   * - 7
+     - 822
+     - 907
+     - 5,839
+     - 5,829
+   * - 8
+     -
+     - 95
+     - 95
+     - 95

@@ -407,6 +407,105 @@ last column gives the paths, the cause and the fix.
      -
      -
      - ``power_split.rst``
+   * - both
+     - release 1.2 groups measure (``7500549``), bank register groups gated by phase: sustained 58.07 mW, idle 8.41 mW at SS (14.49%); the write pin gate in RVT missed setup by 4.2 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power_1_2.rst``
+   * - both
+     - release 1.2 correlation measure (``ab652c8``): sustained 52.69 mW, idle 8.40 mW at SS (15.94%, fails the ratio)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power_1_2.rst``
+   * - bank
+     - SRAM hold cells, two clock-tree fixes at their cause (padding buffer removed, one buffer for the four SRAM clocks): neither kept; 280 against 288 hold cells a bank, and −88.1 ps of hold at the tree stage
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power_1_2.rst``
+   * - both
+     - release 1.2 ungated-branch measure, LVT write pin gate and clock root (``9fa33f5``): sustained 51.12 mW, idle 6.01 mW at SS (11.75%), the release candidate
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power_1_2.rst``
+   * - both
+     - segment gating trial on the candidate: sustained 48.75 mW, idle 5.89 mW (12.08%); top setup −121 ps at SS, not kept
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``power_1_2.rst``
+   * - bank
+     - release 1.2 candidate whole sign-off, PASS (``168327b``)
+     - +7.5
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 14,834 die
+     - ``release_1_2_run.rst``
+   * - top
+     - release 1.2 candidate whole sign-off, PASS (``168327b``); the top proof's self test undecided, mutant answers not run
+     - +12.2
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 113,077 die
+     - ``release_1_2_run.rst``
+   * - both
+     - clean-clone ``make signoff`` at ``272c93c``: SIGNOFF PASS at both levels, every own script passed; three new top survivors not yet answered
+     - +7.5, +12.2
+     - 0
+     - +8.6, +3.9
+     - 0
+     - 0
+     -
+     - ``release_1_2_run.rst``
+   * - top
+     - release 1.2 hand-off views read back at the port budgets: within 1.92 ps in 20 of 20 groups, crossings 48 of 48; views against release 1.1: pins and pin order identical
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_2_run.rst``
+   * - bank
+     - release 1.2 run, bank whole sign-off, PASS (``2d97826``)
+     - +7.5
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 14,834 die
+     - ``release_1_2_run.rst``
+   * - top
+     - release 1.2 run, top whole sign-off, PASS (``2d97826``); power 51.12 mW sustained, 6.01 mW idle at SS (11.75%)
+     - +12.2
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 113,077 die
+     - ``release_1_2_run.rst``
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 level, written by ``signoff run --record``.
