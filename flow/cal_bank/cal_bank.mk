@@ -13,6 +13,8 @@ BANK_CORNERS ?= SS TT FF
 BANK_COMMON := flow/common/asap7.tcl flow/common/layout.tcl $(BANK_FLOW)/settings.tcl $(LAYOUT_HOOKS)
 BANK_PICTURE := runs/cal_bank_placed.png
 BANK_ROUTED_PICTURE := runs/cal_bank_routed.png
+BANK_SPARE_PICTURE := runs/cal_bank_spares.png
+BANK_DIE := 129.276 114.750
 BANK_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 BANK_LEFS = $(addprefix $(BANK_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
             asap7sc7p5t_28_L_1x_220121a.lef fakeram_256x64.lef)
@@ -23,20 +25,21 @@ BANK_ENV = BANK_BUILD=$(abspath $(BANK_BUILD)) BANK_SDC=$(abspath $(BANK_SDC)) B
 BANK_VIEW_ENV = BANK_BUILD=$(abspath $(BANK_BUILD)) BANK_SDC=$(abspath $(BANK_VIEWS)/cal_bank_views.sdc) BANK_VT='$(BANK_VT)'
 BANK_HANDOFF_SDC := $(BANK_VIEWS)/cal_bank_func.sdc $(BANK_VIEWS)/cal_bank_shift.sdc
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-eco bank-final bank-gds bank-views \
+.PHONY: bank-synth bank-floorplan bank-place bank-spares bank-cts bank-route bank-eco bank-final bank-gds bank-views \
         bank-handoff bank-picture bank-force
 
 bank-synth: $(BANK_NETLIST)
 bank-floorplan: $(BANK_BUILD)/2_floorplan.def
 bank-place: $(BANK_BUILD)/3_place.def $(BANK_PICTURE)
+bank-spares: $(BANK_BUILD)/3_spares.def
 bank-cts: $(BANK_BUILD)/4_cts.def
 bank-route: $(BANK_BUILD)/5_route.def
 bank-eco: $(BANK_BUILD)/6_eco.def
-bank-final: $(BANK_BUILD)/final.def $(BANK_ROUTED_PICTURE)
+bank-final: $(BANK_BUILD)/final.def $(BANK_ROUTED_PICTURE) $(BANK_SPARE_PICTURE)
 bank-gds: $(BANK_GDS)
 bank-views: $(BANK_VIEWS)/cal_bank.lef $(foreach corner,$(BANK_CORNERS),$(BANK_VIEWS)/cal_bank_$(corner).lib)
 bank-handoff: bank-gds bank-views $(BANK_FINAL) $(BANK_HANDOFF_SDC)
-bank-picture: $(BANK_PICTURE) $(BANK_ROUTED_PICTURE)
+bank-picture: $(BANK_PICTURE) $(BANK_ROUTED_PICTURE) $(BANK_SPARE_PICTURE)
 
 # A stage runs again only when the checksum of its inputs, settings and
 # tools changes, whatever the files' dates.
@@ -70,9 +73,16 @@ $(BANK_BUILD)/3_place.def: $(BANK_BUILD)/place.sum
 	$(call run_layout,$(BANK_FLOW)/place.tcl,$(BANK_BUILD)/place.log,$(BANK_ENV))
 	@cat $(BANK_BUILD)/place_summary.rpt
 
+# Insert the spare groups after the chains are stitched
+$(BANK_BUILD)/spares.sum: $(BANK_BUILD)/3_place.def bank-force
+	$(call bank_checksum,$@,$(BANK_BUILD)/3_place.def $(BANK_SDC) $(BANK_COMMON) flow/common/spares.tcl $(BANK_FLOW)/spares.tcl,$(BANK_VT))
+
+$(BANK_BUILD)/3_spares.def: $(BANK_BUILD)/spares.sum
+	$(call run_layout,$(BANK_FLOW)/spares.tcl,$(BANK_BUILD)/spares.log,$(BANK_ENV))
+
 # Build the clock tree and repair setup and hold in both modes
-$(BANK_BUILD)/cts.sum: $(BANK_BUILD)/3_place.def bank-force
-	$(call bank_checksum,$@,$(BANK_BUILD)/3_place.def $(BANK_SDC) $(BANK_SDC_SHIFT) $(BANK_COMMON) $(BANK_FLOW)/timing.tcl $(BANK_FLOW)/cts.tcl,$(BANK_VT))
+$(BANK_BUILD)/cts.sum: $(BANK_BUILD)/3_spares.def bank-force
+	$(call bank_checksum,$@,$(BANK_BUILD)/3_spares.def $(BANK_SDC) $(BANK_SDC_SHIFT) $(BANK_COMMON) $(BANK_FLOW)/timing.tcl $(BANK_FLOW)/cts.tcl,$(BANK_VT))
 
 $(BANK_BUILD)/4_cts.def: $(BANK_BUILD)/cts.sum
 	$(call run_layout,$(BANK_FLOW)/cts.tcl,$(BANK_BUILD)/cts.log,$(BANK_ENV))
@@ -100,7 +110,7 @@ $(BANK_BUILD)/6_eco.def: $(BANK_BUILD)/eco.sum
 
 # Write the final database, netlist and parasitics, and time every corner
 $(BANK_BUILD)/final.sum: $(BANK_BUILD)/6_eco.def bank-force
-	$(call bank_checksum,$@,$(BANK_BUILD)/6_eco.def $(BANK_SDC) $(BANK_SDC_SHIFT) $(BANK_COMMON) $(BANK_FLOW)/timing.tcl $(BANK_FLOW)/final.tcl,$(BANK_VT))
+	$(call bank_checksum,$@,$(BANK_BUILD)/6_eco.def $(BANK_SDC) $(BANK_SDC_SHIFT) $(BANK_COMMON) $(BANK_FLOW)/timing.tcl flow/common/spares.tcl $(BANK_FLOW)/final.tcl,$(BANK_VT))
 
 $(BANK_BUILD)/final.def: $(BANK_BUILD)/final.sum
 	$(call run_layout,$(BANK_FLOW)/final.tcl,$(BANK_BUILD)/final.log,$(BANK_ENV))
@@ -114,6 +124,14 @@ $(BANK_ROUTED_PICTURE): $(BANK_BUILD)/final.def $(BANK_FLOW)/picture.tcl flow/co
 	BANK_HIDDEN_LAYERS='M1 V1 M7 M8 M9 V6 V7 V8 V9 Pad' \
 	openroad -no_init -exit $(BANK_FLOW)/picture.tcl > $(BANK_BUILD)/routed_picture.log 2>&1 || { tail -n 20 $(BANK_BUILD)/routed_picture.log; exit 1; }
 	python3 flow/common/png_palette.py $(BANK_BUILD)/routed.png $@
+	@echo "picture: $@, $$(stat -c %s $@) bytes"
+
+# Draw the routed bank's cells with the spare groups marked
+$(BANK_SPARE_PICTURE): $(BANK_BUILD)/final.def $(BANK_FLOW)/picture.tcl flow/common/spare_picture.py flow/common/png_palette.py
+	QT_QPA_PLATFORM=offscreen BANK_DEF=$(abspath $<) BANK_PICTURE=$(abspath $(BANK_BUILD)/spares.png) BANK_PICTURE_DIE=1 \
+	openroad -no_init -exit $(BANK_FLOW)/picture.tcl > $(BANK_BUILD)/spare_picture.log 2>&1 || { tail -n 20 $(BANK_BUILD)/spare_picture.log; exit 1; }
+	python3 flow/common/spare_picture.py $(BANK_BUILD)/spares.png $(BANK_BUILD)/spares.rpt 0 0 $(BANK_DIE) $(BANK_BUILD)/spares_marked.png
+	python3 flow/common/png_palette.py $(BANK_BUILD)/spares_marked.png $@
 	@echo "picture: $@, $$(stat -c %s $@) bytes"
 
 # Merge the cells' layouts into the routed bank. The SRAM ships no layout

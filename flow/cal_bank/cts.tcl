@@ -8,7 +8,7 @@ source $::env(LAYOUT_HOOKS)
 set build $::env(BANK_BUILD)
 set_thread_count $bank_threads
 
-read_db $build/3_place.odb
+read_db $build/3_spares.odb
 read_bank_scenes {SS FF}
 set_asap7_wires
 set_dont_use $bank_dont_use

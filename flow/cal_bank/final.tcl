@@ -18,6 +18,11 @@ write_db $build/final.odb
 write_verilog $build/final.v
 write_def $build/final.def.part
 
+# Report the spare groups as the layout now holds them
+source [file join $flow_dir .. common spares.tcl]
+lassign [write_spare_report bank $block $build/spares.rpt] groups logic largest
+stage_note [format "spares: %d groups, %d logic cells within %.1f um of a group" $groups $logic $largest]
+
 # Time every mode and corner on the extracted wires
 time_extracted $build/final.spef
 note_scene_slacks final

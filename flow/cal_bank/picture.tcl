@@ -16,4 +16,11 @@ foreach layer $hidden {
     lappend options -display_option [list Layers/$layer false]
 }
 lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+
+# Draw exactly the die when the groups are marked on the picture afterwards
+if {[info exists ::env(BANK_PICTURE_DIE)]} {
+    set die [[ord::get_db_block] getDieArea]
+    lappend options -area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+        [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+}
 save_image -width 800 {*}$options $::env(BANK_PICTURE)

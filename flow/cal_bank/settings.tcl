@@ -45,6 +45,12 @@ set bank_place_density 0.70
 # scan chains, one for each scan_in and scan_out bit, all on clk
 set bank_chains 8
 
+# spare groups: four columns by five rows over the lane area, and one in
+# each side gap. The gates take the flavour of most of the bank's cells.
+set bank_spare_columns 4
+set bank_spare_rows 5
+set bank_spare_flavour L
+
 # clock tree: LVT buffers of the BUFx12 class, priced on M5
 set bank_clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set bank_clock_root BUFx12f_ASAP7_75t_L

@@ -120,7 +120,7 @@ proc report_clock_arrivals {block file} {
         set master [$inst getMaster]
         if {[$master isBlock]} {
             lappend srams [$inst getName]
-        } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+        } elseif {[regexp {^(SDF|DFF)} [$master getName]] && ![tied_clock $inst]} {
             lappend flops [$inst getName]
         }
     }
@@ -168,7 +168,7 @@ proc report_clock_slews {block scene file} {
         set name [$master getName]
         if {[$master isBlock]} {
             set term clk
-        } elseif {[regexp {^(SDF|DFF|ICG)} $name]} {
+        } elseif {[regexp {^(SDF|DFF|ICG)} $name] && ![tied_clock $inst]} {
             set term CLK
         } else {
             continue

@@ -98,6 +98,13 @@ proc swap_scan_flops {block scan_enable} {
     return $swapped
 }
 
+# A register whose clock pin is held by a spare group's tie cell
+proc tied_clock {inst} {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return 0 }
+    return [string match spare_*_tie [[$clock getNet] getName]]
+}
+
 # Count the instances of each threshold flavour and kind
 proc count_cells {block} {
     set counts [dict create total 0 flops 0 scan 0 macros 0 taps 0 R 0 L 0 SL 0]

@@ -6,7 +6,7 @@ source [file join $root flow imd3cal timing.tcl]
 source [file join $root flow imd3cal clock_root.tcl]
 source $::env(LAYOUT_HOOKS)
 
-read_db [file join $build_dir 3_place.odb]
+read_db [file join $build_dir 3_spares.odb]
 read_top_scenes {SS FF}
 load_rc
 set_dont_use $layout_dont_use
@@ -17,14 +17,6 @@ set before [dict get [count_cells $block] total]
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 estimate_parasitics -placement
-
-# Lift the middle and APB fences, which have done their work in placement.
-# The tree's buffers join no fence, and would otherwise be legalized outside
-# them, up to 70 um from their registers.
-foreach name {centre apb} {
-    odb::dbGroup_destroy [$block findGroup $name]
-    odb::dbRegion_destroy [$block findRegion $name]
-}
 
 # Lay the trunk from the clk pin to the root at the centre of the spine, and
 # give the root gates, with their enable flops, and the free branch a head

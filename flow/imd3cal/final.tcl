@@ -17,6 +17,12 @@ write_db [file join $build_dir final.odb]
 write_verilog [file join $build_dir final.v]
 write_def [file join $build_dir final.def.part]
 
+# Report the spare groups as the layout now holds them
+source [file join $root flow common spares.tcl]
+lassign [write_spare_report top $block [file join $build_dir spares.rpt]] groups logic largest exempt
+stage_note [format "spares: %d groups, %d spine cells within %.1f um of a group, %d cells outside the spine" \
+    $groups $logic $largest $exempt]
+
 # Time every mode and corner on the extracted wires
 set timing [file join $build_dir final_timing.rpt]
 time_extracted [file join $build_dir final.spef]

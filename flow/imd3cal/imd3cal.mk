@@ -21,15 +21,16 @@ TOP_CELL_GDS = $(addprefix $(TOP_PLATFORM)/gds/,asap7sc7p5t_28_R_220121a.gds asa
                asap7sc7p5t_28_SL_220121a.gds)
 TOP_ENV = IMD3CAL_BUILD=$(abspath $(TOP_BUILD)) IMD3CAL_BANK_LEF=$(abspath $(TOP_BANK_LEF)) IMD3CAL_BANK_LIB=$(abspath $(TOP_BANK_LIB)) IMD3CAL_THREADS=$(PNR_THREADS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-gds top-views top-handoff top-force
+.PHONY: top-synth top-floorplan top-place top-spares top-cts top-route top-eco top-final top-gds top-views top-handoff top-force
 
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/2_floorplan.def
 top-place: $(TOP_BUILD)/3_place.def runs/imd3cal_placed.png
+top-spares: $(TOP_BUILD)/3_spares.def
 top-cts: $(TOP_BUILD)/4_cts.def
 top-route: $(TOP_BUILD)/5_route.def
 top-eco: $(TOP_BUILD)/6_eco.def
-top-final: $(TOP_BUILD)/final.def runs/imd3cal_routed.png
+top-final: $(TOP_BUILD)/final.def runs/imd3cal_routed.png runs/imd3cal_spares.png
 top-gds: $(TOP_BUILD)/final.gds
 top-views: $(TOP_VIEWS)/imd3cal.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/imd3cal_$(corner).lib)
 top-handoff: top-gds top-views $(TOP_FINAL)
@@ -77,9 +78,16 @@ $(TOP_BUILD)/3_place.def: export IMD3CAL_THREADS = $(PNR_THREADS)
 $(TOP_BUILD)/3_place.def: $(TOP_BUILD)/place.sum
 	$(call run_layout,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/place.log)
 
+# Lift the placement fences and insert the spare groups
+$(TOP_BUILD)/spares.sum: top-force $(TOP_BUILD)/3_place.def
+	$(call top_checksum,$@,$(TOP_BUILD)/3_place.def $(TOP_BANK_LEF) $(TOP_BANK_VIEWS) $(TOP_SDC) $(TOP_STAGES) flow/common/spares.tcl $(TOP_FLOW)/spares.tcl)
+
+$(TOP_BUILD)/3_spares.def: $(TOP_BUILD)/spares.sum
+	$(call run_layout,$(TOP_FLOW)/spares.tcl,$(TOP_BUILD)/spares.log,$(TOP_ENV))
+
 # Build the clock tree and repair setup and hold in both modes
-$(TOP_BUILD)/cts.sum: top-force $(TOP_BUILD)/3_place.def
-	$(call top_checksum,$@,$(TOP_BUILD)/3_place.def $(TOP_BANK_LEF) $(TOP_BANK_VIEWS) $(TOP_SDC) $(TOP_STAGES) $(TOP_FLOW)/cts.tcl)
+$(TOP_BUILD)/cts.sum: top-force $(TOP_BUILD)/3_spares.def
+	$(call top_checksum,$@,$(TOP_BUILD)/3_spares.def $(TOP_BANK_LEF) $(TOP_BANK_VIEWS) $(TOP_SDC) $(TOP_STAGES) $(TOP_FLOW)/cts.tcl)
 
 $(TOP_BUILD)/4_cts.def: $(TOP_BUILD)/cts.sum
 	$(call run_layout,$(TOP_FLOW)/cts.tcl,$(TOP_BUILD)/cts.log,$(TOP_ENV))
@@ -102,7 +110,7 @@ $(TOP_BUILD)/6_eco.def: $(TOP_BUILD)/eco.sum
 # stop on what sign-off would refuse
 $(TOP_BUILD)/final.sum: top-force $(TOP_BUILD)/6_eco.def
 	$(call top_checksum,$@,$(TOP_BUILD)/6_eco.def $(TOP_BANK_LEF) $(TOP_BANK_VIEWS) $(TOP_SDC) $(TOP_STAGES) \
-	    flow/common/gate.tcl $(wildcard signoff/pending) $(TOP_FLOW)/final.tcl)
+	    flow/common/gate.tcl flow/common/spares.tcl $(wildcard signoff/pending) $(TOP_FLOW)/final.tcl)
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.sum
 	$(call run_layout,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/final.log,$(TOP_ENV))
@@ -146,6 +154,16 @@ runs/imd3cal_routed.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl flow/com
 	IMD3CAL_PICTURE_HIDDEN='M1 M8 M9 V1 V7 V8 V9 Pad' \
 	openroad -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/routed_picture.log 2>&1 || { tail -n 20 $(TOP_BUILD)/routed_picture.log; exit 1; }
 	python3 flow/common/png_palette.py $(TOP_BUILD)/routed.png $@
+	@echo "picture: $@, $$(stat -c %s $@) bytes"
+
+# Draw the routed top's cells with the spare groups marked
+runs/imd3cal_spares.png: $(TOP_BUILD)/final.def $(TOP_FLOW)/picture.tcl flow/common/spare_picture.py flow/common/png_palette.py
+	QT_QPA_PLATFORM=offscreen IMD3CAL_PICTURE_DEF=$< IMD3CAL_PICTURE_PNG=$(TOP_BUILD)/spares.png IMD3CAL_BANK_LEF=$(TOP_BANK_LEF) \
+	IMD3CAL_PICTURE_DIE=1 IMD3CAL_PICTURE_HIDDEN='M1 M4 M5 M6 M7 M8 M9 V1 V4 V5 V6 V7 V8 V9 Pad' \
+	openroad -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/spare_picture.log 2>&1 || { tail -n 20 $(TOP_BUILD)/spare_picture.log; exit 1; }
+	python3 flow/common/spare_picture.py $(TOP_BUILD)/spares.png $(TOP_BUILD)/spares.rpt \
+	    0 0 $$(awk '/^DIEAREA/ { print $$7 / 1000, $$8 / 1000 }' $<) $(TOP_BUILD)/spares_marked.png
+	python3 flow/common/png_palette.py $(TOP_BUILD)/spares_marked.png $@
 	@echo "picture: $@, $$(stat -c %s $@) bytes"
 
 # Draw the placed top

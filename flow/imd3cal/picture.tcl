@@ -26,5 +26,12 @@ if {[info exists ::env(IMD3CAL_PICTURE_HIDDEN)]} {
     }
     lappend options -display_option [list "Heat Maps/Placement Density" true]
 }
+
+# Draw exactly the die when the groups are marked on the picture afterwards
+if {[info exists ::env(IMD3CAL_PICTURE_DIE)]} {
+    set die [[ord::get_db_block] getDieArea]
+    lappend options -area [list [ord::dbu_to_microns [$die xMin]] [ord::dbu_to_microns [$die yMin]] \
+        [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+}
 save_image -resolution 0.35 {*}$options $png
 puts "picture: $png"

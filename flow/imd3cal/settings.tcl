@@ -83,6 +83,12 @@ set region_middle_span 180.0
 set region_root_span 24.0
 set region_root_height 18.0
 
+# spare groups: two rows of 16 along the spine, the end columns 8 um in from
+# the die edge, so that the pin registers at either end lie within reach
+set top_spare_columns 16
+set top_spare_end_inset 8.0
+set top_spare_flavour R
+
 # clock tree: LVT buffers of the BUFx12 class, priced on M5 as in the bank
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L

@@ -159,7 +159,7 @@ proc clock_sink_pins {block} {
         set master [$inst getMaster]
         if {[$master isBlock]} {
             lappend pins [get_pins [$inst getName]/clk]
-        } elseif {[regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+        } elseif {[regexp {^(SDF|DFF|ICG)} [$master getName]] && ![tied_clock $inst]} {
             lappend pins [get_pins [$inst getName]/CLK]
         }
     }
