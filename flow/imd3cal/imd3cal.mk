@@ -172,13 +172,26 @@ runs/imd3cal_placed.png: $(TOP_BUILD)/3_place.def
 	openroad -exit $(TOP_FLOW)/picture.tcl > $(TOP_BUILD)/picture.log 2>&1 || { tail -n 20 $(TOP_BUILD)/picture.log; exit 1; }
 	@echo "picture: $@, $$(stat -c %s $@) bytes"
 
-# Hold both levels to the floorplan targets and the top's bump sources to its
-# grid, the checks to bad inputs, and the stage gate to a faulty bank
-.PHONY: floorplan-check gate-selftest
-floorplan-check: gate-selftest
-	python3 tests/floorplan/check_floorplan.py
-	python3 tests/floorplan/test_bad_inputs.py
-	python3 flow/imd3cal/bumps.py --check
+# Hold both levels to the floorplan and spare targets and the top's bump
+# sources to its grid, the checks to bad inputs and damaged spare layouts,
+# and the stage gate to a faulty bank
+SPARE_CASES := $(BUILD)/checks/spares
+.PHONY: floorplan-check gate-selftest spare-layouts
+floorplan-check: gate-selftest spare-layouts
+	python3 tests/floorplan/check_floorplan.py --build $(BUILD)
+	python3 tests/floorplan/test_bad_inputs.py --build $(BUILD) --layout-cases $(SPARE_CASES)
+	python3 flow/imd3cal/bumps.py --check --def $(BUILD)/imd3cal/final.def
+
+# Copy the routed bank twice, once less a group and once with a spare flop
+# driving a spare gate, for the floorplan and scan self tests
+spare-layouts:
+	@mkdir -p $(SPARE_CASES)
+	$(call run_layout,tests/floorplan/spare_cases.tcl,$(SPARE_CASES)/removed.log,SPARE_LEVEL=bank SPARE_CASE=removed \
+	    SPARE_GROUP=spare_bank_1_0 SPARE_DB=$(abspath $(BUILD)/cal_bank/final.odb) SPARE_OUT=$(abspath $(SPARE_CASES)/removed))
+	@grep -h "^spare case:" $(SPARE_CASES)/removed.log
+	$(call run_layout,tests/floorplan/spare_cases.tcl,$(SPARE_CASES)/loaded.log,SPARE_LEVEL=bank SPARE_CASE=loaded \
+	    SPARE_GROUP=spare_bank_1_1 SPARE_DB=$(abspath $(BUILD)/cal_bank/final.odb) SPARE_OUT=$(abspath $(SPARE_CASES)/loaded))
+	@grep -h "^spare case:" $(SPARE_CASES)/loaded.log
 
 gate-selftest:
 	@mkdir -p $(BUILD)/checks/gate

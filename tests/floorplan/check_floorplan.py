@@ -22,6 +22,35 @@ ASPECT_TOLERANCE = 0.005
 TAP_INBOARD_MAX = 10.0
 TOP_CHAINS = 9
 
+# Spare groups: cells of a group with their masters less the flavour suffix
+SPARE_CELLS = {
+    "flop0": "SDFHx1", "flop1": "SDFHx1", "nand0": "NAND2xp5", "nand1": "NAND2xp5",
+    "nor0": "NOR2xp33", "nor1": "NOR2xp33", "aoi0": "AOI21xp5", "aoi1": "AOI22xp5",
+    "oai0": "OAI21xp5", "oai1": "OAI22xp5", "xor0": "XOR2xp5", "inv0": "INVx1",
+    "inv1": "INVx1", "inv2": "INVx1", "buf0": "BUFx4f", "tie0": "TIELOx1",
+}
+SPARE_KINDS = {"flop": 2, "nand": 2, "nor": 2, "aoi": 2, "oai": 2, "xor": 1, "inv": 3, "buf": 1, "tie": 1}
+SPARE_DISTANCE_MAX = 25.0
+SPARE_SHIFT_MAX = 2.0
+BANK_CELL_BAND = (5850.0, 6280.0)
+EXEMPT_CLASSES = ("port", "tree", "repair", "logic")
+
+NUMBER = r"-?\d+(?:\.\d+)?"
+SPARE_LINES = {
+    "level": re.compile(r"level (\S+)$"),
+    "groups": re.compile(r"groups (\d+)$"),
+    "kind": re.compile(r"kind ([a-z]+) (\d+)$"),
+    "group": re.compile(rf"group (\S+) grid ({NUMBER}|none) ({NUMBER}|none) centre ({NUMBER}) ({NUMBER}) "
+                        rf"shift ({NUMBER}) cells (\d+)$"),
+    "cell": re.compile(rf"cell (\S+) (\S+) (\S+) ({NUMBER}) ({NUMBER}) dont_touch ([01]) load (\d+)$"),
+    "area": re.compile(rf"area ({NUMBER})$"),
+    "logic": re.compile(rf"logic (\d+) largest ({NUMBER}) cell (\S*) group (\S*)$"),
+    "exempt": re.compile(rf"exempt (\S+) (\S+) (\S+) ({NUMBER}) ({NUMBER}) ({NUMBER})$"),
+    "end": re.compile(r"end$"),
+}
+SPARE_ONCE = ("level", "groups", "area", "logic", "end")
+SPARE_NAME = re.compile(r"^(spare_[a-z]+_\d+_\d+)_([a-z]+)(\d+)$")
+
 
 class Report:
     def __init__(self):
@@ -204,7 +233,7 @@ def cell_area(component, macros):
 
 
 # Check the bank's utilization, keep-outs, pins and SRAM orientation
-def check_bank(report, args, macros, settings):
+def check_bank(report, args, macros, settings, spare_area):
     print(f"bank floorplan {args.bank_def}")
     design = read_def(args.bank_def)
     x0, y0, x1, y1 = design["die"]
@@ -227,6 +256,13 @@ def check_bank(report, args, macros, settings):
     report.check(abs(utilization - BANK_UTILIZATION) <= UTILIZATION_TOLERANCE,
                  f"bank utilization {utilization:.3f} (cells {cells:.0f} um2, SRAMs {macro_total:.0f} um2, "
                  f"core {core_area:.0f} um2) within {UTILIZATION_TOLERANCE:.3f} of {BANK_UTILIZATION}")
+    low, high = BANK_CELL_BAND
+    if spare_area is None:
+        report.check(False, f"bank cell area {cells:.1f} um2 with the spares, which the spare report does not give")
+    else:
+        total = cells + spare_area
+        report.check(low <= total <= high, f"bank cell area {cells:.1f} um2 scan-inserted plus {spare_area:.3f} um2 "
+                     f"of spares is {total:.1f} um2, band {low:.0f} to {high:.0f} um2")
     scan_flops = sum(1 for c in design["components"].values() if c["master"].startswith("SDF"))
     plain_flops = sum(1 for c in design["components"].values() if c["master"].startswith("DFF"))
     report.check(scan_flops > 0 and plain_flops == 0,
@@ -289,7 +325,9 @@ def check_bank(report, args, macros, settings):
 
 
 def check_chains(report, label, design, expected):
-    """Every chain runs from scan_in to scan_out and every flop is a scan flop."""
+    """Every chain runs from scan_in to scan_out and every flop is a scan
+    flop. Every scan flop with a load is on a chain; spare flops whose
+    output drives nothing are counted apart."""
     masters = {name: c["master"] for name, c in design["components"].items()}
     by_pin = {}
     for net, terms in design["nets"].items():
@@ -301,7 +339,7 @@ def check_chains(report, label, design, expected):
     nets_of = {}
     for net, terms in design["nets"].items():
         for inst, pin in terms:
-            nets_of.setdefault(inst, {})[pin] = net
+            nets_of.setdefault(inst, {})[pin.replace("\\", "")] = net
 
     def passes(inst):
         return masters.get(inst, "").startswith(("BUF", "INV", "HB"))
@@ -328,6 +366,37 @@ def check_chains(report, label, design, expected):
                 return inst, pin
         return None
 
+    # Walk a whole chain back from its scan output, through flops, buffers,
+    # inverters and the banks' segments, collecting its flops
+    def walk(chain, net):
+        flops = []
+        segments = []
+        for _ in range(len(masters) + 1):
+            if net is None:
+                return flops, segments, "an open input"
+            terms = [(inst, pin.replace("\\", "")) for inst, pin in design["nets"].get(net, [])]
+            if ("PIN", f"scan_in[{chain}]") in terms:
+                return flops, segments, None
+            step = None
+            for inst, pin in terms:
+                master = masters.get(inst, "")
+                if master.startswith("SDF") and pin in ("Q", "QN"):
+                    flops.append(inst)
+                    step = nets_of[inst].get("SI")
+                elif passes(inst) and pin == "Y":
+                    step = nets_of[inst].get("A")
+                elif master == "cal_bank" and pin.startswith("scan_out"):
+                    segments.append(inst)
+                    step = nets_of[inst].get("scan_in" + pin[len("scan_out"):])
+                else:
+                    continue
+                break
+            else:
+                return flops, segments, f"net {net}, which no flop, buffer or bank drives"
+            net = step
+        return flops, segments, "a loop"
+
+    chained = set()
     for chain in range(expected):
         head = by_pin.get(("PIN", f"scan_in[{chain}]"))
         tail = by_pin.get(("PIN", f"scan_out[{chain}]"))
@@ -337,6 +406,33 @@ def check_chains(report, label, design, expected):
         ends = driver is not None and masters.get(driver[0], "").startswith(("SDF", "cal_bank"))
         report.check(starts and ends, f"{label}: chain {chain} enters at scan_in[{chain}] and leaves at "
                      f"scan_out[{chain}] (first {loads[0] if loads else 'nothing'}, last {driver or 'nothing'})")
+        flops, segments, stop = walk(chain, tail) if tail else ([], [], "no net on the port")
+        chained.update(flops)
+        report.check(stop is None, f"{label}: chain {chain} walks back from scan_out[{chain}] to scan_in[{chain}] "
+                     f"through {len(flops)} flops of the level"
+                     + (f" and {len(segments)} banks" if segments else "") + (f", stopped at {stop}" if stop else ""))
+
+    # Sort the scan flops off every chain
+    idle = []
+    loaded = []
+    for name, master in sorted(masters.items()):
+        if not master.startswith("SDF") or name in chained:
+            continue
+        outputs = [nets_of.get(name, {}).get(pin) for pin in ("Q", "QN")]
+        count = sum(len(design["nets"].get(net, [])) - 1 for net in outputs if net)
+        if count == 0 and SPARE_NAME.match(name) and SPARE_NAME.match(name).group(2) == "flop":
+            idle.append(name)
+        else:
+            loaded.append((name, count))
+    spares_on = sum(1 for name in chained if SPARE_NAME.match(name))
+    example = ""
+    if loaded:
+        name, count = loaded[0]
+        example = f", such as {name} with {count} load" + ("" if count == 1 else "s")
+    report.check(not loaded, f"{label}: every loaded scan flop is on a chain ({len(chained)} on the chains, "
+                 f"{spares_on} of them spares, {len(idle)} idle spare flops apart, {len(loaded)} other flops off "
+                 f"the chains{example})")
+    return chained
 
 
 # Check the top's die, banks, channels, keep-outs, pins and layers
@@ -442,7 +538,9 @@ def check_top(report, args, macros, settings):
     report.check(layer == "M7", f"top routes signals up to M7 (flow setting max_signal_layer {layer})")
 
     check_bank_pin_tracks(report, design, macros, banks)
-    check_fences(report, design, settings, (spine_low, spine_high))
+    print(f"top placement {args.top_place_def}")
+    placed = read_def(args.top_place_def)
+    check_fences(report, design, placed, settings, (spine_low, spine_high))
     return design
 
 
@@ -471,10 +569,11 @@ def check_bank_pin_tracks(report, design, macros, banks):
                               f"({len(off)} off" + (f", such as {off[0]}" if off else "") + ")")
 
 
-def check_fences(report, design, settings, spine):
+def check_fences(report, design, placed, settings, spine):
     """The stream and coefficient pin registers stand in fences at their ends of
     the spine, and the root gates, enable flops and controller in the root box
-    at its centre."""
+    at its centre. Only the root fence stays to the final layout: the others
+    are held on the placed layout, and their registers' places on both."""
     entries = re.findall(r"^\s*(\w+) \{([^}]*)\} (\w+) (\w+)\s*$", settings.get("place_regions", ""), re.M)
     if not report.check(bool(entries), "top settings give the placement regions"):
         return
@@ -499,39 +598,203 @@ def check_fences(report, design, settings, spine):
             continue
         box = wanted[part]
         report.check(mode == "fence", f"top unit {name} is fenced in the {part} part (setting {mode})")
-        regions = design["regions"].get(name, [])
+        fenced = design if part == "root" else placed
+        stage = "final" if part == "root" else "placed"
+        regions = fenced["regions"].get(name, [])
         fits = bool(regions) and all(box[0] - 0.01 <= r[0] and r[2] <= box[2] + 0.01
                                      and box[1] - 0.01 <= r[1] and r[3] <= box[3] + 0.01 for r in regions)
         report.check(fits, f"top region {name} lies in the {part} box {box[0]:.1f} {box[1]:.1f} {box[2]:.1f} {box[3]:.1f}"
-                     + ("" if regions else " (no such region)"))
-        names = [n for n in design["components"]
-                 if design["components"][n]["master"].startswith(("SDF", "DFF", "ICG"))
-                 and any(fnmatch.fnmatchcase(n, p.replace("[", "[[]")) for p in patterns.split())]
-        group = design["groups"].get(name, {"members": set()})["members"]
-        outside = []
-        for reg in names:
-            c = design["components"][reg]
-            if c["x"] is None or not (box[0] - 0.01 <= c["x"] <= box[2] and box[1] - 0.01 <= c["y"] <= box[3]):
-                outside.append(reg)
-        report.check(bool(names) and not outside,
-                     f"top unit {name}: {len(names) - len(outside)} of {len(names)} registers and gates in the {part} box"
-                     + (f", {outside[0]} outside" if outside else ""))
-        missing = [n for n in names if n not in group]
-        report.check(bool(names) and not missing, f"top unit {name}: every register in group {name} "
-                     f"({len(missing)} not" + (f", such as {missing[0]}" if missing else "") + ")")
+                     f" ({stage}" + ("" if regions else ", no such region") + ")")
+        layouts = [("final", design)] if part == "root" else [("placed", placed), ("final", design)]
+        for stage_name, layout in layouts:
+            names = [n for n in layout["components"]
+                     if layout["components"][n]["master"].startswith(("SDF", "DFF", "ICG"))
+                     and any(fnmatch.fnmatchcase(n, p.replace("[", "[[]")) for p in patterns.split())]
+            outside = []
+            for reg in names:
+                c = layout["components"][reg]
+                if c["x"] is None or not (box[0] - 0.01 <= c["x"] <= box[2] and box[1] - 0.01 <= c["y"] <= box[3]):
+                    outside.append(reg)
+            report.check(bool(names) and not outside,
+                         f"top unit {name}: {len(names) - len(outside)} of {len(names)} registers and gates in the "
+                         f"{part} box ({stage_name}" + (f", {outside[0]} outside" if outside else "") + ")")
+            if layout is not fenced:
+                continue
+            group = fenced["groups"].get(name, {"members": set()})["members"]
+            missing = [n for n in names if n not in group]
+            report.check(bool(names) and not missing, f"top unit {name}: every register in group {name} "
+                         f"({stage_name}, {len(missing)} not" + (f", such as {missing[0]}" if missing else "") + ")")
+
+
+def read_spare_report(report, label, path):
+    """Read a spare report, failing on a missing file, kind of line or an
+    unread line."""
+    if not report.check(os.path.exists(path), f"{label} spare report {path} exists"):
+        return None
+    data = {"kinds": {}, "groups": {}, "cells": {}, "exempt": [], "count": None}
+    unread = []
+    seen = set()
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, 1):
+        kind = line.split(" ", 1)[0]
+        match = SPARE_LINES[kind].match(line) if kind in SPARE_LINES else None
+        if not match or "end" in seen or (kind in SPARE_ONCE and kind in seen):
+            unread.append(f"line {number} '{line[:60]}'")
+            continue
+        seen.add(kind)
+        values = match.groups()
+        if kind == "level":
+            data["level"] = values[0]
+        elif kind == "groups":
+            data["count"] = int(values[0])
+        elif kind == "kind":
+            data["kinds"][values[0]] = int(values[1])
+        elif kind == "group":
+            grid = None if values[1] == "none" else (float(values[1]), float(values[2]))
+            data["groups"][values[0]] = {"grid": grid, "shift": float(values[5]), "cells": int(values[6])}
+        elif kind == "cell":
+            data["cells"][values[0]] = {"master": values[1], "status": values[2], "dont_touch": int(values[5]),
+                                        "load": int(values[6])}
+        elif kind == "area":
+            data["area"] = float(values[0])
+        elif kind == "logic":
+            data["logic"] = (int(values[0]), float(values[1]), values[2], values[3])
+        elif kind == "exempt":
+            data["exempt"].append((values[0], values[2], float(values[5])))
+    report.check(not unread, f"{label} spare report lines all read ({len(unread)} not"
+                 + (f", first {unread[0]}" if unread else "") + ")")
+    missing = [kind for kind in SPARE_LINES if kind != "exempt" and kind not in seen]
+    report.check(not missing, f"{label} spare report holds every kind of line"
+                 + (f" ({', '.join(missing)} missing)" if missing else ""))
+    return data if not unread and not missing else None
+
+
+def spare_group_names(level, settings):
+    if level == "bank":
+        columns = int(settings.get("bank_spare_columns", "0"))
+        rows = int(settings.get("bank_spare_rows", "0"))
+        names = {f"spare_bank_{c}_{r}" for c in range(1, columns + 1) for r in range(rows)}
+        names |= {f"spare_bank_0_{rows // 2}", f"spare_bank_{columns + 1}_{rows // 2}"}
+        return names, f"{columns} x {rows} + 2"
+    columns = int(settings.get("top_spare_columns", "0"))
+    return {f"spare_top_{c}_{r}" for c in range(columns) for r in (0, 1)}, f"{columns} x 2"
+
+
+# Check a level's spare groups, their cells and their reach
+def check_spares(report, level, data, settings):
+    label = level
+    expected, rule = spare_group_names(level, settings)
+    flavour = settings.get(f"{level}_spare_flavour", "missing")
+    report.check(data["level"] == level, f"{label} spare report is of level {data['level']}, {level} expected")
+    listed = set(data["groups"])
+    report.check(data["count"] == len(expected) and len(listed) == len(expected),
+                 f"{label} spare groups: {data['count']} counted, {len(listed)} listed, "
+                 f"{len(expected)} expected ({rule})")
+    absent = sorted(expected - listed)
+    extra = sorted(listed - expected)
+    report.check(not absent and not extra, f"{label} spare groups named by their grid places ("
+                 f"{len(absent)} missing, {len(extra)} unknown" + "".join(f", {n}" for n in (absent + extra)[:3]) + ")")
+
+    # Cells of each group, their masters, states and dont_touch
+    members = {}
+    stray = []
+    for name in data["cells"]:
+        match = SPARE_NAME.match(name)
+        if not match or match.group(1) not in listed:
+            stray.append(name)
+            continue
+        members.setdefault(match.group(1), set()).add(match.group(2) + match.group(3))
+    wrong = [g for g in sorted(listed) if members.get(g, set()) != set(SPARE_CELLS) or data["groups"][g]["cells"] != 16]
+    kinds = ", ".join(f"{k} {n}" for k, n in SPARE_KINDS.items())
+    report.check(not wrong and not stray, f"{label}: every group holds exactly 16 cells, {kinds} ("
+                 f"{len(wrong)} groups not, {len(stray)} cells of no group"
+                 + (f", such as {(wrong + stray)[0]}" if wrong or stray else "") + ")")
+    report.check(flavour in ("L", "R"), f"{label} spares take the {flavour} flavour of the settings, never SL")
+    masters = []
+    for name, cell in sorted(data["cells"].items()):
+        match = SPARE_NAME.match(name)
+        base = SPARE_CELLS.get(match.group(2) + match.group(3)) if match else None
+        if base is None or cell["master"] != f"{base}_ASAP7_75t_{flavour}" or cell["master"].endswith("_SL"):
+            masters.append(f"{name} {cell['master']}")
+    report.check(not masters, f"{label}: every spare has its kind's master in flavour {flavour} ("
+                 f"{len(masters)} not" + (f", such as {masters[0]}" if masters else "") + ")")
+    loose = [n for n, c in sorted(data["cells"].items()) if c["status"] != "FIXED"]
+    report.check(not loose, f"{label}: every spare FIXED ({len(loose)} not"
+                 + (f", such as {loose[0]} {data['cells'][loose[0]]['status']}" if loose else "") + ")")
+    touch = [n for n, c in sorted(data["cells"].items())
+             if c["dont_touch"] != (0 if SPARE_NAME.match(n) and SPARE_NAME.match(n).group(2) == "flop" else 1)]
+    report.check(not touch, f"{label}: dont_touch on every spare gate, buffer and tie cell, off every spare flop "
+                 f"({len(touch)} not" + (f", such as {touch[0]}" if touch else "") + ")")
+
+    # Shift from the grid and reach of the logic cells
+    shifts = {g: v["shift"] for g, v in data["groups"].items()}
+    far = sorted(g for g, s in shifts.items() if s < 0 or s > SPARE_SHIFT_MAX)
+    worst = max(shifts, key=shifts.get) if shifts else None
+    report.check(bool(shifts) and not far, f"{label}: every group within {SPARE_SHIFT_MAX:.0f} rows of its grid point "
+                 + (f"(largest {shifts[worst]:.2f} rows, {worst}" if worst else "(no groups")
+                 + (f"; {len(far)} off, such as {far[0]} at {shifts[far[0]]:.2f}" if far else "") + ")")
+    count, largest, cell, group = data["logic"]
+    report.check(count > 0 and 0 <= largest <= SPARE_DISTANCE_MAX,
+                 f"{label}: every logic cell within {SPARE_DISTANCE_MAX:.0f} um of a group ({count} cells, largest "
+                 f"{largest:.3f} um, {cell or 'none'} to {group or 'none'})")
+
+    # Kind totals against the groups
+    counted = {kind: 0 for kind in SPARE_KINDS}
+    for name in data["cells"]:
+        match = SPARE_NAME.match(name)
+        if match and match.group(2) in counted:
+            counted[match.group(2)] += 1
+    wanted = {kind: n * len(expected) for kind, n in SPARE_KINDS.items()}
+    totals = " ".join(f"{kind} {data['kinds'].get(kind, 0)}" for kind in SPARE_KINDS)
+    report.check(data["kinds"] == wanted and counted == wanted,
+                 f"{label}: kind totals {totals}, "
+                 f"{len(expected)} groups' worth expected"
+                 + ("" if counted == data["kinds"] else ", and the cell lines count otherwise"))
+
+    # Spare flops: idle ones are counted apart, taken ones must be on a chain
+    flops = [n for n in data["cells"] if SPARE_NAME.match(n) and SPARE_NAME.match(n).group(2) == "flop"]
+    taken = [n for n in flops if data["cells"][n]["load"] > 0]
+    print(f"note  {label}: {len(flops)} spare flops, {len(flops) - len(taken)} idle, {len(taken)} driving a load, "
+          f"which the chain check holds to a chain; {data['area']:.3f} um2 of spares")
+
+    # Cells outside the distance rule
+    if level == "bank":
+        report.check(not data["exempt"], f"bank spare report exempts no cell ({len(data['exempt'])} exempt)")
+        return
+    for kind in EXEMPT_CLASSES:
+        distances = [d for _, c, d in data["exempt"] if c == kind]
+        print(f"note  top exempt {kind} cells: {len(distances)}, largest "
+              + (f"{max(distances):.3f} um from a group" if distances else "none") + " (no limit)")
+    unknown = [n for n, c, _ in data["exempt"] if c not in EXEMPT_CLASSES]
+    report.check(not unknown, f"top exempt cells all of a known class ({len(unknown)} not"
+                 + (f", such as {unknown[0]}" if unknown else "") + ")")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top-def", default=os.path.join(ROOT, "build/imd3cal/final.def"))
-    parser.add_argument("--bank-def", default=os.path.join(ROOT, "build/cal_bank/2_floorplan.def"))
-    parser.add_argument("--bank-place-def", default=os.path.join(ROOT, "build/cal_bank/final.def"))
-    parser.add_argument("--bank-lef", default=os.path.join(ROOT, "build/cal_bank/views/cal_bank.lef"))
+    parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="build folder of both levels")
+    parser.add_argument("--top-def", help="routed top, default BUILD/imd3cal/final.def")
+    parser.add_argument("--top-place-def", help="placed top, default BUILD/imd3cal/3_place.def")
+    parser.add_argument("--bank-def", help="bank floorplan, default BUILD/cal_bank/2_floorplan.def")
+    parser.add_argument("--bank-place-def", help="routed bank, default BUILD/cal_bank/final.def")
+    parser.add_argument("--bank-lef", help="bank abstract, default BUILD/cal_bank/views/cal_bank.lef")
+    parser.add_argument("--bank-spares", help="bank spare report, default BUILD/cal_bank/spares.rpt")
+    parser.add_argument("--top-spares", help="top spare report, default BUILD/imd3cal/spares.rpt")
     parser.add_argument("--top-settings", default=os.path.join(ROOT, "flow/imd3cal/settings.tcl"))
     parser.add_argument("--bank-settings", default=os.path.join(ROOT, "flow/cal_bank/settings.tcl"))
     parser.add_argument("--top-chains", type=int, default=TOP_CHAINS,
                         help="chains that the top layout must carry; 0 before stitching")
     args = parser.parse_args()
+    defaults = {
+        "top_def": "imd3cal/final.def", "top_place_def": "imd3cal/3_place.def",
+        "bank_def": "cal_bank/2_floorplan.def", "bank_place_def": "cal_bank/final.def",
+        "bank_lef": "cal_bank/views/cal_bank.lef", "bank_spares": "cal_bank/spares.rpt",
+        "top_spares": "imd3cal/spares.rpt",
+    }
+    for key, path in defaults.items():
+        if getattr(args, key) is None:
+            setattr(args, key, os.path.join(args.build, path))
 
     macros = {}
     for name in ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
@@ -542,11 +805,20 @@ def main():
     top_settings = read_settings(args.top_settings)
 
     report = Report()
-    check_bank(report, args, macros, bank_settings)
+    print(f"bank spares {args.bank_spares}")
+    bank_spares = read_spare_report(report, "bank", args.bank_spares)
+    if bank_spares is not None:
+        check_spares(report, "bank", bank_spares, bank_settings)
+    check_bank(report, args, macros, bank_settings, bank_spares["area"] if bank_spares else None)
     chains = int(bank_settings.get("bank_chains", "0"))
     print(f"bank placement {args.bank_place_def}")
     report.check(chains == 8, f"bank flow stitches {chains} chains, 8 expected")
     check_chains(report, "bank", read_def(args.bank_place_def), chains)
+
+    print(f"top spares {args.top_spares}")
+    top_spares = read_spare_report(report, "top", args.top_spares)
+    if top_spares is not None:
+        check_spares(report, "top", top_spares, top_settings)
     top = check_top(report, args, macros, top_settings)
     if top is not None and args.top_chains:
         check_chains(report, "top", top, args.top_chains)

@@ -1,24 +1,30 @@
 #!/usr/bin/env python3
 """Bad inputs that the floorplan check must refuse"""
 
+import argparse
 import os
 import re
 import shutil
 import subprocess
 import sys
 import tempfile
+from concurrent.futures import ThreadPoolExecutor
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.normpath(os.path.join(HERE, "..", ".."))
 CHECK = os.path.join(HERE, "check_floorplan.py")
 
+# Inputs of the check, in the build folder or the repository
 INPUTS = {
-    "top_def": "build/imd3cal/final.def",
-    "bank_def": "build/cal_bank/2_floorplan.def",
-    "bank_place_def": "build/cal_bank/final.def",
-    "bank_lef": "build/cal_bank/views/cal_bank.lef",
-    "top_settings": "flow/imd3cal/settings.tcl",
-    "bank_settings": "flow/cal_bank/settings.tcl",
+    "top_def": ("build", "imd3cal/final.def"),
+    "top_place_def": ("build", "imd3cal/3_place.def"),
+    "bank_def": ("build", "cal_bank/2_floorplan.def"),
+    "bank_place_def": ("build", "cal_bank/final.def"),
+    "bank_lef": ("build", "cal_bank/views/cal_bank.lef"),
+    "bank_spares": ("build", "cal_bank/spares.rpt"),
+    "top_spares": ("build", "imd3cal/spares.rpt"),
+    "top_settings": ("root", "flow/imd3cal/settings.tcl"),
+    "bank_settings": ("root", "flow/cal_bank/settings.tcl"),
 }
 
 
@@ -78,6 +84,46 @@ def bank_off_track(text):
     return re.sub(r"(- u_bank4 cal_bank \+ FIXED \( )(\d+)( \d+ \))", shift, text)
 
 
+def fence_member_dropped(text):
+    return text.replace(r" u_writer.tx_data_q\[0\]$_DFFE_PP_ + REGION west_ports ;", " + REGION west_ports ;")
+
+
+def spare_no_area(text):
+    return re.sub(r"^area \S+\n", "", text, flags=re.M)
+
+
+def spare_area_over_band(text):
+    return re.sub(r"^area \S+", "area 300.000", text, flags=re.M)
+
+
+def spare_unread_line(text):
+    return text.replace("\nend\n", "\nspare groups checked\nend\n")
+
+
+def spare_wrong_master(text):
+    return text.replace("spare_bank_1_2_aoi1 AOI22xp5_ASAP7_75t_L", "spare_bank_1_2_aoi1 AOI21xp5_ASAP7_75t_L")
+
+
+def spare_slvt_flop(text):
+    return re.sub(r"(spare_top_3_1_flop1 SDFHx1_ASAP7_75t_)R", r"\1SL", text)
+
+
+def spare_placed(text):
+    return re.sub(r"(cell spare_bank_3_3_xor0 \S+ )FIXED", r"\1PLACED", text)
+
+
+def spare_flop_dont_touch(text):
+    return re.sub(r"(cell spare_bank_2_4_flop1 \S+ \S+ \S+ \S+ dont_touch )0", r"\g<1>1", text)
+
+
+def spare_shifted(text):
+    return re.sub(r"(group spare_bank_4_1 grid .*? shift )\S+", r"\g<1>3.00", text)
+
+
+def spare_far(text):
+    return re.sub(r"^(logic \d+ largest )\S+", r"\g<1>26.000", text, flags=re.M)
+
+
 def bump_off_strap(text):
     return re.sub(r'\["M9", ([\d.]+), ', lambda m: f'["M9", {float(m.group(1)) + 3:g}, ', text, count=1)
 
@@ -93,42 +139,98 @@ CASES = [
     ("bank_settings", bank_layer_m7, "FAIL  bank routes signals up to M6"),
     ("bank_def", sram_turned, "FAIL  bank SRAM u_obs0.u_ram (N) has its pins on the west"),
     ("bank_lef", tap_pins_outboard, "FAIL  bank tap_in pins between"),
-    ("bank_place_def", chain_cut, "FAIL  bank: chain 0 enters"),
+    ("bank_place_def", chain_cut, ("FAIL  bank: chain 0 enters", "FAIL  bank: chain 0 walks back")),
     ("top_def", input_register_inward, "FAIL  top unit west_ports:"),
     ("top_def", bank_off_track, "FAIL  top bank u_bank4 (S) has its pins on their tracks"),
+    ("top_place_def", fence_member_dropped,
+     "FAIL  top unit west_ports: every register in group west_ports (placed, 1 not"),
+    ("bank_spares", spare_no_area, "FAIL  bank spare report holds every kind of line (area missing)"),
+    ("bank_spares", spare_area_over_band, ("FAIL  bank cell area", "plus 300.000 um2 of spares")),
+    ("bank_spares", spare_unread_line, "FAIL  bank spare report lines all read (1 not, first line"),
+    ("bank_spares", spare_wrong_master, "FAIL  bank: every spare has its kind's master in flavour L (1 not"),
+    ("top_spares", spare_slvt_flop, "FAIL  top: every spare has its kind's master in flavour R (1 not"),
+    ("bank_spares", spare_placed, "FAIL  bank: every spare FIXED (1 not, such as spare_bank_3_3_xor0 PLACED"),
+    ("bank_spares", spare_flop_dont_touch, "FAIL  bank: dont_touch on every spare gate, buffer and tie cell, "
+                                           "off every spare flop (1 not, such as spare_bank_2_4_flop1"),
+    ("bank_spares", spare_shifted, "FAIL  bank: every group within 2 rows of its grid point (largest 3.00 rows"),
+    ("top_spares", spare_far, "FAIL  top: every logic cell within 25 um of a group ("),
 ]
+
+# Layouts damaged by tests/floorplan/spare_cases.tcl: input, file in the
+# case folder, failures that must all be printed
+LAYOUT_CASES = {
+    "removed": ([("bank_spares", "spares.rpt")],
+                ["FAIL  bank spare groups: 21 counted, 21 listed, 22 expected",
+                 "FAIL  bank spare groups named by their grid places (1 missing",
+                 "FAIL  bank: every logic cell within 25 um of a group"]),
+    "loaded": ([("bank_spares", "spares.rpt"), ("bank_place_def", "final.def")],
+               ["FAIL  bank: every loaded scan flop is on a chain", "such as spare_bank_1_1_flop0 with 1 load)"]),
+}
 
 BUMPS = os.path.join(ROOT, "flow", "imd3cal", "bumps.py")
 CONFIG = "signoff/imd3cal.toml"
 
 
+def run_check(paths, expected):
+    """Run the check on one set of inputs; it must fail and print every expected line"""
+    options = []
+    for key, path in paths.items():
+        options += ["--" + key.replace("_", "-"), path]
+    result = subprocess.run([sys.executable, CHECK, *options], capture_output=True, text=True)
+    missing = [text for text in expected if text not in result.stdout]
+    return result.returncode, missing
+
+
 def main():
-    for key, path in INPUTS.items():
-        if not os.path.exists(os.path.join(ROOT, path)):
-            print(f"FAIL  input {path} is missing; build the floorplan and placement of both levels first")
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="build folder of both levels")
+    parser.add_argument("--layout-cases", help="folder of the damaged spare layouts, one subfolder a case")
+    parser.add_argument("--jobs", type=int, default=4, help="checks run side by side")
+    args = parser.parse_args()
+    paths = {key: os.path.join(args.build if base == "build" else ROOT, path) for key, (base, path) in INPUTS.items()}
+    for key, path in paths.items():
+        if not os.path.exists(path):
+            print(f"FAIL  input {path} is missing; build both levels to their final layouts first")
             return 1
+
     failures = 0
     with tempfile.TemporaryDirectory() as scratch:
+        runs = []
         for key, change, expected in CASES:
-            source = os.path.join(ROOT, INPUTS[key])
-            with open(source) as handle:
+            with open(paths[key]) as handle:
                 original = handle.read()
             bad = change(original)
             if bad == original:
-                print(f"FAIL  {change.__name__}: the change did not apply to {INPUTS[key]}")
+                print(f"FAIL  {change.__name__}: the change did not apply to {paths[key]}")
                 failures += 1
                 continue
-            target = os.path.join(scratch, change.__name__ + os.path.splitext(source)[1])
+            target = os.path.join(scratch, change.__name__ + os.path.splitext(paths[key])[1])
             with open(target, "w") as handle:
                 handle.write(bad)
-            options = []
-            for other, path in INPUTS.items():
-                options += ["--" + other.replace("_", "-"), target if other == key else os.path.join(ROOT, path)]
-            result = subprocess.run([sys.executable, CHECK, *options], capture_output=True, text=True)
-            caught = result.returncode != 0 and expected in result.stdout
-            print(("pass  " if caught else "FAIL  ") + f"{change.__name__}: exit {result.returncode}, "
-                  + ("reports '" + expected + "'" if caught else "missing '" + expected + "'"))
-            failures += not caught
+            expected = [expected] if isinstance(expected, str) else list(expected)
+            runs.append((change.__name__, dict(paths, **{key: target}), expected))
+        if args.layout_cases:
+            for case, (files, expected) in LAYOUT_CASES.items():
+                changed = {key: os.path.join(args.layout_cases, case, name) for key, name in files}
+                absent = [path for path in changed.values() if not os.path.exists(path)]
+                if absent:
+                    print(f"FAIL  {case} layout: {absent[0]} is missing")
+                    failures += 1
+                    continue
+                runs.append((f"{case} layout", dict(paths, **changed), expected))
+        else:
+            print("note  damaged spare layouts not given (--layout-cases), so not run")
+
+        # Run the checks side by side and print them in order
+        with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+            results = [pool.submit(run_check, inputs, expected) for _, inputs, expected in runs]
+            for (name, _, expected), result in zip(runs, results):
+                code, missing = result.result()
+                caught = code != 0 and not missing
+                print(("pass  " if caught else "FAIL  ") + f"{name}: exit {code}, "
+                      + (f"reports '{expected[0]}'" + (f" and {len(expected) - 1} more" if len(expected) > 1 else "")
+                         if caught else f"missing '{missing[0] if missing else expected[0]}'"))
+                failures += not caught
 
         # A bump source moved off its strap must fail the bump check
         with open(os.path.join(ROOT, CONFIG)) as handle:
@@ -138,13 +240,13 @@ def main():
         with open(target, "w") as handle:
             handle.write(bad)
         result = subprocess.run([sys.executable, BUMPS, "--check", "--config", target,
-                                 "--def", os.path.join(ROOT, INPUTS["top_def"])], capture_output=True, text=True)
+                                 "--def", paths["top_def"]], capture_output=True, text=True)
         caught = bad != original and result.returncode != 0 and "FAIL  VDD" in result.stdout
         print(("pass  " if caught else "FAIL  ") + f"bump_off_strap: exit {result.returncode}, "
               + ("reports 'FAIL  VDD'" if caught else "missing 'FAIL  VDD'"))
         failures += not caught
         shutil.rmtree(scratch, ignore_errors=True)
-    total = len(CASES) + 1
+    total = len(CASES) + (len(LAYOUT_CASES) if args.layout_cases else 0) + 1
     print(f"bad inputs: {total - failures} of {total} refused")
     return 1 if failures else 0
 

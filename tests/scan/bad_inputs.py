@@ -78,7 +78,10 @@ def main():
     (out / "barred_chains.txt").write_text("\n".join(lines + [f"# no chain ends on {last} (self test)"]) + "\n")
     print(f"bad_inputs: chain {chain} ends on {last}, now barred")
 
-    (out / "damaged.txt").write_text(f"skipped-list {args.list_chain}\nrewired-netlist {args.netlist_chain}\nbarred-end {args.barred_chain}\n")
+    # Case, damaged chain and the trace's fault count. The rewired netlist
+    # also leaves the skipped flop, which still drives its logic, off every chain.
+    (out / "damaged.txt").write_text(f"skipped-list {args.list_chain} 1\nrewired-netlist {args.netlist_chain} 2\n"
+                                     f"barred-end {args.barred_chain} 1\n")
 
 
 if __name__ == "__main__":
