@@ -8,9 +8,10 @@ every view of it is built by ``make handoff`` from this repository.
 
 Take the views of a release from the release's own commit: release 1.2 from
 ``2d97826``, release 1.1 from ``ccbe57e`` and release 1.0.1 from
-``ae2e703`` (the README, Releases). The sections below give release
-1.0.1's figures, and the sections Release 1.1 and Release 1.2 at the end
-give what changed in each release.
+``ae2e703`` (the release history, Building a release). The sections below
+give release 1.0.1's figures, and the sections Release 1.1 and Release 1.2
+at the end give what changed in each release. The section Metal-only
+changes is written for you if you make a fix on a released layout.
 
 Views
 -----
@@ -390,6 +391,212 @@ Every scan flop of the kit has only an inverting output, so a bit inverts
 at each flop along a chain. The chain lists of both levels give the order
 of the flops.
 
+Metal-only changes
+------------------
+
+Once the chip's base layers are made, a fault in the engine can be fixed
+only in the metal, with cells that are already placed. Releases up to 1.2
+have no spare cells. From release 1.3 on, both levels carry groups of
+spare cells for such a fix, and this section gives the procedure. The
+procedure has not yet been used on a real change. No fix has been made,
+routed, timed or signed off on a layout with spare cells, so every step
+below is untried as a whole.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds 16 cells side by side in two rows: two scan flops
+(``SDFHx1``), two NAND2 and two NOR2 gates, an AOI21, an OAI21, an AOI22,
+an OAI22, an XOR2, three inverters, one ``BUFx4f`` buffer and one tie-low
+cell. The specification (Spare cells) gives each cell's master, the grid
+and the placement rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 40 26 14
+
+   * - Level
+     - Groups
+     - Names
+     - Place
+     - Flavour
+   * - Bank
+     - 22
+     - ``spare_bank_1_0`` to ``spare_bank_4_4``, ``spare_bank_0_2`` and
+       ``spare_bank_5_2``
+     - a 4 × 5 grid over the lane area, and one group in each side gap
+       between the observation and the reference SRAM
+     - LVT
+   * - Top
+     - 32
+     - ``spare_top_0_0`` to ``spare_top_15_1``
+     - two rows of 16 along the spine
+     - RVT
+
+A cell is named after its group and its kind, such as
+``spare_top_3_1_nand0``, and the tie net of that group is
+``spare_top_3_1_tie``. Every input of every spare is on its group's tie
+net, and no spare output drives anything. The bank is one layout placed six
+times, so a fix in the bank reaches all six banks alike.
+
+The spare report of each level (``build/cal_bank/spares.rpt``,
+``build/imd3cal/spares.rpt``) is written from the final database. Its
+``cell`` lines give each spare's master, placement status, position and the
+load of its output, which is 0 while the spare is free. Take free cells
+from the group nearest the logic that you change. The groups are placed so
+that every logic cell of the bank's core and of the top's spine lies within
+25 um of one (the report's ``logic`` line gives the largest distance). The
+buffers in the top's channels and mouths are listed apart as ``exempt``
+with their own distance.
+
+Layers
+~~~~~~
+
+A fix may change every routing and via layer that the level routes on, and
+nothing else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 66
+
+   * - Level
+     - May change
+     - Stays as released
+   * - Bank
+     - M1 to M6, V1 to V5
+     - every cell layer, the power grid (M1 and M2 rails, M5 and M6 straps
+       and their vias), the M5 signal pins and the M6 supply pins
+   * - Top
+     - M1 to M7, V1 to V6
+     - every cell layer, the power grid (M1 and M2 rails, M5 to M9 straps
+       and their vias), the M4 and M5 signal pins, the M8 and M9 supply
+       pins, and the banks
+
+The cell layers are the wells, fins, diffusion, gate and gate cut, the
+local interconnect and V0, the select and threshold implants, and the M1
+shapes inside the cells. The router routes signals on M2 to M6 in the bank
+and on M2 to M7 at the top, so M1 changes only where a wire reaches a cell
+pin.
+
+Because no cell layer changes, no cell may be added, removed, moved,
+resized or given another threshold, fill included. Run no repair,
+buffering, hold fixing or filler step on the database. A long new net takes
+a group's ``BUFx4f``, and a hold miss takes a spare buffer or inverter pair
+on the path.
+
+Taking a spare gate
+~~~~~~~~~~~~~~~~~~~
+
+#. Clear ``dont_touch`` on the gate and on its group's tie net, because the
+   database refuses to connect or disconnect a pin of a ``dont_touch``
+   cell or net.
+#. Cut each input that the fix uses from the tie net and connect it to its
+   new driver. Connect the output to its new loads, and cut those loads
+   from their old driver where the fix replaces it.
+#. Leave every unused input of the gate on the tie net. An open input is an
+   undriven net, which sign-off's structure check fails.
+#. Set ``dont_touch`` again on the gate and the tie net, keep the gate
+   ``FIXED`` where it stands, and route the changed nets.
+
+The tie net holds an unused input at 0, so choose a gate that still does
+the work with its unused inputs at 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Gate
+     - Inputs left on the tie net
+     - Function of the others
+   * - NOR2xp33
+     - A or B
+     - inverter
+   * - XOR2xp5
+     - A or B
+     - buffer
+   * - AOI21xp5
+     - B
+     - NAND2 of A1 and A2
+   * - AOI22xp5
+     - B1 and B2
+     - NAND2 of A1 and A2
+   * - OAI21xp5
+     - A2
+     - NAND2 of A1 and B
+   * - OAI22xp5
+     - A2 and B2
+     - NAND2 of A1 and B1
+
+A NAND2 with an input on the tie net, an OAI21 with B on it and an OAI22
+with both inputs of a pair on it have a constant output of 1, which the
+structure check also fails. Use these only with every input connected.
+
+Taking a spare flop
+~~~~~~~~~~~~~~~~~~~
+
+A spare flop is an ``SDFHx1``, the design's scan flop, with CLK, D, SI and
+SE on the tie net and QN unconnected. It is placed after scan stitching,
+so it is on no chain, and no branch of the clock tree reaches it. It is not
+``dont_touch``, but it keeps its ``FIXED`` place. Clear ``dont_touch`` on
+the tie net before its pins are cut from it.
+
+Clock the flop from a leaf net of the branch that clocks the registers it
+works with, behind the same clock gate and the same enable. Never take the
+nearest branch instead. In the bank's lane area that is the lane branch
+(``u_lane_gate``), which is gated off during the capture, so a flop taken
+for a capture fix and clocked there never loads. A flop on another branch
+than its partners also sees the skew between the branches, against +8.6 ps
+of bank hold at FF in release 1.2.
+
+The flop has only the inverting output QN, so the logic that reads it takes
+the inverse of its state, or a spare inverter follows it.
+
+The flop joins a chain of its own clock (chains 0 to 7 on ``clk``, chain 8
+on ``pclk``) between two neighbouring elements of that chain:
+
+#. Connect SI to the output of the previous element, and SE to a leaf of
+   the ``scan_en`` tree near the group.
+#. Connect the next element's SI to the flop's QN, in place of the previous
+   element's output.
+#. Insert the flop at its place in the level's ``scan_chains.txt``.
+
+Because SDFHx1 has only QN, the chain inverts at the new flop, as at every
+flop of the kit (Scan, above), and the chain is one flop longer. A bank
+flop lengthens its chain at the top by six, one in each bank. The scan
+shift run and the floorplan check fail on a loaded flop that is on no
+chain.
+
+Time every new path of the flop at SS and FF, setup and hold, in the
+functional and the shift mode, before you keep the change.
+
+Holding the change to the metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release's RTL and scripts stay as they are, so that ``make`` rebuilds
+the release's database from its commit. The fix is a script on that
+database that writes its result to a build folder of its own, and any RTL
+or test change that it needs is a patch in ``eco/`` that ``make`` applies
+to a copy. The fix has a sign-off configuration of
+its own, which includes the level's limits unchanged, sets the fix's own
+goals before its first layout run, and names the release's final database
+as the start of sign-off's ``frozen`` check. For a fix at the top::
+
+   [frozen]
+   start = "build/imd3cal/final.def"
+   keep = ["base_layers", "pins", "pin_order", "outline"]
+   reason = "metal-only fix on the released top"
+
+The check compares the fix's final layout with that start. ``base_layers``
+fails on any cell that was added, removed, moved or resized, fill included.
+``pins`` fails on a changed pin shape, ``pin_order`` on a pin that changed
+its edge or its place in the order, and ``outline`` on a changed die or
+core. The netlist and the wiring may differ. For a fix in the bank the
+start is ``build/cal_bank/final.def``, and the top is then timed again
+with the bank's new views. While you work, time the fix with its own
+configuration, ``--only timing`` and an ``--out`` folder of its own, since
+a run empties its folder first. The fix is signed off by a whole run of
+that configuration.
+
 Release 1.1
 -----------
 
@@ -399,7 +606,7 @@ The bank is not rebuilt, and the top keeps its outline, pins, pin order and
 power grid, so you can keep the placement and the routing that you made
 around release 1.0.1. The top's timing views, netlist, parasitics and GDS
 change, and you must take them together from the 1.1 build. Release 1.1 is
-signed off at commit ``ccbe57e`` (the README, Release 1.1).
+signed off at commit ``ccbe57e`` (the release history, Release 1.1).
 
 Views of release 1.1
 ~~~~~~~~~~~~~~~~~~~~
@@ -606,7 +813,7 @@ from the 1.2 build. The outline, the pins and their order, the
 obstructions, the power straps and both SDC files are those of release
 1.1, so you can keep the placement, routing and power connections that you
 made around release 1.1. Release 1.2 is signed off at commit ``2d97826``
-(the README, Release 1.2).
+(the release history, Release 1.2).
 
 Views of release 1.2
 ~~~~~~~~~~~~~~~~~~~~

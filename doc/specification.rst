@@ -29,9 +29,12 @@ Releases
      - saturation status: the clip mask of every committed set, the
        ``SATURATED`` register, ``IRQ_STATUS.SATURATE`` with its enable, and
        revision 1 in ``ID`` bits 7:4
-   * - 1.2 (in progress)
+   * - 1.2
      - the function of 1.1, implemented again from the sources for lower
        sustained power
+   * - 1.3 (in progress)
+     - the function of 1.2, implemented again with spare cells for
+       metal-only changes (Spare cells)
 
 Release 1.1 changes only the top's update and register units. The bank
 partition, its views and the top's ports are those of release 1.0. Release
@@ -60,6 +63,11 @@ own layouts. The power check fails when a limit is missed.
    * - Idle over sustained
      - 12.094%
      - at most 15%
+
+Release 1.3 keeps release 1.2's function, register map (``ID``
+unchanged), pins, pin order, outline, bank size and power grid, and every
+limit, the power limits above included. It adds the spare cells (Spare
+cells), and both levels are implemented again from the same RTL.
 
 Levels and sizing
 -----------------
@@ -641,6 +649,215 @@ grid has M1 and M2 rails, M5 straps that also reach the SRAMs' M4 supply pins,
 and M6 straps that are its supply pins. The top joins them with M7 straps and
 feeds M7 from M8 and M9, with bump sources on M9. The outline is derived from
 the first placed banks and is fixed at RTL freeze.
+
+Spare cells
+-----------
+
+Each level carries groups of spare cells, so that a fault found after the
+chip's base layers are made can be fixed in the metal layers alone (the
+integration notes, Metal-only changes). The spares are placed by the
+layout and do not exist in the RTL, so the RTL, its proofs and the
+testbench do not see them.
+
+Group
+~~~~~
+
+A group holds 16 cells side by side in two rows. Its tie cell drives the
+net ``spare_<level>_<column>_<row>_tie``, which holds every input of the
+other 15 cells at 0, the flops' CLK, D, SI and SE included. No spare output
+drives anything, so a spare flop is no clock sink and the tree builds
+nothing for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - Cells
+     - Master
+     - Reason
+   * - ``flop0``, ``flop1``
+     - ``SDFHx1``
+     - the design's scan flop, so that a fix can add state and still join a
+       chain
+   * - ``nand0``, ``nand1``
+     - ``NAND2xp5``
+     - universal two-input gate
+   * - ``nor0``, ``nor1``
+     - ``NOR2xp33``
+     - universal two-input gate
+   * - ``aoi0``, ``oai0``
+     - ``AOI21xp5``, ``OAI21xp5``
+     - the and-or forms that synthesis uses most
+   * - ``aoi1``, ``oai1``
+     - ``AOI22xp5``, ``OAI22xp5``
+     - the and-or forms that synthesis uses most
+   * - ``xor0``
+     - ``XOR2xp5``
+     - parity and compare fixes
+   * - ``inv0``, ``inv1``, ``inv2``
+     - ``INVx1``
+     - polarity
+   * - ``buf0``
+     - ``BUFx4f``
+     - drives a longer new net
+   * - ``tie0``
+     - ``TIELOx1``
+     - holds every other spare input of the group low
+
+Every master takes the threshold flavour that has the most cells at its
+level in release 1.2's routed netlist (the final netlists of release 1.2's
+sign-off run at ``2d97826``). That is LVT (``_ASAP7_75t_L``) in the bank,
+with 21,978 of 43,109 cells, and RVT (``_ASAP7_75t_R``) at the top, with
+24,753 of 49,097. A spare is never SLVT.
+
+A group is named ``spare_<level>_<column>_<row>``, with ``bank`` or
+``top`` as the level. Each of its cells takes the group's name, an
+underscore and the cell's name in the table above (``spare_bank_2_3_xor0``, for example),
+and scripts find the spares by these names.
+
+Grid
+~~~~
+
+The groups stand on a regular grid over the standard-cell area that a fix
+is likely to touch, which is the bank's core and the top's spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 10 50
+
+   * - Level
+     - Columns and rows
+     - Groups
+     - Grid points
+   * - Bank
+     - columns 1 to 4, rows 0 to 4, and ``spare_bank_0_2`` and
+       ``spare_bank_5_2``
+     - 22
+     - the centres of a 4 × 5 division of the lane area, which runs between
+       the SRAM halos and over the core's height, and the centre of each
+       side gap between the halos of the observation and the reference
+       SRAM
+   * - Top
+     - columns 0 to 15, rows 0 and 1
+     - 32
+     - rows at a quarter and three quarters of the spine's height, and
+       columns evenly spaced from 8 um inside the west end of the die to
+       8 um inside the east end, none in the channels
+
+A group is placed with its centre as near its grid point as the free sites
+allow, stepping past fixed cells and blockages. Its centre must lie at most
+two rows (0.54 um, Manhattan) from its grid point.
+
+Every logic cell of the bank's core and of the top's spine, fill and tap
+cells aside, must lie within 25 um (Manhattan, from the cell to the
+nearest cell of its nearest group) of a group. At the top, the cells
+outside the spine, in the channels and the channel mouths, are exempt, and
+the spare report lists them apart with their class (port, tree or repair
+buffer, or logic) and their distance. Most are buffers, but the placer
+also puts some logic there, mainly update-path registers beside the bank
+pins (121 cells, up to 67 um from a group, in the release 1.3 layout). A fix
+to those cells needs a longer new wire.
+
+The grid meets the rule with some margin. A group is about 3.3 um wide and
+0.54 um tall, so a point of the area lies at most half a grid pitch in each
+direction from its nearest group's centre, less about 1.9 um:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Area
+     - Pitch or extent
+     - Largest distance, with two rows of shift
+   * - Bank lane area
+     - 22.4 um across, 22.5 um up
+     - 11.2 + 11.3 − 1.9 + 0.5 = 21.1 um
+   * - Bank side gap
+     - 18.7 um across, 24.6 um up
+     - 9.4 + 12.3 − 1.9 + 0.5 = 20.3 um
+   * - Top spine
+     - 26.4 um across, rows 11.3 um from each edge and 22.5 um apart
+     - 13.2 + 11.3 − 1.9 + 0.5 = 23.1 um
+
+The spare report measures the real distance on the final database.
+
+Insertion and protection
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's groups are inserted after placement and scan stitching and
+before the clock tree. The stitcher takes every ``SDFH*`` flop, and spare
+flops placed after it are on no chain.
+
+The top's groups are inserted at the start of the tree stage, once the
+centre, APB and end placement fences are lifted. A fence keeps every other
+cell out, so a group at a grid point inside one would be legalized outside
+it. The end fences are lifted too, because the pin registers stand at the
+die edge (x 0 to 2 um), 20 um inside an end fence that holds no group,
+which would put them more than 25 um from any group outside it. Only the
+clock root's fence remains, 24 × 18 um at the centre of the spine, and no
+grid point lies inside it: the rows stand 11.3 um from the spine's middle,
+outside the fence's half-height of 9 um, and the nearest columns at x
+192.7 and 219.1 um lie outside its span of 193.9 to 217.9 um.
+
+The spare gates, the buffer, the tie cell and the tie net are
+``dont_touch``, so that repair, resizing and hold buffering neither remove,
+resize nor move them, and the tie net is not buffered. The spare flops are
+not ``dont_touch``, because the tree builder stops on a ``dont_touch``
+flop, whatever its clock pin is tied to. Every spare, flops included, is
+``FIXED``, and the spare report gives the master and place of every spare
+in the final database, so that a spare changed by a later step is seen.
+
+The scan chains, the scan shift run and the floorplan check count a spare
+flop apart only while its output drives nothing. A flop whose output is
+loaded and that is on no chain fails them.
+
+Area
+~~~~
+
+The spares take 1.706 um² a group, 37.5 um² in each bank and 54.6 um² at
+the top. The bank's scan-inserted cell area with its spares must stay
+between 5,850 and 6,280 um², the band that keeps the utilization within
+1.5 points of 62% (Floorplan).
+The band is read at the floorplan, before the spares exist, so the spare
+area from the spare report is added to it. In the bank the spares add about
+0.26 points of utilization.
+
+Spare report
+~~~~~~~~~~~~
+
+The flow writes ``spares.rpt`` beside each level's final database, one
+statement a line, with fields separated by spaces, in um and um²:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Statement
+     - Fields
+   * - ``level``
+     - ``bank`` or ``top``
+   * - ``groups``
+     - the number of groups
+   * - ``kind``
+     - a kind (``flop``, ``nand``, ``nor``, ``aoi``, ``oai``, ``xor``,
+       ``inv``, ``buf``, ``tie``) and its count, one line a kind
+   * - ``group``
+     - the name, ``grid`` x y, ``centre`` x y, ``shift`` in rows and
+       ``cells`` n
+   * - ``cell``
+     - the name, master, placement status, x, y, ``dont_touch`` 0 or 1 and
+       ``load``, the fanout of its output net (0 when it drives nothing)
+   * - ``area``
+     - the area of all spare cells
+   * - ``logic``
+     - the count of cells under the distance rule, ``largest`` distance,
+       ``cell`` and ``group`` of that distance
+   * - ``exempt``
+     - at the top only, a cell outside the spine: name, master, class
+       (``port``, ``tree``, ``repair`` or ``logic``), x, y and its distance
+       to the nearest group
+   * - ``end``
+     - the last line
 
 Budgets
 -------
