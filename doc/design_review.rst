@@ -549,3 +549,101 @@ run of release 1.2 is the clean-clone ``make signoff THREADS=8`` at commit
        a row beside the base's sign-off run (``runs/equiv_top_hints.rst``);
        ``make equiv-top-selftest`` finds a netlist with one gate changed
        not equivalent.
+
+Release 1.3
+-----------
+
+The plan's section on release 1.3, spare cells for metal-only changes in a
+new implementation of both levels from the same RTL, was reviewed the same
+way before its first step (S-1 to S-8). The release run of release 1.3 is
+the clean-clone ``make signoff THREADS=8`` at the release commit
+(``runs/release_1_3_run.rst``), and the spare reports are excerpted in
+``runs/spares_1_3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 26 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S-1
+     - A spare flop set ``dont_touch`` stops the tree builder, so neither
+       level would get a tree.
+     - serious
+     - Only the spare gates, the buffer and the tie cell (and the tie net)
+       are ``dont_touch``. Every spare, flops included, is ``FIXED`` at
+       insertion.
+     - Both levels built through routing with the spares, and the floorplan
+       check on both final spare reports holds every spare's master,
+       ``FIXED`` place and ``dont_touch`` state (``make floorplan-check``,
+       with unit cases for a ``PLACED`` spare and a ``dont_touch`` flop).
+   * - S-2
+     - Top groups at grid points inside the centre or APB fence are pushed
+       out, and about 130 um of the spine's middle has no group in reach.
+     - serious
+     - The top's groups are inserted in a stage of their own between
+       placement and the tree, once the centre, APB and end fences are
+       lifted. The insertion refuses a grid point inside the root fence,
+       the only one that remains.
+     - The top's spare report on its final database: 32 groups, largest
+       shift 0.60 rows, largest distance 22.1 um in the spine
+       (``runs/spares_1_3.rst``); unit case for a shift of 3 rows.
+   * - S-3
+     - Port, repair and tree buffers in the channels and mouths lie 90 um
+       or more from any spine group, so the top's report fails on every
+       build.
+     - serious
+     - The rule covers the bank's core and the top's spine. Cells outside
+       the spine are listed apart with their class and distance. The report
+       also shows 121 logic cells there (update-path registers beside the
+       bank pins, up to 67 um away), which the rule does not cover.
+     - The top's spare report and its exempt list (``runs/spares_1_3.rst``),
+       printed by class in the floorplan check.
+   * - S-4
+     - A taken flop clocked from the nearest branch never loads during
+       capture, and a flop on another branch sees the skew between
+       branches.
+     - serious
+     - The metal-only procedure clocks a taken flop from a leaf net of the
+       branch of the registers it works with, behind the same gate and
+       enable, and times its new paths at SS and FF before the change is
+       kept.
+     - Written in the integration notes (Metal-only changes). Not yet used
+       on a real change.
+   * - S-5
+     - A taken flop that keeps its name stays excluded from the scan checks,
+       and full scan is lost with no check failing.
+     - serious
+     - Spare flops are ``SDFHx1``, placed after stitching. The chain checks
+       exclude a spare flop only while its output drives nothing, and fail
+       on any loaded flop on no chain.
+     - ``make scan-bank scan-top`` (44 and 64 idle spare flops counted
+       apart) and the floorplan check; ``make scan-selftest`` and the
+       floorplan check's layout case fail on a bank with
+       ``spare_bank_1_1_flop0`` driving a spare gate.
+   * - S-6
+     - Cells in the side gaps between each column's two SRAMs lie about
+       27 um from the first grid column.
+     - minor
+     - One group in each side gap, 22 groups a bank.
+     - The bank's spare report: largest distance 20.1 um
+       (``runs/spares_1_3.rst``).
+   * - S-7
+     - The utilization band is read at the floorplan, before the spares
+       exist.
+     - minor
+     - The floorplan check adds the spare area from the report.
+     - ``make floorplan-check``: 6,032.9 + 37.5 = 6,070.5 um², inside 5,850
+       to 6,280 um²; unit case for an area above the band.
+   * - S-8
+     - The four-state run never sees the spares, and an open spare input
+       fails sign-off's structure check.
+     - minor
+     - No four-state clause for the spares. The procedure keeps every unused
+       input of a taken gate on the tie net.
+     - Sign-off's structure, equivalence and crossing checks at both
+       levels, and ``make equiv-bank equiv-top`` on the final netlists with
+       the spares (``runs/release_1_3_run.rst``).
