@@ -26,11 +26,11 @@ lib = { slow = "build/cal_bank/views/cal_bank_SS.lib", typical = "build/cal_bank
 
 [power]
 workload = "test=workload"
-# Each bank draws the power of its own run on the release 1.2 bank (bank
-# final.def 0cc02e4318f4, power_mw of its power check at commit 9fa33f5), so
+# Each bank draws the power of its own run on the release 1.3 bank (bank
+# final.def 924059d45636, power_mw of its power check at commit 998fbc2), so
 # that the top's drop counts the banks whether or not the bank's run has
 # been made in the same build.
-macro_mw.cal_bank = 14.1873
+macro_mw.cal_bank = 14.2630
 # Bump feed points, written by flow/imd3cal/bumps.py from the top's M9 grid
 sources.VDD = [
     ["M9", 16.5, 4.5], ["M9", 16.5, 8.5], ["M9", 16.5, 12.5], ["M9", 16.5, 16.5], ["M9", 16.5, 20.5],
