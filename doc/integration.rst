@@ -1009,3 +1009,93 @@ levels were stitched again. Your patterns must follow the 1.2 chain lists.
      - 95
      - 95
      - 95
+
+Release 1.3
+-----------
+
+Release 1.3 adds spare cell groups to both levels for metal-only changes
+(Metal-only changes above) and keeps release 1.2's function, register map,
+outline, pins, pin order, obstructions, power grid and both SDC files. Both
+levels were built again from the same RTL, so every view of both levels is
+new and you must take them together from the 1.3 build. The placement,
+routing and power connections that you made around release 1.2 still fit.
+
+Views of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+``make views-compare`` against release 1.2's build found the abstract LEF
+of each level identical (size, pins, pin order, obstructions), both modes'
+constraints identical, and the same pins and arcs in every Liberty view
+(488 pins at the bank, 282 pins and 541 arcs at the top). The cell area in
+the top's Liberty rose from 62,327.3 to 62,772.1 um², spares included.
+Every arc moved, most at the far corners of the tables. Read back into a
+wrapper at the budgets' driver and load (``make handoff-readback``), all 20
+compared groups agreed with the routed top within 1.93 ps. The smallest
+margins are the observation input's hold at FF (5.55 ps, against 5.03 ps
+in release 1.2), the observation input's setup at SS (11.40 ps, against
+16.72 ps) and the transmit input's hold at FF (12.41 ps, against 11.69 ps).
+``make crossing-slack`` passed all 48 crossings of the bank's ports.
+
+Clock arrivals in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's tree was built again, so balance your tree to these figures from
+``make clock-insertion``, one corner a session. ``clk`` arrives about 16 ps
+earlier than in release 1.2 at SS, and ``pclk`` about 9 ps later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival, 1.3 (ps)
+     - Early to late, 1.3 (ps)
+     - Mean arrival, 1.2 (ps)
+   * - ``clk``
+     - SS
+     - 541.7
+     - 503.9 to 579.6
+     - 557.3
+   * - ``clk``
+     - TT
+     - 399.9
+     - 372.7 to 427.2
+     - 410.4
+   * - ``clk``
+     - FF
+     - 319.3
+     - 298.2 to 340.5
+     - 327.0
+   * - ``pclk``
+     - SS
+     - 108.0
+     - 99.8 to 116.2
+     - 99.2
+   * - ``pclk``
+     - TT
+     - 82.1
+     - 76.1 to 88.1
+     - 75.4
+   * - ``pclk``
+     - FF
+     - 67.5
+     - 62.7 to 72.2
+     - 62.2
+
+Power and scan chains in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Standard-cell power from ``make power``, with the 24 SRAMs left out, is
+51.649 mW sustained and 5.872 mW idle at SS (11.369%), and 7.490% at TT, in
+the release run.
+The spares add leakage alone, 16.1 uW at SS for the whole block
+(``runs/spares_1_3.rst``). Sign-off's own power on the workload at TT,
+SRAMs included, is 14.26 mW for each bank and 98.76 mW for the whole
+block, and the static drop at the top is 1.62% on VDD and 1.39% on VSS
+(0.29% and 0.17% in the bank).
+
+The spare flops are on no chain, so the chains, their order and their
+lengths are those of release 1.2 (bank 813, 821, 821, 822, 821, 821, 821
+and 822 flops, top 907 on chains 0 to 7 and 95 on chain 8). Your release
+1.2 patterns shift through release 1.3 unchanged in length, but take the
+1.3 chain lists (``scan_chains.txt`` of each level) for the flop order.

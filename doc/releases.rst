@@ -12,6 +12,10 @@ build a release from its own commit, in a clone of its own.
    * - Release
      - Commit
      - Content
+   * - 1.3
+     - ``809317e``
+     - the function of 1.2 with spare cell groups for metal-only changes,
+       both levels built again from the same RTL
    * - 1.2
      - ``2d97826``
      - the function of 1.1 with clock gates for lower sustained power, both
@@ -29,18 +33,19 @@ build a release from its own commit, in a clone of its own.
 Building a release
 ------------------
 
-From an empty build folder, ``make signoff`` took 53 minutes on 8 threads
-at ``2d97826``, 87 minutes at ``ccbe57e`` and 57 minutes at ``ae2e703``.
-For release 1.2::
+From an empty build folder, ``make signoff`` took 64 minutes on 8
+threads at ``809317e``, 53 minutes at ``2d97826``, 87 minutes at ``ccbe57e`` and 57 minutes at ``ae2e703``.
+For release 1.3::
 
-   git clone REPOSITORY imd3cal-1.2
-   cd imd3cal-1.2
-   git checkout 2d97826
+   git clone REPOSITORY imd3cal-1.3
+   cd imd3cal-1.3
+   git checkout 809317e
    make THREADS=8
    make signoff THREADS=8
 
-Release 1.1 builds the same way from ``ccbe57e`` and release 1.0.1 from
-``ae2e703``, each in a clone of its own.
+Release 1.2 builds the same way from ``2d97826``, release 1.1 from
+``ccbe57e`` and release 1.0.1 from ``ae2e703``, each in a clone of its
+own.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +54,10 @@ Release 1.1 builds the same way from ``ccbe57e`` and release 1.0.1 from
    * - Release
      - Commit
      - Views that ``make`` builds
+   * - 1.3
+     - ``809317e``
+     - ``make handoff``: as for release 1.2, both levels built again, with
+       each level's spare report ``spares.rpt`` beside its final database
    * - 1.2
      - ``2d97826``
      - ``make handoff``: the bank under ``build/cal_bank`` and the top
@@ -69,10 +78,101 @@ Release 1.1 builds the same way from ``ccbe57e`` and release 1.0.1 from
        ``scan_chains.txt`` and in ``views/`` its LEF, its Liberty at SS, TT
        and FF, its SPEF at each corner and its SDC for each mode
 
-Each release rebuilds to the same layouts on 8 threads: release 1.2's bank
+Each release rebuilds to the same layouts on 8 threads: release 1.3's bank
+``final.def`` 924059d45636 and top 2bb3720037da, release 1.2's bank
 ``final.def`` 0cc02e4318f4 and top cd6151d1ee7a, release 1.0.1's bank
 7096256ed14a and top 82a0af283274, and release 1.1's top 5b7543c380aa.
 The integration notes list each view.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``809317e``, the commit of its recorded ``make
+signoff``. It adds groups of spare cells to both levels, so that a fault
+found once the chip's base layers are made can be fixed in the metal
+alone (the specification, Spare cells). The RTL is that of release 1.2
+(``git diff 2d97826 -- rtl`` is empty), and both levels are built again
+from it with release 1.2's pins, pin order, outline, bank size, power grid
+and port budgets.
+
+- Each group holds 16 cells in two rows: two scan flops, two NAND2, two
+  NOR2, AOI21, OAI21, AOI22, OAI22, XOR2, three inverters, a ``BUFx4f``
+  and the tie cell that holds every spare input low.
+- The bank has 22 groups (a 4 × 5 grid over the lane area and one in each
+  side gap), inserted after scan stitching. The top has 32 in two rows
+  along the spine, inserted once the placement fences other than the
+  clock root's are lifted, before the tree.
+- The spare report of each level's final database, the floorplan check and
+  the scan checks hold the groups, their reach (25 um), their masters and
+  places, and fail on a loaded flop that is on no chain
+  (``runs/spares_1_3.rst``).
+
+For software nothing changes, and ``ID`` still reads revision 1. For chip
+integration (the integration notes, Release 1.3) every view of both levels
+is new, but the pins, pin order, outline, obstructions, power grid and SDC
+files are those of release 1.2, and the chains keep their lengths. The
+clock arrivals at the top's port registers moved (``clk`` about 16 ps
+earlier at SS). The integration notes give the metal-only procedure
+(Metal-only changes), which has not yet been used on a real change.
+
+One ``make signoff THREADS=8`` from a clean clone at ``809317e`` rebuilt
+both levels and gave SIGNOFF PASS for the bank (27 checks) and the top (29
+checks), each with ``--record``, with ``signoff/pending`` empty and every
+own script passing (``runs/release_1_3_run.rst``). The README gives the
+release's figures beside release 1.2's. They are repeated here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Limit
+     - Release 1.3
+   * - Setup at SS, bank and top
+     - slack ≥ 0
+     - +10.4, +10.1 ps
+   * - Hold at FF, bank and top
+     - slack ≥ 0
+     - +8.6, +1.6 ps
+   * - Flat setup and hold across both levels
+     - slack ≥ 0
+     - +7.3, +6.6 ps
+   * - Observation read latency
+     - ≤ 7 cycles, equal in every bank
+     - 6 cycles at 64 lags
+   * - Sustained and idle standard-cell power at SS, ratio
+     - ≤ 64.16 mW, ≤ 8.621 mW, ≤ 15%
+     - 51.649, 5.872 mW, 11.369%
+   * - Sustained and idle power at TT, ratio
+     - recorded
+     - 61.829, 4.631 mW, 7.490%
+   * - Spares' leakage at SS and TT, whole block
+     - recorded
+     - 16.1, 1.8 uW
+   * - Sign-off power on the workload at TT, bank and top
+     - recorded
+     - 14.263, 98.764 mW
+   * - Static IR drop, VDD and VSS, bank and top
+     - 1.0%, 2.0%
+     - 0.29%, 0.17% and 1.62%, 1.39%
+   * - SLVT share, bank and top
+     - ≤ 25% each
+     - 0%, 0%
+   * - Spare groups, largest distance, largest shift
+     - 22 and 28 to 32, ≤ 25 um, ≤ 2 rows
+     - 22 and 32, 20.1 and 22.1 um, 0.56 and 0.60 rows
+   * - Cells (6 banks + top), spares included
+     - about 320,000
+     - 310,332 (6 × 43,450 + 49,632)
+   * - Bank's scan-inserted cell area with the spares
+     - 5,850 to 6,280 um²
+     - 6,070.5 um²
+   * - Iteration length at two lanes
+     - 3,666 cycles
+     - 3,666
+
+The release's layouts are bank ``final.def`` 924059d45636 and top
+2bb3720037da.
 
 Release 1.2
 -----------

@@ -32,7 +32,7 @@ Releases
    * - 1.2
      - the function of 1.1, implemented again from the sources for lower
        sustained power
-   * - 1.3 (in progress)
+   * - 1.3
      - the function of 1.2, implemented again with spare cells for
        metal-only changes (Spare cells)
 

@@ -506,6 +506,42 @@ last column gives the paths, the cause and the fix.
      - 0
      - 113,077 die
      - ``release_1_2_run.rst``
+   * - both
+     - spare insertion and the flow to GDS (``998fbc2``): bank 22 groups, largest distance 20.1 um; top 32 groups, 22.1 um in the spine; flow's final timing bank +8.0/+8.6, top +9.7/+6.1
+     - +8.0, +9.7
+     - 0
+     - +8.6, +6.1
+     - 0
+     - 0
+     -
+     - ``spares_1_3.rst``
+   * - both
+     - whole sign-off of the 1.3 layouts in the working build, PASS at both levels; flat +10.1/+4.1 ps, power 51.01 mW sustained, 5.81 mW idle at SS (11.39%); floorplan and scan checks with the spares passed
+     - +10.4, +10.1
+     - 0
+     - +8.6, +1.6
+     - 0
+     - 0
+     -
+     - ``spares_1_3.rst``
+   * - both
+     - release 1.3 hand-off views read back at the port budgets: within 1.93 ps in 20 of 20 groups, crossings 48 of 48; views against release 1.2: pins, pin order, outline, obstructions and SDC identical
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``release_1_3_run.rst``
+   * - both
+     - release 1.3 run, clean-clone ``make signoff`` at ``809317e``: SIGNOFF PASS at both levels, every own script passed
+     - +10.4, +10.1
+     - 0
+     - +8.6, +1.6
+     - 0
+     - 0
+     - 14,834 and 113,077 die
+     - ``release_1_3_run.rst``
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 level, written by ``signoff run --record``.
