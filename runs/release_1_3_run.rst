@@ -120,4 +120,5 @@ CI
 CI runs the flow at full size through routing with the spares, both
 levels' ``signoff run --early`` on the placed databases with their spares,
 the floorplan and scan checks with their spare self tests, and the
-equivalence of the final netlists.
+equivalence of the final netlists. A clean-clone run of ``.ci/run`` with an
+empty ``HOME`` at ``617393e`` passed all 17 steps in 26 minutes.
