@@ -21,6 +21,7 @@ include tests/vt_share/vt_share.mk
 include tests/handoff/handoff.mk
 include tests/hold_classes/hold_classes.mk
 include tests/mutants/mutants.mk
+include eco/eco.mk
 
 .PHONY: all test signoff clean ci-flow ci-floorplan handoff
 
