@@ -50,6 +50,7 @@ SPARE_LINES = {
 }
 SPARE_ONCE = ("level", "groups", "area", "logic", "end")
 SPARE_NAME = re.compile(r"^(spare_[a-z]+_\d+_\d+)_([a-z]+)(\d+)$")
+TAKEN_LINE = re.compile(r"cell (\S+) (\S+) group (\S+)$")
 
 
 class Report:
@@ -324,10 +325,11 @@ def check_bank(report, args, macros, settings, spare_area):
     report.check(layers.endswith("-M6"), f"bank routes signals up to M6 (flow setting bank_signal_layers {layers or 'missing'})")
 
 
-def check_chains(report, label, design, expected):
+def check_chains(report, label, design, expected, taken=()):
     """Every chain runs from scan_in to scan_out and every flop is a scan
     flop. Every scan flop with a load is on a chain; spare flops whose
-    output drives nothing are counted apart."""
+    output drives nothing, and the spare flops of the taken list, are
+    counted apart."""
     masters = {name: c["master"] for name, c in design["components"].items()}
     by_pin = {}
     for net, terms in design["nets"].items():
@@ -414,13 +416,17 @@ def check_chains(report, label, design, expected):
 
     # Sort the scan flops off every chain
     idle = []
+    listed = []
     loaded = []
     for name, master in sorted(masters.items()):
         if not master.startswith("SDF") or name in chained:
             continue
         outputs = [nets_of.get(name, {}).get(pin) for pin in ("Q", "QN")]
         count = sum(len(design["nets"].get(net, [])) - 1 for net in outputs if net)
-        if count == 0 and SPARE_NAME.match(name) and SPARE_NAME.match(name).group(2) == "flop":
+        spare_flop = SPARE_NAME.match(name) and SPARE_NAME.match(name).group(2) == "flop"
+        if spare_flop and name in taken:
+            listed.append(name)
+        elif count == 0 and spare_flop:
             idle.append(name)
         else:
             loaded.append((name, count))
@@ -430,15 +436,15 @@ def check_chains(report, label, design, expected):
         name, count = loaded[0]
         example = f", such as {name} with {count} load" + ("" if count == 1 else "s")
     report.check(not loaded, f"{label}: every loaded scan flop is on a chain ({len(chained)} on the chains, "
-                 f"{spares_on} of them spares, {len(idle)} idle spare flops apart, {len(loaded)} other flops off "
-                 f"the chains{example})")
+                 f"{spares_on} of them spares, {len(idle)} idle spare flops apart"
+                 + (f", {len(listed)} taken spare flops apart" if listed else "")
+                 + f", {len(loaded)} other flops off the chains{example})")
     return chained
 
 
 # Check the top's die, banks, channels, keep-outs, pins and layers
-def check_top(report, args, macros, settings):
+def check_top(report, args, macros, settings, design):
     print(f"top layout {args.top_def}")
-    design = read_def(args.top_def)
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
     report.check(abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
@@ -654,8 +660,8 @@ def read_spare_report(report, label, path):
             grid = None if values[1] == "none" else (float(values[1]), float(values[2]))
             data["groups"][values[0]] = {"grid": grid, "shift": float(values[5]), "cells": int(values[6])}
         elif kind == "cell":
-            data["cells"][values[0]] = {"master": values[1], "status": values[2], "dont_touch": int(values[5]),
-                                        "load": int(values[6])}
+            data["cells"][values[0]] = {"master": values[1], "status": values[2], "x": float(values[3]),
+                                        "y": float(values[4]), "dont_touch": int(values[5]), "load": int(values[6])}
         elif kind == "area":
             data["area"] = float(values[0])
         elif kind == "logic":
@@ -681,8 +687,119 @@ def spare_group_names(level, settings):
     return {f"spare_top_{c}_{r}" for c in range(columns) for r in (0, 1)}, f"{columns} x 2"
 
 
+def read_taken(report, label, path):
+    """Read the list of taken spares, failing on a missing file, an unread
+    line or a cell listed twice."""
+    if not report.check(os.path.exists(path), f"{label} taken spare list {path} exists"):
+        return None
+    taken = {}
+    unread = []
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, 1):
+        match = TAKEN_LINE.match(line)
+        if not match or match.group(1) in taken:
+            unread.append(f"line {number} '{line[:60]}'")
+            continue
+        taken[match.group(1)] = {"master": match.group(2), "group": match.group(3)}
+    report.check(not unread, f"{label} taken spare list lines all read, {len(taken)} cells "
+                 f"({len(unread)} not" + (f", first {unread[0]}" if unread else "") + ")")
+    return taken
+
+
+# Check the spares of the report against the layout
+def check_spare_places(report, label, data, design):
+    components = design["components"]
+    differ = []
+    for name, cell in sorted(data["cells"].items()):
+        placed = components.get(name)
+        if placed is None:
+            differ.append(f"{name} not in the layout")
+        elif (placed["master"] != cell["master"] or placed["status"] != cell["status"]
+              or abs(placed["x"] - cell["x"]) > 0.0005 or abs(placed["y"] - cell["y"]) > 0.0005):
+            differ.append(f"{name} {placed['status']} at {placed['x']:.3f} {placed['y']:.3f} in the layout, "
+                          f"{cell['status']} at {cell['x']:.3f} {cell['y']:.3f} in the report")
+    unreported = sorted(n for n in components if SPARE_NAME.match(n) and n not in data["cells"])
+    examples = differ + [f"{n} not in the report" for n in unreported]
+    report.check(not examples, f"{label}: every spare of the report stands in {os.path.basename(design['path'])} "
+                 f"with its master, state and place, and the report holds every spare of the layout "
+                 f"({len(differ)} differ, {len(unreported)} not reported"
+                 + (f", such as {examples[0]}" if examples else "") + ")")
+
+
+def tie_loads(design, names):
+    """Loads of each tie cell's net in the layout, and those outside its own group."""
+    nets = {name: [] for name in names}
+    for terms in design["nets"].values():
+        for inst, _ in terms:
+            if inst in nets:
+                nets[inst].append(terms)
+    found = {}
+    for name, tied in nets.items():
+        group = SPARE_NAME.match(name).group(1)
+        loads = [term for terms in tied for term in terms if term[0] != name]
+        outside = [f"{inst} {pin}" for inst, pin in loads
+                   if not (SPARE_NAME.match(inst) and SPARE_NAME.match(inst).group(1) == group)]
+        found[name] = (loads, outside)
+    return found
+
+
+# Hold the taken spares to their list and every other spare idle. A tie
+# cell drives the inputs of its own group, so a tie is idle when it drives
+# nothing else; with no taken list every spare must be idle.
+def check_spare_use(report, label, data, design, taken):
+    listed = taken or {}
+    kinds = {n: SPARE_NAME.match(n) for n in data["cells"]}
+    ties = tie_loads(design, [n for n, m in kinds.items() if m and m.group(2) == "tie"])
+
+    # Listed cells against the report
+    unknown = []
+    for name, entry in sorted(listed.items()):
+        cell = data["cells"].get(name)
+        group = kinds[name].group(1) if cell is not None and kinds[name] else None
+        if cell is None:
+            unknown.append(f"{name}, no spare of the {label}")
+        elif cell["master"] != entry["master"] or group != entry["group"]:
+            unknown.append(f"{name} {entry['master']} group {entry['group']}, "
+                           f"{cell['master']} group {group} in the report")
+    if taken is not None:
+        report.check(not unknown, f"{label}: every taken spare of the list is a spare of the report with its "
+                     f"master and group ({len(listed)} listed, {len(unknown)} not"
+                     + (f", such as {unknown[0]}" if unknown else "") + ")")
+        if not listed:
+            print(f"note  {label}: the taken spare list is empty")
+
+    # Each taken spare drives a load
+    for name, entry in sorted(listed.items()):
+        cell = data["cells"].get(name)
+        if cell is None:
+            continue
+        load = len(ties[name][1]) if name in ties else cell["load"]
+        report.check(load > 0, f"{label}: taken spare {name} {entry['master']} group {entry['group']} drives "
+                     f"{load} load" + ("" if load == 1 else "s") + (" outside its group" if name in ties else ""))
+
+    # Every other spare is idle
+    busy = []
+    for name, cell in sorted(data["cells"].items()):
+        if name in listed:
+            continue
+        if name in ties and ties[name][1]:
+            busy.append(f"{name} driving {ties[name][1][0]} outside its group")
+        elif name not in ties and cell["load"] > 0:
+            busy.append(f"{name} with load {cell['load']}")
+    report.check(not busy, f"{label}: every spare " + ("off the taken list " if taken is not None else "")
+                 + f"is idle, no load but a tie cell's own group ({len(busy)} not"
+                 + (f", such as {busy[0]}" if busy else "") + ")")
+
+    # Taken spare flops
+    flops = sorted(n for n in listed if n in kinds and kinds[n] and kinds[n].group(2) == "flop")
+    if taken is not None:
+        print(f"note  {label}: " + (f"spare flops taken: {len(flops)}, {', '.join(flops)}" if flops
+                                    else "no spare flop is taken"))
+
+
 # Check a level's spare groups, their cells and their reach
-def check_spares(report, level, data, settings):
+def check_spares(report, level, data, settings, design, taken=None):
     label = level
     expected, rule = spare_group_names(level, settings)
     flavour = settings.get(f"{level}_spare_flavour", "missing")
@@ -752,11 +869,15 @@ def check_spares(report, level, data, settings):
                  f"{len(expected)} groups' worth expected"
                  + ("" if counted == data["kinds"] else ", and the cell lines count otherwise"))
 
-    # Spare flops: idle ones are counted apart, taken ones must be on a chain
+    # Places against the layout, and the use of each spare
+    check_spare_places(report, label, data, design)
+    check_spare_use(report, label, data, design, taken)
+
+    # Spare flops: idle ones are counted apart, loaded ones off the list must be on a chain
     flops = [n for n in data["cells"] if SPARE_NAME.match(n) and SPARE_NAME.match(n).group(2) == "flop"]
-    taken = [n for n in flops if data["cells"][n]["load"] > 0]
-    print(f"note  {label}: {len(flops)} spare flops, {len(flops) - len(taken)} idle, {len(taken)} driving a load, "
-          f"which the chain check holds to a chain; {data['area']:.3f} um2 of spares")
+    loaded = [n for n in flops if data["cells"][n]["load"] > 0]
+    print(f"note  {label}: {len(flops)} spare flops, {len(flops) - len(loaded)} idle, {len(loaded)} driving a load, "
+          f"which the chain check holds to a chain or the taken list; {data['area']:.3f} um2 of spares")
 
     # Cells outside the distance rule
     if level == "bank":
@@ -785,6 +906,8 @@ def main():
     parser.add_argument("--bank-settings", default=os.path.join(ROOT, "flow/cal_bank/settings.tcl"))
     parser.add_argument("--top-chains", type=int, default=TOP_CHAINS,
                         help="chains that the top layout must carry; 0 before stitching")
+    parser.add_argument("--top-taken", help="list of the top's taken spares after a metal-only change; "
+                        "without it every spare must be idle")
     args = parser.parse_args()
     defaults = {
         "top_def": "imd3cal/final.def", "top_place_def": "imd3cal/3_place.def",
@@ -805,23 +928,31 @@ def main():
     top_settings = read_settings(args.top_settings)
 
     report = Report()
+    bank_place = read_def(args.bank_place_def)
     print(f"bank spares {args.bank_spares}")
     bank_spares = read_spare_report(report, "bank", args.bank_spares)
     if bank_spares is not None:
-        check_spares(report, "bank", bank_spares, bank_settings)
+        check_spares(report, "bank", bank_spares, bank_settings, bank_place)
     check_bank(report, args, macros, bank_settings, bank_spares["area"] if bank_spares else None)
     chains = int(bank_settings.get("bank_chains", "0"))
     print(f"bank placement {args.bank_place_def}")
     report.check(chains == 8, f"bank flow stitches {chains} chains, 8 expected")
-    check_chains(report, "bank", read_def(args.bank_place_def), chains)
+    check_chains(report, "bank", bank_place, chains)
 
+    # A missing taken list holds every spare to idle
+    design = read_def(args.top_def)
+    taken = None
+    if args.top_taken:
+        print(f"top taken spares {args.top_taken}")
+        taken = read_taken(report, "top", args.top_taken)
+        taken = {} if taken is None else taken
     print(f"top spares {args.top_spares}")
     top_spares = read_spare_report(report, "top", args.top_spares)
     if top_spares is not None:
-        check_spares(report, "top", top_spares, top_settings)
-    top = check_top(report, args, macros, top_settings)
+        check_spares(report, "top", top_spares, top_settings, design, taken)
+    top = check_top(report, args, macros, top_settings, design)
     if top is not None and args.top_chains:
-        check_chains(report, "top", top, args.top_chains)
+        check_chains(report, "top", top, args.top_chains, taken or {})
     elif top is not None:
         print("note  top scan chains not checked (--top-chains 0)")
 

@@ -124,6 +124,57 @@ def spare_far(text):
     return re.sub(r"^(logic \d+ largest )\S+", r"\g<1>26.000", text, flags=re.M)
 
 
+# Top spares after a metal-only change: the report and the taken list of a
+# change that takes one gate and one flop of the first group
+TAKEN_GATE = "spare_top_0_0_nand0"
+TAKEN_FLOP = "spare_top_0_0_flop1"
+
+
+def set_load(text, name, load):
+    return re.sub(rf"^(cell {name} .* load )\d+$", rf"\g<1>{load}", text, flags=re.M)
+
+
+def taken_line(text, name):
+    match = re.search(rf"^cell ({name}) (\S+) ", text, re.M)
+    return f"cell {match.group(1)} {match.group(2)} group {name.rsplit('_', 1)[0]}\n" if match else ""
+
+
+def eco_baseline(report):
+    changed = set_load(set_load(report, TAKEN_GATE, 2), TAKEN_FLOP, 1)
+    return changed, taken_line(report, TAKEN_GATE) + taken_line(report, TAKEN_FLOP)
+
+
+def taken_unlisted(report, taken):
+    return set_load(report, "spare_top_5_1_nor0", 1), taken
+
+
+def listed_no_load(report, taken):
+    return report, taken + taken_line(report, "spare_top_7_0_inv1")
+
+
+def flop_unlisted(report, taken):
+    return report, "".join(line + "\n" for line in taken.splitlines() if TAKEN_FLOP not in line)
+
+
+def group_cell_missing(report, taken):
+    return re.sub(r"^cell spare_top_9_1_xor0 .*\n", "", report, flags=re.M), taken
+
+
+def taken_not_fixed(report, taken):
+    return re.sub(rf"^(cell {TAKEN_GATE} \S+ )FIXED", r"\1PLACED", report, flags=re.M), taken
+
+
+def spare_moved(text):
+    def shift(match):
+        return f"{match.group(1)}{int(match.group(2)) + 216}{match.group(3)}"
+    return re.sub(r"(- spare_top_2_1_inv0 \S+ \+ FIXED \( )(\d+)( \d+ \))", shift, text)
+
+
+def tie_outside(text):
+    return text.replace("- spare_top_3_0_tie ( spare_top_3_0_flop0 CLK )",
+                        "- spare_top_3_0_tie ( _57474_ A ) ( spare_top_3_0_flop0 CLK )", 1)
+
+
 def bump_off_strap(text):
     return re.sub(r'\["M9", ([\d.]+), ', lambda m: f'["M9", {float(m.group(1)) + 3:g}, ', text, count=1)
 
@@ -154,6 +205,9 @@ CASES = [
                                            "off every spare flop (1 not, such as spare_bank_2_4_flop1"),
     ("bank_spares", spare_shifted, "FAIL  bank: every group within 2 rows of its grid point (largest 3.00 rows"),
     ("top_spares", spare_far, "FAIL  top: every logic cell within 25 um of a group ("),
+    ("top_def", spare_moved, "(1 differ, 0 not reported, such as spare_top_2_1_inv0 FIXED at 61.452 148.500 in the layout"),
+    ("top_def", tie_outside, "FAIL  top: every spare is idle, no load but a tie cell's own group (1 not, "
+                             "such as spare_top_3_0_tie0 driving _57474_ A outside its group)"),
 ]
 
 # Layouts damaged by tests/floorplan/spare_cases.tcl: input, file in the
@@ -166,6 +220,16 @@ LAYOUT_CASES = {
     "loaded": ([("bank_spares", "spares.rpt"), ("bank_place_def", "final.def")],
                ["FAIL  bank: every loaded scan flop is on a chain", "such as spare_bank_1_1_flop0 with 1 load)"]),
 }
+
+# Changes to the metal-only baseline, and the failure that must be printed
+ECO_CASES = [
+    (taken_unlisted, "FAIL  top: every spare off the taken list is idle, no load but a tie cell's own group "
+                     "(1 not, such as spare_top_5_1_nor0 with load 1)"),
+    (listed_no_load, "FAIL  top: taken spare spare_top_7_0_inv1 INVx1_ASAP7_75t_R group spare_top_7_0 drives 0 loads"),
+    (flop_unlisted, f"(1 not, such as {TAKEN_FLOP} with load 1)"),
+    (group_cell_missing, "FAIL  top: every group holds exactly 16 cells"),
+    (taken_not_fixed, f"FAIL  top: every spare FIXED (1 not, such as {TAKEN_GATE} PLACED"),
+]
 
 BUMPS = os.path.join(ROOT, "flow", "imd3cal", "bumps.py")
 CONFIG = "signoff/imd3cal.toml"
@@ -221,11 +285,39 @@ def main():
         else:
             print("note  damaged spare layouts not given (--layout-cases), so not run")
 
+        # The metal-only baseline must pass, each change of it must fail
+        with open(paths["top_spares"]) as handle:
+            original = handle.read()
+        base_report, base_taken = eco_baseline(original)
+        eco_runs = [("eco baseline", base_report, base_taken, [])]
+        if base_report == original or len(base_taken.splitlines()) != 2:
+            print(f"FAIL  eco baseline: {TAKEN_GATE} and {TAKEN_FLOP} are not both in {paths['top_spares']}")
+            failures += 1
+            eco_runs = []
+        for change, expected in ECO_CASES:
+            report, taken = change(base_report, base_taken)
+            if (report, taken) == (base_report, base_taken):
+                print(f"FAIL  {change.__name__}: the change did not apply to the metal-only baseline")
+                failures += 1
+                continue
+            eco_runs.append((change.__name__, report, taken, [expected]))
+        for name, report, taken, expected in eco_runs:
+            inputs = dict(paths, top_spares=os.path.join(scratch, f"{name.replace(' ', '_')}.rpt"),
+                          top_taken=os.path.join(scratch, f"{name.replace(' ', '_')}_taken.txt"))
+            for key, text in (("top_spares", report), ("top_taken", taken)):
+                with open(inputs[key], "w") as handle:
+                    handle.write(text)
+            runs.append((name, inputs, expected))
+
         # Run the checks side by side and print them in order
         with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
             results = [pool.submit(run_check, inputs, expected) for _, inputs, expected in runs]
             for (name, _, expected), result in zip(runs, results):
                 code, missing = result.result()
+                if not expected:
+                    print(("pass  " if code == 0 else "FAIL  ") + f"{name}: exit {code}, 0 expected")
+                    failures += code != 0
+                    continue
                 caught = code != 0 and not missing
                 print(("pass  " if caught else "FAIL  ") + f"{name}: exit {code}, "
                       + (f"reports '{expected[0]}'" + (f" and {len(expected) - 1} more" if len(expected) > 1 else "")
@@ -246,8 +338,8 @@ def main():
               + ("reports 'FAIL  VDD'" if caught else "missing 'FAIL  VDD'"))
         failures += not caught
         shutil.rmtree(scratch, ignore_errors=True)
-    total = len(CASES) + (len(LAYOUT_CASES) if args.layout_cases else 0) + 1
-    print(f"bad inputs: {total - failures} of {total} refused")
+    total = len(CASES) + (len(LAYOUT_CASES) if args.layout_cases else 0) + len(ECO_CASES) + 2
+    print(f"bad inputs: {total - failures} of {total} refused or, for the metal-only baseline, passed")
     return 1 if failures else 0
 
 
