@@ -24,6 +24,7 @@ include tests/mutants/mutants.mk
 include eco/eco.mk
 include tests/eco/eco_checks.mk
 include tests/eco/equiv_eco.mk
+include flow/imd3cal_eco/views.mk
 
 .PHONY: all test signoff clean ci-flow ci-floorplan handoff
 
