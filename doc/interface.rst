@@ -6,11 +6,15 @@ ports, its registers, and the outcome wherever two requests can meet on one
 register or resource. The arithmetic that produces the coefficients is given
 in the specification.
 
-This description is of release 1.1, which adds the saturation status.
-Items that release 1.1 adds are marked "(1.1)". In release 1.0 they are
+This description is of release 1.4, whose ``ABANDONS`` count saturates.
+Items that release 1.1 adds are marked "(1.1)", and the behaviour that
+release 1.4 changes is marked "(1.4)". Releases 1.2 and 1.3 keep release
+1.1's function and register map. In release 1.0 the items of 1.1 are
 absent: ``ID`` bits 7:4 read 0, an access to 0x030 completes with
 ``apb_pslverr``, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` have bits 1:0 only.
-The ports are the same in both releases.
+Up to release 1.3, ``ABANDONS`` wraps at 2^16, and from release 1.1 to
+release 1.3 ``ID`` bits 7:4 read 1. The ports are the same in every
+release.
 
 Ports
 -----
@@ -171,9 +175,9 @@ counts only while the engine waits for or runs a capture. A capture starts in
 the first cycle in which both input registers hold a valid word while the
 engine is enabled and waiting, and that word pair is word 0. The capture
 takes the next 3,071 cycles' words. If either valid is low in any of them,
-the capture is abandoned: ``ABANDONS`` counts it, ``IRQ_STATUS.ABANDON`` is
-set, and a new capture starts at word 0 in the next cycle in which both valids
-are high. Words outside a capture are ignored. The streams have no
+the capture is abandoned: ``ABANDONS`` counts it up to 65,535 (1.4),
+``IRQ_STATUS.ABANDON`` is set, and a new capture starts at word 0 in the next
+cycle in which both valids are high. Words outside a capture are ignored. The streams have no
 back-pressure.
 
 Coefficient port
@@ -272,9 +276,9 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x1D3C_0n16
-     - 31:16 0x1D3C; 11:8 ``LANES`` (n); 7:4 register map revision, 1
-       (1.1); 3:0 banks, 6
+     - 0x1D3C_0n26
+     - 31:16 0x1D3C; 11:8 ``LANES`` (n); 7:4 register map revision, 2
+       (1.4), 1 in releases 1.1 to 1.3; 3:0 banks, 6
    * - 0x004
      - ``CTRL``
      - RW
@@ -330,7 +334,8 @@ Registers
      - ``ABANDONS``
      - RO
      - 0
-     - 15:0 abandoned captures, wrapping at 2^16
+     - 15:0 abandoned captures, held at 65,535 until the core reset (1.4);
+       wrapping at 2^16 up to release 1.3
    * - 0x02C
      - ``LAG_USED``
      - RO
@@ -380,6 +385,21 @@ you read rather than all ones. A write to a coefficient never changes either
 register, so after you rewrite a clipped coefficient its bit stays set until
 you clear it.
 
+Abandon count (1.4)
+-------------------
+
+``ABANDONS`` counts every abandoned capture from the core reset on, and
+stops at 65,535. Once it reads 65,535, at least 65,535 captures have been
+abandoned since the core reset, and further abandons leave it there. Only
+the core reset clears it, since it is read-only. ``IRQ_STATUS.ABANDON`` is
+set by every abandon, whether or not the count moves, so a clear of
+``ABANDON`` at the top of the count is followed by a new interrupt at the
+next abandon.
+
+The ``ID`` revision changes from 1 to 2 with this release, so that software
+can tell whether the count saturates. The register map is otherwise that of
+release 1.1.
+
 Interrupt
 ---------
 
@@ -409,7 +429,9 @@ effect. An access that was already crossing when the reset came completes
 with ``apb_pslverr``; a write that it carried may have taken effect before the
 reset cleared it. The bridge learns that the core has left reset within four
 ``pclk`` cycles after the stretch ends, and accesses are then carried out
-normally.
+normally. In every release the stretch lasts at least 48 ``clk`` cycles, so
+an access whose SETUP is in the first ``pclk`` cycle after ``rst_n`` rises
+completes after three ``pclk`` cycles with ``apb_pslverr`` and data 0.
 
 While ``presetn`` is asserted, the engine keeps calibrating, ``irq`` is low
 and ``apb_pready`` is low. An access that was crossing when ``presetn`` came
@@ -466,6 +488,13 @@ Order of requests that meet
        write that was crossing may or may not take effect.
    * - APB access while ``rst_n`` is asserted
      - ``apb_pslverr`` at once, no effect.
+   * - Abandon while ``ABANDONS`` reads 65,535 (1.4)
+     - ``ABANDONS`` stays at 65,535, and ``IRQ_STATUS.ABANDON`` is set.
+   * - ``IRQ_STATUS.ABANDON`` cleared with ``ABANDONS`` at 65,535 (1.4)
+     - The bit clears, and the next abandon sets it again.
+   * - ``rst_n`` asserted with ``ABANDONS`` at 65,535 (1.4)
+     - ``ABANDONS`` reads 0 from the first access that the bridge carries
+       out after the reset.
    * - Stream words while ``rst_n`` is asserted
      - Ignored; the first capture after the reset starts no earlier than the
        end of the stretch.

@@ -24,7 +24,8 @@ Releases
    * - Release
      - Content
    * - 1.0
-     - the engine as described here, without the items marked (1.1)
+     - the engine as described here, without the items marked (1.1), and
+       with an abandon count that wraps at 2^16
    * - 1.1
      - saturation status: the clip mask of every committed set, the
        ``SATURATED`` register, ``IRQ_STATUS.SATURATE`` with its enable, and
@@ -35,6 +36,9 @@ Releases
    * - 1.3
      - the function of 1.2, implemented again with spare cells for
        metal-only changes (Spare cells)
+   * - 1.4
+     - ``ABANDONS`` held at 65,535 instead of wrapping, and revision 2 in
+       ``ID`` bits 7:4, made as a metal-only change of release 1.3's top
 
 Release 1.1 changes only the top's update and register units. The bank
 partition, its views and the top's ports are those of release 1.0. Release
@@ -68,6 +72,21 @@ Release 1.3 keeps release 1.2's function, register map (``ID``
 unchanged), pins, pin order, outline, bank size and power grid, and every
 limit, the power limits above included. It adds the spare cells (Spare
 cells), and both levels are implemented again from the same RTL.
+
+Release 1.4 changes two terms of the top's register unit and nothing else
+of the function, the register map or the ports. The increment enable of
+the 16-bit ``ABANDONS`` counter becomes ``abandon && abandons != 16'hFFFF``,
+so the count stops at 65,535 and holds there until the core reset clears
+it, while every abandon still sets ``IRQ_STATUS.ABANDON``. The revision
+word in ``ID`` bits 7:4 becomes 2 (0x20 for 0x10). The change is made in
+the metal layers of release 1.3's routed top with the top's spare cells,
+so no cell is added, removed, moved or resized, and the bank is release
+1.3's. The RTL of 1.4 is release 1.3's with these two terms changed. The
+testbench run ``abandon_saturation`` covers the change: it drives 65,547
+abandoned captures and reads the count at 65,534, at 65,535 and after
+each later abandon, with ``ABANDON`` cleared and set again each time, and
+then reads the count as 0 after a core reset (Top-level testbench, Abandon
+count at its top). The other runs read revision 2 in ``ID``.
 
 Levels and sizing
 -----------------
@@ -233,7 +252,8 @@ A capture starts at the first cycle in which the stream input registers hold
 both valids while the engine waits for one, and stores 3,072 consecutive words
 of each stream. If either valid falls before word 3,071, the capture is
 abandoned, counted, and restarted at word 0 on the next cycle with both valids
-high. A bank takes one write a cycle, so the writer sends ``wr_ref``,
+high. The count stops at 65,535 (1.4), and up to release 1.3 it wraps at
+2^16. A bank takes one write a cycle, so the writer sends ``wr_ref``,
 ``wr_obs`` and ``wr_addr`` to every bank along the spine, with a one-hot
 ``wr_en``.
 
