@@ -35,7 +35,7 @@ eco_check_scan-top = scan-top eco-checks-chains SCAN_STITCH=flow SCAN_TOP_DB=$(E
 eco_check_floorplan = eco-checks-floorplan
 
 # Lines of a check's log that go into the summary
-eco_checks_shown := ^FIGURE\|: PASS\|: FAIL\|^FAIL\|check: [0-9]* failed\|^[0-9]* passed, [0-9]* failed\|: taken spare \|spare flops taken\|no spare flop is taken\|^eco-checks: \|^checks: .* missing\|^scan: .* missing\|^missing
+eco_checks_shown := ^FIGURE\|: PASS\|: FAIL\|^FAIL\|check: [0-9]* failed\|^[0-9]* passed, [0-9]* failed\|: taken spare \|spare flops taken\|no spare flop is taken\|^eco-checks: \|^checks: .* missing\|^scan: .* missing\|^missing\|, limit [0-9.]* mW$
 
 .PHONY: eco-checks eco-checks-sources eco-checks-chains eco-checks-floorplan eco-checks-selftest
 
@@ -92,7 +92,8 @@ eco-checks-chains: $(SCAN_TOP)/imd3cal.v $(SCAN_BANK)/cal_bank.v
 	@cmp $(ECO_CHECKS_LAYOUT)/scan_chains.txt $(ECO_CHECKS_BEFORE)/scan_chains.txt \
 	    || { echo "eco-checks: FAIL, $(ECO_CHECKS_LAYOUT)/scan_chains.txt differs from $(ECO_CHECKS_BEFORE)/scan_chains.txt"; exit 1; }
 	@echo "eco-checks: chains: $(ECO_CHECKS_LAYOUT)/scan_chains.txt is the same as $(ECO_CHECKS_BEFORE)/scan_chains.txt"
-	python3 tests/scan/trace_chains.py --netlist $(SCAN_TOP)/imd3cal.v --chains $(ECO_CHECKS_BEFORE)/scan_chains.txt \
+	@echo "eco-checks: tracing $(SCAN_TOP)/imd3cal.v against $(ECO_CHECKS_BEFORE)/scan_chains.txt"
+	@python3 tests/scan/trace_chains.py --netlist $(SCAN_TOP)/imd3cal.v --chains $(ECO_CHECKS_BEFORE)/scan_chains.txt \
 	    --top imd3cal --bank-netlist $(SCAN_BANK)/cal_bank.v --bank-chains $(SCAN_BANK_CHAINS) \
 	    --lengths $(SCAN_TOP)/before_lengths.svh > $(SCAN_TOP)/before_trace.log 2>&1 \
 	    || { cat $(SCAN_TOP)/before_trace.log; echo "eco-checks: FAIL, the traced chains differ from $(ECO_CHECKS_BEFORE)/scan_chains.txt"; exit 1; }
@@ -108,7 +109,8 @@ eco-checks-floorplan:
 	python3 flow/imd3cal/bumps.py --check --def $(ECO_CHECKS_LAYOUT)/final.def --config $(ECO_CHECKS_CONFIG)
 
 # $(call eco_checks_case,NAME,CHECKS,VARIABLES,EXPECTED): run eco-checks on a
-# bad input; it must fail, with EXPECTED in a check's log
+# bad input; every check must fail, with EXPECTED in its log. Note that make
+# folds the runs of spaces in EXPECTED, so a pattern writes "FAIL *top".
 define eco_checks_case
 @echo "eco-checks-selftest: $(1)"
 @if $(MAKE) --no-print-directory eco-checks ECO_CHECKS='$(2)' ECO_CHECKS_BUILD=$(ECO_CHECKS_SELFTEST)/$(1) \
@@ -133,23 +135,23 @@ eco-checks-selftest:
 	@rm -rf $(ECO_CHECKS_SELFTEST)
 	@mkdir -p $(ECO_CHECKS_SELFTEST)/moved_layout $(ECO_CHECKS_SELFTEST)/dropped_layout
 	$(call eco_checks_case,missing,$(ECO_CHECKS),ECO_CHECKS_LAYOUT=$(ECO_CHECKS_SELFTEST)/no_layout \
-	    ECO_CHECKS_TAKEN=$(ECO_CHECKS_TAKEN),$(ECO_CHECKS_SELFTEST)/no_layout)
+	    ECO_CHECKS_TAKEN=$(ECO_CHECKS_TAKEN),$(ECO_CHECKS_SELFTEST)/no_layout/final.[a-z]* is missing\|missing DEF $(ECO_CHECKS_SELFTEST)/no_layout/final.def)
 
-	cp $(firstword $(ECO_PATCHES)) $(ECO_CHECKS_SELFTEST)/newer.patch
+	@cp $(firstword $(ECO_PATCHES)) $(ECO_CHECKS_SELFTEST)/newer.patch
 	$(call eco_checks_case,stale,power,ECO_PATCHES='$(ECO_PATCHES) $(ECO_CHECKS_SELFTEST)/newer.patch',run make eco-src first)
 
 	@echo "eco-checks-selftest: moving the first spare inverter of $(ECO_CHECKS_LAYOUT)/final.def by four sites"
-	awk '!moved && $$1 == "-" && $$2 ~ /^spare_top_[0-9]+_[0-9]+_inv0$$/ && $$5 == "FIXED" { $$7 += 216; moved = $$2; \
+	@awk '!moved && $$1 == "-" && $$2 ~ /^spare_top_[0-9]+_[0-9]+_inv0$$/ && $$5 == "FIXED" { $$7 += 216; moved = $$2; \
 	    print "eco-checks-selftest: moved " moved > "/dev/stderr"; print "    " $$0; next } 1' \
 	    $(ECO_CHECKS_LAYOUT)/final.def > $(ECO_CHECKS_SELFTEST)/moved_layout/final.def
 	@! cmp -s $(ECO_CHECKS_LAYOUT)/final.def $(ECO_CHECKS_SELFTEST)/moved_layout/final.def \
 	    || { echo "eco-checks-selftest: FAIL (no spare moved in the copy)"; exit 1; }
-	ln -sf $(abspath $(ECO_CHECKS_LAYOUT)/spares.rpt) $(ECO_CHECKS_SELFTEST)/moved_layout/spares.rpt
+	@ln -sf $(abspath $(ECO_CHECKS_LAYOUT)/spares.rpt) $(ECO_CHECKS_SELFTEST)/moved_layout/spares.rpt
 	$(call eco_checks_case,moved,floorplan,ECO_CHECKS_LAYOUT=$(ECO_CHECKS_SELFTEST)/moved_layout \
 	    ECO_CHECKS_TAKEN=$(ECO_CHECKS_TAKEN) ECO_CHECKS_BEFORE=$(ECO_CHECKS_BEFORE) ECO_CHECKS_CONFIG=$(ECO_CHECKS_CONFIG),\
-	    FAIL  top: every spare of the report stands in final.def)
+	    FAIL *top: every spare of the report stands in final.def)
 
-	ln -sf $(abspath $(ECO_CHECKS_LAYOUT)/final.def) $(ECO_CHECKS_SELFTEST)/dropped_layout/final.def
+	@ln -sf $(abspath $(ECO_CHECKS_LAYOUT)/final.def) $(ECO_CHECKS_SELFTEST)/dropped_layout/final.def
 	@if [ -s $(ECO_CHECKS_TAKEN) ]; then \
 	    echo "eco-checks-selftest: dropping $$(head -n 1 $(ECO_CHECKS_TAKEN)) from the taken list"; \
 	    tail -n +2 $(ECO_CHECKS_TAKEN) > $(ECO_CHECKS_SELFTEST)/dropped_layout/taken_spares.txt; \
@@ -165,5 +167,5 @@ eco-checks-selftest:
 	    || { echo "eco-checks-selftest: FAIL (neither the list nor the report changed)"; exit 1; }
 	$(call eco_checks_case,dropped,floorplan,ECO_CHECKS_LAYOUT=$(ECO_CHECKS_SELFTEST)/dropped_layout \
 	    ECO_CHECKS_TAKEN=$(ECO_CHECKS_SELFTEST)/dropped_layout/taken_spares.txt ECO_CHECKS_BEFORE=$(ECO_CHECKS_BEFORE) \
-	    ECO_CHECKS_CONFIG=$(ECO_CHECKS_CONFIG),FAIL  top: every spare off the taken list is idle)
+	    ECO_CHECKS_CONFIG=$(ECO_CHECKS_CONFIG),FAIL *top: every spare off the taken list is idle)
 	@echo "eco-checks-selftest: PASS"
