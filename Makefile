@@ -22,6 +22,7 @@ include tests/handoff/handoff.mk
 include tests/hold_classes/hold_classes.mk
 include tests/mutants/mutants.mk
 include eco/eco.mk
+include flow/imd3cal_eco/eco.mk
 include tests/eco/eco_checks.mk
 include tests/eco/equiv_eco.mk
 include flow/imd3cal_eco/views.mk
