@@ -3,7 +3,7 @@
 ECO_OUT ?= $(BUILD)/imd3cal_eco
 ECO_FLOW := flow/imd3cal_eco
 ECO_TRIAL := $(ECO_OUT)/trial
-ECO_PICTURE := runs/imd3cal_eco_spares.png
+ECO_PICTURE := runs/imd3cal_1_4_spares.png
 
 # The release 1.3 top that the ECO starts from. Its files enter the checksums
 # alone, not the prerequisites, so that the ECO never asks the released flow
@@ -17,7 +17,7 @@ ECO_FINAL := $(ECO_OUT)/final.def $(ECO_OUT)/final.odb $(ECO_OUT)/final.v $(ECO_
 
 .PHONY: eco eco-trial eco-gds eco-picture eco-compare eco-compare-selftest eco-force
 
-eco: $(ECO_FINAL) $(ECO_OUT)/final.gds $(ECO_OUT)/scan_chains.txt $(ECO_OUT)/changes.rpt
+eco: $(ECO_FINAL) $(ECO_OUT)/final.gds $(ECO_OUT)/scan_chains.txt $(ECO_OUT)/changes.rpt $(ECO_PICTURE)
 eco-gds: $(ECO_OUT)/final.gds
 eco-picture: $(ECO_PICTURE)
 eco-compare: $(ECO_OUT)/changes.rpt
@@ -85,9 +85,24 @@ eco-trial: $(ECO_TRIAL)/trial.rpt
 $(ECO_TRIAL)/%/edit_paths.rpt: $(ECO_OUT)/edit.sum $(ECO_FLOW)/trial.tcl
 	@mkdir -p $(@D)
 	$(call run_layout,$(ECO_FLOW)/edit.tcl,$(@D)/edit.log,$(ECO_ENV) IMD3CAL_BUILD=$(abspath $(@D)) ECO_ARRANGEMENT=$*)
+	python3 $(ECO_FLOW)/compare_layout.py --start $(TOP_BUILD)/final.def --final $(@D)/1_edit.def \
+	    --changed $(@D)/changed_nets.txt --report $(@D)/changes.rpt > $(@D)/compare.log
 
-$(ECO_TRIAL)/trial.rpt: $(foreach name,$(ECO_TRIAL_NAMES),$(ECO_TRIAL)/$(name)/edit_paths.rpt) $(ECO_OUT)/1_edit.def $(ECO_FLOW)/trial_table.py
+$(ECO_TRIAL)/trial.rpt: $(foreach name,$(ECO_TRIAL_NAMES),$(ECO_TRIAL)/$(name)/edit_paths.rpt) $(ECO_OUT)/changes.rpt $(ECO_FLOW)/trial_table.py
 	python3 $(ECO_FLOW)/trial_table.py --before $(ECO_OUT)/edit_before.rpt --chosen $(ECO_OUT) \
 	    $(foreach name,$(ECO_TRIAL_NAMES),$(ECO_TRIAL)/$(name)) > $@.part
 	@mv $@.part $@
 	@cat $@
+
+# Draw the counter's part of the ECO top with its signal routing, the taken
+# spares marked thick and the idle ones thin, then rewrite it with a palette
+ECO_PICTURE_AREA := 76 120 126 156
+
+$(ECO_PICTURE): $(ECO_OUT)/final.def $(ECO_OUT)/spares.rpt $(ECO_FLOW)/picture.tcl $(ECO_FLOW)/mark_spares.py flow/common/png_palette.py
+	QT_QPA_PLATFORM=offscreen ECO_PICTURE_DEF=$(ECO_OUT)/final.def ECO_PICTURE_PNG=$(ECO_OUT)/picture.png ECO_PICTURE_NETS=$(ECO_OUT)/changed_nets.txt \
+	ECO_PICTURE_AREA='$(ECO_PICTURE_AREA)' IMD3CAL_BANK_LEF=$(TOP_BANK_LEF) \
+	openroad -gui -exit $(ECO_FLOW)/picture.tcl > $(ECO_OUT)/picture.log 2>&1 || { tail -n 20 $(ECO_OUT)/picture.log; exit 1; }
+	python3 $(ECO_FLOW)/mark_spares.py $(ECO_OUT)/picture.png $(ECO_OUT)/spares.rpt $(ECO_OUT)/taken_spares.txt \
+	    $(ECO_PICTURE_AREA) $(ECO_OUT)/picture_marked.png
+	python3 flow/common/png_palette.py $(ECO_OUT)/picture_marked.png $@
+	@echo "picture: $@, $$(stat -c %s $@) bytes"

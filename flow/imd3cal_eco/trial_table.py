@@ -42,6 +42,16 @@ def markers(folder):
     return int(found[-1])
 
 
+def rerouted(folder):
+    report = folder / "changes.rpt"
+    if not report.exists():
+        sys.exit(f"trial_table: no layout comparison {report}")
+    counts = dict(re.findall(r"^(nets with changed pins|nets rerouted) (\d+)$", report.read_text(), re.M))
+    if len(counts) != 2:
+        sys.exit(f"trial_table: no net counts in {report}")
+    return int(counts["nets with changed pins"]), int(counts["nets rerouted"])
+
+
 def eco_worst(worst, scene, check):
     items = [(slack, net, end) for (net, s, c), (slack, end) in worst.items()
              if net.startswith("eco_") and s == scene and c == check]
@@ -66,13 +76,14 @@ def main():
     print()
 
     rows = [(folder.name, folder) for folder in args.folders] + [("chosen", args.chosen)]
-    print(f"{'arrangement':40s} {'setup SS':>9s} {'new nets':>9s} {'hold FF':>8s} {'new nets':>9s} {'markers':>8s}  worst new net at SS")
+    print(f"{'arrangement':40s} {'setup SS':>9s} {'new nets':>9s} {'hold FF':>8s} {'new nets':>9s} {'markers':>8s} {'changed':>8s} {'rerouted':>9s}  worst new net at SS")
     for name, folder in rows:
         scenes, worst = read_paths(folder / "edit_paths.rpt")
         setup_slack, setup_net, _ = eco_worst(worst, "func_SS", "setup")
         hold_slack, _, _ = eco_worst(worst, "func_FF", "hold")
+        changed, moved = rerouted(folder)
         print(f"{name:40s} {scenes['func_SS'][0]:9.1f} {setup_slack:9.1f} {scenes['func_FF'][1]:8.1f} "
-              f"{hold_slack:9.1f} {markers(folder):8d}  {setup_net}")
+              f"{hold_slack:9.1f} {markers(folder):8d} {changed:8d} {moved:9d}  {setup_net}")
 
 
 if __name__ == "__main__":
