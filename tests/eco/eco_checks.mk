@@ -5,6 +5,7 @@ ECO_CHECKS_LAYOUT ?= $(BUILD)/imd3cal_eco
 ECO_CHECKS_TAKEN ?= $(ECO_CHECKS_LAYOUT)/taken_spares.txt
 ECO_CHECKS_BEFORE ?= $(BUILD)/imd3cal
 ECO_CHECKS_CONFIG ?= signoff/imd3cal_eco.toml
+ECO_CHECKS_BENCH ?= $(ECO_SRC)/tb/imd3cal_ref_pkg.sv $(ECO_SRC)/tb/imd3cal_tb.sv
 ECO_CHECKS_THREADS ?= 4
 ECO_CHECKS ?= flat-timing latency power vt-share scan-top floorplan
 ECO_CHECKS_LAYOUTS ?= $(ECO_CHECKS_BUILD)/layout
@@ -22,11 +23,12 @@ eco_checks_layouts = CHECKS_THREADS=$(ECO_CHECKS_THREADS) CHECKS_FROM_SIGNOFF=no
     CHECKS_BANK_DEF=$(ECO_CHECKS_BANK)/final.def CHECKS_BANK_LEF=$(TOP_BANK_LEF) \
     CHECKS_TOP_DEF=$(ECO_CHECKS_LAYOUT)/final.def
 
-# Targets and variables of each check
+# Targets and variables of each check. The patched bench expects register
+# map revision 2, so a run on the release 1.3 top must set ECO_CHECKS_BENCH
+# to the released bench.
 eco_check_flat-timing = flat-timing FLAT_TIMING_BUILD=$(ECO_CHECKS_BUILD)/flat_timing
 eco_check_latency = latency LATENCY_BUILD=$(ECO_CHECKS_BUILD)/latency
-eco_check_power = eco-checks-sources power POWER_BUILD=$(ECO_CHECKS_BUILD)/power \
-    POWER_BENCH='$(ECO_SRC)/tb/imd3cal_ref_pkg.sv $(ECO_SRC)/tb/imd3cal_tb.sv'
+eco_check_power = eco-checks-sources power POWER_BUILD=$(ECO_CHECKS_BUILD)/power POWER_BENCH='$(ECO_CHECKS_BENCH)'
 eco_check_vt-share = vt-share VT_SHARE_BUILD=$(ECO_CHECKS_BUILD)/vt_share \
     VT_SHARE_NETLISTS='bank_final:cal_bank:$(ECO_CHECKS_LAYOUTS)/cal_bank.v top_final:imd3cal:$(ECO_CHECKS_LAYOUTS)/imd3cal.v'
 eco_check_scan-top = scan-top eco-checks-chains SCAN_STITCH=flow SCAN_TOP_DB=$(ECO_CHECKS_LAYOUT)/final.odb \
@@ -69,6 +71,7 @@ eco-check-%:
 	$(if $(eco_check_$*),,$(error eco-checks: no check named $*))
 	@mkdir -p $(ECO_CHECKS_BUILD)
 	@echo "eco-checks: $*, log in $(ECO_CHECKS_BUILD)/$*.log"
+	$(if $(filter power,$*),@rm -rf $(ECO_CHECKS_BUILD)/power)
 	@start=$$SECONDS; \
 	if $(MAKE) --no-print-directory $(eco_checks_layouts) $(eco_check_$*) > $(ECO_CHECKS_BUILD)/$*.log 2>&1; \
 	then grep -h "$(eco_checks_shown)" $(ECO_CHECKS_BUILD)/$*.log; \
@@ -79,12 +82,14 @@ eco-check-%:
 
 # The power check takes the bench alone from the patched copy, so only a
 # patch or a released bench file newer than the copy makes it stale. The
-# copy is never made here: make eco-src writes it.
+# copy is never made here: make eco-src writes it. The power folder is
+# cleared before each run, because the power rules keep a failed bench log
+# and their file list does not follow a change of bench.
 eco-checks-sources:
 	@test -f $(ECO_SRC)/applied || { echo "eco-checks: no patched sources in $(ECO_SRC), run make eco-src first"; exit 1; }
 	@newer=$$(find $(ECO_PATCHES) $$(git ls-files tb) -newer $(ECO_SRC)/applied | head -n 3); \
 	if [ -n "$$newer" ]; then echo "eco-checks: $(ECO_SRC) is older than" $$newer", run make eco-src first"; exit 1; fi
-	@echo "eco-checks: patched bench from $(ECO_SRC), made after every patch and bench file"
+	@echo "eco-checks: $(ECO_SRC) made after every patch and bench file; power bench $(ECO_CHECKS_BENCH)"
 
 # Compare the ECO's chain list and the chains traced from its final
 # database with the release 1.3 top's list
