@@ -14,7 +14,23 @@
  A mismatch prints what was expected and seen, raises ``$error`` and ends the
  run with ``BENCH FAIL``.
  
-@@ -62,6 +63,16 @@ first mismatch.
+@@ -30,6 +31,15 @@ to the file list. Each run prints its verdict, and its log is kept in
+ interrupt edge and abandoned capture, and ``+max_errors=N`` to go on past the
+ first mismatch.
+ 
++This is release 1.4's bench, which ``make eco-src`` writes into the patched
++copy of the sources. ``make eco-sim`` builds it from the copy with the
++checkers, runs every run of ``make sim`` and then ``abandon_saturation``,
++and keeps the logs in ``build/eco/sim/``. ``make eco-netlist-sim`` runs
++``abandon_saturation`` on a netlist of the top (``ECO_SIM_NETLIST``, by
++default the metal-only change's final netlist) with the routed bank in all
++six places, and ``make eco-netlist-sim-selftest`` runs it on release 1.3's
++final netlist, where it must fail both on ``ID`` and on the wrapped count.
++
+ .. list-table::
+    :header-rows: 1
+ 
+@@ -62,6 +72,16 @@ first mismatch.
     * - ``capture_abandon``
       - abandoned captures at word 1, word 1000 and word 3071, a drop just
         after the last word, single-cycle gaps, ``ABANDONS`` and its interrupt
@@ -31,7 +47,7 @@
     * - ``segments_fullscale_saturation``
       - runs of one segment, full-scale corners in segment 7, thresholds out
         of order and at their extremes, the linear estimate at its rounding
-@@ -119,6 +130,34 @@ first mismatch.
+@@ -119,6 +139,61 @@ first mismatch.
         to the read that settles it. The two parts are one run so that the
         sign-off bench keeps to its 12 runs.
  
@@ -57,8 +73,35 @@
 +access. The reads that follow are repeated until the bridge carries one
 +out, within the bound of Tolerances, and that first read must give 0.
 +
-+The run takes about 136,000 ``clk`` cycles (92.7 us at 0.678 ns). On
-+release 1.3's RTL it fails at its first ``ID`` read. With
++The run takes about 136,000 ``clk`` cycles (92.7 us at 0.678 ns). The
++times below were measured on the patched copy. Of the gate-level runs,
++``abandon_saturation`` and ``capture_abandon`` ran alone and the other ten
++three at a time.
++
++.. list-table::
++   :header-rows: 1
++
++   * - Build and design
++     - ``abandon_saturation``
++     - The other 11 runs of the sign-off list
++   * - the sign-off bench's Verilator build, RTL
++     - 1.2 s
++     - 7.8 s
++   * - the same build on the patched top's synthesized netlist with the
++       routed bank
++     - 74 s
++     - 456 s, ``lag_sweep_apply`` 190 s of them
++   * - the simulator's netlist run of ``make eco-netlist-sim``, on the
++       metal-only change's final netlist
++     - 9 s
++     -
++
++The run is therefore the twelfth of the sign-off list, beside release 1.3's
++eleven, and needs no bench of its own. That fills the list's 12 places, so
++``saturation`` and ``scan_shift`` stay with ``make sim`` and ``make
++eco-sim``, as at release 1.3.
++
++On release 1.3's RTL the run fails at its first ``ID`` read. With
 +``+verilator+error+limit+100 +max_errors=50`` it goes on, and then also
 +fails every read of ``ABANDONS`` from the 65,536th abandon on, which gives
 +0, 1, 2 and so on.
@@ -66,7 +109,7 @@
  Word 0 of a capture
  -------------------
  
-@@ -479,7 +518,10 @@ A register read is judged 10 cycles after its access ends. Bits that change
+@@ -479,7 +554,10 @@ A register read is judged 10 cycles after its access ends. Bits that change
  within 10 cycles of the access may show either value, and so may the results
  of a commit whose cycle the ports do not show. An access is judged as refused
  in core reset when it ends at least 12 ns after ``rst_n`` falls, and must be
@@ -78,7 +121,7 @@
  follow a change of status within four pclk cycles, and both ``irq`` and
  ``apb_pready`` must be low from the third rising pclk edge of a ``presetn``
  assertion.
-@@ -496,8 +538,9 @@ accepted, provided that it is consistent. The race part of ``saturation`` sweeps
+@@ -496,8 +574,9 @@ accepted, provided that it is consistent. The race part of ``saturation`` sweeps
  last two across the commit (see above). An ``CTRL.APPLY`` whose access
  spans the end of an iteration may be refused, or taken before the next word
  0, in which case its set must follow the iteration's burst at once and the
@@ -90,7 +133,7 @@
  first write is not checked, because the commit is not seen at the ports. The
  bound from an ``CTRL.APPLY`` access to its first write is checked.
  
-@@ -784,6 +827,56 @@ in ``make mutants`` (killed by the workload on the SRAM gate's window), and
+@@ -784,6 +863,56 @@ in ``make mutants`` (killed by the workload on the SRAM gate's window), and
  the bank unit test's SRAM chip-enable check fails such a change, as the
  case ``ref1_ce_high`` of its self test shows.
  
