@@ -133,7 +133,7 @@
  first write is not checked, because the commit is not seen at the ports. The
  bound from an ``CTRL.APPLY`` access to its first write is checked.
  
-@@ -784,6 +863,56 @@ in ``make mutants`` (killed by the workload on the SRAM gate's window), and
+@@ -784,6 +863,66 @@ in ``make mutants`` (killed by the workload on the SRAM gate's window), and
  the bank unit test's SRAM chip-enable check fails such a change, as the
  case ``ref1_ce_high`` of its self test shows.
  
@@ -186,6 +186,16 @@
 +since no other run reaches the top of the count. The last is a fault of
 +the bridge, not of the change, and shows that the run's judgement of the
 +first access after the reset fails where the refusal is not at once.
++
++The rules of ``tests/bench/mutants.py`` were also applied from the copy to
++the enable's line, the increment below it and the line that sets
++``ABANDON`` (``--site`` 356, 357 and 230 of ``cal_registers.sv``). All 7
++faults were caught: the inverted comparison, the lost increment, the
++decrement and the stuck count by ``capture_abandon``, the enable's terms
++joined by an OR and its inverted condition by ``core_reset_traffic``, and
++the inverted ``ABANDON`` condition by ``workload``. The script skips
++``localparam`` lines, so the revision word is covered by the mutants of the
++table alone.
 +
  Fault injection
  ---------------
