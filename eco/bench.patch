@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -12,9 +12,10 @@ capture, and checks every coefficient write, the idle values of every
+@@ -12,9 +12,10 @@
  output, the APB protocol, the register reads and ``irq`` against that result.
  The expected set comes with its clip mask, which the bench ORs into its own
  copy of ``SATURATED`` at every commit. The register reads expect the release
@@ -14,7 +14,7 @@
  A mismatch prints what was expected and seen, raises ``$error`` and ends the
  run with ``BENCH FAIL``.
  
-@@ -30,6 +31,15 @@ to the file list. Each run prints its verdict, and its log is kept in
+@@ -30,6 +31,15 @@
  interrupt edge and abandoned capture, and ``+max_errors=N`` to go on past the
  first mismatch.
  
@@ -30,7 +30,7 @@
  .. list-table::
     :header-rows: 1
  
-@@ -62,6 +72,16 @@ first mismatch.
+@@ -62,6 +72,16 @@
     * - ``capture_abandon``
       - abandoned captures at word 1, word 1000 and word 3071, a drop just
         after the last word, single-cycle gaps, ``ABANDONS`` and its interrupt
@@ -47,7 +47,7 @@
     * - ``segments_fullscale_saturation``
       - runs of one segment, full-scale corners in segment 7, thresholds out
         of order and at their extremes, the linear estimate at its rounding
-@@ -119,6 +139,61 @@ first mismatch.
+@@ -119,6 +139,61 @@
         to the read that settles it. The two parts are one run so that the
         sign-off bench keeps to its 12 runs.
  
@@ -109,7 +109,7 @@
  Word 0 of a capture
  -------------------
  
-@@ -479,7 +554,10 @@ A register read is judged 10 cycles after its access ends. Bits that change
+@@ -479,7 +554,10 @@
  within 10 cycles of the access may show either value, and so may the results
  of a commit whose cycle the ports do not show. An access is judged as refused
  in core reset when it ends at least 12 ns after ``rst_n`` falls, and must be
@@ -121,7 +121,7 @@
  follow a change of status within four pclk cycles, and both ``irq`` and
  ``apb_pready`` must be low from the third rising pclk edge of a ``presetn``
  assertion.
-@@ -496,8 +574,9 @@ accepted, provided that it is consistent. The race part of ``saturation`` sweeps
+@@ -496,8 +574,9 @@
  last two across the commit (see above). An ``CTRL.APPLY`` whose access
  spans the end of an iteration may be refused, or taken before the next word
  0, in which case its set must follow the iteration's burst at once and the
@@ -133,9 +133,9 @@
  first write is not checked, because the commit is not seen at the ports. The
  bound from an ``CTRL.APPLY`` access to its first write is checked.
  
-@@ -784,6 +863,66 @@ in ``make mutants`` (killed by the workload on the SRAM gate's window), and
- the bank unit test's SRAM chip-enable check fails such a change, as the
- case ``ref1_ce_high`` of its self test shows.
+@@ -771,6 +850,66 @@
+ of its self test (``make -C tests/bank selftest``) shows. The top's mutant 7 of this run is
+ not named in the check's report, so which change it is was not seen.
  
 +Mutants of release 1.4
 +~~~~~~~~~~~~~~~~~~~~~~

@@ -94,8 +94,12 @@ Survivors of the mutant check
 The RTL is release 1.2's, and the check drew the same mutants under the
 same numbers. The survivors are release 1.2's, and the bank's mutant 106
 (``read_next`` held at 1), which release 1.2's run set aside, survived and
-was not set aside this time. ``tb/README.rst`` (Survivors of release 1.3)
-gives its answer, ``bank103_sram_gate`` in ``make mutants``.
+was not set aside this time. ``bank103_sram_gate`` answers it in ``make
+mutants`` (killed by the workload on the SRAM gate's window), and the bank
+unit test's SRAM chip-enable check fails such a change, as the case
+``ref1_ce_high`` of its self test shows. The top's survivors were 13, 21,
+27, 90, 101 and 104 and the bank's 3, 5, 7, 13, 94, 96 and 101, each
+answered as in ``tb/README.rst`` (Survivors of release 1.2).
 
 Hand-off views
 --------------
