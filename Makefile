@@ -67,7 +67,7 @@ signoff: handoff eco-release
 	wait $$top || rc=1; \
 	cat $(BUILD)/own_checks.log $(BUILD)/signoff_imd3cal.log; \
 	signoff run signoff/imd3cal_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_imd3cal_eco.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory $(ECO_OWN_CHECKS) > $(BUILD)/eco_checks.log 2>&1 || rc=1; \
+	$(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS) > $(BUILD)/eco_checks.log 2>&1 || rc=1; \
 	wait $$eco || rc=1; \
 	cat $(BUILD)/eco_checks.log $(BUILD)/signoff_imd3cal_eco.log; \
 	exit $$rc

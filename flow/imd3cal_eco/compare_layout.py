@@ -7,7 +7,8 @@ import pathlib
 import re
 import sys
 
-COMPONENT = re.compile(r"^- (\S+) (\S+)(.*?)(?:\+ (PLACED|FIXED|COVER|UNPLACED)(?: \( (-?\d+) (-?\d+) \) (\S+))?)?(.*) ;$")
+COMPONENT = re.compile(r"^- (\S+) (\S+) .*;$")
+PLACE = re.compile(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)")
 
 
 def sections(path):
@@ -44,7 +45,10 @@ def components(items):
         match = COMPONENT.match(item)
         if not match:
             sys.exit(f"compare_layout: unread component: {item[:120]}")
-        cells[match[1]] = (match[2], match[4], match[5], match[6], match[7])
+        place = PLACE.search(item)
+        if not place:
+            sys.exit(f"compare_layout: component without a place: {item[:120]}")
+        cells[match[1]] = (match[2], *place.groups())
     return cells
 
 
