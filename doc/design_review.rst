@@ -647,3 +647,91 @@ the clean-clone ``make signoff THREADS=8`` at the release commit
      - Sign-off's structure, equivalence and crossing checks at both
        levels, and ``make equiv-bank equiv-top`` on the final netlists with
        the spares (``runs/release_1_3_run.rst``).
+
+Release 1.4
+-----------
+
+The plan's section on release 1.4, a saturating abandon count made as a
+metal-only ECO on the release 1.3 top with its spare cells, was reviewed
+the same way before its first step (M-1 to M-5). The ECO's record is
+``runs/eco_1_4.rst``, and the release run of release 1.4 is the
+clean-clone ``make signoff THREADS=8`` at the release commit
+(``runs/release_1_4_run.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 26 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M-1
+     - Cutting the counter's loads from the fanout-19 net "abandon or core
+       reset" would load 0x2050 on an abandon at 0xFFFF and 0x2000 on a
+       core reset, and would gate ``IRQ_STATUS.ABANDON`` and the controller.
+     - serious
+     - The all-ones term enters not-abandon at the counter's three pins
+       alone (the ``NAND2x2`` and ``AND2x4`` inputs and bit 13's gate). The
+       ECO stage finds them by tracing the 16 counter flops' D cones and
+       stops unless it finds exactly these three; the interrupt's gate
+       keeps the released net.
+     - The ECO stage's trace (``make eco``), the own proof of the ECO's
+       final netlist against the patched RTL (``make equiv-eco``, with its
+       self test on the 1.3 netlist), sign-off's ``equiv`` and ``gatesim``
+       checks with ``abandon_saturation``, which resets the core in the
+       saturated state, and ``make eco-netlist-sim`` on the ECO netlist.
+   * - M-2
+     - Bit 4's ``ID`` term is an inverted select on one input of each AND
+       term of an ``AO221``. Tied low, those inputs would set bit 4 on every
+       read (``CTRL`` at 0 reads 0x10, ``ID`` revision 3).
+     - serious
+     - Each of the two inputs is joined to the other input of its own AND
+       term, and no input goes to a tie-low net or a spare gate's constant
+       output. Bit 5 takes the select in an ``OAI21`` beside the saturated
+       status, with the status mask from a ``NOR2``.
+     - The own proof and sign-off's ``equiv`` and ``structure`` checks on
+       the ECO netlist, and the bench's reads of ``ID`` (revision 2) and of
+       ``CTRL`` at 0 in every run.
+   * - M-3
+     - The enable's slack (88.7 ps at SS) may not take two inverting spares
+       and their wires, and a small spare gate on the 17- or 19-pin nets
+       would be slower still.
+     - medium
+     - A trial of 16 arrangements on the release 1.3 database and its
+       parasitics chose the gates, the groups, the drivers and the input
+       order. The chosen one takes the late net with a spare inverter
+       beside the counter and drives the three counter pins with the
+       group's ``BUFx4f``. No new or resized cell.
+     - ``make eco-trial`` (table and paths in ``runs/eco_1_4.rst``): new
+       paths +48.6 ps at SS, the top's worst setup unchanged at +9.7 ps;
+       sign-off's ``slack`` on the ECO top in both modes at every corner,
+       and the flat run across both levels (``make eco-checks``).
+   * - M-4
+     - A 131,000-cycle test in the sign-off bench runs eight times at gate
+       level, and a read in the first cycle after the core reset is refused
+       with 0 and proves nothing about the count.
+     - medium
+     - The run's time was measured first: 1.2 s at RTL and 74 s on the
+       synthesized netlist, against 190 s for ``lag_sweep_apply`` there, so
+       ``abandon_saturation`` is the twelfth run of the sign-off bench. The
+       access in the first cycle after the reset is judged as refused, as
+       the interface says, and the first read that the bridge carries out
+       must return 0.
+     - ``abandon_saturation`` in ``make eco-sim`` and in sign-off's
+       ``bench`` and ``gatesim`` checks; ``make eco-netlist-sim`` on the ECO
+       netlist and its self test on the 1.3 netlist, which fails on the
+       revision and on the count wrapping at abandon 65,536.
+   * - M-5
+     - A rerouted-nets ceiling from the change's own nets ignores the
+       neighbours that incremental routing moves.
+     - medium
+     - The ceiling of 200 is derived from the trial's counts (61 to 80 nets
+       rerouted for 47 to 51 with changed pins) and release 1.1's ratio of
+       rerouted to own nets, and was fixed before the first ECO run that
+       counts.
+     - Sign-off's ``frozen`` check and its ``nets_rerouted`` goal on the
+       ECO top (66 rerouted), and ``make eco`` 's own layout comparison,
+       which counts the same 66 and fails on any moved, added, removed or
+       resized cell or changed supply net (``make eco-compare-selftest``).

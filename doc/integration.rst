@@ -397,10 +397,11 @@ Metal-only changes
 Once the chip's base layers are made, a fault in the engine can be fixed
 only in the metal, with cells that are already placed. Releases up to 1.2
 have no spare cells. From release 1.3 on, both levels carry groups of
-spare cells for such a fix, and this section gives the procedure. The
-procedure has not yet been used on a real change. No fix has been made,
-routed, timed or signed off on a layout with spare cells, so every step
-below is untried as a whole.
+spare cells for such a fix, and this section gives the procedure. Release
+1.4 made the first fix this way, the saturating abandon count on the
+release 1.3 top (Release 1.4, below), and the procedure below is written
+from that change. No fix has been made in the bank yet, and no spare flop
+has been taken.
 
 Spare groups
 ~~~~~~~~~~~~
@@ -487,6 +488,11 @@ on the path.
 Taking a spare gate
 ~~~~~~~~~~~~~~~~~~~
 
+#. Find the pins that the fix changes by tracing the D cones of the
+   registers whose function changes, and stop unless the trace finds
+   exactly the pins that you expect. A net that also feeds other registers
+   (an interrupt, a controller) keeps its driver, and only the pins inside
+   the changed cones move.
 #. Clear ``dont_touch`` on the gate and on its group's tie net, because the
    database refuses to connect or disconnect a pin of a ``dont_touch``
    cell or net.
@@ -498,38 +504,84 @@ Taking a spare gate
 #. Set ``dont_touch`` again on the gate and the tie net, keep the gate
    ``FIXED`` where it stands, and route the changed nets.
 
-The tie net holds an unused input at 0, so choose a gate that still does
-the work with its unused inputs at 0:
+The tie net holds an unused input at 0, and a group has no tie-high cell.
+An input that must be held at 1 is therefore never tied: join it to the
+other input of its own AND term instead, so that the term reduces to that
+input. Never take a 1 from a spare gate's constant output, which the
+structure check fails. With these two rules a group's gates give these
+functions:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 18 42 40
 
    * - Gate
-     - Inputs left on the tie net
+     - Inputs tied or joined
      - Function of the others
    * - NOR2xp33
-     - A or B
+     - A or B tied
      - inverter
    * - XOR2xp5
-     - A or B
+     - A or B tied
      - buffer
    * - AOI21xp5
-     - B
+     - B tied
+     - NAND2 of A1 and A2
+   * - AOI21xp5
+     - A2 joined to A1
+     - NOR2 of A1 and B
+   * - AOI22xp5
+     - B1 and B2 tied
      - NAND2 of A1 and A2
    * - AOI22xp5
-     - B1 and B2
-     - NAND2 of A1 and A2
+     - A2 joined to A1, B2 to B1
+     - NOR2 of A1 and B1
+   * - AOI22xp5
+     - B2 joined to B1
+     - ``not (A1 and A2 or B1)``
    * - OAI21xp5
-     - A2
+     - A2 tied
      - NAND2 of A1 and B
    * - OAI22xp5
-     - A2 and B2
+     - A2 and B2 tied
      - NAND2 of A1 and B1
+   * - OAI22xp5
+     - B1 joined to A1, B2 to A2
+     - NOR2 of A1 and A2
 
 A NAND2 with an input on the tie net, an OAI21 with B on it and an OAI22
 with both inputs of a pair on it have a constant output of 1, which the
-structure check also fails. Use these only with every input connected.
+structure check also fails. Use these only with every input connected. An
+OAI21 gives no NOR2, so a group gives at most five NOR2 functions and, with
+them, three NAND2 functions.
+
+Timing of spare gates
+~~~~~~~~~~~~~~~~~~~~~
+
+The spares are the kit's weakest sizes (xp33 and xp5), and the groups stand
+22.5 um apart across the spine and 26.4 um along it. In release 1.4's
+trial a NOR2 driving a wire from one group to the next took 163 ps at SS,
+against about 50 ps within a group, and an all-ones tree whose first gates
+stood in three groups missed setup by 193 ps, where a tree in two groups
+met it with 48.6 ps. Plan the change so that each part of it stands in one group and
+crosses to the next at most once:
+
+* Let a strong released driver carry a long wire and meet the change at
+  the group, rather than a spare gate driving it. In release 1.4 a spare
+  inverter beside the counter, fed by the released ``BUFx6f`` 100 um away,
+  met setup with 66.2 ps, where the released ``INVx1`` halfway along, driving
+  the second half of the wire, left 6.0 ps.
+* Drive a released gate of large fanout through the group's ``BUFx4f``.
+  A spare gate's slow edge on the input of a ``NAND2x2`` with 19 loads cost
+  more than the buffer's own delay.
+* Choose the gate's input order from the trial's paths, because swapping
+  the inputs of the last NAND2 moved the worst new path by 4.6 to 6.6 ps.
+* A hold miss takes a spare buffer or inverter pair on the path. Release
+  1.4 needed none: every new path is longer than the one it replaces.
+
+Try each arrangement on the release's database first, routed and
+extracted, and keep the one whose new paths leave the most slack at every
+corner and mode (``make eco-trial`` gives release 1.4's table).
 
 Taking a spare flop
 ~~~~~~~~~~~~~~~~~~~
@@ -576,22 +628,37 @@ The release's RTL and scripts stay as they are, so that ``make`` rebuilds
 the release's database from its commit. The fix is a script on that
 database that writes its result to a build folder of its own, and any RTL
 or test change that it needs is a patch in ``eco/`` that ``make`` applies
-to a copy. The fix has a sign-off configuration of
-its own, which includes the level's limits unchanged, sets the fix's own
-goals before its first layout run, and names the release's final database
-as the start of sign-off's ``frozen`` check. For a fix at the top::
+to a copy. The patched copy is synthesized only as the reference for
+equivalence. The fix has a sign-off configuration of its own, which
+includes the level's limits unchanged, names the patched copy as its design
+and sets the fix's own goals after the trial and before its first layout
+run that counts. It names the release's final database as the start of
+sign-off's ``frozen`` check. Release 1.4's configuration at the top holds
+these, each for the reason given in the file::
 
    [frozen]
    start = "build/imd3cal/final.def"
-   keep = ["base_layers", "pins", "pin_order", "outline"]
-   reason = "metal-only fix on the released top"
+   keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+   layers = ["M8", "V8", "M9"]
 
 The check compares the fix's final layout with that start. ``base_layers``
 fails on any cell that was added, removed, moved or resized, fill included.
 ``pins`` fails on a changed pin shape, ``pin_order`` on a pin that changed
-its edge or its place in the order, and ``outline`` on a changed die or
-core. The netlist and the wiring may differ. For a fix in the bank the
-start is ``build/cal_bank/final.def``, and the top is then timed again
+its edge or its place in the order, ``outline`` on a changed die or core,
+``clock_tree`` on a changed tree cell, place or sink, and ``layers`` on any
+changed wire, via or fill on the supply layers. The netlist and the other
+wiring may differ. Add goals of 0 for ``cells_added``, ``cells_removed``,
+``cells_moved`` and ``cells_resized``, and a ceiling on ``nets_rerouted``.
+The router reroutes neighbours of the changed nets as well as the changed
+nets themselves: release 1.4 changed the pins of 48 nets and the router
+rerouted 66, and the trial's arrangements rerouted 61 to 80. Derive the
+ceiling from the trial's count with room for the neighbours.
+
+Run the edit with a fixed thread count. The router's result depends on it,
+and so does the timing of the neighbours: release 1.4's edit at three
+threads left 8.1 ps of setup on an unchanged path that kept 9.7 ps at
+four. ``make eco`` runs it on ``PNR_THREADS`` (4). For a fix in the bank
+the start is ``build/cal_bank/final.def``, and the top is then timed again
 with the bank's new views. While you work, time the fix with its own
 configuration, ``--only timing`` and an ``--out`` folder of its own, since
 a run empties its folder first. The fix is signed off by a whole run of

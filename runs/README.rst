@@ -542,6 +542,24 @@ last column gives the paths, the cause and the fix.
      - 0
      - 14,834 and 113,077 die
      - ``release_1_3_run.rst``
+   * - top
+     - release 1.4 ECO trial on the release 1.3 database: 16 arrangements of spare gates, routed and extracted; chosen one's new paths +48.6 ps at SS, top WNS unchanged at +9.7 ps, 48 nets changed and 66 rerouted
+     - +9.7
+     - 0
+     - +6.1
+     - 0
+     - 0
+     -
+     - ``eco_1_4.rst``
+   * - top
+     - release 1.4 ECO, sign-off with ``--only`` on timing, frozen and equivalence: no cell added, removed, moved or resized, 66 nets rerouted, timing as release 1.3's
+     - +10.1
+     - 0
+     - +1.6
+     - 0
+     - 0
+     -
+     - ``eco_1_4.rst``
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 level, written by ``signoff run --record``.
