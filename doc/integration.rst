@@ -6,11 +6,12 @@ once for each transmit channel. It contains six copies of the hardened bank
 partition ``cal_bank``. You instantiate ``imd3cal`` with no parameters, and
 every view of it is built by ``make handoff`` from this repository.
 
-Take the views of a release from the release's own commit: release 1.2 from
-``2d97826``, release 1.1 from ``ccbe57e`` and release 1.0.1 from
-``ae2e703`` (the release history, Building a release). The sections below
-give release 1.0.1's figures, and the sections Release 1.1 and Release 1.2
-at the end give what changed in each release. The section Metal-only
+Take the views of a release from the release's own commit: release 1.4 from
+``77465cd``, release 1.3 from ``809317e``, release 1.2 from ``2d97826``,
+release 1.1 from ``ccbe57e`` and release 1.0.1 from ``ae2e703`` (the
+release history, Building a release). The sections below give release
+1.0.1's figures, and the sections Release 1.1 to Release 1.4 at the end
+give what changed in each release. The section Metal-only
 changes is written for you if you make a fix on a released layout.
 
 Views
@@ -1166,3 +1167,82 @@ lengths are those of release 1.2 (bank 813, 821, 821, 822, 821, 821, 821
 and 822 flops, top 907 on chains 0 to 7 and 95 on chain 8). Your release
 1.2 patterns shift through release 1.3 unchanged in length, but take the
 1.3 chain lists (``scan_chains.txt`` of each level) for the flop order.
+
+Release 1.4
+-----------
+
+Release 1.4 makes ``ABANDONS`` saturate at 65,535 and reads revision 2 in
+``ID`` (the interface description, Abandon count (1.4)). It is a metal-only ECO
+on the routed release 1.3 top with 19 of its spare gates, made by the
+procedure above. No cell was added, removed, moved or resized, fill
+included, and the bank is release 1.3's, so the six banks in the 1.4 GDS
+are the 1.3 banks. Release 1.4 is signed off at commit ``77465cd`` (the
+release history, Release 1.4).
+
+What you take anew
+~~~~~~~~~~~~~~~~~~
+
+The change lies in the top's metal. Take the top's GDS, routed netlist,
+parasitics and timing views from the 1.4 build together, and keep every
+other view of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Make target
+     - Path
+     - Against release 1.3
+   * - GDS, merged with the banks' and the cells' layouts
+     - ``eco``
+     - ``build/imd3cal_eco/final.gds``
+     - changed on M1 to M7 and V1 to V6
+   * - Routed netlist
+     - ``eco``
+     - ``build/imd3cal_eco/final.v``
+     - changed: 19 spare gates connected, the same instances
+   * - Parasitics, one file a corner
+     - ``eco-handoff``
+     - ``build/imd3cal_eco/views/imd3cal_{SS,TT,FF}.spef``
+     - changed
+   * - Liberty, one file a corner
+     - ``eco-handoff``
+     - ``build/imd3cal_eco/views/imd3cal_{SS,TT,FF}.lib``
+     - changed by at most 0.61 ps an arc
+   * - Abstract LEF
+     - ``eco-handoff``
+     - ``build/imd3cal_eco/views/imd3cal.lef``
+     - identical
+   * - Constraints, one file a mode
+     - ``eco-handoff``
+     - ``build/imd3cal_eco/views/imd3cal_{func,shift}.sdc``
+     - identical
+   * - Scan chain list
+     - ``eco``
+     - ``build/imd3cal_eco/scan_chains.txt``
+     - identical
+   * - Every bank view
+     - ``bank-handoff``
+     - ``build/cal_bank/``
+     - identical, release 1.3's
+
+The ECO rewired the top's signal layers M1 to M7 and the vias V1 to V6 on
+66 nets, 48 of them with changed pins and 18 neighbours that the router
+moved. Every cell layer, V0, the supply nets on every layer, V7, M8, V8
+and M9, the pins and the bank instances are those of release 1.3
+(sign-off's ``frozen`` check and ``make eco``'s layout comparison). The
+placement, routing and power connections that you made around release 1.3
+still fit, and so do your release 1.3 scan patterns, since no flop was
+taken and the chains are unchanged.
+
+``make eco-views-compare`` against the release 1.3 views found the
+abstract LEF identical (size, 284 pins, pin order, 13 obstructions), both
+modes' constraints identical and the chains unchanged. Every Liberty view
+keeps its 282 pins, their capacitances, its 541 arcs and its cell area
+(62,772.1 um²). At SS 362 arcs moved by 0.1 to 1.0 ps and none by more,
+the largest being ``coef_data[9]``'s clock-to-output (+0.61 ps); the tree's
+insertion moved by 0.3 ps. Read back into a wrapper at the budgets' driver
+and load (``make eco-readback``), all 20 compared groups agreed with the
+routed ECO top within 1.93 ps, as release 1.3's did. The clock arrivals of
+release 1.3 stand. These figures come from the release run at
+``77465cd`` (``runs/release_1_4_run.rst``).

@@ -12,6 +12,10 @@ build a release from its own commit, in a clone of its own.
    * - Release
      - Commit
      - Content
+   * - 1.4
+     - ``77465cd``
+     - saturating abandon count and register map revision 2, as a
+       metal-only ECO on the routed top of 1.3 with its spare cells
    * - 1.3
      - ``809317e``
      - the function of 1.2 with spare cell groups for metal-only changes,
@@ -33,19 +37,21 @@ build a release from its own commit, in a clone of its own.
 Building a release
 ------------------
 
-From an empty build folder, ``make signoff`` took 64 minutes on 8
-threads at ``809317e``, 53 minutes at ``2d97826``, 87 minutes at ``ccbe57e`` and 57 minutes at ``ae2e703``.
-For release 1.3::
+From an empty build folder, ``make signoff`` took 107 minutes on 8
+threads at ``77465cd``, 64 minutes at ``809317e``, 53 minutes at
+``2d97826``, 87 minutes at ``ccbe57e`` and 57 minutes at ``ae2e703``.
+For release 1.4::
 
-   git clone REPOSITORY imd3cal-1.3
-   cd imd3cal-1.3
-   git checkout 809317e
+   git clone REPOSITORY imd3cal-1.4
+   cd imd3cal-1.4
+   git checkout 77465cd
    make THREADS=8
    make signoff THREADS=8
 
-Release 1.2 builds the same way from ``2d97826``, release 1.1 from
-``ccbe57e`` and release 1.0.1 from ``ae2e703``, each in a clone of its
-own.
+Release 1.4 builds release 1.3 first and then makes its ECO on the 1.3
+top (``make eco-release``). Release 1.3 builds the same way from
+``809317e``, release 1.2 from ``2d97826``, release 1.1 from ``ccbe57e``
+and release 1.0.1 from ``ae2e703``, each in a clone of its own.
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +60,11 @@ own.
    * - Release
      - Commit
      - Views that ``make`` builds
+   * - 1.4
+     - ``77465cd``
+     - release 1.3's views of both levels in ``build/cal_bank`` and
+       ``build/imd3cal``, and the ECO top's GDS, netlist, parasitics and
+       views in ``build/imd3cal_eco``
    * - 1.3
      - ``809317e``
      - ``make handoff``: as for release 1.2, both levels built again, with
@@ -83,6 +94,56 @@ Each release rebuilds to the same layouts on 8 threads: release 1.3's bank
 ``final.def`` 0cc02e4318f4 and top cd6151d1ee7a, release 1.0.1's bank
 7096256ed14a and top 82a0af283274, and release 1.1's top 5b7543c380aa.
 The integration notes list each view.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit ``77465cd``, the commit of its recorded ``make
+signoff``. It makes the abandon count ``ABANDONS`` saturate: the count
+stops at 65,535 and holds there until the core reset, and
+``IRQ_STATUS.ABANDON`` is still set by every abandon. ``ID`` reads
+revision 2 in bits 7:4. It is made as a chip team makes a fix once the base
+layers exist, a metal-only ECO on the routed release 1.3 top with the top's
+spare cells (``runs/eco_1_4.rst``):
+
+- The release 1.3 RTL, model, bench, constraints and layout scripts are
+  unchanged (``git diff 809317e -- rtl model tb tests/cases
+  flow/constraints`` is empty), so ``make`` rebuilds release 1.3 exactly.
+  The RTL change (two lines of ``cal_registers``), the model change and the
+  bench change are patches in ``eco/`` that ``make`` applies to a copy,
+  and the patched copy is synthesized only as the reference for
+  equivalence.
+- The ECO stage traces the counter's D cones to the three pins where
+  not-abandon enters them and the read word's cones to the revision's
+  pins, takes 19 spare gates in groups ``spare_top_3_0``, ``spare_top_3_1``
+  and ``spare_top_4_1`` for the all-ones term, the count's new hold
+  condition and the revision, and routes the 48 touched nets. The router
+  rerouted 66 nets in all.
+- No cell is added, removed, moved or resized, and no spare flop is taken,
+  so the clock tree, the chains and every base layer are those of release
+  1.3. The ECO top has a sign-off configuration of its own, whose
+  ``frozen`` check holds it to the release 1.3 top.
+- The bench gains the run ``abandon_saturation``, which drives 65,547
+  abandons, and the project's own proof holds the ECO's netlist to the
+  patched RTL.
+
+For software, ``ABANDONS`` no longer wraps, and ``ID`` reads revision 2,
+by which you tell release 1.4 from 1.3 (the interface description,
+Abandon count (1.4)). For chip integration (the integration notes, Release
+1.4) the top's GDS, netlist, parasitics and timing views are new and every
+other view is release 1.3's: the abstract, the pins, the pin order, the
+outline, the obstructions, both SDC files, the chains and the six banks.
+Only M1 to M7 and V1 to V6 of the top changed.
+
+One ``make signoff THREADS=8`` from a clean clone at ``77465cd`` rebuilt
+release 1.3 and the ECO and gave SIGNOFF PASS for the bank (27 checks),
+the release 1.3 top (29 checks) and the ECO top (30 checks), each with
+``--record``, with ``signoff/pending`` empty and every own script passing
+(``runs/release_1_4_run.rst``). The README gives the release's figures
+beside release 1.3's.
+
+The release's layouts are bank ``final.def`` 924059d45636, release 1.3 top
+2bb3720037da and ECO top 97e5526dfd9f.
 
 Release 1.3
 -----------

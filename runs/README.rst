@@ -560,6 +560,15 @@ last column gives the paths, the cause and the fix.
      - 0
      -
      - ``eco_1_4.rst``
+   * - both
+     - release 1.4 run, clean-clone ``make signoff`` at ``77465cd``: SIGNOFF PASS for the bank, the 1.3 top and the ECO top, every own script passed on both tops; ECO frozen: 0 cells changed, 66 nets rerouted
+     - +10.4, +10.1
+     - 0
+     - +8.6, +1.6
+     - 0
+     - 0
+     - 14,834 and 113,077 die
+     - ``release_1_4_run.rst``
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 level, written by ``signoff run --record``.

@@ -47,21 +47,25 @@ imd3cal,timed_endpoints,33070
 imd3cal,wire_length_um,612213
 imd3cal_eco,bench_busy_end_ns,13814.1
 imd3cal_eco,bench_busy_start_ns,6357.47
+imd3cal_eco,bench_capture_start_ns,6357.47
+imd3cal_eco,bench_correlation_start_ns,8440.28
 imd3cal_eco,bench_idle_end_ns,3785.81
 imd3cal_eco,bench_idle_start_ns,734.813
 imd3cal_eco,bench_iteration_cycles,3666
 imd3cal_eco,bench_lanes_per_bank,2
-imd3cal_eco,cell_area_um2,7629.89
+imd3cal_eco,bench_update_end_ns,8830.81
+imd3cal_eco,bench_update_start_ns,8787.42
+imd3cal_eco,cell_area_um2,7545.32
 imd3cal_eco,core_area_um2,113077
 imd3cal_eco,die_area_um2,113077
 imd3cal_eco,excepted_endpoints,376
 imd3cal_eco,exceptions,22
-imd3cal_eco,hold_slack_ns,0.002475
+imd3cal_eco,hold_slack_ns,0.001591
 imd3cal_eco,iteration_cycles_beyond_correlation,3154
 imd3cal_eco,max_delays_ns,5.678
 imd3cal_eco,period_ns,0.678
-imd3cal_eco,power_mw,114.111
-imd3cal_eco,setup_slack_ns,0.009608
-imd3cal_eco,synth_cells,40554
-imd3cal_eco,timed_endpoints,33066
-imd3cal_eco,wire_length_um,620635
+imd3cal_eco,power_mw,98.765
+imd3cal_eco,setup_slack_ns,0.010064
+imd3cal_eco,synth_cells,41008
+imd3cal_eco,timed_endpoints,33070
+imd3cal_eco,wire_length_um,612623
