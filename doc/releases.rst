@@ -136,8 +136,8 @@ outline, the obstructions, both SDC files, the chains and the six banks.
 Only M1 to M7 and V1 to V6 of the top changed.
 
 One ``make signoff THREADS=8`` from a clean clone at ``77465cd`` rebuilt
-release 1.3 and the ECO and gave SIGNOFF PASS for the bank (27 checks),
-the release 1.3 top (29 checks) and the ECO top (30 checks), each with
+release 1.3 and the ECO and gave SIGNOFF PASS for the bank (26 checks),
+the release 1.3 top (28 checks) and the ECO top (30 checks), each with
 ``--record``, with ``signoff/pending`` empty and every own script passing
 (``runs/release_1_4_run.rst``). The README gives the release's figures
 beside release 1.3's.
