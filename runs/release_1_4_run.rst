@@ -149,7 +149,9 @@ Continuous integration
 
 A clean clone of ``77465cd`` ran ``.ci/run`` with an empty home folder,
 beside this release run and at low priority: 22 of 22 steps passed in
-1,828 s.
+1,828 s. After the ECO configuration's function checks moved into a
+background step of their own (commit ``875ffb8``), a clean clone passed 23
+of 23 steps in 1,695 s.
 
 Not run
 -------
