@@ -21,20 +21,10 @@ include tests/vt_share/vt_share.mk
 include tests/handoff/handoff.mk
 include tests/hold_classes/hold_classes.mk
 include tests/mutants/mutants.mk
-include eco/eco.mk
-include flow/imd3cal_eco/eco.mk
-include tests/eco/eco_checks.mk
-include tests/eco/equiv_eco.mk
-include flow/imd3cal_eco/views.mk
 
-.PHONY: all test signoff clean ci-flow ci-floorplan handoff eco-release
+.PHONY: all test signoff clean ci-flow ci-floorplan handoff
 
-all: handoff eco-release
-
-# Release 1.4: the metal-only ECO on the release 1.3 top, its reference
-# synthesis and its hand-off views
-eco-release: handoff
-	$(MAKE) --no-print-directory eco eco-ref eco-handoff
+all: handoff
 
 handoff: bank-handoff top-place
 
@@ -56,9 +46,9 @@ clean:
 SIGNOFF_RECORD ?= --record
 SIGNOFF_THREADS ?= $(THREADS)
 
-signoff: handoff eco-release
+signoff: handoff
 	@mkdir -p $(BUILD)
-	@echo "signoff: cal_bank, then imd3cal beside the own scripts, then imd3cal_eco beside the ECO's own scripts, on $(SIGNOFF_THREADS) threads; logs in $(BUILD)/signoff_*.log, $(BUILD)/own_checks.log and $(BUILD)/eco_checks.log"
+	@echo "signoff: cal_bank, then imd3cal beside the own scripts, on $(SIGNOFF_THREADS) threads; logs in $(BUILD)/signoff_*.log and $(BUILD)/own_checks.log"
 	@rc=0; \
 	signoff run signoff/cal_bank.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_cal_bank.log 2>&1 || rc=1; \
 	cat $(BUILD)/signoff_cal_bank.log; \
@@ -66,13 +56,5 @@ signoff: handoff eco-release
 	$(MAKE) --no-print-directory flat-timing latency power power-selftest vt-share scan-bank scan-top floorplan-check ci-equiv mutants > $(BUILD)/own_checks.log 2>&1 || rc=1; \
 	wait $$top || rc=1; \
 	cat $(BUILD)/own_checks.log $(BUILD)/signoff_imd3cal.log; \
-	signoff run signoff/imd3cal_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_RECORD) > $(BUILD)/signoff_imd3cal_eco.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory -k $(ECO_OWN_CHECKS) > $(BUILD)/eco_checks.log 2>&1 || rc=1; \
-	wait $$eco || rc=1; \
-	cat $(BUILD)/eco_checks.log $(BUILD)/signoff_imd3cal_eco.log; \
 	exit $$rc
 
-# The ECO top's own scripts, as the release's on the 1.3 top
-ECO_OWN_CHECKS := eco-compare-selftest eco-checks eco-checks-selftest eco-ref-selftest equiv-eco equiv-eco-selftest \
-    eco-model eco-sim eco-netlist-sim eco-netlist-sim-selftest eco-four-state eco-mutants \
-    eco-views-compare eco-views-compare-selftest eco-readback

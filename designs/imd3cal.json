@@ -76,7 +76,8 @@
       "+test=abort_enable",
       "+test=apb_registers_irq",
       "+test=phase_convergence",
-      "+test=model_case_replay"
+      "+test=model_case_replay",
+      "+test=abandon_saturation"
     ],
     "timescale": "1ns/1ps"
   },

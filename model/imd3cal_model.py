@@ -438,3 +438,32 @@ class SaturationStatus:
 
 def byte_mask(strobes):
     return sum(0xFF << (8 * b) for b in range(4) if strobes >> b & 1)
+
+
+# Identification and abandon count (1.4)
+
+ID_REVISION = 2
+ABANDONS_MAX = 0xFFFF
+
+
+def id_value(lanes):
+    return (0x1D3C << 16) | (lanes << 8) | (ID_REVISION << 4) | BANKS
+
+
+@dataclass
+class AbandonCount:
+    """ABANDONS and IRQ_STATUS.ABANDON, as software reads them."""
+    count: int = 0
+    irq_status: int = 0
+
+    def abandon(self):
+        if self.count != ABANDONS_MAX:
+            self.count += 1
+        self.irq_status |= IRQ_ABANDON
+
+    def clear_irq(self, data, strobes=0xF):
+        self.irq_status &= ~(data & byte_mask(strobes) & 0x7)
+
+    def reset(self):
+        self.count = 0
+        self.irq_status = 0

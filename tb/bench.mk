@@ -12,7 +12,7 @@ BENCH_THREADS ?= 3
 # one name a run, each given to the bench as +test=NAME
 BENCH_RUNS := workload lag_sweep_apply core_reset_traffic core_reset_pulse apb_reset_traffic \
   capture_abandon segments_fullscale_saturation abort_enable apb_registers_irq phase_convergence \
-  model_case_replay scan_shift saturation
+  model_case_replay scan_shift saturation abandon_saturation
 BENCH_SHORT_RUNS := workload lag_sweep_apply core_reset_pulse capture_abandon segments_fullscale_saturation \
   abort_enable model_case_replay scan_shift saturation
 

@@ -1133,7 +1133,8 @@ module imd3cal_tb;
     if (trace)
       note($sformatf("abandon at cycle %0d, word %0d", cyc, word_count + 1));
     prev_abandons = m_abandons;
-    m_abandons = m_abandons + 1;
+    if (m_abandons != 16'hFFFF)
+      m_abandons = m_abandons + 1;
     abandon_cycle = cyc;
     abandons_seen++;
     if (!m_irq_status[ABANDON])
@@ -1475,7 +1476,7 @@ module imd3cal_tb;
     mask = 32'hFFFF_FFFF;
     near_commit = (tstate == T_POST) || (start <= commit_cycle + 10);
     case (word)
-      10'h000: want = {16'h1D3C, 4'h0, 4'(lanes), 4'h1, 4'h6};
+      10'h000: want = {16'h1D3C, 4'h0, 4'(lanes), 4'h2, 4'h6};
       10'h001: want = {29'h0, m_ctrl};
       10'h002: begin
         want = {28'h0, status_now()};
@@ -1630,6 +1631,8 @@ module imd3cal_tb;
     irq_write_inflight = 0;
   endtask
 
+  bit read_refused = 0;
+
   task automatic do_read(input logic [11:0] addr, output logic [31:0] data, input int outcome,
                          input bit keep_sel, input bit check, input bit early_enable);
     bit err;
@@ -1640,6 +1643,7 @@ module imd3cal_tb;
     longint start;
     longint stop;
     apb_transfer(0, addr, 32'h0, 4'h0, keep_sel, early_enable, data, err, aborted);
+    read_refused = err || aborted;
     start = xfer_start;
     stop = xfer_end;
     if (aborted)
@@ -1804,7 +1808,7 @@ module imd3cal_tb;
     limit = rst_release_ns + 66.0 * clk_period + 25.0 + 20.0;
     do begin
       apb_transfer(0, ADDR_ID, 32'h0, 4'h0, 0, 0, data, err, aborted);
-      if (!err && (data[31:12] != 20'h1D3C0 || data[7:0] != 8'h16 || (data[11:8] != 4'd1 && data[11:8] != 4'd2)))
+      if (!err && (data[31:12] != 20'h1D3C0 || data[7:0] != 8'h26 || (data[11:8] != 4'd1 && data[11:8] != 4'd2)))
         fail($sformatf("ID read %h after the core reset", data));
       if (!err)
         id_lanes = int'(data[11:8]);
@@ -2491,6 +2495,99 @@ module imd3cal_tb;
     reg_write(ADDR_IRQ_STATUS, 32'h3);
     check_reg(ADDR_IRQ_STATUS);
     note($sformatf("%0d abandons checked", abandons_seen));
+  endtask
+
+  // make abandons back to back, two cycles each: word 0, then both valids low
+  task automatic make_abandons(input int count);
+    longint c;
+    int planned;
+    planned = abandons_seen + count;
+    c = cyc + 2;
+    for (int k = 0; k < count; k++) begin
+      valids_at(c + 2 * k, 1, 1);
+      valids_at(c + 2 * k + 1, 0, 0);
+    end
+
+    // let the last abandon reach the register before any read
+    wait_clk(20);
+    if (abandons_seen != planned)
+      fail($sformatf("bench: %0d abandons made, %0d planned", abandons_seen, planned));
+  endtask
+
+  task automatic expect_read(input logic [11:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (read_refused)
+      fail($sformatf("%s read refused %s, expected %h", reg_name(addr), what, value));
+    else if (data != value)
+      fail($sformatf("%s read %h %s, expected %h", reg_name(addr), data, what, value));
+  endtask
+
+  // drive ABANDONS to its top and past it, then clear it by the core reset (1.4)
+  task automatic test_abandon_saturation();
+    logic [31:0] data;
+    real limit;
+    int tries;
+    expect_read(ADDR_ID, {16'h1D3C, 4'h0, 4'(lanes), 4'h2, 4'h6}, "after reset");
+    expect_read(ADDR_CTRL, 32'h0, "with every field clear");
+    reg_write(ADDR_IRQ_ENABLE, 32'h2);
+    streams(0);
+    enable(0);
+    wait_clk(10);
+
+    // count up to one below the top, then the 65,535th
+    make_abandons(65534);
+    expect_read(ADDR_ABANDONS, 32'd65534, "after 65,534 abandons");
+    make_abandons(1);
+    expect_read(ADDR_ABANDONS, 32'd65535, "after 65,535 abandons");
+    note("ABANDONS reached 65,535");
+
+    // clear ABANDON before each later abandon, which must set it again and leave the count
+    for (int k = 0; k < 12; k++) begin
+      reg_write(ADDR_IRQ_STATUS, 32'h2);
+      expect_read(ADDR_IRQ_STATUS, 32'h0, $sformatf("after its clear, before abandon %0d", 65536 + k));
+      expect_irq(0, "with ABANDON cleared");
+      make_abandons(1);
+      expect_read(ADDR_ABANDONS, 32'd65535, $sformatf("after %0d abandons", 65536 + k));
+      expect_read(ADDR_IRQ_STATUS, 32'h2, $sformatf("after abandon %0d", 65536 + k));
+      expect_irq(1, "with ABANDON set by a saturated abandon");
+    end
+    note($sformatf("ABANDONS held at 65,535 over %0d more abandons, ABANDON set by each", 12));
+
+    // reset the core at the top and access it in the first pclk cycle after the release
+    core_reset_assert();
+    wait_clk(20);
+    apb_edge();
+    core_reset_release();
+    reg_read(ADDR_ABANDONS, data, ERR);
+    if (!read_refused || xfer_cycles != 3)
+      fail($sformatf("access in the first pclk cycle after the core reset: refused %b after %0d pclk cycles, expected at once in 3",
+                     read_refused, xfer_cycles));
+
+    // repeat the read until the bridge carries one out
+    limit = rst_release_ns + 66.0 * clk_period + 45.0;
+    tries = 0;
+    do begin
+      reg_read(ADDR_ABANDONS, data, EITHER, 0, 0);
+      tries++;
+      if (read_refused && xfer_start_ns > limit) begin
+        fail($sformatf("accesses still refused %0.1f ns after rst_n was released", xfer_start_ns - rst_release_ns));
+        break;
+      end
+    end while (read_refused);
+    if (data != 0)
+      fail($sformatf("first ABANDONS read after the core reset gave %h after %0d refused, expected 0", data, tries - 1));
+    note($sformatf("first ABANDONS read after the core reset gave 0 after %0d refused", tries - 1));
+    expect_read(ADDR_CTRL, 32'h0, "after the core reset");
+    check_reg(ADDR_IRQ_STATUS);
+
+    // count again from 0
+    reg_write(ADDR_IRQ_ENABLE, 32'h2);
+    enable(0);
+    wait_clk(10);
+    make_abandons(1);
+    expect_read(ADDR_ABANDONS, 32'd1, "after the first abandon since the core reset");
+    expect_read(ADDR_IRQ_STATUS, 32'h2, "after the first abandon since the core reset");
   endtask
 
   // segments back to back, full-scale peaks, thresholds and saturation
@@ -3555,6 +3652,7 @@ module imd3cal_tb;
       "core_reset_pulse": test_core_pulse();
       "apb_reset_traffic": test_apb_reset();
       "capture_abandon": test_abandon();
+      "abandon_saturation": test_abandon_saturation();
       "segments_fullscale_saturation": test_segments();
       "abort_enable": test_abort();
       "apb_registers_irq": test_apb();

@@ -13,7 +13,7 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 RUNS = ["workload", "lag_sweep_apply", "core_reset_traffic", "core_reset_pulse", "apb_reset_traffic",
         "capture_abandon", "segments_fullscale_saturation", "abort_enable", "apb_registers_irq",
-        "phase_convergence", "model_case_replay", "scan_shift"]
+        "phase_convergence", "model_case_replay", "scan_shift", "abandon_saturation"]
 CHECKERS = ["tb/gated_clock_check.sv"]
 
 # each rule turns one match on a line into its faulty form

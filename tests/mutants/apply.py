@@ -121,6 +121,40 @@ MUTANTS = {
     "check_lane_reset": [
         ("cal_bank.sv", 152, "~rst_q | read_pipe[5]", "(bank_id != 3'd0 & ~rst_q) | read_pipe[5]"),
     ],
+    # the count wraps, stops one below its top, stops at half its range, or
+    # keeps its value through the core reset
+    "abandons_wrap": [
+        ("cal_registers.sv", 356, "if (abandon && abandons != 16'hFFFF) begin", "if (abandon) begin"),
+    ],
+    "abandons_top_bit0": [
+        ("cal_registers.sv", 356, "abandons != 16'hFFFF", "abandons != 16'hFFFE"),
+    ],
+    "abandons_top_bit15": [
+        ("cal_registers.sv", 356, "abandons != 16'hFFFF", "abandons != 16'h7FFF"),
+    ],
+    "abandons_reset_lost": [
+        ("cal_registers.sv", 343, "abandons <= '0;", "abandons <= abandons;"),
+    ],
+    # ABANDON no longer set once the count is at its top
+    "abandon_irq_at_top": [
+        ("cal_registers.sv", 230, "if (abandon) begin", "if (abandon && abandons != 16'hFFFF) begin"),
+    ],
+    # the previous revision, a revision of 3, and the revision read in CTRL
+    # too
+    "revision_1": [
+        ("cal_registers.sv", 51, "32'h0000_0020", "32'h0000_0010"),
+    ],
+    "revision_3": [
+        ("cal_registers.sv", 51, "32'h0000_0020", "32'h0000_0030"),
+    ],
+    "revision_in_ctrl": [
+        ("cal_registers.sv", 386, "{32{sel_id}} & ID_REVISION", "{32{sel_id | sel_ctrl}} & ID_REVISION"),
+    ],
+    # bench self test: the bridge refuses an access in core reset only after
+    # its request state, a cycle late
+    "bridge_refusal_late": [
+        ("apb_bridge.sv", 90, "if (start && !ready_sync) begin", "if (1'b0) begin"),
+    ],
     # self test of the proofs: bit 12 of cube_lo_i stuck at 0 in lane 0, which
     # reaches the rounded cubic reference
     "selftest_cube_bit12": LANE_PARAMETER + lane_select(0) + [

@@ -13,7 +13,7 @@ import apply
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 RUNS = ["workload", "lag_sweep_apply", "core_reset_traffic", "core_reset_pulse", "apb_reset_traffic",
         "capture_abandon", "segments_fullscale_saturation", "abort_enable", "apb_registers_irq",
-        "phase_convergence", "model_case_replay", "scan_shift"]
+        "phase_convergence", "model_case_replay", "scan_shift", "abandon_saturation"]
 BANK_CASES = ["2-3-37", "2-0-13", "2-5-0", "2-1-63", "2-2-6", "2-4-23"]
 
 # mutant: the run that must fail, and a part of its first mismatch
@@ -29,6 +29,15 @@ BENCH = {
     "check_root_late": ("workload", "root gate closed at a word on its pins"),
     "check_root_reset": ("workload", "root gate closed in reset"),
     "check_lane_reset": ("workload", "u_bank0.u_bank_gate_window: inner gates not forced open"),
+    "abandons_wrap": ("abandon_saturation", "read of ABANDONS"),
+    "abandons_top_bit0": ("abandon_saturation", "read of ABANDONS"),
+    "abandons_top_bit15": ("abandon_saturation", "read of ABANDONS"),
+    "abandons_reset_lost": ("abandon_saturation", "first ABANDONS read after the core reset gave 0000ffff"),
+    "abandon_irq_at_top": ("abandon_saturation", "irq 0, expected 1"),
+    "revision_1": ("workload", "ID read 1d3c0216"),
+    "revision_3": ("workload", "ID read 1d3c0236"),
+    "revision_in_ctrl": ("abandon_saturation", "read of CTRL"),
+    "bridge_refusal_late": ("abandon_saturation", "refused 1 after 4 pclk cycles, expected at once in 3"),
 }
 
 BANK = {
