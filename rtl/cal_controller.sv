@@ -185,12 +185,12 @@ module cal_controller
           end
         end
       end
+      // Only APPLY or the core reset ends the wait, so that the next update
+      // never integrates against a set that the DAC datapath has not taken.
       HOLD: begin
         if (apply_cmd) begin
           next_state = SEND;
           send = 1'b1;
-        end else if (!enable) begin
-          next_state = IDLE;
         end
       end
       default: begin
@@ -237,13 +237,13 @@ module cal_controller
     end
   end
 
-  // Hold after a commit without automatic apply, until APPLY or a disable
+  // Hold after a commit without automatic apply, until APPLY
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       apply_pending <= 1'b0;
     end else if (commit && !auto_apply) begin
       apply_pending <= 1'b1;
-    end else if (send || (state == HOLD && !enable)) begin
+    end else if (send) begin
       apply_pending <= 1'b0;
     end
   end

@@ -113,11 +113,15 @@ module cal_registers
     .q   (req_sync)
   );
 
-  // Take the held access once the request is seen, then decode it
+  // Take the held access once the request is seen, then decode it. The core
+  // reset lowers ack only once the request has fallen, because the bridge may
+  // be taking the answer while its view of the reset still lags.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access <= WAIT_LOW;
-      ack <= 1'b0;
+      if (!req_sync) begin
+        ack <= 1'b0;
+      end
     end else begin
       unique case (access)
         WAIT_LOW: begin
@@ -389,12 +393,13 @@ module cal_registers
     status_word |= {32{sel_saturated}} & {15'd0, saturated};
   end
 
-  // Hold the answer for the pclk side
+  // Hold the answer for the pclk side, through the core reset too while a
+  // request is up
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n && !req_sync) begin
       ack_rdata <= '0;
       ack_err <= 1'b0;
-    end else if (execute) begin
+    end else if (execute && rst_n) begin
       ack_rdata <= ((write || refused) ? 32'd0 : read_word) | ({32{!write && !(apply_write && busy)}} & status_word);
       ack_err <= refused && !sel_saturated;
     end

@@ -173,10 +173,10 @@ reason = "scan inputs held still in functional mode; in the bank they reach only
 scheme = "qualified"
 from = ["u_apb_bridge.req_write", "u_apb_bridge.req_wdata", "u_apb_bridge.req_strb", "u_apb_bridge.req_addr"]
 to = ["u_registers.write", "u_registers.wdata", "u_registers.strb", "u_registers.addr"]
-reason = "access words held by the bridge from before the request rises until the acknowledge returns; taken on the synchronized request"
+reason = "access words held by the bridge from before the request rises until the acknowledge returns, or until the bridge refuses the access while the core is in reset and takes no word; taken on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.ack_err", "u_registers.ack_rdata"]
 to = ["u_apb_bridge.apb_pslverr", "u_apb_bridge.apb_prdata"]
-reason = "answer held by the registers from before the acknowledge rises until the request falls; taken on the synchronized acknowledge"
+reason = "answer written in the clk cycle that raises the acknowledge and held until the request falls, through the core reset too; taken on the synchronized acknowledge"

@@ -64,8 +64,10 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # Bound the clk and pclk crossings to one clk period and drop their hold checks.
-# Every crossing is a request and acknowledge handshake with held data behind
-# two-stage synchronizers, so only the skew between data and request matters.
+# An access and its answer cross as a request and acknowledge handshake whose
+# words are held whenever the other side can take them, through the core reset
+# too. The core's ready and the interrupt cross as single levels. Each passes a
+# two-stage synchronizer, so only the skew between data and request matters.
 set crossing_bound 678
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]

@@ -50,8 +50,10 @@ set_output_delay {*}$core_side -min 0 $core_outputs
 set_output_delay {*}$core_side -max 2500 $core_outputs
 
 # Bound the clk and pclk crossings to one clk period and drop their hold checks.
-# Every crossing is a request and acknowledge handshake with held data behind
-# two-stage synchronizers, so only the skew between data and request matters.
+# An access and its answer cross as a request and acknowledge handshake whose
+# words are held whenever the other side can take them, through the core reset
+# too. The core's ready and the interrupt cross as single levels. Each passes a
+# two-stage synchronizer, so only the skew between data and request matters.
 # No chain mixes the two clocks.
 set crossing_bound 5000
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
