@@ -318,7 +318,9 @@ The core reset, ``rst_n``, acts on the ``clk`` domain as follows:
    and the core stays in reset for a stretch of at most 64 more cycles. All
    six banks leave reset in the same cycle, however short the pulse was.
 #. Until then the streams are ignored, ``irq`` is low, and the APB bridge
-   answers every access at once with ``apb_pslverr`` and no effect. The
+   refuses accesses with ``apb_pslverr`` and data 0. The interface
+   description (Resets) gives from which ``pclk`` edge the refusal comes at
+   once, and how an access crossing at the assertion is answered. The
    bridge learns that the core has left reset within four ``pclk`` cycles
    after the stretch ends, and accesses are then carried out normally.
 

@@ -220,9 +220,10 @@ effect at the next correlation.
 
 When ``CTRL.AUTO_APPLY`` is clear, the engine starts no further iteration
 after a commit until the committed set has been sent by ``CTRL.APPLY``.
-``STATUS.APPLY_PENDING`` shows that it is waiting. Without this hold the
-cubic coefficients would integrate the same error at every iteration, since
-the transmitter never sees the new set.
+``STATUS.APPLY_PENDING`` shows that it is waiting. Only a ``CTRL.APPLY`` or
+the core reset ends the wait. Clearing ``CTRL.ENABLE`` does not end it.
+Without this hold the cubic coefficients would integrate the same error at
+every iteration, since the transmitter never sees the new set.
 
 An ``CTRL.APPLY`` accepted while the engine waits for valids sends the set
 in use first, and the capture waits for the end of that burst.
@@ -249,8 +250,8 @@ Each access crosses to the ``clk`` domain by a request and acknowledge
 handshake with held data. ``apb_pready`` is high for one cycle at the end of
 every transfer. ``apb_pslverr`` and ``apb_prdata`` are valid only then and
 are 0 in every other cycle. A write applies only the bytes that
-``apb_pstrb`` enables. The bridge answers at once with ``apb_pslverr`` and no
-effect, without a crossing, while the core is in reset (below).
+``apb_pstrb`` enables. While the core is in reset, the bridge refuses
+accesses with ``apb_pslverr`` (see Resets).
 
 An access completes with ``apb_pslverr`` and no effect when:
 
@@ -424,14 +425,23 @@ after it is released, the core is in reset. The ``clk`` domain is reset:
 every register takes its reset value, the banks are reset, an iteration under
 way is lost, and a coefficient burst is cut short (its ``coef_last`` never
 comes). The streams are ignored, the coefficient port is idle, and ``irq``
-falls. The bridge answers every access at once with ``apb_pslverr`` and no
-effect. An access that was already crossing when the reset came completes
-with ``apb_pslverr``; a write that it carried may have taken effect before the
-reset cleared it. The bridge learns that the core has left reset within four
-``pclk`` cycles after the stretch ends, and accesses are then carried out
-normally. In every release the stretch lasts at least 48 ``clk`` cycles, so
-an access whose SETUP is in the first ``pclk`` cycle after ``rst_n`` rises
-completes after three ``pclk`` cycles with ``apb_pslverr`` and data 0.
+falls.
+
+The bridge sees the core reset through a synchronizer of its own. An access
+whose SETUP cycle begins at the second rising ``pclk`` edge after the
+assertion takes effect, or later, is answered at once, after three ``pclk``
+cycles, with ``apb_pslverr``, data 0 and no effect. An access set up before
+then, or crossing when the reset came, completes with ``apb_pslverr`` and
+data 0, unless the core had already carried it out. Such an access may
+complete with its own answer instead: a read with the value read, a write
+with OKAY, whose effect the reset then clears. A write refused with
+``apb_pslverr`` may also have taken effect before the reset cleared it. An
+answer marked OKAY never carries a value that the register did not hold.
+The bridge learns that the core has left reset within four ``pclk`` cycles
+after the stretch ends, and accesses are then carried out normally. In every
+release the stretch lasts at least 48 ``clk`` cycles, so an access whose
+SETUP is in the first ``pclk`` cycle after ``rst_n`` rises completes after
+three ``pclk`` cycles with ``apb_pslverr`` and data 0.
 
 While ``presetn`` is asserted, the engine keeps calibrating, ``irq`` is low
 and ``apb_pready`` is low. An access that was crossing when ``presetn`` came
@@ -487,7 +497,8 @@ Order of requests that meet
        status again after the release. A ``SATURATED`` or ``IRQ_STATUS``
        write that was crossing may or may not take effect.
    * - APB access while ``rst_n`` is asserted
-     - ``apb_pslverr`` at once, no effect.
+     - ``apb_pslverr``, data 0 and no effect, at once from the second
+       ``pclk`` edge (see Resets).
    * - Abandon while ``ABANDONS`` reads 65,535 (1.4)
      - ``ABANDONS`` stays at 65,535, and ``IRQ_STATUS.ABANDON`` is set.
    * - ``IRQ_STATUS.ABANDON`` cleared with ``ABANDONS`` at 65,535 (1.4)
