@@ -341,6 +341,13 @@ The DAC datapath must apply a set only on ``coef_last``. A set is 17 writes
 on consecutive cycles in index order, and a burst cut short by a core reset
 never raises ``coef_last``.
 
+Your datapath must add the cubic terms of coefficients 1 to 16 to each
+transmit sample as the interface description (Coefficient port) gives
+them, with the engine's segment thresholds, and must not apply
+coefficient 0. The update moves each cubic coefficient against its
+correlation, so a datapath that subtracts the terms drives the coefficients
+to the rails.
+
 Scan
 ----
 

@@ -191,7 +191,24 @@ applied. While ``coef_valid`` is low, ``coef_last``, ``coef_addr`` and
 1.0 = 16,384; coefficients 1 to 8 are the cubic terms of memory tap 0 in
 segments 0 to 7, and 9 to 16 those of memory tap 1.
 
-A set is sent after each commit when ``CTRL.AUTO_APPLY`` is set, and on an
+The update moves each cubic coefficient against its correlation, so the loop
+converges only if the DAC datapath adds the cubic terms as below. A datapath
+that subtracts them drives the coefficients to the rails. From the 16-bit
+samples x16[s] that it also sends on the transmit tap, the datapath forms the
+segment g[s] and the cubic reference φ[s] with the lane's arithmetic and the
+thresholds programmed in ``THRESH1`` to ``THRESH7`` (the specification, Lane
+front end). With complex products and the coefficients c[k] as signed 16-bit
+values, the DAC sample u[s] is, for I and Q::
+
+   d[s] = c[1 + g[s]]·φ[s] + c[9 + g[s−1]]·φ[s−1]
+   u[s] = sat_16(x16[s] + ((d[s] + 2^9) >>> 10))
+
+Coefficient 0 is not applied, and the first sample of the stream has no
+predecessor term. A coefficient of 16,384 (1.0) adds φ[s] scaled from the
+lane's 12 bits to the stream's 16. The closed-loop model applies the set in
+this way.
+
+A set is sent after each commit when ``CTRL.AUTO_APPLY`` is set, and on a
 ``CTRL.APPLY`` command. The first write of a set leaves the port at most
 8 cycles after the commit or after the command reaches the ``clk`` domain.
 
@@ -210,9 +227,14 @@ With both valids held high and automatic apply on, iterations follow each
 other with no gap: word 0 of the next capture is the first pair with both
 valids high that is presented at the pins in the cycle after the one in which
 ``coef_last`` is presented, or later. The same rule holds after a set sent
-by ``CTRL.APPLY``. After ``CTRL.ENABLE`` is set, word 0 is the first pair
-with both valids high at the pins from the fourth ``clk`` cycle after the
-write completes on the APB side.
+by ``CTRL.APPLY``. After ``CTRL.ENABLE`` is set, the engine waits for valids
+from the cycle in which the write acts in the ``clk`` domain, before the
+write completes on the APB side. Word 0 is the first pair with both valids
+high presented at the pins from that cycle on, so a pair with both valids
+high presented from the fourth ``clk`` cycle after the write completes is
+taken as word 0 at the latest. If a set is being sent or waits for
+``CTRL.APPLY`` when ``CTRL.ENABLE`` is set, the wait for valids starts after
+that set's burst instead, by the rule above.
 
 The lag, the thresholds, the step sizes and the set in use are sampled at
 the start of each correlation, so a write to them in mid-iteration takes
@@ -221,12 +243,14 @@ effect at the next correlation.
 When ``CTRL.AUTO_APPLY`` is clear, the engine starts no further iteration
 after a commit until the committed set has been sent by ``CTRL.APPLY``.
 ``STATUS.APPLY_PENDING`` shows that it is waiting. Only a ``CTRL.APPLY`` or
-the core reset ends the wait. Clearing ``CTRL.ENABLE`` does not end it.
-Without this hold the cubic coefficients would integrate the same error at
-every iteration, since the transmitter never sees the new set.
+the core reset ends the wait. Clearing ``CTRL.ENABLE`` or setting
+``CTRL.AUTO_APPLY`` does not end it. Without this hold the cubic
+coefficients would integrate the same error at every iteration, since the
+transmitter never sees the new set.
 
-An ``CTRL.APPLY`` accepted while the engine waits for valids sends the set
-in use first, and the capture waits for the end of that burst.
+A ``CTRL.APPLY`` accepted while the engine waits for valids, or in the write
+that sets ``CTRL.ENABLE``, sends the set in use first, and the capture waits
+for the end of that burst.
 
 Clearing ``CTRL.ENABLE`` aborts the iteration at once if its set is not yet
 committed: no coefficient changes and nothing is written. Once the set is
@@ -258,13 +282,18 @@ An access completes with ``apb_pslverr`` and no effect when:
 - its address is not in the register map (a read returns 0);
 - it writes a coefficient while ``CTRL.ENABLE`` is set or a set is being
   sent;
-- it writes ``CTRL`` with ``APPLY`` set while an iteration is under way
-  (``STATUS.BUSY``); the other fields of that write are not applied either.
+- it writes ``CTRL`` with ``APPLY`` set in an enabled byte
+  (``apb_pstrb[1]``) while an iteration is under way (``STATUS.BUSY``); the
+  other fields of that write are not applied either. A write with
+  ``apb_pwdata`` bit 8 set and that byte not enabled writes no ``APPLY`` and
+  is carried out.
 
 Writes to read-only registers and fields are ignored without an error.
 
 Registers
 ---------
+
+Bits outside the listed fields read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -291,7 +320,8 @@ Registers
      - RO
      - 0
      - 0 ``BUSY`` (an iteration is under way, from its word 0 to its
-       last write, or to its commit without automatic apply);
+       last write, or to its commit without automatic apply, and clear
+       from an abandon to the next word 0);
        1 ``APPLY_PENDING``; 2 ``SENDING`` (a set is being written);
        3 ``CAPTURE`` (a capture is under way)
    * - 0x00C
@@ -319,8 +349,8 @@ Registers
      - ``LAG_RESULT``
      - RO
      - 0
-     - 5:0 best lag of the last capture; 22:8 its magnitude; 31 the lag used
-       came from the search
+     - 5:0 best lag of the last completed capture; 22:8 its magnitude;
+       31 the lag used came from the search (see Lag results)
    * - 0x020
      - ``STEP``
      - RW
@@ -341,7 +371,7 @@ Registers
      - ``LAG_USED``
      - RO
      - 0
-     - 5:0 lag of the last correlation
+     - 5:0 lag decided for the last correlation (see Lag results)
    * - 0x030
      - ``SATURATED`` (1.1)
      - W1C
@@ -357,6 +387,16 @@ Registers
      - RW
      - 0x0000_4000 for k = 0, else 0
      - 15:0 I, 31:16 Q, signed
+
+Lag results
+-----------
+
+The lag search ends shortly after every completed capture, and ``LAG_RESULT``
+bits 22:0 are written then, even if the iteration has been aborted. The lag is
+decided one cycle later, and ``LAG_RESULT`` bit 31 and ``LAG_USED`` are
+written then, unless the iteration has been aborted by that cycle. Neither
+waits for the commit, so after an abort ``LAG_USED`` can hold a lag for which
+no set was committed.
 
 Saturation status (1.1)
 -----------------------

@@ -250,12 +250,12 @@ Capture writer
 
 A capture starts at the first cycle in which the stream input registers hold
 both valids while the engine waits for one, and stores 3,072 consecutive words
-of each stream. If either valid falls before word 3,071, the capture is
-abandoned, counted, and restarted at word 0 on the next cycle with both valids
-high. The count stops at 65,535 (1.4), and up to release 1.3 it wraps at
-2^16. A bank takes one write a cycle, so the writer sends ``wr_ref``,
-``wr_obs`` and ``wr_addr`` to every bank along the spine, with a one-hot
-``wr_en``.
+of each stream. If either valid is low in any of words 1 to 3,071, the
+capture is abandoned, counted, and restarted at word 0 on the next cycle
+with both valids high. The count stops at 65,535 (1.4), and up to release
+1.3 it wraps at 2^16. A bank takes one write a cycle, so the writer sends
+``wr_ref``, ``wr_obs`` and ``wr_addr`` to every bank along the spine, with a
+one-hot ``wr_en``.
 
 Read scheduling and the crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
