@@ -1010,9 +1010,10 @@ module imd3cal_tb;
     end else if (tstate == T_HOLD) begin
       status_change(4'b0010, cyc - 20, cyc);
       if (m_ctrl[0]) begin
+        // the wait for APPLY has no bound, so no spacing is judged across it
         tstate = T_ARMED;
         arm_cycle = cyc + 1;
-        last_burst_gapless = tx_on && obs_on;
+        last_burst_gapless = 0;
       end else begin
         tstate = T_OFF;
       end
@@ -1169,10 +1170,13 @@ module imd3cal_tb;
       end
       T_POST: begin
         if (!post_auto_apply && cyc >= post_deadline) begin
-          model_commit(capture_end_cycle, cyc);
-          post_open = 0;
-          tstate = m_ctrl[0] ? T_HOLD : T_OFF;
-          status_change(4'b0011, capture_end_cycle, cyc);
+          // a clear that raced the commit is settled by the test's read of ITERATIONS
+          if (!post_racing) begin
+            model_commit(capture_end_cycle, cyc);
+            post_open = 0;
+            tstate = T_HOLD;
+            status_change(4'b0011, capture_end_cycle, cyc);
+          end
         end else if (post_auto_apply && !burst_active && cyc > post_deadline - COEFS + 1) begin
           if (post_racing) begin
             // the enable clear came first, so the iteration was aborted
@@ -1353,12 +1357,10 @@ module imd3cal_tb;
   // ------------------------------------------------------------------
   // Register accesses against the model
 
+  // An access that was crossing may also end with its own answer, so only one
+  // that the core reset reached before its request is sure to be refused.
   function automatic bit core_reset_certain(input real start_ns, input real end_ns);
-    if (rst_low && start_ns >= rst_assert_ns + 12.0)
-      return 1;
-    if (rst_low && end_ns >= rst_assert_ns + 12.0)
-      return 1;
-    return 0;
+    return rst_low && rst_assert_ns <= start_ns + 10.0;
   endfunction
 
   function automatic bit core_reset_possible(input real start_ns, input real end_ns);
@@ -1389,7 +1391,6 @@ module imd3cal_tb;
       if (m_ctrl[0] && !value[0]) begin
         case (tstate)
           T_ARMED, T_CAPTURE: tstate = T_OFF;
-          T_HOLD: tstate = T_OFF;
           T_POST: begin
             if (stop < capture_end_cycle + read_cycles) begin
               tstate = T_OFF;
@@ -1397,8 +1398,8 @@ module imd3cal_tb;
               lag_regs_open = 1;
               open_lag_result = exp_lag_result;
               open_lag_used = exp_lag_used;
-            end else if (race_enable_clear && post_auto_apply) begin
-              // either outcome, told apart by the burst
+            end else if (race_enable_clear) begin
+              // either outcome, told apart by the burst, or by ITERATIONS without automatic apply
               post_racing = 1;
             end else begin
               fail($sformatf("bench timing: ENABLE cleared at cycle %0d, too near the commit of the capture from cycle %0d",
@@ -1567,6 +1568,8 @@ module imd3cal_tb;
     endcase
   endfunction
 
+  bit write_refused = 0;
+
   task automatic do_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                           input int outcome, input bit keep_sel, input bit early_enable);
     logic [31:0] rdata;
@@ -1589,6 +1592,7 @@ module imd3cal_tb;
       apply_inflight++;
     apply_met_word0 = 0;
     apb_transfer(1, addr, data, strb, keep_sel, early_enable, rdata, err, aborted);
+    write_refused = err || aborted;
     want_end = write_error(addr, data, strb);
     ctrl_inflight = 0;
     cfg_inflight = 0;
@@ -1620,11 +1624,14 @@ module imd3cal_tb;
       fail($sformatf("write of %h to %s (strobes %b): expected pslverr %0d, seen %b", data, reg_name(addr), strb, outcome == ERR, err));
     if (err && rst_low && xfer_start_ns > rst_assert_ns + 12.0 && xfer_cycles > 4)
       fail($sformatf("write refused in core reset after %0d pclk cycles, not at once", xfer_cycles));
+    if (err && rdata != 0)
+      fail($sformatf("write of %h to %s with pslverr returned %h", data, reg_name(addr), rdata));
     if (err && is_apply && apply_taken > 0) begin
       fail($sformatf("a refused APPLY sent a burst"));
       apply_taken--;
     end
-    if (!err)
+    // a write answered OKAY across the core reset was carried out before it, and the reset cleared it
+    if (!err && rst_assert_ns < xfer_start_ns)
       apply_write(addr, data, strb, xfer_start, xfer_end);
     if (irq_write_inflight)
       push_irq_settle(21.0 + 2.0 * clk_period);
@@ -2327,6 +2334,88 @@ module imd3cal_tb;
     expect_dac_in_use();
   endtask
 
+  // rst_n asserted at offsets from the SETUP of an access, across the crossing of its answer
+  localparam real ANSWER_FIRST_NS = 8.0;
+  localparam real ANSWER_LAST_NS = 36.0;
+  localparam real ANSWER_STEP_NS = 0.3;
+  localparam logic [31:0] ANSWER_VALUE = 32'h29;
+  localparam logic [11:0] ADDR_UNMAPPED = 12'h034;
+
+  task automatic answer_sweep(input bit write, input logic [11:0] addr);
+    logic [31:0] data;
+    real offset;
+    real fall_ns;
+    bit refused;
+    int points;
+    int refused_count;
+    int answered_count;
+    int before_count;
+    real answered_first;
+    real answered_last;
+    string what;
+    if (write)
+      what = {"write to ", reg_name(addr)};
+    else
+      what = {"read of ", reg_name(addr)};
+    points = 0;
+    refused_count = 0;
+    answered_count = 0;
+    before_count = 0;
+    answered_first = 1.0e9;
+    answered_last = -1.0e9;
+    for (int k = 0; ANSWER_FIRST_NS + real'(k) * ANSWER_STEP_NS <= ANSWER_LAST_NS + 0.001; k++) begin
+      offset = ANSWER_FIRST_NS + real'(k) * ANSWER_STEP_NS;
+
+      // give LAG a value that only an access carried out before the reset can return
+      if (!(write && addr == ADDR_LAG))
+        reg_write(ADDR_LAG, ANSWER_VALUE);
+      apb_edge();
+      fork
+        begin
+          if (write)
+            reg_write(addr, ANSWER_VALUE);
+          else
+            reg_read(addr, data, MODEL, 0, 0);
+        end
+        begin
+          #(offset);
+          core_reset_assert(0);
+        end
+      join
+      refused = write ? write_refused : read_refused;
+      fall_ns = rst_assert_ns - xfer_start_ns;
+      points++;
+
+      // count the outcome, and an OKAY read must return the value held before the reset
+      if (rst_assert_ns > xfer_end_ns)
+        before_count++;
+      else if (refused)
+        refused_count++;
+      else begin
+        answered_count++;
+        if (fall_ns < answered_first)
+          answered_first = fall_ns;
+        if (fall_ns > answered_last)
+          answered_last = fall_ns;
+      end
+      if (!write && !refused && addr == ADDR_LAG && data != ANSWER_VALUE)
+        fail($sformatf("read of LAG answered OKAY with %h, rst_n fell %0.1f ns after SETUP, expected %h or pslverr",
+                       data, fall_ns, ANSWER_VALUE));
+
+      // then every register reads its reset value
+      while ($realtime < rst_assert_ns + 16.0 * clk_period)
+        @(posedge clk);
+      core_reset_release();
+      wait_bridge_ready();
+      expect_read(ADDR_LAG, 32'h0, $sformatf("after the core reset that met a %s", what));
+    end
+    note($sformatf("answer sweep, %s: %0d points from %0.1f to %0.1f ns after SETUP, %0d refused, %0d answered across the fall (%0.1f to %0.1f ns), %0d done before it",
+                   what, points, ANSWER_FIRST_NS, ANSWER_LAST_NS, refused_count, answered_count,
+                   answered_count > 0 ? answered_first : 0.0, answered_count > 0 ? answered_last : 0.0, before_count));
+    if (refused_count == 0 || before_count == 0)
+      fail($sformatf("bench: the answer sweep of the %s did not span the crossing of its answer", what));
+  endtask
+
   // one-cycle core reset pulses
   task automatic test_core_pulse();
     logic [31:0] data;
@@ -2348,6 +2437,13 @@ module imd3cal_tb;
     end
     check_reset_values();
     note("accesses across the core reset checked");
+
+    // rst_n across the answer of a read and of a write, each kept or refused
+    answer_sweep(0, ADDR_LAG);
+    answer_sweep(0, ADDR_UNMAPPED);
+    answer_sweep(1, ADDR_LAG);
+    answer_sweep(1, ADDR_UNMAPPED);
+    check_reset_values();
 
     program_step(14'h3F12);
     streams(1);
@@ -2707,6 +2803,13 @@ module imd3cal_tb;
     note($sformatf("cubic rounding steps: %0d sample pairs, gains %0d and %0d", edge_count, gains[0], gains[1]));
   endtask
 
+  // rounds of valids held high in the wait for APPLY, and the moves of word 0 around the clear at a commit
+  localparam int HOLD_ROUNDS = 4;
+  localparam int HOLD_ROUND_CYCLES = 800;
+  localparam int HOLD_RACE_LOW = -40;
+  localparam int HOLD_RACE_HIGH = 24;
+  localparam int HOLD_RACE_BELOW = 4;
+
   // ENABLE cleared before and after the commit, and rst_n during the burst
   task automatic test_abort();
     int iterations;
@@ -2754,18 +2857,19 @@ module imd3cal_tb;
     expect_dac_in_use();
     note("abort after the commit checked");
 
-    // committed without automatic apply, then disabled and sent by APPLY
+    // committed without automatic apply: a clear and a new enable keep the
+    // wait, which APPLY alone ends with the committed set
     enable(0);
     wait_state(T_HOLD, 8000 + read_cycles, "the commit without automatic apply");
     wait_clk(20);
-    disable_engine();
-    wait_clk(500);
     check_reg(ADDR_STATUS);
     check_coefs();
-    write_ctrl(CTRL_APPLY);
-    wait_burst_end();
+    check_hold("after the commit", HOLD_ROUNDS, 1);
     wait_clk(20);
     expect_dac_in_use();
+
+    // the same with the clear at the commit
+    hold_race();
 
     // rst_n in the burst: coef_last never comes and the DAC keeps its set
     enable(CTRL_AUTO_APPLY);
@@ -3156,6 +3260,7 @@ module imd3cal_tb;
     check_reg(ADDR_COEF0 + 12'(4 * index));
     expect_irq(1, $sformatf("after a clip of %s with SATURATE enabled", what));
     disable_engine();
+    send_held_set(0, $sformatf("after a clip of %s", what));
     note($sformatf("clip of %s checked, SATURATED %05h", what, m_saturated));
   endtask
 
@@ -3234,6 +3339,7 @@ module imd3cal_tb;
     wait_clk(20);
     expect_clip_mask(17'h0_0020, "the commit before the coefficient write");
     disable_engine();
+    send_held_set(0, "before the coefficient write");
     reg_write(ADDR_COEF0 + 20, 32'h0);
     check_reg(ADDR_SATURATED);
     check_reg(ADDR_IRQ_STATUS);
@@ -3246,6 +3352,7 @@ module imd3cal_tb;
     check_reg(ADDR_SATURATED);
     check_reg(ADDR_IRQ_STATUS);
     disable_engine();
+    send_held_set(0, "after the coefficient write");
     note("a coefficient write between two commits checked");
 
     // enable cleared before the commit of a clipping update
@@ -3433,20 +3540,12 @@ module imd3cal_tb;
     return edge_move;
   endfunction
 
-  task automatic test_saturation_races();
+  // clk cycles in which the phase against the 5 ns pclk repeats
+  task automatic find_race_period();
     longint clk_ps;
     longint a;
     longint b;
     longint t;
-    int place;
-    int edge_enable;
-    int edge_clear;
-    bit late;
-    bit committed [RACE_LAST - RACE_FIRST + 1];
-    bit saturated_late [RACE_LAST - RACE_FIRST + 1];
-    bit irq_late [RACE_LAST - RACE_FIRST + 1];
-
-    // clk cycles in which the phase against the 5 ns pclk repeats
     clk_ps = longint'(clk_period * 1000.0 + 0.5);
     a = clk_ps;
     b = 5000;
@@ -3456,11 +3555,23 @@ module imd3cal_tb;
       b = t;
     end
     race_period = int'(5000 / a);
-    if (race_period > 5000) begin
+    if (race_period > 5000)
       fail($sformatf("bench: clk and pclk phases repeat only every %0d cycles", race_period));
-      return;
-    end
     note($sformatf("phases repeat every %0d clk cycles", race_period));
+  endtask
+
+  task automatic test_saturation_races();
+    int place;
+    int edge_enable;
+    int edge_clear;
+    bit late;
+    bit committed [RACE_LAST - RACE_FIRST + 1];
+    bit saturated_late [RACE_LAST - RACE_FIRST + 1];
+    bit irq_late [RACE_LAST - RACE_FIRST + 1];
+
+    find_race_period();
+    if (race_period > 5000)
+      return;
 
     // first iteration sets bit 16 and gives the offset of the burst
     clip_program(16, 0, 1);
@@ -3492,6 +3603,168 @@ module imd3cal_tb;
     wait_burst_end();
     check_reg(ADDR_SATURATED);
     check_reg(ADDR_IRQ_STATUS);
+  endtask
+
+  // ------------------------------------------------------------------
+  // The wait for APPLY after a commit without automatic apply
+
+  // Send the held set by APPLY, with ENABLE kept or cleared, and wait for its burst
+  task automatic send_held_set(input bit keep_enable, input string what);
+    int bursts;
+    int waited;
+    bursts = bursts_seen;
+    write_ctrl(({29'h0, m_ctrl} & (keep_enable ? 32'h7 : ~CTRL_ENABLE)) | CTRL_APPLY);
+    waited = 0;
+    while (bursts_seen == bursts && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (bursts_seen == bursts)
+      fail($sformatf("no burst after APPLY ended the wait %s", what));
+  endtask
+
+  // Clear ENABLE in the wait and read STATUS, set it again for rounds of
+  // valids held high, each ended by one cycle with both low so that a capture
+  // started in the wait is abandoned and counted, then end the wait by APPLY,
+  // whose burst must carry the committed set. With follow, ENABLE stays set
+  // and the next capture must start in the cycle after coef_last.
+  task automatic check_hold(input string what, input int rounds, input bit follow);
+    logic [31:0] held [COEFS];
+    int bursts;
+    for (int k = 0; k < COEFS; k++)
+      held[k] = m_set[k];
+    bursts = bursts_seen;
+    if (m_ctrl[0])
+      write_ctrl({29'h0, m_ctrl} & ~CTRL_ENABLE);
+    wait_clk(200);
+    expect_read(ADDR_STATUS, 32'h2, {"200 cycles after ENABLE was cleared in the wait ", what});
+
+    if (rounds > 0) begin
+      streams(1);
+      write_ctrl({29'h0, m_ctrl} | CTRL_ENABLE);
+      for (int round = 1; round <= rounds; round++) begin
+        wait_clk(HOLD_ROUND_CYCLES);
+        expect_read(ADDR_STATUS, 32'h2, $sformatf("%0d cycles after ENABLE was set again in the wait %s",
+                                                   round * HOLD_ROUND_CYCLES, what));
+        @(posedge clk);
+        streams(0);
+        @(posedge clk);
+        streams(1);
+      end
+      check_reg(ADDR_ITERATIONS);
+      check_reg(ADDR_ABANDONS);
+      check_reg(ADDR_IRQ_STATUS);
+      check_coefs();
+    end
+    if (bursts_seen != bursts)
+      fail($sformatf("%0d coefficient bursts in the wait for APPLY %s", bursts_seen - bursts, what));
+
+    // APPLY alone ends the wait, with the valids kept high through its access
+    keep_valids = follow;
+    send_held_set(follow, what);
+    keep_valids = 0;
+    for (int k = 0; k < COEFS; k++)
+      if (dac_set[k] != held[k])
+        fail($sformatf("APPLY after the wait %s sent %h as coefficient %0d, committed %h", what, dac_set[k], k, held[k]));
+    if (!follow)
+      return;
+
+    // the capture takes the pair after coef_last, which the set of its commit shows
+    wait_state(T_CAPTURE, 50, "the capture after the burst of APPLY");
+    if (word0_cycle != arm_cycle)
+      fail($sformatf("bench: word 0 at cycle %0d, the cycle after coef_last is %0d", word0_cycle, arm_cycle));
+    wait_state(T_HOLD, 8000 + read_cycles, "the commit after the wait");
+    wait_clk(20);
+    check_reg(ADDR_STATUS);
+    check_reg(ADDR_ITERATIONS);
+    check_coefs();
+    send_held_set(0, what);
+    note($sformatf("wait for APPLY %s held through a clear and a new enable, and the capture after its burst checked", what));
+  endtask
+
+  // One iteration without automatic apply, with word 0 and an ENABLE clear
+  // at set places of a period. Committed is 1 where the set counted as
+  // committed, which ITERATIONS tells when the clear raced the commit.
+  task automatic hold_race_trial(input int word0, input int write_at, input int rounds, output bit committed);
+    longint frame;
+    logic [31:0] data;
+    string what;
+    streams(0);
+    write_ctrl(CTRL_ENABLE);
+    frame = ((cyc + 300) / race_period + 1) * race_period;
+    valids_at(frame + word0, 1, 1);
+    wait_state(T_POST, 8000, "the capture of a hold race");
+    while (cyc < frame + write_at)
+      @(posedge clk);
+    race_enable_clear = 1;
+    write_ctrl(32'h0);
+    race_enable_clear = 0;
+    while (cyc < post_deadline + 20)
+      @(posedge clk);
+
+    if (tstate == T_POST) begin
+      reg_read(ADDR_ITERATIONS, data, OK, 0, 0);
+      if (data == m_iterations + 1) begin
+        model_commit(capture_end_cycle, cyc);
+        tstate = T_HOLD;
+        status_change(4'b0011, capture_end_cycle, cyc);
+      end else if (data == m_iterations) begin
+        tstate = T_OFF;
+        lag_regs_open = 1;
+        open_lag_result = exp_lag_result;
+        open_lag_used = exp_lag_used;
+        status_change(4'b1111, capture_end_cycle, cyc);
+      end else begin
+        fail($sformatf("ITERATIONS %h after an ENABLE clear at the commit, expected %h or %h", data, m_iterations,
+                       m_iterations + 1));
+      end
+      post_open = 0;
+      post_racing = 0;
+    end
+    committed = (tstate == T_HOLD);
+    what = $sformatf("(word 0 moved by %0d)", word0 - RACE_WORD0);
+    if (committed) begin
+      check_hold(what, rounds, 0);
+    end else begin
+      check_reg(ADDR_STATUS);
+      check_reg(ADDR_ITERATIONS);
+    end
+  endtask
+
+  // Find the last move of word 0 at which the clear counts as committed,
+  // then require the wait from that move and the four before it, where the
+  // clear lands from two cycles before the commit to after it, and the abort
+  // at the next move.
+  task automatic hold_race();
+    int place;
+    int low;
+    int high;
+    int middle;
+    int edge_move;
+    bit committed;
+    find_race_period();
+    place = RACE_WORD0 + CAPTURE_WORDS - 1 + int'(burst_offset) - 40;
+    low = HOLD_RACE_LOW;
+    high = HOLD_RACE_HIGH;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      hold_race_trial(RACE_WORD0 + middle, place, 0, committed);
+      if (committed)
+        low = middle;
+      else
+        high = middle;
+    end
+    edge_move = low;
+    note($sformatf("ENABLE clears at cycle %0d of the period count as committed up to word 0 moved by %0d", place,
+                   edge_move));
+    for (int j = edge_move - HOLD_RACE_BELOW; j <= edge_move + 1; j++) begin
+      hold_race_trial(RACE_WORD0 + j, place, 1, committed);
+      if (committed != (j <= edge_move))
+        fail($sformatf("ENABLE clear with word 0 moved by %0d: committed %0d, the search gave the last commit at %0d",
+                       j, committed, edge_move));
+    end
+    note($sformatf("wait for APPLY held after ENABLE clears at word 0 moves %0d to %0d, aborted at %0d",
+                   edge_move - HOLD_RACE_BELOW, edge_move, edge_move + 1));
   endtask
 
   // ------------------------------------------------------------------

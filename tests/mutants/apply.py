@@ -124,20 +124,20 @@ MUTANTS = {
     # the count wraps, stops one below its top, stops at half its range, or
     # keeps its value through the core reset
     "abandons_wrap": [
-        ("cal_registers.sv", 356, "if (abandon && abandons != 16'hFFFF) begin", "if (abandon) begin"),
+        ("cal_registers.sv", 360, "if (abandon && abandons != 16'hFFFF) begin", "if (abandon) begin"),
     ],
     "abandons_top_bit0": [
-        ("cal_registers.sv", 356, "abandons != 16'hFFFF", "abandons != 16'hFFFE"),
+        ("cal_registers.sv", 360, "abandons != 16'hFFFF", "abandons != 16'hFFFE"),
     ],
     "abandons_top_bit15": [
-        ("cal_registers.sv", 356, "abandons != 16'hFFFF", "abandons != 16'h7FFF"),
+        ("cal_registers.sv", 360, "abandons != 16'hFFFF", "abandons != 16'h7FFF"),
     ],
     "abandons_reset_lost": [
-        ("cal_registers.sv", 343, "abandons <= '0;", "abandons <= abandons;"),
+        ("cal_registers.sv", 347, "abandons <= '0;", "abandons <= abandons;"),
     ],
     # ABANDON no longer set once the count is at its top
     "abandon_irq_at_top": [
-        ("cal_registers.sv", 230, "if (abandon) begin", "if (abandon && abandons != 16'hFFFF) begin"),
+        ("cal_registers.sv", 234, "if (abandon) begin", "if (abandon && abandons != 16'hFFFF) begin"),
     ],
     # the previous revision, a revision of 3, and the revision read in CTRL
     # too
@@ -148,7 +148,25 @@ MUTANTS = {
         ("cal_registers.sv", 51, "32'h0000_0020", "32'h0000_0030"),
     ],
     "revision_in_ctrl": [
-        ("cal_registers.sv", 386, "{32{sel_id}} & ID_REVISION", "{32{sel_id | sel_ctrl}} & ID_REVISION"),
+        ("cal_registers.sv", 390, "{32{sel_id}} & ID_REVISION", "{32{sel_id | sel_ctrl}} & ID_REVISION"),
+    ],
+    # the wait for APPLY left for IDLE when ENABLE clears, as before the mend
+    "hold_exit_on_disable": [
+        ("cal_controller.sv", 194, "end",
+         "end else if (!enable) begin\n          next_state = IDLE;\n        end", "HOLD: begin"),
+    ],
+    # APPLY_PENDING cleared by a clear of ENABLE in the wait
+    "pending_cleared_on_disable": [
+        ("cal_controller.sv", 246, "end else if (send) begin",
+         "end else if (send || (state == HOLD && !enable)) begin"),
+    ],
+    # ack lowered by the core reset whatever the request
+    "ack_reset_any_request": [
+        ("cal_registers.sv", 122, "if (!req_sync) begin", "if (1'b1) begin"),
+    ],
+    # the answer words cleared by the core reset whatever the request
+    "answer_reset_any_request": [
+        ("cal_registers.sv", 399, "if (!rst_n && !req_sync) begin", "if (!rst_n) begin"),
     ],
     # bench self test: the bridge refuses an access in core reset only after
     # its request state, a cycle late

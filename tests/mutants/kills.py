@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Show that each surviving mutant fails a run of the bench or the bank unit test."""
+"""Show that each surviving mutant fails a run of the bench or a unit test."""
 
 import argparse
 import pathlib
 import shlex
+import shutil
 import subprocess
 import sys
 import time
@@ -38,6 +39,17 @@ BENCH = {
     "revision_3": ("workload", "ID read 1d3c0236"),
     "revision_in_ctrl": ("abandon_saturation", "read of CTRL"),
     "bridge_refusal_late": ("abandon_saturation", "refused 1 after 4 pclk cycles, expected at once in 3"),
+    "hold_exit_on_disable": ("abort_enable", "expected 00000002 (mask ffffffff), seen 0000000b"),
+    "pending_cleared_on_disable": ("abort_enable", "expected 00000002 (mask ffffffff), seen 00000000"),
+    "answer_reset_any_request": ("core_reset_pulse", "read of LAG answered OKAY with 00000000"),
+}
+
+# mutant: the part of the first error of the bridge unit test that must kill it
+# at both lane counts
+UNIT_CASES = ["apb-2", "apb-1"]
+UNIT = {
+    "ack_reset_any_request": "while the request was still up",
+    "answer_reset_any_request": "answer changed at clk cycle",
 }
 
 BANK = {
@@ -119,6 +131,69 @@ def bench_kills(args, names):
     return failed
 
 
+# The unit test's Makefile finds the RTL two folders above itself, so each
+# copy gets a tree of its own beside its rtl folder.
+def unit_tree(work):
+    tree = work / "tree"
+    if tree.exists():
+        shutil.rmtree(tree)
+    (tree / "tests").mkdir(parents=True)
+    (tree / "rtl").symlink_to(work / "rtl" if (work / "rtl").is_dir() else ROOT / "rtl")
+    for folder in ["tb", "tools", "model"]:
+        (tree / folder).symlink_to(ROOT / folder)
+    shutil.copytree(ROOT / "tests" / "topctl", tree / "tests" / "topctl")
+    return tree
+
+
+def unit_kills(args, names):
+    failed = 0
+    for name in names:
+        start = time.monotonic()
+        work = args.out / name
+        if name == "released":
+            work.mkdir(parents=True, exist_ok=True)
+        else:
+            apply.apply(name, work)
+        tree = unit_tree(work)
+        build = work / "topctl"
+        if build.exists():
+            shutil.rmtree(build)
+        targets = [str(build / f"{case}.pass") for case in UNIT_CASES]
+        command = ["make", "--no-print-directory", "-k", "-C", str(tree / "tests" / "topctl"), f"BUILD={build}",
+                   *targets]
+        with open(work / "topctl.log", "w") as out:
+            subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=600)
+        caught = []
+        first = ""
+        for case in UNIT_CASES:
+            log = build / case / "sim.log"
+            if not log.is_file():
+                print(f"{name}: FAIL (unit case {case} did not run, see {work / 'topctl.log'})", flush=True)
+                failed += 1
+                break
+            lines = log.read_text(errors="replace").splitlines()
+            if not lines or lines[-1] != "apb_bridge_tb: PASS":
+                caught.append(case)
+                errors = [line for line in lines if line.startswith("ERROR")]
+                first = first or (errors[0] if errors else (lines[-1] if lines else "empty log"))
+        else:
+            seconds = time.monotonic() - start
+            if name == "released":
+                if caught:
+                    print(f"released RTL: FAIL (unit cases {', '.join(caught)} fail without a mutant)", flush=True)
+                    failed += 1
+                else:
+                    print(f"released RTL: unit cases {', '.join(UNIT_CASES)} pass ({seconds:.0f} s)", flush=True)
+            elif caught == UNIT_CASES and UNIT[name] in first:
+                print(f"{name}: killed by unit cases {', '.join(caught)} ({seconds:.0f} s)", flush=True)
+                print(f"  {first.strip()[:160]}", flush=True)
+            else:
+                print(f"{name}: FAIL (expected unit cases {', '.join(UNIT_CASES)} to fail with '{UNIT[name]}', "
+                      f"failing: {', '.join(caught) or 'none'}, first error: {first.strip()[:120]})", flush=True)
+                failed += 1
+    return failed
+
+
 def bank_kills(args, names):
     failed = 0
     for name in names:
@@ -166,14 +241,20 @@ def main():
     parser.add_argument("--threads", type=int, default=3)
     args = parser.parse_args()
     args.out = args.out.resolve()
+    known = set(BENCH) | set(UNIT) | {"released"} if args.level == "bench" else set(BANK)
+    unknown = [name for name in args.names if name not in known]
+    if unknown:
+        parser.error(f"no {args.level} mutant named {', '.join(unknown)}")
 
     if args.level == "bench":
         if not args.builder or not args.bench_out:
             parser.error("bench needs --builder and --bench-out")
         args.bench_out = args.bench_out.resolve()
         names = args.names or ["released"] + list(BENCH)
-        failed = bench_kills(args, names)
-        total = len(names)
+        unit = [name for name in (args.names or ["released"] + list(UNIT)) if name in UNIT or name == "released"]
+        failed = bench_kills(args, [name for name in names if name in BENCH or name == "released"])
+        failed += unit_kills(args, unit)
+        total = len([name for name in names if name in BENCH or name == "released"]) + len(unit)
     else:
         names = args.names or list(BANK)
         failed = bank_kills(args, names)

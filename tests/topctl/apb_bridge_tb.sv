@@ -8,13 +8,17 @@ module apb_bridge_tb;
 
 `include "top_harness.svh"
 
-  localparam logic [31:0] ID_VALUE = {16'h1D3C, 4'h0, 4'(LANES), 4'h1, 4'h6};
+  localparam logic [31:0] ID_VALUE = {16'h1D3C, 4'h0, 4'(LANES), 4'h2, 4'h6};
 
   logic [31:0] rdata;
   logic        err;
   int          count_before;
   time         setup_time;
   bit          watch_preset = 0;
+  time         pready_time = 0;
+  logic        ack_last = 1'b0;
+  logic        req_sync_last = 1'b0;
+  logic [32:0] answer_last = '0;
 
   // Outside pready, the read data and error must be zero
   always @(negedge pclk) begin
@@ -29,6 +33,93 @@ module apb_bridge_tb;
       fail("pready high while presetn is asserted");
     end
   end
+
+  // The clk side keeps ack and the answer words until the request falls,
+  // through the core reset too, because the bridge may be taking them.
+  always @(negedge clk) begin
+    if (ack_last === 1'b1 && dut.u_registers.ack === 1'b0 && req_sync_last === 1'b1) begin
+      fail($sformatf("ack fell at clk cycle %0d while the request was still up", cycle));
+    end
+    if (ack_last === 1'b1 && dut.u_registers.ack === 1'b1 && req_sync_last === 1'b1
+        && {dut.u_registers.ack_err, dut.u_registers.ack_rdata} !== answer_last) begin
+      fail($sformatf("answer changed at clk cycle %0d while ack and the request were up", cycle));
+    end
+    ack_last = dut.u_registers.ack;
+    req_sync_last = dut.u_registers.req_sync;
+    answer_last = {dut.u_registers.ack_err, dut.u_registers.ack_rdata};
+  end
+
+  always @(negedge pclk) begin
+    if (apb_pready === 1'b1) begin
+      pready_time = $time;
+    end
+  end
+
+  // Assert rst_n at offsets from the SETUP of an access, across the crossing
+  // of its answer. LAG holds 0x29 before each read, so an OKAY read must
+  // return it, and an unmapped word must be refused at every offset.
+  task automatic answer_sweep(input logic write, input logic [11:0] addr);
+    string what;
+    logic [31:0] data;
+    logic        refused;
+    time         setup;
+    time         fall;
+    int          points;
+    int          refused_count;
+    int          answered_count;
+    int          before_count;
+    what = $sformatf("%s 0x%03x", write ? "write to" : "read of", addr);
+    points = 0;
+    refused_count = 0;
+    answered_count = 0;
+    before_count = 0;
+    for (int offset = 8000; offset <= 36000; offset += 250) begin
+      if (!(write && addr == 12'h014)) begin
+        apb_write(12'h014, 32'h0000_0029);
+      end
+      @(negedge pclk);
+      #100;
+      setup = $time;
+      fork
+        apb_access(write, addr, 32'h0000_0029, 4'hF, data, refused);
+        begin
+          #(offset);
+          rst_n = 1'b0;
+          fall = $time;
+        end
+      join
+      points++;
+
+      // sort the outcome, then judge it
+      if (fall > pready_time) begin
+        before_count++;
+      end else if (refused) begin
+        refused_count++;
+      end else begin
+        answered_count++;
+      end
+      check(!(refused === 1'b1 && data !== 32'd0),
+            $sformatf("%s refused with data 0x%08x, rst_n %0d ps after SETUP", what, data, fall - setup));
+      check(refused === 1'b1 || fall - setup > 10000,
+            $sformatf("%s answered OKAY though rst_n fell %0d ps after SETUP", what, fall - setup));
+      check(refused === 1'b1 || addr == 12'h014,
+            $sformatf("%s answered OKAY, rst_n %0d ps after SETUP", what, fall - setup));
+      check(refused === 1'b1 || write || addr != 12'h014 || data === 32'h0000_0029,
+            $sformatf("%s answered OKAY with 0x%08x, rst_n %0d ps after SETUP, expected 0x00000029", what, data,
+                      fall - setup));
+
+      // release, and the register reads its reset value
+      repeat (16) @(posedge clk);
+      rst_n = 1'b1;
+      wait (dut.core_ready === 1'b1);
+      repeat (4) @(posedge pclk);
+      #100;
+      apb_expect(12'h014, 32'd0);
+    end
+    $display("apb_bridge_tb: answer sweep, %s: %0d points from 8 to 36 ns after SETUP, %0d refused, %0d answered across the fall, %0d done before it",
+             what, points, refused_count, answered_count, before_count);
+    check(refused_count > 0 && before_count > 0, $sformatf("the sweep of the %s did not span its answer", what));
+  endtask
 
   initial begin
     $display("apb_bridge_tb: %0d lane(s)", LANES);
@@ -139,6 +230,12 @@ module apb_bridge_tb;
     #100;
     presetn = 1'b1;
     apb_expect(12'h000, ID_VALUE);
+
+    $display("apb_bridge_tb: core reset across the answer of an access");
+    answer_sweep(1'b0, 12'h014);
+    answer_sweep(1'b0, 12'h034);
+    answer_sweep(1'b1, 12'h014);
+    answer_sweep(1'b1, 12'h034);
 
     if (errors == 0) begin
       $display("apb_bridge_tb: PASS");
