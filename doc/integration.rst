@@ -6,12 +6,12 @@ once for each transmit channel. It contains six copies of the hardened bank
 partition ``cal_bank``. You instantiate ``imd3cal`` with no parameters, and
 every view of it is built by ``make handoff`` from this repository.
 
-Take the views of a release from the release's own commit: release 1.4 from
-``77465cd``, release 1.3 from ``809317e``, release 1.2 from ``2d97826``,
-release 1.1 from ``ccbe57e`` and release 1.0.1 from ``ae2e703`` (the
-release history, Building a release). The sections below give release
-1.0.1's figures, and the sections Release 1.1 to Release 1.4 at the end
-give what changed in each release. The section Metal-only
+Take the views of a release from the release's own commit: release 1.5 from
+``d56fa12``, release 1.4 from ``77465cd``, release 1.3 from
+``809317e``, release 1.2 from ``2d97826``, release 1.1 from ``ccbe57e`` and
+release 1.0.1 from ``ae2e703`` (the release history, Building a release).
+The sections below give release 1.0.1's figures, and the sections Release
+1.1 to Release 1.5 at the end give what changed in each release. The section Metal-only
 changes is written for you if you make a fix on a released layout.
 
 Views
@@ -412,6 +412,15 @@ spare cells for such a fix, and this section gives the procedure. Release
 release 1.3 top (Release 1.4, below), and the procedure below is written
 from that change. No fix has been made in the bank yet, and no spare flop
 has been taken.
+
+Release 1.4's fix stays in the tree as it ran at commit ``77465cd``: the
+patches in ``eco/``, the stage in ``flow/imd3cal_eco/``, its checks in
+``tests/eco/`` and its proof job in ``tools/``. The build no longer runs
+them, since release 1.5 holds that function in its sources and was built
+again, and the make targets named below (``make eco``, ``make eco-trial``)
+are those of that commit. A fix on a later release starts from copies of
+these scripts, with the pins and spares traced again on that release's
+database.
 
 Spare groups
 ~~~~~~~~~~~~
@@ -1255,3 +1264,96 @@ and load (``make eco-readback``), all 20 compared groups agreed with the
 routed ECO top within 1.93 ps, as release 1.3's did. The clock arrivals of
 release 1.3 stand. These figures come from the release run at
 ``77465cd`` (``runs/release_1_4_run.rst``).
+
+Release 1.5
+-----------
+
+Release 1.5 mends two defects at the ports (the interface description,
+marks "(1.5)"): a clear of ``CTRL.ENABLE`` no longer ends the wait for
+``CTRL.APPLY``, and an access whose answer is crossing when the core reset
+comes completes either with its own answer or with ``apb_pslverr`` and data
+0, never OKAY with data 0. It keeps release 1.4's saturating abandon count,
+register map and ``ID``, now in the sources themselves. The top was
+implemented again from the sources with release 1.3's floorplan, pins, pin
+order, power grid and port budgets, so its base layers are new. The bank is
+release 1.3's, rebuilt exactly from the same sources. Release 1.5 is signed
+off at commit ``d56fa12`` (the release history, Release 1.5).
+
+What you take anew
+~~~~~~~~~~~~~~~~~~
+
+Take every view of the top from the 1.5 build together: the GDS, the routed
+netlist, the parasitics, the Liberty views, the abstract, both SDC files
+and the chain list (the table at the start of these notes). Every bank view
+is identical to release 1.3's and 1.4's.
+
+``make views-compare`` against release 1.3's build, whose abstract, pins,
+constraints and chains release 1.4 kept, found the top's abstract LEF
+identical (411.804 × 274.590 um, 284 pins, pin order, 13 obstructions),
+both modes' constraints with the same commands and every chain of the same
+length (eight of 907 flops on ``clk``, one of 95 on ``pclk``). Each Liberty
+view keeps its 282 pins and 541 arcs. Its cell area fell from 62,772.1 to
+62,761.5 um², and the input pins' loads moved by up to 0.27 fF. Every arc
+moved, most at the far corners of the tables. The largest change is at
+seven output ports whose port buffer the repair sized anew:
+``coef_data[1]``, ``coef_addr[2]`` and ``coef_last`` now have a ``BUFx2``
+(maximum load 92.16 fF, from 184.32), and ``coef_addr[0]``,
+``coef_data[6]``, ``coef_data[9]`` and ``coef_data[16]`` a ``BUFx4`` (the
+reverse). The largest clock-to-output value in ``coef_data[1]``'s SS table
+rose from 1,013.3 to 1,051.5 ps. Check your load on these ports against
+the new limits. The views also state ``scan_out[0]`` as the complement of
+``coef_data[9]``, since the last flop of chain 0 drives both. Read back
+into a wrapper at the budgets' driver and load (``make
+handoff-readback``), all 20 compared groups agreed with the routed top
+within 2.65 ps.
+
+The top's tree was built again, so balance your tree to these figures from
+``make clock-insertion``, one corner a session. ``clk`` arrives within
+5 ps of release 1.3 and 1.4. ``pclk`` arrives about 91 ps later at SS,
+because its tree came out two levels deeper (five levels, 13 leaf buffers
+and 571 um of wire, against three levels and 293 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean arrival, 1.5 (ps)
+     - Early to late, 1.5 (ps)
+     - Mean arrival, 1.3 and 1.4 (ps)
+   * - ``clk``
+     - SS
+     - 537.2
+     - 500.1 to 574.3
+     - 541.7
+   * - ``clk``
+     - TT
+     - 399.2
+     - 372.2 to 426.2
+     - 399.9
+   * - ``clk``
+     - FF
+     - 321.0
+     - 299.8 to 342.1
+     - 319.3
+   * - ``pclk``
+     - SS
+     - 199.3
+     - 185.3 to 213.3
+     - 108.0
+   * - ``pclk``
+     - TT
+     - 148.7
+     - 138.6 to 158.9
+     - 82.1
+   * - ``pclk``
+     - FF
+     - 119.9
+     - 112.0 to 127.9
+     - 67.5
+
+The base layers are new, so the placement, routing and power connections
+that you made around release 1.4 still fit, but scan patterns must be made
+again from the new chain list and netlist. These figures come from the
+working build of the release commit, whose layouts the release run rebuilt
+exactly (``runs/release_1_5_run.rst``).

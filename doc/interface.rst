@@ -6,10 +6,14 @@ ports, its registers, and the outcome wherever two requests can meet on one
 register or resource. The arithmetic that produces the coefficients is given
 in the specification.
 
-This description is of release 1.4, whose ``ABANDONS`` count saturates.
-Items that release 1.1 adds are marked "(1.1)", and the behaviour that
-release 1.4 changes is marked "(1.4)". Releases 1.2 and 1.3 keep release
-1.1's function and register map. In release 1.0 the items of 1.1 are
+This description is of release 1.5, whose ``ABANDONS`` count saturates.
+Items that release 1.1 adds are marked "(1.1)", the behaviour that release
+1.4 changes is marked "(1.4)", and the behaviour that release 1.5 mends is
+marked "(1.5)". Releases 1.2 and 1.3 keep release 1.1's function and
+register map, and release 1.5 keeps release 1.4's register map and ``ID``.
+Up to release 1.4, a clear of ``CTRL.ENABLE`` ends the wait for
+``CTRL.APPLY``, and an access whose answer is crossing when the core reset
+comes can complete OKAY with data 0. In release 1.0 the items of 1.1 are
 absent: ``ID`` bits 7:4 read 0, an access to 0x030 completes with
 ``apb_pslverr``, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` have bits 1:0 only.
 Up to release 1.3, ``ABANDONS`` wraps at 2^16, and from release 1.1 to
@@ -243,7 +247,7 @@ effect at the next correlation.
 When ``CTRL.AUTO_APPLY`` is clear, the engine starts no further iteration
 after a commit until the committed set has been sent by ``CTRL.APPLY``.
 ``STATUS.APPLY_PENDING`` shows that it is waiting. Only a ``CTRL.APPLY`` or
-the core reset ends the wait. Clearing ``CTRL.ENABLE`` or setting
+the core reset ends the wait. Clearing ``CTRL.ENABLE`` (1.5) or setting
 ``CTRL.AUTO_APPLY`` does not end it. Without this hold the cubic
 coefficients would integrate the same error at every iteration, since the
 transmitter never sees the new set.
@@ -476,7 +480,8 @@ data 0, unless the core had already carried it out. Such an access may
 complete with its own answer instead: a read with the value read, a write
 with OKAY, whose effect the reset then clears. A write refused with
 ``apb_pslverr`` may also have taken effect before the reset cleared it. An
-answer marked OKAY never carries a value that the register did not hold.
+answer marked OKAY never carries a value that the register did not hold
+(1.5).
 The bridge learns that the core has left reset within four ``pclk`` cycles
 after the stretch ends, and accesses are then carried out normally. In every
 release the stretch lasts at least 48 ``clk`` cycles, so an access whose

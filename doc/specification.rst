@@ -39,6 +39,11 @@ Releases
    * - 1.4
      - ``ABANDONS`` held at 65,535 instead of wrapping, and revision 2 in
        ``ID`` bits 7:4, made as a metal-only change of release 1.3's top
+   * - 1.5
+     - the function of 1.4 with two mends at the ports (the wait for
+       ``CTRL.APPLY`` kept through a clear of ``CTRL.ENABLE``, and the APB
+       answer kept through the core reset), the top implemented again from
+       the sources
 
 Release 1.1 changes only the top's update and register units. The bank
 partition, its views and the top's ports are those of release 1.0. Release
@@ -87,6 +92,18 @@ abandoned captures and reads the count at 65,534, at 65,535 and after
 each later abandon, with ``ABANDON`` cleared and set again each time, and
 then reads the count as 0 after a core reset (Top-level testbench, Abandon
 count at its top). The other runs read revision 2 in ``ID``.
+
+Release 1.5 holds release 1.4's function in the sources and mends two
+defects at the ports. The controller leaves the wait for ``CTRL.APPLY``
+only on ``CTRL.APPLY`` or the core reset, so a clear of ``CTRL.ENABLE``
+keeps the committed set pending. The register unit keeps ``ack`` and the
+answer words through the core reset while the synchronized request is
+high, and carries out no access in reset, so the bridge takes either an
+access's own answer or refuses it with ``apb_pslverr`` and data 0. The
+register map, ``ID``, the ports, the pins and the pin order are those of
+release 1.4. The top is implemented again from the sources, with release
+1.3's floorplan, power grid and port budgets, and the bank is release
+1.3's, rebuilt exactly from the same sources.
 
 Levels and sizing
 -----------------
