@@ -12,6 +12,11 @@ build a release from its own commit, in a clone of its own.
    * - Release
      - Commit
      - Content
+   * - 1.5
+     - ``d56fa12``
+     - the function of 1.4 in the sources, with the wait for
+       ``CTRL.APPLY`` kept through a clear of ``CTRL.ENABLE`` and the APB
+       answer kept through the core reset, the top built again
    * - 1.4
      - ``77465cd``
      - saturating abandon count and register map revision 2, as a
@@ -37,21 +42,22 @@ build a release from its own commit, in a clone of its own.
 Building a release
 ------------------
 
-From an empty build folder, ``make signoff`` took 107 minutes on 8
-threads at ``77465cd``, 64 minutes at ``809317e``, 53 minutes at
-``2d97826``, 87 minutes at ``ccbe57e`` and 57 minutes at ``ae2e703``.
-For release 1.4::
+From an empty build folder, ``make signoff`` took 127 minutes on 8
+threads at ``d56fa12``, 107 minutes at ``77465cd``, 64 minutes at
+``809317e``, 53 minutes at ``2d97826``, 87 minutes at ``ccbe57e`` and 57
+minutes at ``ae2e703``. For release 1.5::
 
-   git clone REPOSITORY imd3cal-1.4
-   cd imd3cal-1.4
-   git checkout 77465cd
+   git clone REPOSITORY imd3cal-1.5
+   cd imd3cal-1.5
+   git checkout d56fa12
    make THREADS=8
    make signoff THREADS=8
 
 Release 1.4 builds release 1.3 first and then makes its ECO on the 1.3
-top (``make eco-release``). Release 1.3 builds the same way from
-``809317e``, release 1.2 from ``2d97826``, release 1.1 from ``ccbe57e``
-and release 1.0.1 from ``ae2e703``, each in a clone of its own.
+top (``make eco-release``). Release 1.5 builds both levels from its
+sources, as release 1.3 does from ``809317e``, release 1.2 from
+``2d97826``, release 1.1 from ``ccbe57e`` and release 1.0.1 from
+``ae2e703``, each in a clone of its own.
 
 .. list-table::
    :header-rows: 1
@@ -60,6 +66,10 @@ and release 1.0.1 from ``ae2e703``, each in a clone of its own.
    * - Release
      - Commit
      - Views that ``make`` builds
+   * - 1.5
+     - ``d56fa12``
+     - ``make handoff``: as for release 1.3, the top built again and the
+       bank rebuilt exactly as release 1.3's
    * - 1.4
      - ``77465cd``
      - release 1.3's views of both levels in ``build/cal_bank`` and
@@ -89,11 +99,55 @@ and release 1.0.1 from ``ae2e703``, each in a clone of its own.
        ``scan_chains.txt`` and in ``views/`` its LEF, its Liberty at SS, TT
        and FF, its SPEF at each corner and its SDC for each mode
 
-Each release rebuilds to the same layouts on 8 threads: release 1.3's bank
+Each release rebuilds to the same layouts on 8 threads: release 1.5's top
+``final.def`` d0a6b90d9cfe with release 1.3's bank, release 1.3's bank
 ``final.def`` 924059d45636 and top 2bb3720037da, release 1.2's bank
 ``final.def`` 0cc02e4318f4 and top cd6151d1ee7a, release 1.0.1's bank
 7096256ed14a and top 82a0af283274, and release 1.1's top 5b7543c380aa.
 The integration notes list each view.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit ``d56fa12``, the commit of its recorded ``make
+signoff``. It holds release 1.4's function in the sources and mends two
+defects at the ports (the interface description, marks "(1.5)"):
+
+- The controller leaves the wait for ``CTRL.APPLY`` only on ``CTRL.APPLY``
+  or the core reset. Up to release 1.4 a clear of ``CTRL.ENABLE`` ended the
+  wait, so that after a new enable the engine integrated against a set that
+  the DAC datapath had never taken.
+- The register unit keeps ``ack`` and the answer words through the core
+  reset while the synchronized request is high, and carries out no access
+  in reset. Up to release 1.4 a core reset while an answer crossed back
+  could complete a read OKAY with data 0, or a write OKAY that the reset
+  then cleared. An access crossing the reset now completes with its own
+  answer or with ``apb_pslverr`` and data 0. The crossing waivers of the
+  sign-off configuration and the constraints' comment state this.
+- Release 1.4's patches are applied in the sources: ``ABANDONS``
+  saturates at 65,535 and ``ID`` reads revision 2, as in release 1.4. The
+  metal-only ECO's stage, configuration and checks stay in the tree as
+  they ran at ``77465cd`` and are no longer built.
+- The testbench checks both mends in its sign-off runs ``abort_enable`` and
+  ``core_reset_pulse``, and the bridge and register unit test sweeps the
+  reset across the answer. Each new check fails on the RTL before the mends
+  (``tb/README.rst``).
+
+For software, the register map and ``ID`` are those of release 1.4, so
+software cannot tell 1.5 from 1.4 by ``ID``. For chip integration (the
+integration notes, Release 1.5) the top was built again from the sources
+with release 1.3's floorplan, pins, pin order, power grid and port budgets:
+every top view is new, with the same abstract and pins, and the bank's
+views are those of release 1.3 and 1.4.
+
+One ``make signoff THREADS=8`` from a clean clone at ``d56fa12`` rebuilt
+both levels and gave SIGNOFF PASS for the bank (27 checks) and the
+top (29 checks), each with ``--record``, with ``signoff/pending``
+empty and every own script passing (``runs/release_1_5_run.rst``). The
+README gives the release's figures beside release 1.4's.
+
+The release's layouts are bank ``final.def`` 924059d45636 (release 1.3's)
+and top d0a6b90d9cfe.
 
 Release 1.4
 -----------
@@ -228,7 +282,8 @@ release's figures beside release 1.2's. They are repeated here.
    * - Bank's scan-inserted cell area with the spares
      - 5,850 to 6,280 um²
      - 6,070.5 um²
-   * - Iteration length at two lanes
+   * - Iteration length at two lanes, word 0 to the next word 0 with both
+       valids held high and automatic apply on
      - 3,666 cycles
      - 3,666
 
@@ -326,7 +381,8 @@ own script passing (``runs/release_1_2_run.rst``).
      - 62% ± 1.5 points
      - 61.9% (a)
      - 61.8% (b)
-   * - Iteration length at two lanes
+   * - Iteration length at two lanes, word 0 to the next word 0 with both
+       valids held high and automatic apply on
      - 3,666 cycles
      - 3,666 (a)
      - 3,666 (b)

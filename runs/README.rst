@@ -569,6 +569,24 @@ last column gives the paths, the cause and the fix.
      - 0
      - 14,834 and 113,077 die
      - ``release_1_4_run.rst``
+   * - top
+     - release 1.5 layout from synthesis with both port mends, working build: flow +10.0 setup, +6.1 hold; sign-off at ``d56fa12``'s sources passed every check but ``record`` (the wire length of the new layout, 624,880 um, against release 1.4's recorded 612,210)
+     - +9.0
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 113,077 die
+     - ``release_1_5_run.rst``
+   * - both
+     - release 1.5 run, clean-clone ``make signoff`` at ``d56fa12``: SIGNOFF PASS for the bank and the top, every own script passed; flat +10.3 setup, +6.2 hold on the flow's extraction
+     - +10.4, +9.0
+     - 0
+     - +8.6, +3.5
+     - 0
+     - 0
+     - 14,834 and 113,077 die
+     - ``release_1_5_run.rst``
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of each
 level, written by ``signoff run --record``.

@@ -31,20 +31,20 @@ imd3cal,bench_iteration_cycles,3666
 imd3cal,bench_lanes_per_bank,2
 imd3cal,bench_update_end_ns,8830.81
 imd3cal,bench_update_start_ns,8787.42
-imd3cal,cell_area_um2,7545.32
+imd3cal,cell_area_um2,7534.73
 imd3cal,core_area_um2,113077
 imd3cal,die_area_um2,113077
 imd3cal,excepted_endpoints,376
 imd3cal,exceptions,22
-imd3cal,hold_slack_ns,0.001598
+imd3cal,hold_slack_ns,0.003467
 imd3cal,iteration_cycles_beyond_correlation,3154
 imd3cal,max_delays_ns,5.678
 imd3cal,period_ns,0.678
-imd3cal,power_mw,98.7636
-imd3cal,setup_slack_ns,0.01013
-imd3cal,synth_cells,41032
+imd3cal,power_mw,98.955
+imd3cal,setup_slack_ns,0.009006
+imd3cal,synth_cells,40768
 imd3cal,timed_endpoints,33070
-imd3cal,wire_length_um,612213
+imd3cal,wire_length_um,624876
 imd3cal_eco,bench_busy_end_ns,13814.1
 imd3cal_eco,bench_busy_start_ns,6357.47
 imd3cal_eco,bench_capture_start_ns,6357.47
