@@ -656,7 +656,9 @@ metal-only ECO on the release 1.3 top with its spare cells, was reviewed
 the same way before its first step (M-1 to M-5). The ECO's record is
 ``runs/eco_1_4.rst``, and the release run of release 1.4 is the
 clean-clone ``make signoff THREADS=8`` at the release commit
-(``runs/release_1_4_run.rst``).
+(``runs/release_1_4_run.rst``). The ECO stage and the make targets that
+these rows name run at commit ``77465cd``. Release 1.5 holds the change in
+its sources and no longer builds them.
 
 .. list-table::
    :header-rows: 1

@@ -1200,7 +1200,8 @@ release history, Release 1.4).
 What you take anew
 ~~~~~~~~~~~~~~~~~~
 
-The change lies in the top's metal. Take the top's GDS, routed netlist,
+The targets and paths below are those of commit ``77465cd``. The change
+lies in the top's metal. Take the top's GDS, routed netlist,
 parasitics and timing views from the 1.4 build together, and keep every
 other view of release 1.3.
 
